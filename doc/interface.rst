@@ -1,0 +1,305 @@
+Crotone-VOQ interface
+=====================
+
+Crotone-VOQ takes flits from four NoC channels, steers each one to a switch
+plane, queues it by destination and class in that plane's port partition, and
+sends one flit per core cycle to each plane's MAC while the peer has credit and
+window space. This note gives what is seen at the ports of the top
+(``crotone_voq``) and of the partition (``voq_port``), the configuration
+registers, and the outcome wherever two requests meet on one resource. The
+testbench is written from it.
+
+All times are counted in rising edges of ``clk_core`` unless a port is on
+``clk_link``. "Edge t" is the rising edge at which a registered input is
+sampled or a registered output changes.
+
+Parameters
+----------
+
+=================  =======  ===========================================================
+name               value    meaning
+=================  =======  ===========================================================
+``DESTS``          32       destinations per port (8 to 32), set in ``voq_pkg``
+``CLASSES``        4        traffic classes per destination
+queues             128      ``DESTS x CLASSES``, queue number ``q = dest * 4 + class``
+buffer             512      flit entries per partition, in two banks of 256
+``GRANT_TO_FLIT``  5        edges from a grant to the flit on ``macI_data``
+``READY_TO_GRANT`` 1        edges from ``macI_ready`` sampled high to the earliest grant
+``MAC_INFLIGHT``   7        flits that the MAC must still take after ``macI_ready`` falls
+``ING_CREDITS``    8        entries of the partition's ingress buffer
+=================  =======  ===========================================================
+
+Top ports
+---------
+
+Clocks, resets and scan enter on the west edge near the south-west corner.
+Channel ``I`` has its pins on the north edge above partition ``I``, and MAC and
+link port ``I`` on the south edge below partition ``I``.
+
+==========================  ======  =====  ============  ==================================================
+port                        dir     width  clock         meaning
+==========================  ======  =====  ============  ==================================================
+``clk_core``                in      1                    core clock, 1.15 GHz (869.5 ps)
+``clk_link``                in      1                    link clock, 906.25 MHz (1103.4 ps), asynchronous
+``rst_core_n``              in      1      async         core reset, active low
+``rst_link_n``              in      1      async         link reset, active low
+``scan_en``                 in      1                    scan shift enable
+``scan_mode``               in      1                    scan mode, bypasses reset synchronizers
+``scan_in``                 in      36                   scan chain inputs
+``scan_out``                out     36                   scan chain outputs
+``nocI_valid``              in      1      clk_core      channel I transfer offered
+``nocI_ready``              out     1      clk_core      channel I can take a transfer (registered)
+``nocI_header``             in      64     clk_core      packet header
+``nocI_data``               in      512    clk_core      flit payload
+``noc_rsp_valid``           out     1      clk_core      statistics answer
+``noc_rsp_tag``             out     16     clk_core      tag of the statistics read
+``noc_rsp_data``            out     64     clk_core      value read
+``macI_valid``              out     1      clk_core      flit on port I
+``macI_ready``              in      1      clk_core      MAC can take flits
+``macI_data``               out     512    clk_core      flit payload
+``macI_dest``               out     5      clk_core      destination
+``macI_class``              out     2      clk_core      class
+``macI_last``               out     1      clk_core      last flit of a packet, as received
+``macI_tag``                out     16     clk_core      tag, as received
+``macI_seq``                out     12     clk_core      sequence number of the flit on its destination
+``lnkI_valid``              in      1      clk_link      link update offered, no back-pressure
+``lnkI_data``               in      64     clk_link      credit return or acknowledgement
+==========================  ======  =====  ============  ==================================================
+
+``I`` is 0 to 3. Scan chain ``k`` of the top is ``scan_in[k]`` for ``k`` from 0
+to 3, and chain ``k`` of partition ``p`` is ``scan_in[4 + 8p + k]``. In the RTL
+every ``scan_out`` bit is 0 and ``scan_en`` has no effect on function.
+
+NoC channels
+------------
+
+A transfer takes place at an edge where ``nocI_valid`` and ``nocI_ready`` are
+both high. ``nocI_ready`` comes from a register and does not depend on
+``nocI_valid``. The header's top two bits give the kind.
+
+========  ============  ==================================================================
+kind      bits 63:62    fields
+========  ============  ==================================================================
+data      ``00``        ``[4:0]`` destination, ``[6:5]`` class, ``[7]`` last, ``[31:16]`` tag
+config    ``01``        ``[58:56]`` target (0 to 3 partition, 4 top), ``[41:32]`` address, ``[31:0]`` value
+stat read ``10``        ``[57:56]`` port, ``[41:32]`` address, ``[15:0]`` tag
+reserved  ``11``        none; discarded and counted as a decode discard
+========  ============  ==================================================================
+
+A data flit goes to one plane, chosen from its destination ``d`` and the
+plane enables ``E``: with the enabled planes in ascending order and ``n`` of
+them, the plane is entry ``d mod n`` of that list. With all planes enabled the
+plane is ``d mod 4``. A data flit is discarded at decode and counted in its
+channel's decode counter when its destination is not enabled (or is
+``DESTS`` or more), when no plane is enabled, or when its kind is reserved.
+
+Each channel has a two-entry buffer. A plane takes the oldest entry for
+itself from either of the two, so a flit for a free plane can pass one that
+waits for a busy plane. Flits of one channel for one plane keep their order.
+Planes pick among the channels round robin.
+
+Configuration writes and statistics reads share the channels with data. One
+such packet is taken per cycle from the four channels, round robin. A
+configuration write for a partition waits in its channel while that
+partition's ``cfg_ready`` is low (during and after either reset, until the
+credit table is released).
+
+Each plane has a stall bound (``STALL_BOUND``). When a plane has refused
+every flit waiting for it for more than that many consecutive cycles (the
+crossbar holds no credit for it), each flit that waits for that plane is
+discarded and counted in the plane's stall counter, one per cycle per channel,
+until the plane takes a flit again.
+
+MAC ports
+---------
+
+A flit is sent at each edge where ``macI_valid`` is high; the MAC must take it.
+``macI_ready`` is sampled at every edge. A grant is made at edge ``t+1`` at the
+earliest when ``macI_ready`` is sampled high at edge ``t``, and its flit is on
+the port at edge ``t + 1 + GRANT_TO_FLIT``. When ``macI_ready`` is sampled low
+at edge ``t`` no grant is made at ``t+1`` or later while it stays low, and at
+most ``MAC_INFLIGHT`` flits appear at edges ``t`` and later. ``macI_valid`` is
+low while ``rst_core_n`` is low.
+
+Within one queue flits leave in arrival order. Among the queues of one
+destination a lower class number wins (class 0 is the highest priority).
+Among destinations, grants go round robin, starting after the destination of
+the last grant. A queue is eligible when it holds a flit, its credit count is
+above zero, its destination's outstanding count is below its window size, the
+destination is enabled, its credit limit and window have been written since
+the last reset, and ``macI_ready`` was sampled high. One grant is made per
+cycle per port. A queue is granted at most once in four cycles.
+
+``macI_seq`` is the destination's sent count before the grant, modulo 4096. It
+starts at 0 after either reset.
+
+Link updates
+------------
+
+``lnkI_valid`` is sampled on ``clk_link``; every update is taken, with no
+back-pressure, except as described under Resets.
+
+============  ============  ===========================================================
+kind          bits 63:62    fields
+============  ============  ===========================================================
+credit        ``01``        ``[4:0]`` destination, ``[6:5]`` class, ``[15:8]`` count (0 to 255)
+acknowledge   ``10``        ``[4:0]`` destination, ``[27:16]`` sequence ``a``
+other         ``00``, ``11``  ignored, not counted
+============  ============  ===========================================================
+
+A credit return adds its count to the queue's credit. A result above the
+queue's credit limit is clamped to the limit and counted in the clamp counter.
+An acknowledgement ``a`` acknowledges every flit with a sequence number below
+``a`` (modulo 4096). It is taken when ``(a - acked) mod 4096`` lies in
+``1 .. (sent - acked) mod 4096``, and then ``acked = a``. Otherwise it is
+ignored and counted in the ignored-acknowledgement counter. The outstanding
+count of a destination is ``(sent - acked) mod 4096``. An update takes effect
+in the core domain at most 10 core cycles after it was taken on the link side.
+
+Configuration registers
+-----------------------
+
+Partition registers are written through the top with target 0 to 3. Writes to
+unlisted addresses, and to destinations ``DESTS`` and above, are ignored.
+
+==========  ==============  =====  =======  ================================================================
+address     name            bits   reset    effect
+==========  ==============  =====  =======  ================================================================
+0x000+q     CREDIT_LIMIT    8      0        credit += value - old limit; the queue counts as configured
+0x080+d     WINDOW_SIZE     12     0        window size of destination d; it counts as configured
+0x0A0+d     DEST_ENABLE     1      0        written by the top only (see below)
+0x0C0       BUFFER_SHARE    10     128      most buffer entries that one destination may hold
+==========  ==============  =====  =======  ================================================================
+
+The credit count is signed, so lowering a limit below the flits outstanding
+makes it negative, and the queue gets no grant until returns lift it above 0.
+
+Top registers, target 4:
+
+==========  ==============  =====  =======  ================================================================
+address     name            bits   reset    effect
+==========  ==============  =====  =======  ================================================================
+0x000       PLANE_ENABLE    4      0xF      planes that data flits are steered to
+0x001       STALL_BOUND     16     1024     cycles a plane may refuse the crossbar before its flits are discarded
+0x0A0+d     DEST_ENABLE     1      0        destination d may take data; the write is also sent to every partition
+==========  ==============  =====  =======  ================================================================
+
+Writing 0 to ``DEST_ENABLE`` of a destination flushes its queues in every
+partition. Each flushed flit uses one grant slot, is counted in the flush
+counter, and does not appear on the MAC port, and its credit and sequence
+number are untouched. A flit that arrives at a partition for a destination
+that already holds ``BUFFER_SHARE`` entries is discarded and counted in the
+cap counter.
+
+Statistics
+----------
+
+Each partition counts the flits that it sends, per queue, in a 64-bit word at
+the top. A statistics read (kind ``10``) reads address ``A`` of port ``p``:
+
+==============  ==================================================================
+address         value
+==============  ==================================================================
+0x000+q         flits of queue q sent on ``macP`` since the core reset
+0x200           decode discards of channel p
+0x201           stall discards of plane p
+0x202           flushed flits of partition p
+0x203           cap discards of partition p
+0x204           clamped credit returns of partition p
+0x205           ignored acknowledgements of partition p
+==============  ==================================================================
+
+Counters other than the queue words are 16 bits and wrap. The answer appears
+on ``noc_rsp_*`` for one cycle, at most 24 cycles after the read was taken from
+its channel, in the order the reads were taken. A queue word counts every flit
+of that queue that was on ``macP`` before the read was taken, and no flit that
+appeared after the answer.
+
+After a core reset the top clears the 128 words of each port in 128 cycles,
+during which every ``nocI_ready`` stays low.
+
+Partition ports
+---------------
+
+North edge:
+
+=====================  ====  =====  =============================================================
+port                   dir   width  meaning
+=====================  ====  =====  =============================================================
+``ing_valid``          in    1      flit from the crossbar's output register
+``ing_data``           in    512    payload
+``ing_dest``           in    5      destination
+``ing_class``          in    2      class
+``ing_last``           in    1      last flag
+``ing_tag``            in    16     tag
+``ing_credit``         out   1      one ingress buffer entry freed (one credit returned)
+``cfg_valid``          in    1      configuration write
+``cfg_addr``           in    10     register address
+``cfg_data``           in    32     value
+``cfg_ready``          out   1      configuration state out of reset; writes accepted
+``cfg_skip``           in    1      skip one grant for a statistics read
+``stat_valid``         out   1      a flit was sent on the MAC port
+``stat_queue``         out   7      its queue
+``stat_flush_count``   out   16     flushed flits
+``stat_cap_count``     out   16     cap discards
+``stat_clamp_count``   out   16     clamped credit returns
+``stat_ack_count``     out   16     ignored acknowledgements
+=====================  ====  =====  =============================================================
+
+South edge: ``mac_valid``, ``mac_ready``, ``mac_data``, ``mac_dest``,
+``mac_class``, ``mac_last``, ``mac_tag``, ``mac_seq``, ``lnk_valid`` and
+``lnk_data`` as at the top, then ``clk_core``, ``clk_link``, ``rst_core_n``,
+``rst_link_n``, ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+The crossbar starts with ``ING_CREDITS`` credits per plane and sends a flit
+only while it holds one. The partition raises ``ing_credit`` for one cycle for
+each entry that leaves its ingress buffer, enqueued or discarded. ``cfg_skip``
+sampled high at edge ``t`` means that no grant is made at edge ``t+1``, so
+``stat_valid`` is low after edge ``t + 1 + GRANT_TO_FLIT``. ``stat_valid`` and
+``stat_queue`` change at the same edge as ``mac_valid``.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in
+each domain that it clears. Each reset must be held low for at least 16
+cycles of ``clk_link`` (17.7 ns), which covers both synchronizers and the
+link FIFO's two sides.
+
+While ``rst_core_n`` is low every ``nocI_ready``, ``macI_valid`` and
+``noc_rsp_valid`` is low from the moment it falls, not from the next edge. A
+core reset clears every queue and buffer entry (queued flits are lost), the
+credit table, windows, sequence numbers and configured flags, destination
+enables, the plane enables and stall bound (to their reset values), the
+counters, and both sides of every link FIFO. The statistics words are cleared
+by the sweep that follows the release.
+
+While ``rst_link_n`` is low, both sides of every link FIFO are held empty and
+link updates are dropped. In each partition every destination's credit,
+credit limit, window, sequence numbers and configured flags are cleared, and
+``cfg_ready`` is low. Queued flits, destination enables, plane enables and
+statistics are kept. No queue is eligible until its limit and window are
+written again.
+
+After both resets are high, link updates are taken from a fixed ``clk_link``
+edge on; the partition's section of the specification gives that edge and the
+edges before it at which updates are still dropped.
+
+Where requests meet
+-------------------
+
+=============================================  =====================================================================
+case                                           outcome
+=============================================  =====================================================================
+enqueue and dequeue on one queue in a cycle    both take effect; a flit that arrives at a queue whose only flit is
+                                               being granted becomes the next head and is sent later
+entry freed and reallocated                    the freed entry's read completes before it can be written again
+credit return and grant on one queue           credit = credit - 1 + count, clamped at the limit after both
+acknowledgement and grant on one destination   the acknowledgement is checked against ``sent`` before the grant
+configuration writes from several channels     one per cycle, round robin over channels; order across channels free
+statistics read and update of one word         the answer includes the update (forwarded)
+two channels with flits for one plane          round robin over channels, one flit per plane per cycle
+plane enables changed with flits in flight     flits already past decode keep their plane; a destination's flits
+                                               may be reordered across planes by the change, and only then
+=============================================  =====================================================================

@@ -1,0 +1,23 @@
+// Two-flop synchronizer for one level signal from another clock domain.
+module sync_bit #(
+  parameter int STAGES = 2
+) (
+  input  logic clk,
+  input  logic rst_n,          // asynchronous clear
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
