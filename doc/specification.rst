@@ -1,0 +1,511 @@
+Crotone-VOQ specification
+=========================
+
+Crotone-VOQ is the virtual output queue scheduler of the scale-up Ethernet
+endpoint. It takes 512-bit flits from four NoC channels, steers each flit to
+one of four switch planes, queues it by destination and traffic class, and
+sends one flit per core cycle to each plane's MAC while the peer has credit
+and retry window space. Each plane serves up to 32 peers. At 1.15 GHz a port
+carries 589 Gb/s of payload.
+
+The design has two levels. The port partition (``voq_port``) holds the flit
+buffer, the queues, the credit table and the grant arbiter of one plane, and
+is hardened once and placed four times (``u_port0`` to ``u_port3``, west to
+east). The top (``crotone_voq``) holds the NoC ingress, the crossbar to the
+planes, configuration and statistics, and places the four partitions. We
+build both on ASAP7.
+
+What is seen at the ports and registers is fixed by the interface document
+(Crotone-VOQ interface). This note gives the design behind it: units, memories,
+pipelines, rate, floorplan, clocking, power and the targets that sign-off
+holds the two levels to. The exact pipeline edges of each level are given in
+Crotone-VOQ partition and Crotone-VOQ top.
+
+Data flow
+---------
+
+A flit passes through these units in order.
+
+================  =====  ===================================================================
+unit              level  job
+================  =====  ===================================================================
+``noc_ingress``   top    two-entry skid buffer with a registered ready, header decode into
+                         data, configuration write or statistics read, plane choice
+``plane_xbar``    top    4x4 crossbar, one flit per plane and per channel a cycle, round
+                         robin over channels, credit count and stall bound per plane
+``enq_path``      port   eight-entry ingress buffer, allocation, write data beside the bank
+``buf_mgr``       port   free bitmaps, per-queue linked lists, link and sideband words,
+                         macro wrappers
+``queue_state``   port   head, tail, tail sideband and pending word per queue
+``credit_table``  port   credit per queue, window size and sequence numbers per destination
+``grant_arb``     port   eligibility, class priority, round robin over destinations, one
+                         grant a cycle
+``deq_path``      port   head lookup, macro read, bank select, MAC port register
+``link_rx``       port   Gray-pointer FIFO from ``clk_link``, decode into credit returns and
+                         acknowledgements
+``cfg_unit``      top    one configuration or statistics packet a cycle from the channels
+``stat_unit``     top    per-queue flit counts by read-modify-write, discard counters, reads
+================  =====  ===================================================================
+
+At the top, each channel's skid buffer lets a plane take either of its two
+entries, the oldest one for that plane, so a flit for a free plane can pass a
+flit that waits for a busy plane. Flits of one destination stay on one plane
+while the plane enables are unchanged, which keeps their order. A data flit
+for a disabled destination, or with no plane enabled, is discarded at decode
+and counted.
+
+In the partition the grant loop is the critical piece. Eligibility of each of
+the 128 queues comes from registered flags (non-empty, head written, credit
+above zero, window space, destination enabled and configured, MAC ready). The
+arbiter picks the lowest class within each destination and round robin across
+destinations, and in the same cycle decrements the queue's credit and advances
+its destination's sent sequence number. The flags for the next cycle are
+computed from the counters together with this cycle's grant and returns, so
+no adder sits inside the one-cycle loop.
+
+Window space is the outstanding count, ``(sent - acked) mod 4096``, compared
+with the window size without wrap. A window rewritten below the outstanding
+count therefore closes the window until acknowledgements catch up.
+
+Memories
+--------
+
+The flit buffer was planned on fakeram_256x128. That shape is withdrawn, so
+each partition's buffer is rebanked onto fakeram_256x64.
+
+==================  ======================  ================  ========================================
+use                 macro                   count             organisation
+==================  ======================  ================  ========================================
+flit data           fakeram_256x64          16 per partition  bank 0 and bank 1, eight macros each,
+                                                              256 flits of 512 bits per bank
+link and sideband   fakeram7_256x32         2 per partition   one per bank, next entry (9 bits), last
+                                                              flag and 16-bit tag
+statistics          fakeregfile_128x64      4 at the top      one per port, 1R1W, one word per queue
+==================  ======================  ================  ========================================
+
+That is 4 x (16 + 2) + 4 = 76 macros. The technology set-up writes a run-time
+copy of the kit's macro list without fakeram_256x128, and every level is built
+from that copy. A check of its own fails on any netlist that instantiates the
+withdrawn shape.
+
+The fakeram and fakeregfile macros are abstract models, with a LEF outline
+and a typical-only Liberty view. Every figure below that rests on them
+(macro area, access time, macro power and the drop it causes) is an estimate
+and is marked *(est.)*. Sign-off times the macros at the slow and fast corners
+from that typical view with a 10% derate.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+The flit macros are single-port, so each cycle carries one read in one bank
+and one write in the other.
+
+- A dequeue of entry H reads the eight data macros of bank b(H) and that
+  bank's sideband macro at the same address.
+- An arriving flit is allocated in the bank that is not read in its write
+  cycle. The grant pipeline publishes that bank two cycles ahead. If the bank
+  has no free entry the flit waits in the ingress buffer.
+- The link word of entry T (next pointer and sideband) can be written only
+  once T's successor is known. Each queue therefore keeps its tail's sideband
+  in flops and one pending word, whose next pointer is the queue's current
+  tail.
+- Each cycle one pending word in the bank that is not read is written. The
+  arriving flit's own queue has the first claim on that write. If its pending
+  word lies in the read bank, the flit waits until it can be written. Only in
+  other cycles does a round robin over queues choose the word.
+- A read precedes any reuse of its entry. The entry returns to the free bitmap
+  after the read, and a newly written entry becomes eligible only after its
+  write.
+
+The word source of a dequeue is chosen at edge 3 of the grant pipeline, from
+that edge's queue state, among four places:
+
+#. the pending register, when H is a pending word;
+#. the registered write word, when H's word was chosen for this cycle's write
+   and has not reached the macro yet;
+#. the tail registers, when H is still the tail;
+#. the sideband macro, otherwise.
+
+A pending word used this way is dropped. Choosing at edge 3 lets a flit that
+joins a one-entry queue between the grant and edge 3 become the new head. The
+second source closes the case where a word has left the pending register but
+its write is still in the register beside the bank, in which case the macro
+would return the word it held before.
+
+Pipelines
+---------
+
+Latencies are counted in ``clk_core`` edges without contention. Each path keeps
+one spare edge for a transport register that placement may call for.
+
+Ingress to grant-eligible, from the NoC handshake (limit 8):
+
+====  =====================================  ==============================================================
+edge  place                                  step
+====  =====================================  ==============================================================
+1     top, above the channel                 skid buffer
+2     top                                    decode, plane choice, crossbar pick
+3     top, above the target partition        crossbar output register
+4     partition, north                       ingress buffer (eight entries, credit-controlled)
+5     partition                              allocation, tail and pending update, write data registered
+                                             beside the bank
+6     partition                              macro write, the queue's flag is eligible from here
+====  =====================================  ==============================================================
+
+Grant to first flit at the port, from the grant edge (limit 6):
+
+====  ==========================================================================
+edge  step
+====  ==========================================================================
+1     head lookup (128 to 1), address and bank registered
+2     address at the bank, macro read
+3     read data registered in the bank's channel, new head known, word source
+4     bank select, registered at the south centre
+5     MAC port register, the flit is on ``mac_data``
+====  ==========================================================================
+
+That gives 6 + 1 = 7 edges against 8 and 5 + 1 = 6 against 6. The grant to
+flit depth is ``GRANT_TO_FLIT`` of the interface document. The macro read has
+the whole cycle from edge 2 to the read register in the bank's channel at
+edge 3, against an access time of 218 ps in the typical view *(est.)*, and the
+rest of the cycle covers the wire from the outer column.
+
+A queue is eligible again at edge 4 after its grant, so one queue is granted
+at most once in four cycles. The full rate therefore needs four eligible
+queues, which uniform traffic over eight or more destinations provides.
+
+When ``macI_ready`` falls, grants stop after one input stage, and flits already
+granted still arrive. The MAC must take up to ``MAC_INFLIGHT`` flits after
+``ready`` falls. It is the grant-to-flit depth plus the ready input stage plus
+one, 5 + 1 + 1 = 7, and the interface document gives the edges.
+
+Rate
+----
+
+The target is 0.95 flit per cycle per port, sustained. A 4x4 crossbar whose
+channels draw planes at random loses flits to head-of-line blocking, whatever
+the partitions do. With one flit at the head of each channel, the saturation
+rate of a 4x4 input-queued switch under uniform random steering is about 0.65
+(a well known result for FIFO input queues). The two-entry pick above
+raises it to about 0.78, and only eight entries per channel and plane reach
+about 0.95, which is some 70,000 more flops. These two figures come from a
+cycle model of the crossbar made while the plan was written, which is not part
+of this repository *(est.)*. No flit buffer in the partition can absorb the
+loss, because a plane writes its macros at one flit per cycle.
+
+The rate target is therefore measured under a workload that does not block
+at the heads of the channels, so that it judges the partitions and the
+crossbar's lanes:
+
+- each channel offers a flit every cycle;
+- the four channels are steered to four different planes, in a permutation
+  that rotates every 64 flits, so that every channel uses every lane;
+- within each plane, destinations and classes are uniform, with open credits.
+
+The testbench reports the lowest of the four ports' rates. A second workload
+steers every flit at random and reports its rate, which has no target.
+
+Decisions of the second review
+------------------------------
+
+A second review of the plan settled these points. Each stands in the
+interface document where it is visible at the ports.
+
+Ingress buffer and crossbar credits
+  The partition's ingress buffer has eight entries, and the crossbar starts
+  with eight credits per plane. With a transport register each way, the
+  credit loop from a crossbar pick to the pick that reuses its credit is seven
+  cycles (Crotone-VOQ top and Crotone-VOQ partition give its edges). A lane
+  with C credits and a loop of L
+  cycles carries at most C / L flits per cycle, so the lane needs seven
+  credits, and the eighth absorbs one allocation wait. Four credits would cap
+  a lane at 4 / 7 = 0.57, and at 4 / 5 = 0.80 even without the two transport
+  registers.
+
+Signed credit
+  The credit count of a queue is signed (9 bits for limits up to 255). A
+  ``CREDIT_LIMIT`` write adds the new limit minus the old one, which keeps
+  credit equal to the limit less the flits outstanding at the peer. For
+  example, limit 200 with 150 flits outstanding leaves credit 50. A write of 10
+  gives 50 + 10 - 200 = -140, so the queue waits for 141 returns, and the peer
+  never holds more than its new limit. Setting credit to the new limit would
+  instead send 10 more flits to a peer that still holds 150.
+
+Buffer share
+  ``BUFFER_SHARE`` caps the entries that one destination may hold (128 of 512
+  after reset). Without it, flits for one peer without credit fill the shared
+  buffer, the ingress buffer stops, the crossbar lane stops, and the stall
+  bound then discards every destination's flits on that plane. With the cap,
+  flits beyond it are discarded and counted, and at least 384 entries remain
+  for the other destinations.
+
+Configuration writes during reset
+  A configuration write for a partition waits in its channel while the
+  partition's ``cfg_ready`` is low, that is during and after either reset
+  until the credit table is released. A write taken then would be cleared by
+  the reset, and the destination would stay unconfigured and never eligible.
+
+Statistics read forwarding
+  A statistics read asks its partition to skip one grant and reads the
+  register file in the event-free cycle that follows. The read-modify-write
+  of the last event before the skip can still be writing its word back in that
+  cycle or the next, so the read takes the newer count from the write-back
+  stage. Events on one word are at least four cycles apart, so events need no
+  forwarding among themselves.
+
+Registered write word
+  The registered write word is the second of the four sources of a dequeued
+  entry's link word (see Bank schedule).
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition core is sized from cell and macro area at 62% utilization and
+an aspect ratio of 1:1.4 (width to height).
+
+- Flit macros: 16 x 16.72 x 42.0 = 11,236 um2 *(est.)*.
+- Sideband macros: 2 x 8.36 x 42.0 = 702 um2 *(est.)*.
+- Cells: about 70,000, of some 12,000 um2.
+- Core: (12,000 + 11,940) / 0.62 = 38,600 um2. With height 1.4 x width,
+  width = sqrt(38,600 / 1.4) = 166 um and height 232 um.
+
+The first synthesis sets the cell area, and the core follows from it by the
+same arithmetic.
+
+Each bank stands as two columns of four 256x64 macros, bank 0 on the west
+side and bank 1 on the east. A column is 4 x 42.0 = 168 um tall. The outer
+column is flush with the core edge. Both columns face their pins (left edge,
+M4) toward the centre, so bank 0's macros are mirrored about the vertical
+axis and bank 1's stand at R0. The sideband macro stands at the south end of
+its bank's inner column, which is then 168 + 42 = 210 um of the 232.
+
+Between the two columns of a bank lies a channel of 14 um with rows. It
+carries the outer column's pin access, the hold buffers of those pins, and the
+bank's read register. The channel is 14 um because rows under 14 um beside a
+macro get no well taps, and the cells in a 168 um channel would then lie
+beyond the 30 um tap distance. A bank takes 16.72 + 14 + 16.72 = 47.4 um, both
+banks 94.9 um, and the centre 166 - 94.9 = 71 um.
+
+The centre holds, from north to south, the ingress buffer and allocation,
+queue state and the grant arbiter, the bank select, and the MAC and link port
+registers on the south edge. So flits enter at the north edge, fan out east
+and west into the banks, and leave at the south edge.
+
+Pins are on the north and south edges only, on M5, whose pitch is 48 nm.
+
+=====  =====================================================  ====  ======================
+edge   ports                                                  pins  span at 96 nm a pin
+=====  =====================================================  ====  ======================
+north  ``ing_`` (538), ``cfg_`` (45), ``stat_`` (72)           655   63 um
+south  ``mac_`` (550), ``lnk_`` (65), clocks, resets, scan     637   61 um
+       (22)
+=====  =====================================================  ====  ======================
+
+Both spans fit in the 71 um centre, over which the pins stand. The partition
+routes signals on M1 to M6, with power straps on M5 and M6 and its supply
+pins on M6.
+
+Top
+~~~
+
+The four partitions stand in a row, all at R0, with 10 um channels between
+them: 4 x 166 + 3 x 10 = 694 um wide and 232 um tall (2.99:1 alone). The row
+is flush with the west edge, so that the clock trunk from the south-west
+corner stays short, and sits above a south strip of about 10 um that holds
+the MAC and link port buffers and the clock trunk.
+
+The north strip holds the skid buffers and the crossbar over the row, and its
+height is set by wiring. Every channel's bus of about 540 bits (512 data bits
+and the header fields that the partition needs) spans the row, so each
+vertical cut through the strip carries 4 x 540 = 2,160 wires, about 2,200
+with configuration and statistics. These run on M4 and M6, because M2 serves
+the cells, M7 over the partitions runs north to south only, and M8 and M9
+carry power.
+
+- Tracks per um of height: 1 / 0.048 on M4 plus 1 / 0.064 on M6 = 36.5.
+- At 75% of the tracks: 27.3 wires per um.
+- Height: 2,200 / 27.3 = 80 um. We start with 85 um and let the top's global
+  route confirm it.
+
+The outline is then 10 + 232 + 85 = 327 um tall and, at 3:1, 981 um wide.
+The 981 - 694 = 287 um east of the row carry the configuration unit, the four
+statistics macros and their logic, in the east end of the north strip near
+the ``noc_rsp_`` pins. So no macro stands in the crossbar's span, where a
+33.6 um regfile would block M1 to M4. The area east of the row under the
+strip takes decap and fill.
+
+Channel ``I``'s pins lie on the north edge above partition ``I``, and MAC and
+link port ``I`` on the south edge below partition ``I``. Clocks, resets and
+scan lie on the west edge near the south-west corner.
+
+The top routes signals on M1 to M7. M8 and M9 carry power.
+
+Clocks
+------
+
+=============  ==========  =================  ==========================================
+clock          period      modes              source
+=============  ==========  =================  ==========================================
+``clk_core``   869.5 ps    func               1.15 GHz, south-west corner
+``clk_link``   1103.4 ps   func               906.25 MHz, asynchronous to ``clk_core``
+both ports     5 ns        shift              scan shift at 200 MHz
+=============  ==========  =================  ==========================================
+
+The two functional periods are 1.15 GHz and 906.25 MHz rounded down to 0.1 ps.
+The only crossing between the clocks is the link FIFO of each partition (and
+its reset synchronizers), which is bounded by a maximum delay.
+
+Clock tree and insertion
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks enter at the south-west corner, where the die's clock spine ends.
+The top builds its own trunk along the south strip to the middle of the row,
+then a balanced split to the four partitions' clock pins at the centres of
+their south edges. The pins stand at x = 83, 259, 435 and 611 um, and the
+middle of the row at 347 um, so a two-level split (to 171 and 523 um, then to
+the pins) gives every pin 347 + 176 + 88 = 611 um of trunk from the corner. A
+second branch runs up the centre channel (x = 342 to 352 um) to the north
+strip for the top's registers.
+
+The insertion budget from the corner is 650 ps:
+
+================================  ============
+part                              budget
+================================  ============
+corner to a partition's pin       330 ps
+inside the partition              230 to 270 ps
+margin                            50 ps
+total                             650 ps
+================================  ============
+
+The partition's insertion has a floor as well as a ceiling. The top balances
+its own registers to the partitions' registers, not to their pins, at the pin
+latency plus the partition's clock latency from its timing view, about
+330 + 270 = 600 ps at the slow corner. Its branch to the north strip is
+longer than the trunk to the pins (about 347 + 242 um to the strip, then along
+it), so it reaches that figure with some padding. A partition whose insertion
+fell far below 230 ps would leave the top's registers late with no way to
+take delay out.
+
+Skew is at most 60 ps within a partition and 120 ps across the hierarchy. The
+crossbar-to-partition paths (about 2,400 of them) cross the boundary, so the
+cross-level skew is shown by flat timing at the slow and fast corners. Balanced
+to the partitions' pins instead, the top's registers would stand 160 to 295 ps
+ahead of the partitions' and need hold padding on every such path.
+
+Port budgets count from the mean clock arrival at the registers, so they do
+not include the insertion delay.
+
+Power and IR drop
+-----------------
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, and macro grids on
+the SRAMs' M4 rails. The top has rails and straps in its strips, an M8 and M9
+mesh over the whole die, and M8 to M6 connections onto the partitions'
+straps. Sign-off feeds the top from a bump array on M9, whose pitch the top's
+flow states.
+
+The static drop limit is 3% of the supply per rail. The drops of the two
+levels add, so the limit is shared out:
+
+==============================  ======  ===================
+part                            limit   at 0.7 V (typical)
+==============================  ======  ===================
+inside a partition              1.0%    7 mV
+bumps to the partition pins     2.0%    14 mV
+total                           3.0%    21 mV
+==============================  ======  ===================
+
+The larger share goes to the top because its path carries the whole die's
+current from the M9 bumps down through the mesh to the M6 pins, while a
+partition's current travels only from its M6 pins through its straps to
+nearby rails.
+
+Macro power is taken as 3.0 mW per fakeram_256x64 and per
+fakeregfile_128x64, and 2.0 mW per fakeram7_256x32 *(est.)*. That is
+16 x 3.0 + 2 x 2.0 = 52 mW per partition and 12 mW at the top, 220 mW of macro
+power in all *(est.)*. Cell power comes from the workload run on the final
+netlist.
+
+Timing targets
+--------------
+
+===========================  ===============================================================
+item                         target
+===========================  ===============================================================
+setup                        slow corner (SS, 0.63 V, 100 C), 5% OCV derates, both modes
+hold                         slow and fast corners, both modes
+uncertainty                  26 ps setup, 8 ps hold
+NoC ports (``noc*``)         390 ps outside, input and output
+MAC ports (``mac*``)         350 ps outside, input and output
+link inputs (``lnk*``)       500 ps outside, on ``clk_link``
+clock skew                   60 ps within a partition, 120 ps across the hierarchy
+clock insertion              650 ps from the corner entry
+threshold voltage            LVT, with SLVT on at most 25% of the cells of each level
+===========================  ===============================================================
+
+A NoC input thus leaves 869.5 - 390 - 26 = 453 ps inside the top, a MAC
+output 869.5 - 350 - 26 = 493 ps, and a link input 1103.4 - 500 - 26 = 577 ps
+to the link FIFO. Synthesis maps to LVT first, so flops and clock buffers are
+LVT, and SLVT goes only to paths that need it.
+
+Modes, resets and scan
+----------------------
+
+There are two modes. In ``func`` both clocks run at their periods and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1, both clock ports carry 5 ns,
+and ``scan_mode`` bypasses the reset synchronizers.
+
+Scan flops on ASAP7 have no asynchronous reset, so the logic resets
+synchronously from its domain's synchronizer. Every port handshake (each
+``ready``, each ``valid`` and the link FIFO's write enable) is also gated by
+the synchronizer's asynchronously asserted output, so no port accepts or
+offers a transfer between a reset's assertion and the next edge. What a reset
+of each domain alone clears, and each reset's minimum length, are given in the
+section Resets of the interface document. The minimum of 16 ``clk_link``
+cycles covers both synchronizers and the two sides of the link FIFO.
+
+Chains are stitched by location after global placement:
+
+- eight chains per partition, with their scan pins on its south edge;
+- four chains at the top, with their pins on the west edge near the clock
+  entry;
+- each clock domain on chains of its own;
+- the first stage of every synchronizer off the chains.
+
+That is 4 + 4 x 8 = 36 chains, numbered as in the interface document. Clock
+gates sit in a wrapper whose test enable is ``scan_en``.
+
+Size
+----
+
+``DESTS`` sets the destinations per port, planned at 32 and accepted from 8
+to 32. It sets the queues (``DESTS x 4``), the credit table and the arbiter's
+width, and so most of the partition's flops. It is set at the first synthesis
+to the value whose cell counts come nearest 70,000 per partition and 35,000 at
+the top, 315,000 in all. The count and the choice are recorded in the run
+records.
+
+Verification
+------------
+
+The credit, acknowledgement and window protocol and the buffer manager
+pipeline are model-checked before their RTL. What the models cover, leave
+out and found is given in Crotone-VOQ models. The self-checking testbench
+drives the top's ports only, and the testbench plan is in Crotone-VOQ
+verification. It prints three figures that sign-off holds to the targets:
+
+==================================  ========  ===============================================
+figure                              limit     measured
+==================================  ========  ===============================================
+``port_rate``                       >= 0.95   lowest port under the rate workload
+``grant_to_flit_cycles``            <= 6      from a rise of ``macI_ready``, less
+                                              ``READY_TO_GRANT``
+``ingress_to_eligible_cycles``      <= 8      ingress to flit, less the grant-to-flit figure
+==================================  ========  ===============================================
+
+The results of the review of this plan, with the run or test that covers each
+finding, are kept in Crotone-VOQ design review.
