@@ -1,0 +1,45 @@
+#!/bin/bash
+# Runs each named check, logs it under build/check/, and tallies the results.
+# A failing check whose key stands in signoff/pending counts as open, not failed.
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/check
+mkdir -p "$log_dir"
+pending=signoff/pending
+passed=0
+failed=0
+open=0
+failures=()
+
+is_pending() {
+  [ -f "$pending" ] && grep -Eq "^$1([[:space:]]|$)" "$pending"
+}
+
+# STEPS
+# Each argument is KEY=COMMAND; the command runs in bash from the project root.
+for step in "$@"; do
+  key=${step%%=*}
+  command=${step#*=}
+  echo "=== $key: $command"
+  start=$(date +%s)
+  if bash -o pipefail -c "$command" >"$log_dir/$key.log" 2>&1; then
+    result=pass
+    passed=$((passed + 1))
+  elif is_pending "$key"; then
+    result=open
+    open=$((open + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    failures+=("$key")
+  fi
+  echo "--- $key: $result ($(( $(date +%s) - start )) s)"
+  tail -n 5 "$log_dir/$key.log" | sed 's/^/    /'
+done
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+[ "$open" -gt 0 ] && echo "open (listed in $pending): $open"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,37 @@
+include = "signoff/crotone_voq.limits.toml"
+design = "designs/crotone_voq.json"
+patience = 3
+
+[files]
+synth = "build/crotone_voq/synth/crotone_voq.v"
+def = "build/crotone_voq/final/crotone_voq.def"
+gds = "build/crotone_voq/final/crotone_voq.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/crotone_voq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crotone_voq.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Partition views come from its own run.
+[[macro]]
+name = "voq_port"
+lef = "build/voq_port/views/voq_port.lef"
+gds = "build/voq_port/final/voq_port.gds"
+lib = { slow = "build/voq_port/views/voq_port_ss.lib", typical = "build/voq_port/views/voq_port_tt.lib", fast = "build/voq_port/views/voq_port_ff.lib" }
