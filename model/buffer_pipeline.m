@@ -1,0 +1,453 @@
+const
+  QUEUES : 2;
+  ENTRIES : 4;
+  PER_BANK : 2;                       -- entries 0 and 1 in bank 0, 2 and 3 in bank 1
+
+  -- RULE SWITCHES
+  -- Each switch set to false restores the rule as it stood before the review.
+  WRITE_CLAIM : true;                 -- false: the round robin alone picks the word to write
+  SOURCE_AT_EDGE3 : true;             -- false: the tail test of the word source is made at edge 1
+  WRITE_WORD_SOURCE : true;           -- false: three word sources (pending, tail, macro)
+
+type
+  queue_t : 0..QUEUES-1;
+  entry_t : 0..ENTRIES-1;
+  bank_t : 0..1;
+  choice_t : 0..QUEUES;               -- QUEUES stands for none
+
+  stage_t : record
+    valid : boolean;
+    queue : queue_t;
+    entry : entry_t;
+    tail_at_edge1 : boolean;          -- only without SOURCE_AT_EDGE3
+    read_valid : boolean;             -- third stage: sideband word read at edge 2
+    read_next : entry_t;
+  end;
+
+  word_write_t : record
+    valid : boolean;
+    entry : entry_t;
+    next : entry_t;
+  end;
+
+  data_write_t : record
+    valid : boolean;
+    entry : entry_t;
+  end;
+
+  queue_regs_t : record
+    has_head : boolean;
+    head : entry_t;
+    tail : entry_t;
+    has_pending : boolean;
+    pending : entry_t;                -- its word is {pending, next = tail}
+  end;
+
+var
+  -- FREE BITMAP AND MACROS
+  free : array [entry_t] of boolean;
+  data_written : array [entry_t] of boolean;
+  word_valid : array [entry_t] of boolean;   -- sideband word written since allocation
+  word_next : array [entry_t] of entry_t;
+
+  -- QUEUE STATE
+  queues : array [queue_t] of queue_regs_t;
+  round_robin : queue_t;
+
+  -- REGISTERED WRITES, TO THE MACROS AT THE NEXT EDGE
+  data_write : data_write_t;
+  word_write : word_write_t;
+
+  -- DEQUEUE PIPELINE, GRANT AT EDGE 0
+  stage1 : stage_t;
+  stage2 : stage_t;
+  stage3 : stage_t;
+
+  -- INGRESS BUFFER HEAD
+  waiting : choice_t;
+
+  -- CHECKER: EACH QUEUE AS A LIST OF ENTRIES IN ARRIVAL ORDER
+  ghost_has_head : array [queue_t] of boolean;
+  ghost_head : array [queue_t] of entry_t;
+  ghost_tail : array [queue_t] of entry_t;
+  ghost_next : array [entry_t] of entry_t;
+  ghost_has_next : array [entry_t] of boolean;
+
+
+-- HELPERS
+
+function bank(e : entry_t) : bank_t;
+begin
+  return e / PER_BANK;
+end;
+
+function has_free(b : bank_t) : boolean;
+begin
+  return exists i : 0..PER_BANK-1 do free[b * PER_BANK + i] endexists;
+end;
+
+function lowest_free(b : bank_t) : entry_t;
+begin
+  for i := 0 to PER_BANK - 1 do
+    if free[b * PER_BANK + i] then
+      return b * PER_BANK + i;
+    end;
+  end;
+  error "no free entry";
+end;
+
+function busy(q : queue_t) : boolean;
+begin
+  return (stage1.valid & stage1.queue = q)
+       | (stage2.valid & stage2.queue = q)
+       | (stage3.valid & stage3.queue = q);
+end;
+
+function eligible(q : queue_t) : boolean;
+begin
+  return queues[q].has_head
+       & !busy(q)
+       & data_written[queues[q].head];
+end;
+
+function in_ghost_list(e : entry_t) : boolean;
+var found : boolean;
+var at : entry_t;
+var more : boolean;
+begin
+  found := false;
+  for q : queue_t do
+    more := ghost_has_head[q];
+    if more then
+      at := ghost_head[q];
+    end;
+    for step := 1 to ENTRIES do
+      if more then
+        if at = e then
+          found := true;
+        end;
+        more := ghost_has_next[at];
+        if more then
+          at := ghost_next[at];
+        end;
+      end;
+    end;
+  end;
+  return found;
+end;
+
+function awaiting_read(e : entry_t) : boolean;
+begin
+  return (stage1.valid & stage1.entry = e) | (stage2.valid & stage2.entry = e);
+end;
+
+procedure clear_stage(var stage : stage_t);
+begin
+  undefine stage;
+  stage.valid := false;
+end;
+
+procedure ghost_enqueue(q : queue_t; e : entry_t);
+begin
+  ghost_has_next[e] := false;
+  undefine ghost_next[e];
+  if ghost_has_head[q] then
+    ghost_has_next[ghost_tail[q]] := true;
+    ghost_next[ghost_tail[q]] := e;
+  else
+    ghost_has_head[q] := true;
+    ghost_head[q] := e;
+  end;
+  ghost_tail[q] := e;
+end;
+
+procedure ghost_dequeue(q : queue_t);
+var h : entry_t;
+begin
+  h := ghost_head[q];
+  if ghost_has_next[h] then
+    ghost_head[q] := ghost_next[h];
+  else
+    ghost_has_head[q] := false;
+    undefine ghost_head[q];
+    undefine ghost_tail[q];
+  end;
+  ghost_has_next[h] := false;
+  undefine ghost_next[h];
+end;
+
+
+-- START
+
+startstate
+begin
+  for e : entry_t do
+    free[e] := true;
+    data_written[e] := false;
+    word_valid[e] := false;
+    undefine word_next[e];
+    ghost_has_next[e] := false;
+    undefine ghost_next[e];
+  end;
+  for q : queue_t do
+    undefine queues[q];
+    queues[q].has_head := false;
+    queues[q].has_pending := false;
+    ghost_has_head[q] := false;
+    undefine ghost_head[q];
+    undefine ghost_tail[q];
+  end;
+  round_robin := 0;
+  undefine data_write;
+  data_write.valid := false;
+  undefine word_write;
+  word_write.valid := false;
+  clear_stage(stage1);
+  clear_stage(stage2);
+  clear_stage(stage3);
+  waiting := QUEUES;
+end;
+
+
+-- ONE CLOCK EDGE
+-- arrival: queue of a new flit entering the ingress buffer head, or none
+-- grant: queue granted at this edge, or none
+-- prefer: bank for the flit when neither bank is read at the write edge
+
+ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
+  rule "clock edge"
+    (grant = QUEUES | eligible(grant))
+  ==>
+  var next_queues : array [queue_t] of queue_regs_t;
+  var next_free : array [entry_t] of boolean;
+  var next_word_write : word_write_t;
+  var next_data_write : data_write_t;
+  var next_stage1 : stage_t;
+  var next_stage3 : stage_t;
+  var read_bank_now : bank_t;
+  var reading_now : boolean;
+  var read_bank_next : bank_t;
+  var reading_next : boolean;
+  var h : entry_t;
+  var q : queue_t;
+  var has_successor : boolean;
+  var successor : entry_t;
+  var stall : boolean;
+  var claim : boolean;
+  var flit_bank : bank_t;
+  var found : boolean;
+  var e : entry_t;
+  var pick : queue_t;
+  var consumed : array [queue_t] of boolean;
+  begin
+    next_queues := queues;
+    next_free := free;
+    undefine next_word_write;
+    next_word_write.valid := false;
+    undefine next_data_write;
+    next_data_write.valid := false;
+
+    -- BANK RULE
+    -- The grant of edge t-2 reads at edge t, and the one of edge t-1 at edge t+1.
+    reading_now := stage2.valid;
+    if reading_now then
+      read_bank_now := bank(stage2.entry);
+    end;
+    reading_next := stage1.valid;
+    if reading_next then
+      read_bank_next := bank(stage1.entry);
+    end;
+
+    -- MACRO WRITES
+    if data_write.valid then
+      if reading_now then
+        assert bank(data_write.entry) != read_bank_now "flit written in the bank being read";
+      end;
+      data_written[data_write.entry] := true;
+    end;
+    if word_write.valid then
+      if reading_now then
+        assert bank(word_write.entry) != read_bank_now "word written in the bank being read";
+      end;
+      word_valid[word_write.entry] := true;
+      word_next[word_write.entry] := word_write.next;
+    end;
+
+    -- MACRO READ, EDGE 2
+    -- The entry goes back to the bitmap here and can be allocated from the next edge.
+    next_stage3 := stage2;
+    if stage2.valid then
+      h := stage2.entry;
+      assert data_written[h] "flit read before its write";
+      next_stage3.read_valid := word_valid[h];
+      if word_valid[h] then
+        next_stage3.read_next := word_next[h];
+      else
+        undefine next_stage3.read_next;
+      end;
+      next_free[h] := true;
+    end;
+
+    -- WORD SOURCE, EDGE 3
+    for p : queue_t do
+      consumed[p] := false;
+    end;
+    if stage3.valid then
+      q := stage3.queue;
+      h := stage3.entry;
+      if !SOURCE_AT_EDGE3 & stage3.tail_at_edge1 then
+        has_successor := false;
+      elsif queues[q].has_pending & queues[q].pending = h then
+        has_successor := true;
+        successor := queues[q].tail;
+        next_queues[q].has_pending := false;
+        undefine next_queues[q].pending;
+        consumed[q] := true;
+      elsif queues[q].tail = h then
+        has_successor := false;
+      elsif WRITE_WORD_SOURCE & word_write.valid & word_write.entry = h then
+        has_successor := true;
+        successor := word_write.next;
+      else
+        assert stage3.read_valid "successor taken from a word not yet written";
+        has_successor := true;
+        successor := stage3.read_next;
+      end;
+
+      if has_successor then
+        assert ghost_has_head[q] & ghost_head[q] = successor "wrong successor";
+        next_queues[q].head := successor;
+      else
+        assert !ghost_has_head[q] "entries lost behind an emptied queue";
+        next_queues[q].has_head := false;
+        undefine next_queues[q].head;
+        if queues[q].tail = h then
+          undefine next_queues[q].tail;
+        end;
+      end;
+    end;
+
+    -- ALLOCATION
+    -- The flit sees its queue after this edge's word source, and its data and its
+    -- queue's word are written at the next edge, outside the bank read then.
+    stall := false;
+    claim := false;
+    if waiting != QUEUES then
+      q := waiting;
+      if WRITE_CLAIM & next_queues[q].has_pending then
+        if reading_next & bank(next_queues[q].pending) = read_bank_next then
+          stall := true;
+        else
+          claim := true;
+        end;
+      end;
+
+      if reading_next then
+        flit_bank := 1 - read_bank_next;
+      elsif has_free(prefer) then
+        flit_bank := prefer;
+      else
+        flit_bank := 1 - prefer;
+      end;
+      if !has_free(flit_bank) then
+        stall := true;
+      end;
+
+      if !stall then
+        e := lowest_free(flit_bank);
+        assert !awaiting_read(e) "entry reused before its read";
+        next_free[e] := false;
+        data_written[e] := false;
+        word_valid[e] := false;
+        undefine word_next[e];
+        next_data_write.valid := true;
+        next_data_write.entry := e;
+        ghost_enqueue(q, e);
+
+        if claim then
+          next_word_write.valid := true;
+          next_word_write.entry := next_queues[q].pending;
+          next_word_write.next := next_queues[q].tail;
+        end;
+        if next_queues[q].has_head then
+          next_queues[q].has_pending := true;
+          next_queues[q].pending := next_queues[q].tail;
+        else
+          next_queues[q].has_head := true;
+          next_queues[q].head := e;
+          next_queues[q].has_pending := false;
+          undefine next_queues[q].pending;
+        end;
+        next_queues[q].tail := e;
+      end;
+    end;
+
+    -- ROUND ROBIN WORD WRITE
+    -- It picks among the pending words from before this edge, less any that the
+    -- word source has just used.
+    if !next_word_write.valid then
+      found := false;
+      for offset := 0 to QUEUES - 1 do
+        pick := (round_robin + offset) % QUEUES;
+        if !found & queues[pick].has_pending & !consumed[pick] then
+          if !(reading_next & bank(queues[pick].pending) = read_bank_next) then
+            found := true;
+            next_word_write.valid := true;
+            next_word_write.entry := queues[pick].pending;
+            next_word_write.next := queues[pick].tail;
+            round_robin := (pick + 1) % QUEUES;
+            if next_queues[pick].has_pending & next_queues[pick].pending = queues[pick].pending then
+              next_queues[pick].has_pending := false;
+              undefine next_queues[pick].pending;
+            end;
+          end;
+        end;
+      end;
+    end;
+
+    -- GRANT, EDGE 0
+    clear_stage(next_stage1);
+    if grant != QUEUES then
+      assert ghost_has_head[grant] & ghost_head[grant] = queues[grant].head "grant out of order";
+      next_stage1.valid := true;
+      next_stage1.queue := grant;
+      next_stage1.entry := queues[grant].head;
+      ghost_dequeue(grant);
+    end;
+
+    -- PIPELINE
+    stage3 := next_stage3;
+    stage2 := stage1;
+    if stage2.valid & !SOURCE_AT_EDGE3 then
+      stage2.tail_at_edge1 := queues[stage2.queue].tail = stage2.entry;
+    end;
+    stage1 := next_stage1;
+    queues := next_queues;
+    free := next_free;
+    data_write := next_data_write;
+    word_write := next_word_write;
+
+    -- INGRESS
+    if !stall then
+      waiting := arrival;
+    end;
+  end;
+end;
+
+
+-- PROPERTIES
+
+invariant "every entry free, queued or awaiting its read, exactly once"
+  forall e : entry_t do
+    (free[e] ? 1 : 0) + (in_ghost_list(e) ? 1 : 0) + (awaiting_read(e) ? 1 : 0) = 1
+  endforall;
+
+invariant "pending word only behind a head and before the tail"
+  forall q : queue_t do
+    queues[q].has_pending -> (queues[q].has_head & queues[q].pending != queues[q].tail)
+  endforall;
+
+liveness "buffer drains"
+  waiting = QUEUES
+  & !stage1.valid & !stage2.valid & !stage3.valid
+  & forall q : queue_t do !ghost_has_head[q] endforall;
