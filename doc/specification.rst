@@ -91,8 +91,8 @@ withdrawn shape.
 The fakeram and fakeregfile macros are abstract models, with a LEF outline
 and a typical-only Liberty view. Every figure below that rests on them
 (macro area, access time, macro power and the drop it causes) is an estimate
-and is marked *(est.)*. Sign-off times the macros at the slow and fast corners
-from that typical view with a 10% derate.
+and is marked *(est.)*. At the slow and fast corners the constraints time the
+macros from that typical view with a 10% derate.
 
 Bank schedule
 ~~~~~~~~~~~~~
@@ -273,7 +273,8 @@ an aspect ratio of 1:1.4 (width to height).
   width = sqrt(38,600 / 1.4) = 166 um and height 232 um.
 
 The first synthesis sets the cell area, and the core follows from it by the
-same arithmetic.
+same arithmetic. The core and the bank columns below rest on the macros'
+abstract outlines, so they are estimates in the same sense.
 
 Each bank stands as two columns of four 256x64 macros, bank 0 on the west
 side and bank 1 on the east. A column is 4 x 42.0 = 168 um tall. The outer
@@ -465,8 +466,8 @@ synchronously from its domain's synchronizer. Every port handshake (each
 the synchronizer's asynchronously asserted output, so no port accepts or
 offers a transfer between a reset's assertion and the next edge. What a reset
 of each domain alone clears, and each reset's minimum length, are given in the
-section Resets of the interface document. The minimum of 16 ``clk_link``
-cycles covers both synchronizers and the two sides of the link FIFO.
+section Resets of the interface document. That minimum covers both
+synchronizers and the two sides of the link FIFO.
 
 Chains are stitched by location after global placement:
 
