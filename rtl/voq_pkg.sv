@@ -12,9 +12,11 @@ package voq_pkg;
   localparam int QUEUE_BITS = DEST_BITS + CLASS_BITS;
   localparam int FLIT_BITS = 512;
   localparam int TAG_BITS = 16;
+  localparam int SIDE_BITS = TAG_BITS + 1;       // last flag and tag of a flit
   localparam int SEQ_BITS = 12;
   localparam int ENTRY_BITS = 9;                 // 512 buffer entries in two banks
   localparam int CREDIT_BITS = 8;
+  localparam int WORD_BITS = 32;                 // link word: next entry, last flag, tag
   localparam int COUNTER_BITS = 16;
   localparam int ING_CREDITS = 8;
   localparam int GRANT_TO_FLIT = 5;
