@@ -1,0 +1,78 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/model
+MODELS := credit_protocol buffer_pipeline
+THREADS ?= 4
+TIME_LIMIT ?= 300
+
+RUMUR ?= rumur
+CC := cc
+CFLAGS := -O2 -mcx16
+
+# The credit model checks progress with its liveness property and has final
+# states with nothing left to do, so stuttering is not taken as a deadlock there.
+credit_protocol_CHECK := --deadlock-detection off
+buffer_pipeline_CHECK := --deadlock-detection stuttering
+
+# Each switch set to false must fail with this property or assertion.
+VARIANTS := \
+  credit_protocol:LIMIT_ADDS_DIFFERENCE:credit\ conserved \
+  credit_protocol:CLAMP_RETURNS:credit\ within\ its\ limit \
+  credit_protocol:ACK_RANGE_CHECK:window\ matches\ the\ flits\ in\ flight \
+  credit_protocol:WINDOW_WITHOUT_WRAP:window\ matches\ the\ flits\ in\ flight \
+  credit_protocol:CONFIG_WAITS_FOR_READY:configured\ destination\ progresses \
+  credit_protocol:RECONFIG_WHEN_QUIET:credit\ conserved \
+  buffer_pipeline:WRITE_CLAIM:successor\ taken\ from\ a\ word\ not\ yet\ written \
+  buffer_pipeline:SOURCE_AT_EDGE3:entries\ lost\ behind\ an\ emptied\ queue \
+  buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written
+
+.PHONY: all variants clean $(MODELS)
+.SECONDARY:
+all: $(MODELS)
+
+# GENERATE AND COMPILE
+$(BUILD)/%.c: %.m
+	@mkdir -p $(BUILD)
+	$(RUMUR) --threads $(THREADS) $($*_CHECK) --output $@ $<
+
+$(BUILD)/%: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+# RUN
+# A run passes only when it ends in time, finds no error and prints its state count.
+$(MODELS): %: $(BUILD)/%
+	@cd $(BUILD) && start=$$(date +%s.%N) && status=0 && \
+	timeout $(TIME_LIMIT) ./$* > $*.log 2>&1 || status=$$?; \
+	end=$$(date +%s.%N); \
+	wall=$$(awk "BEGIN { printf \"%.1f\", $$end - $$start }"); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' $*.log); \
+	if [ $$status -eq 124 ]; then echo "$*: FAIL, stopped after $(TIME_LIMIT) s"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $*.log; then \
+	  echo "$*: FAIL (exit $$status), see $(BUILD)/$*.log"; grep -m1 -A1 "error trace\|violated" $*.log; exit 1; fi; \
+	if [ -z "$$states" ]; then echo "$*: FAIL, no state count in $(BUILD)/$*.log"; exit 1; fi; \
+	echo "$*: PASS, $$states, $$wall s wall with $(THREADS) threads" | tee $*.result
+
+# FAILING RULES
+# Each switch is turned off in a copy, and the copy must fail on its own check.
+# One thread keeps the search breadth first, so each trace is a shortest one.
+variants:
+	@mkdir -p $(BUILD)
+	@failed=0; \
+	for item in $(subst \ ,@,$(VARIANTS)); do \
+	  model=$${item%%:*}; rest=$${item#*:}; switch=$${rest%%:*}; expect=$$(echo "$${rest#*:}" | tr @ ' '); \
+	  name=$${model}_$$switch; \
+	  sed "s/^\(  $$switch : \)true;/\1false;/" $$model.m > $(BUILD)/$$name.m; \
+	  if ! grep -q "^  $$switch : false;" $(BUILD)/$$name.m; then echo "$$name: FAIL, no switch"; failed=1; continue; fi; \
+	  case $$model in credit_protocol) checks="$(credit_protocol_CHECK)";; buffer_pipeline) checks="$(buffer_pipeline_CHECK)";; esac; \
+	  $(RUMUR) --quiet --threads 1 $$checks --output $(BUILD)/$$name.c $(BUILD)/$$name.m || { failed=1; continue; }; \
+	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || { failed=1; continue; }; \
+	  status=0; (cd $(BUILD) && timeout $(TIME_LIMIT) ./$$name > $$name.log 2>&1) || status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "$$expect" $(BUILD)/$$name.log; then \
+	    echo "$$name: fails as expected ($$expect), $$(sed -n 's/^[[:space:]]*\([0-9]*\) states,.*/\1 states/p' $(BUILD)/$$name.log)"; \
+	  else \
+	    echo "$$name: FAIL, expected a failure on '$$expect' (exit $$status)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(BUILD)
