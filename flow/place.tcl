@@ -1,0 +1,61 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+source $flow_dir/$level.settings.tcl
+source $flow_dir/read_libraries.tcl
+source $flow_dir/scan.tcl
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
+
+# FIRST PLACEMENT
+# A quick placement by wire length only gives the flops the places that the
+# chains are cut from.
+global_placement -density $place_density -skip_io
+
+# SCAN CHAINS
+stitch_scan_chains $block $scan_chains $sync_first_stage
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# REPAIR
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_net -connections [get_nets scan_en] > $report_dir/scan_en.rpt
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold.rpt
+report_tns > $report_dir/summary.rpt
+report_wns >> $report_dir/summary.rpt
+report_worst_slack -max >> $report_dir/summary.rpt
+report_worst_slack -min >> $report_dir/summary.rpt
+report_design_area >> $report_dir/summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_logic_depth_histogram > $report_dir/logic_depth.rpt
+
+write_db $report_dir/$design.odb
+write_def $report_dir/$design.def
+write_verilog $report_dir/$design.v

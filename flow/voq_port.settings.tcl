@@ -1,0 +1,42 @@
+# FLOORPLAN
+set design              voq_port
+set level_macros        {fakeram_256x64 fakeram7_256x32}
+
+set core_utilization    0.62
+set core_aspect         1.4
+set core_margin_x       1.08
+set core_margin_y       2.16
+set macro_halo          2.0
+set bank_channel        14.0
+set macro_pitch_y       43.2
+set channel_density     50
+
+# PINS
+set pin_layer           M5
+set pin_edges {
+  ing_*   top
+  cfg_*   top
+  stat_*  top
+  mac_*   bottom
+  lnk_*   bottom
+  clk_*   bottom
+  rst_*   bottom
+  scan_*  bottom
+}
+
+# TAPS AND GRID
+set tap_distance        25
+set supply_pin_layer    M6
+
+# ROUTING
+set min_routing_layer   M1
+set max_routing_layer   M6
+set min_signal_layer    M2
+
+# SCAN
+set scan_chains         8
+# first flop of each reset and bit synchronizer
+set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
+
+# PLACEMENT
+set place_density       0.70

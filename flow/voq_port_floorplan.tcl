@@ -1,0 +1,158 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/voq_port.settings.tcl
+source $flow_dir/read_libraries.tcl
+read_verilog $::env(NETLIST)
+link_design $design
+source $flow_dir/floorplan_procs.tcl
+source $flow_dir/scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# CORE SIZE
+# The core is sized from the netlist: cells and macros over the core at the
+# starting utilization, width to height 1:1.4. The width is kept to whole
+# sites and the height to whole 2.16 um steps, the common multiple of the row
+# height and the M4 pitch, so that every macro slot is on both grids.
+set design_area [design_area_um2 $block]
+set core_width [expr {sqrt($design_area / $core_utilization / $core_aspect)}]
+set core_height [expr {$core_width * $core_aspect}]
+set core_width [snap_up $core_width 0.054]
+set core_height [snap_up $core_height 2.16]
+set core_llx $core_margin_x
+set core_lly $core_margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $core_margin_x}]
+set die_ury [expr {$core_ury + $core_margin_y}]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, netlist area %.1f um2" \
+  $core_width $core_height $die_urx $die_ury $design_area]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# FLIT BANKS
+# Each bank is two columns of four data macros with the link macro at the
+# south end of the inner column. Bank 0 is mirrored so that both banks face
+# their pins (left edge, M4) toward the centre. Slices run west to east in
+# bit order, so slices 0 to 3 are the west column of either bank.
+set data_macros [find_macros $block fakeram_256x64 {g_bank\[(\d)\]\.g_slice\[(\d)\]}]
+set link_macros [find_macros $block fakeram7_256x32 {g_bank\[(\d)\]\.u_link}]
+set data_count [expr {[llength $data_macros] / 3}]
+set link_count [expr {[llength $link_macros] / 2}]
+if {$data_count != 16 || $link_count != 2} {
+  error "expected 16 data and 2 link macros, found $data_count and $link_count"
+}
+set data_width 16.72
+set link_width 8.36
+set macro_height 42.0
+
+set bank_x(0,outer) $core_llx
+set bank_x(0,inner) [expr {$core_llx + $data_width + $bank_channel}]
+set bank_x(1,outer) [expr {$core_urx - $data_width}]
+set bank_x(1,inner) [expr {$core_urx - 2 * $data_width - $bank_channel}]
+set bank_orient(0) MY
+set bank_orient(1) R0
+
+foreach {inst bank slice} $data_macros {
+  set column_slice [expr {$slice % 4}]
+  set west [expr {$slice < 4}]
+  set column [expr {($bank == 0) == $west ? "outer" : "inner"}]
+  # slot 0 is the link macro's, slices fill slots 1 to 4 from the north
+  set slot [expr {4 - $column_slice}]
+  set y [expr {$core_lly + $slot * $macro_pitch_y}]
+  place_macro -macro_name [$inst getName] -location [list $bank_x($bank,$column) $y] \
+    -orientation $bank_orient($bank)
+}
+foreach {inst bank} $link_macros {
+  set x $bank_x($bank,inner)
+  if {$bank == 0} {
+    set x [expr {$x + $data_width - $link_width}]
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $core_lly] \
+    -orientation $bank_orient($bank)
+}
+
+set stack_top [expr {$core_lly + 4 * $macro_pitch_y + $macro_height}]
+set north_gap [expr {$core_ury - $stack_top}]
+if {$north_gap < 14.0} {
+  error [format "only %.2f um of rows above the macro columns, taps need 14" $north_gap]
+}
+
+# CHANNEL BLOCKAGES
+# The bank channels keep half their rows free for the outer column's pin
+# buffers, hold buffers and the read registers. The blockage stops short of
+# the end caps that the tap step puts at the ends of the channel's rows.
+foreach bank {0 1} {
+  if {$bank == 0} {
+    set x0 [expr {$bank_x(0,outer) + $data_width}]
+  } else {
+    set x0 [expr {$bank_x(1,inner) + $data_width}]
+  }
+  set x1 [expr {$x0 + $bank_channel - $macro_halo - 0.216}]
+  set x0 [expr {$x0 + $macro_halo + 0.216}]
+  create_blockage -region [list $x0 [expr {$core_lly + $macro_pitch_y}] $x1 $stack_top] \
+    -max_density $channel_density
+}
+
+# TAPS
+# Rows within the halo of a macro are cut. The cutter gives no taps to row
+# pieces narrower than 14 um, so the bank channels get theirs by script.
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+fill_tap_gaps $block TAPCELL_ASAP7_75t_R $tap_distance
+
+# PINS
+set pin_step 0.096
+set core_mid [expr {($core_llx + $core_urx) / 2.0}]
+set north_pins [concat \
+  [bus_bits cfg_valid cfg_skip cfg_addr cfg_data cfg_ready] \
+  [bus_bits ing_valid ing_dest ing_class ing_last ing_tag] \
+  [bus_bits ing_data] \
+  [bus_bits ing_credit stat_valid stat_queue stat_flush_count stat_cap_count \
+    stat_clamp_count stat_ack_count]]
+set ing_first [lsearch -exact $north_pins {ing_data[0]}]
+set ing_middle [expr {$ing_first + 256}]
+place_pin_row $north_pins top $pin_layer $pin_step $core_mid $ing_middle
+
+# Clocks sit at the centre of the south edge, between the halves of the
+# MAC data bus, where the top's trunk ends.
+set south_pins [concat \
+  [bus_bits scan_in scan_mode rst_core_n rst_link_n lnk_valid lnk_data] \
+  [bus_bits mac_data] \
+  [bus_bits mac_valid mac_ready mac_dest mac_class mac_last mac_tag mac_seq scan_en scan_out]]
+set mac_first [lsearch -exact $south_pins {mac_data[0]}]
+set south_pins [linsert $south_pins [expr {$mac_first + 256}] clk_core clk_link]
+place_pin_row $south_pins bottom $pin_layer $pin_step $core_mid [expr {$mac_first + 257}]
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The core's M5 straps run over the macros and take their M4 rails.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
+add_pdn_connect -grid sram -layers {M4 M5}
+pdngen
+
+# ROUTING LAYERS
+set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
+
+# SCAN FLOPS
+swap_scan_flops $block scan_en $sync_first_stage
+
+write_db $::env(STAGE_DIR)/$design.odb
+write_def $::env(STAGE_DIR)/$design.def
+report_design_area
