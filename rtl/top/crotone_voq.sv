@@ -281,6 +281,9 @@ module crotone_voq
 
   // SCAN
   // The top's own chains 0 to 3 are stitched after placement.
+  logic [3:0] unused_scan;
+
+  assign unused_scan = scan_in[3:0];
   assign scan_out[3:0] = '0;
 
   // PARTITIONS
