@@ -1,0 +1,845 @@
+module crotone_voq_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import voq_ref_model_pkg::*;
+
+  // CLOCKS AND RESETS
+  real core_period;
+  real link_period;
+  real link_phase;
+  logic clk_core;
+  logic clk_link;
+  logic rst_core_n;
+  logic rst_link_n;
+
+  // NOC CHANNELS
+  logic [3:0]   noc_valid;
+  wire  [3:0]   noc_ready;
+  logic [63:0]  noc_header [4];
+  logic [511:0] noc_data [4];
+  wire          rsp_valid;
+  wire  [15:0]  rsp_tag;
+  wire  [63:0]  rsp_data;
+
+  // MAC AND LINK PORTS
+  wire  [3:0]   mac_valid;
+  logic [3:0]   mac_ready;
+  wire  [511:0] mac_data [4];
+  wire  [4:0]   mac_dest [4];
+  wire  [1:0]   mac_class [4];
+  wire  [3:0]   mac_last;
+  wire  [15:0]  mac_tag [4];
+  wire  [11:0]  mac_seq [4];
+  logic [3:0]   lnk_valid;
+  logic [63:0]  lnk_data [4];
+  wire  [35:0]  scan_out;
+
+  crotone_voq dut (
+    .clk_core      (clk_core),
+    .clk_link      (clk_link),
+    .rst_core_n    (rst_core_n),
+    .rst_link_n    (rst_link_n),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       (36'd0),
+    .scan_out      (scan_out),
+    .noc0_valid    (noc_valid[0]),
+    .noc0_ready    (noc_ready[0]),
+    .noc0_header   (noc_header[0]),
+    .noc0_data     (noc_data[0]),
+    .noc1_valid    (noc_valid[1]),
+    .noc1_ready    (noc_ready[1]),
+    .noc1_header   (noc_header[1]),
+    .noc1_data     (noc_data[1]),
+    .noc2_valid    (noc_valid[2]),
+    .noc2_ready    (noc_ready[2]),
+    .noc2_header   (noc_header[2]),
+    .noc2_data     (noc_data[2]),
+    .noc3_valid    (noc_valid[3]),
+    .noc3_ready    (noc_ready[3]),
+    .noc3_header   (noc_header[3]),
+    .noc3_data     (noc_data[3]),
+    .noc_rsp_valid (rsp_valid),
+    .noc_rsp_tag   (rsp_tag),
+    .noc_rsp_data  (rsp_data),
+    .mac0_valid    (mac_valid[0]),
+    .mac0_ready    (mac_ready[0]),
+    .mac0_data     (mac_data[0]),
+    .mac0_dest     (mac_dest[0]),
+    .mac0_class    (mac_class[0]),
+    .mac0_last     (mac_last[0]),
+    .mac0_tag      (mac_tag[0]),
+    .mac0_seq      (mac_seq[0]),
+    .mac1_valid    (mac_valid[1]),
+    .mac1_ready    (mac_ready[1]),
+    .mac1_data     (mac_data[1]),
+    .mac1_dest     (mac_dest[1]),
+    .mac1_class    (mac_class[1]),
+    .mac1_last     (mac_last[1]),
+    .mac1_tag      (mac_tag[1]),
+    .mac1_seq      (mac_seq[1]),
+    .mac2_valid    (mac_valid[2]),
+    .mac2_ready    (mac_ready[2]),
+    .mac2_data     (mac_data[2]),
+    .mac2_dest     (mac_dest[2]),
+    .mac2_class    (mac_class[2]),
+    .mac2_last     (mac_last[2]),
+    .mac2_tag      (mac_tag[2]),
+    .mac2_seq      (mac_seq[2]),
+    .mac3_valid    (mac_valid[3]),
+    .mac3_ready    (mac_ready[3]),
+    .mac3_data     (mac_data[3]),
+    .mac3_dest     (mac_dest[3]),
+    .mac3_class    (mac_class[3]),
+    .mac3_last     (mac_last[3]),
+    .mac3_tag      (mac_tag[3]),
+    .mac3_seq      (mac_seq[3]),
+    .lnk0_valid    (lnk_valid[0]),
+    .lnk0_data     (lnk_data[0]),
+    .lnk1_valid    (lnk_valid[1]),
+    .lnk1_data     (lnk_data[1]),
+    .lnk2_valid    (lnk_valid[2]),
+    .lnk2_data     (lnk_data[2]),
+    .lnk3_valid    (lnk_valid[3]),
+    .lnk3_data     (lnk_data[3])
+  );
+
+  // ENVIRONMENT
+  typedef struct {
+    int kind;
+    int id;
+    int dest;
+    int cls;
+    bit last;
+    logic [15:0] tag;
+    int target;
+    int addr;
+    logic [31:0] value;
+    int port;
+  } packet_t;
+
+  localparam int GEN_NONE = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_RANDOM = 2;
+  localparam int GEN_LIST = 3;
+
+  voq_ref_model model;
+  voq_random random;
+  string test_name;
+  int seed;
+  bit started;
+  bit stop_on_error;
+  int bench_errors;
+  real watchdog_ns;
+
+  longint edge_count;
+  event ticked;
+  bit hs_pending [4];
+  longint hs_edge [4];
+  bit ready_sampled [4];
+  packet_t channel_queue [4][$];
+
+  // monitors
+  longint flit_count [4];
+  longint last_flit_edge [4];
+  int last_flit_id [4];
+  logic [63:0] answers [int];
+  longint answer_edges [int];
+  int next_tag;
+  longint core_release_edge;
+  bit sweep_check;
+  longint first_ready_edge;
+  int max_stat_latency;
+
+  // traffic
+  int gen_mode;
+  logic [3:0] gen_channels;
+  int gen_count [4];
+  int gen_queues [$];
+  int stat_every;
+  longint rotate_base;
+  longint measure_start;
+  longint measure_end;
+  longint measured [4];
+  longint offered [4];
+
+  // peer
+  bit peer_returns [4];
+  bit peer_acks [4];
+  int pending_return [4][QUEUES];
+  int ack_next [4][DESTS];
+  int ack_done [4][DESTS];
+  int return_pointer [4];
+  int ack_pointer [4];
+  bit prefer_ack [4];
+  logic [63:0] link_forced [4][$];
+  longint link_edges;
+  longint link_dropped;
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    $display("ERROR bench: edge %0d: %s", edge_count, text);
+    if (stop_on_error) $error("bench stopped at the first error");
+  endfunction
+
+  // CLOCKS
+  initial begin
+    clk_core = 1'b0;
+    wait (started);
+    forever #(core_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_link = 1'b0;
+    wait (started);
+    #(link_phase);
+    forever #(link_period / 2.0) clk_link = ~clk_link;
+  end
+
+  initial begin
+    wait (started);
+    #(watchdog_ns);
+    $display("ERROR bench: watchdog at %0.1f ns in test %s", watchdog_ns, test_name);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // EDGE SAMPLING
+  // Inputs are driven after each falling edge; the rising edge sees what the design samples.
+  always @(posedge clk_core) begin
+    edge_count++;
+    for (int p = 0; p < 4; p++) begin
+      ready_sampled[p] = mac_ready[p];
+      if (started) model.mac_ready(p, edge_count, mac_ready[p]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      if (noc_valid[c] === 1'b1 && noc_ready[c] === 1'b1) begin
+        hs_pending[c] = 1'b1;
+        hs_edge[c] = edge_count;
+        if (edge_count > measure_start && edge_count <= measure_end) offered[c]++;
+      end
+    end
+  end
+
+  always @(posedge clk_link) begin
+    bit taken;
+    if (started) begin
+      link_edges++;
+      taken = model.link_edge(rst_core_n === 1'b1 && rst_link_n === 1'b1);
+      for (int p = 0; p < 4; p++) begin
+        if (lnk_valid[p]) begin
+          if (taken) model.link_update(p, lnk_data[p], edge_count);
+          else link_dropped++;
+        end
+      end
+    end
+  end
+
+  always @(negedge clk_core) begin
+    if (started && edge_count > 0) begin
+      tick();
+      -> ticked;
+    end
+  end
+
+  always @(negedge clk_link) begin
+    if (started) peer_drive();
+  end
+
+  // HANDSHAKES
+  function automatic void take_handshakes();
+    for (int c = 0; c < 4; c++) begin
+      packet_t packet;
+      if (!hs_pending[c]) continue;
+      hs_pending[c] = 1'b0;
+      if (channel_queue[c].size() == 0) begin
+        bench_fail($sformatf("channel %0d handshake with nothing offered", c));
+        continue;
+      end
+      packet = channel_queue[c].pop_front();
+      case (packet.kind)
+        KIND_DATA: model.send_data(packet.id, c, packet.dest, packet.cls, packet.last, packet.tag, hs_edge[c]);
+        KIND_CONFIG: model.send_config(c, packet.target, packet.addr, packet.value, hs_edge[c]);
+        KIND_STAT: model.send_stat(c, packet.port, packet.addr, packet.tag, hs_edge[c]);
+        default: model.send_reserved(c, hs_edge[c]);
+      endcase
+    end
+  endfunction
+
+  function automatic logic [63:0] header_of(packet_t packet);
+    case (packet.kind)
+      KIND_DATA: return data_header(packet.dest, packet.cls, packet.last, packet.tag);
+      KIND_CONFIG: return config_header(packet.target, packet.addr, packet.value);
+      KIND_STAT: return stat_header(packet.port, packet.addr, packet.tag);
+      default: return {2'b11, 30'd0, packet.tag, 16'd0};
+    endcase
+  endfunction
+
+  // PER CYCLE
+  function automatic void tick();
+    // outputs held low in core reset, from the moment it falls
+    if (rst_core_n !== 1'b1) begin
+      if (noc_ready !== 4'b0 || mac_valid !== 4'b0 || rsp_valid !== 1'b0) begin
+        bench_fail($sformatf("core reset low but noc ready %b mac valid %b rsp valid %b", noc_ready, mac_valid,
+                             rsp_valid));
+      end
+    end else begin
+      if ($isunknown(noc_ready) || $isunknown(mac_valid) || $isunknown(rsp_valid)) begin
+        bench_fail($sformatf("unknown handshake output: noc ready %b mac valid %b rsp valid %b", noc_ready,
+                             mac_valid, rsp_valid));
+      end
+      if (sweep_check && noc_ready != 4'b0) begin
+        sweep_check = 1'b0;
+        first_ready_edge = edge_count;
+        if (edge_count - core_release_edge < STAT_SWEEP) begin
+          bench_fail($sformatf("nocI_ready high %0d cycles after the core reset, before the statistics sweep",
+                               edge_count - core_release_edge));
+        end
+      end
+    end
+
+    take_handshakes();
+
+    for (int p = 0; p < 4; p++) begin
+      if (mac_valid[p] === 1'b1) begin
+        model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], mac_seq[p], mac_data[p],
+                       ready_sampled[p]);
+        flit_count[p]++;
+        last_flit_edge[p] = edge_count;
+        last_flit_id[p] = int'(mac_data[p][31:0]);
+        if (edge_count > measure_start && edge_count <= measure_end) measured[p]++;
+        peer_receive(p, mac_dest[p], mac_class[p], mac_seq[p]);
+      end
+    end
+
+    if (rsp_valid === 1'b1) begin
+      model.stat_answer(rsp_tag, rsp_data, edge_count);
+      answers[rsp_tag] = rsp_data;
+      answer_edges[rsp_tag] = edge_count;
+    end
+
+    model.tick(edge_count);
+    generate_traffic();
+
+    for (int c = 0; c < 4; c++) begin
+      if (channel_queue[c].size() > 0) begin
+        packet_t packet;
+        packet = channel_queue[c][0];
+        noc_valid[c] = 1'b1;
+        noc_header[c] = header_of(packet);
+        noc_data[c] = packet.kind == KIND_DATA ? payload_of(packet.id) : {16{packet.id[31:0] ^ 32'h5a5a_0000}};
+      end else begin
+        noc_valid[c] = 1'b0;
+      end
+    end
+  endfunction
+
+  // TRAFFIC
+  function automatic packet_t data_packet(int dest, int cls);
+    packet_t packet;
+    packet.kind = KIND_DATA;
+    packet.id = model.new_flit_id();
+    packet.dest = dest;
+    packet.cls = cls;
+    packet.last = random.below(4) == 0;
+    packet.tag = 16'(random.next());
+    return packet;
+  endfunction
+
+  function automatic void push_data(int channel, int dest, int cls);
+    channel_queue[channel].push_back(data_packet(dest, cls));
+  endfunction
+
+  function automatic void push_config(int channel, int target, int addr, int value);
+    packet_t packet;
+    packet.kind = KIND_CONFIG;
+    packet.id = 0;
+    packet.target = target;
+    packet.addr = addr;
+    packet.value = value;
+    channel_queue[channel].push_back(packet);
+  endfunction
+
+  function automatic int push_stat(int channel, int port, int addr);
+    packet_t packet;
+    packet.kind = KIND_STAT;
+    packet.id = 0;
+    packet.port = port;
+    packet.addr = addr;
+    packet.tag = 16'(next_tag);
+    next_tag = (next_tag + 1) % 65536;
+    channel_queue[channel].push_back(packet);
+    return int'(packet.tag);
+  endfunction
+
+  function automatic void push_reserved(int channel);
+    packet_t packet;
+    packet.kind = KIND_RESERVED;
+    packet.id = 0;
+    packet.tag = 16'(random.next());
+    channel_queue[channel].push_back(packet);
+  endfunction
+
+  // Destinations that the current plane enables steer to a plane.
+  function automatic int dest_on_plane(int plane);
+    int list[$];
+    for (int d = 0; d < DESTS; d++) begin
+      if (plane_of(d, 4'(model.current_plane_enable())) == plane) list.push_back(d);
+    end
+    if (list.size() == 0) return random.below(DESTS);
+    return list[random.below(list.size())];
+  endfunction
+
+  function automatic void generate_traffic();
+    if (gen_mode == GEN_NONE) return;
+    for (int c = 0; c < 4; c++) begin
+      if (!gen_channels[c]) continue;
+      while (channel_queue[c].size() < 2) begin
+        if (stat_every > 0 && random.below(stat_every) == 0) begin
+          int port;
+          int addr;
+          port = random.below(4);
+          addr = random.below(4) == 0 ? STAT_DECODE + random.below(6) : random.below(QUEUES);
+          void'(push_stat(c, port, addr));
+          continue;
+        end
+        case (gen_mode)
+          GEN_WORKLOAD: begin
+            int plane;
+            plane = int'((c + (edge_count - rotate_base) / 64) % 4);
+            push_data(c, dest_on_plane(plane), random.below(CLASSES));
+          end
+          GEN_RANDOM: push_data(c, random.below(DESTS), random.below(CLASSES));
+          default: begin
+            int q;
+            q = gen_queues[random.below(gen_queues.size())];
+            push_data(c, q / CLASSES, q % CLASSES);
+          end
+        endcase
+        gen_count[c]++;
+      end
+    end
+  endfunction
+
+  // PEER
+  function automatic void peer_receive(int p, int dest, int cls, int seq);
+    pending_return[p][dest * CLASSES + cls]++;
+    ack_next[p][dest] = (seq + 1) % SEQ_MOD;
+  endfunction
+
+  function automatic void peer_reset(int p);
+    for (int q = 0; q < QUEUES; q++) pending_return[p][q] = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      ack_next[p][d] = 0;
+      ack_done[p][d] = 0;
+    end
+    link_forced[p].delete();
+  endfunction
+
+  function automatic bit peer_ack(int p);
+    for (int i = 0; i < DESTS; i++) begin
+      int d;
+      d = (ack_pointer[p] + i) % DESTS;
+      if (ack_next[p][d] != ack_done[p][d]) begin
+        lnk_valid[p] = 1'b1;
+        lnk_data[p] = ack_update(d, ack_next[p][d]);
+        ack_done[p][d] = ack_next[p][d];
+        ack_pointer[p] = (d + 1) % DESTS;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic bit peer_return(int p);
+    for (int i = 0; i < QUEUES; i++) begin
+      int q;
+      int count;
+      q = (return_pointer[p] + i) % QUEUES;
+      if (pending_return[p][q] > 0) begin
+        count = pending_return[p][q] > 255 ? 255 : pending_return[p][q];
+        lnk_valid[p] = 1'b1;
+        lnk_data[p] = credit_update(q / CLASSES, q % CLASSES, count);
+        pending_return[p][q] -= count;
+        return_pointer[p] = (q + 1) % QUEUES;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void peer_drive();
+    for (int p = 0; p < 4; p++) begin
+      bit sent;
+      lnk_valid[p] = 1'b0;
+      lnk_data[p] = '0;
+      if (link_forced[p].size() > 0) begin
+        lnk_valid[p] = 1'b1;
+        lnk_data[p] = link_forced[p].pop_front();
+        continue;
+      end
+      if (rst_core_n !== 1'b1 || rst_link_n !== 1'b1) continue;
+      sent = 0;
+      if (peer_acks[p] && prefer_ack[p]) sent = peer_ack(p);
+      if (!sent && peer_returns[p]) sent = peer_return(p);
+      if (!sent && peer_acks[p]) sent = peer_ack(p);
+      prefer_ack[p] = !prefer_ack[p];
+    end
+  endfunction
+
+  function automatic void peer_enable(bit returns, bit acks);
+    for (int p = 0; p < 4; p++) begin
+      peer_returns[p] = returns;
+      peer_acks[p] = acks;
+    end
+  endfunction
+
+  // WAITING
+  task automatic cycles(int count);
+    repeat (count) @(ticked);
+  endtask
+
+  task automatic wait_channels(int limit = 4000);
+    int waited;
+    waited = 0;
+    while (channel_queue[0].size() + channel_queue[1].size() + channel_queue[2].size() + channel_queue[3].size() > 0) begin
+      @(ticked);
+      waited++;
+      if (waited == limit) begin
+        bench_fail($sformatf("channels still hold %0d %0d %0d %0d packets after %0d cycles",
+                             channel_queue[0].size(), channel_queue[1].size(), channel_queue[2].size(),
+                             channel_queue[3].size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answer(int tag, output logic [63:0] value);
+    int waited;
+    waited = 0;
+    while (!answers.exists(tag)) begin
+      @(ticked);
+      waited++;
+      if (waited == 2000) begin
+        bench_fail($sformatf("no answer to statistics read %0d", tag));
+        value = '1;
+        return;
+      end
+    end
+    value = answers[tag];
+  endtask
+
+  task automatic read_stat(int channel, int port, int addr, output logic [63:0] value);
+    int tag;
+    tag = push_stat(channel, port, addr);
+    wait_answer(tag, value);
+  endtask
+
+  // Flits that may still leave are waited for, up to a limit.
+  task automatic drain(int limit = 3000);
+    int waited;
+    gen_mode = GEN_NONE;
+    wait_channels(limit);
+    waited = 0;
+    while (model.deliverable_left() > 0 && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    cycles(40);
+    if (model.deliverable_left() > 0) begin
+      bench_fail($sformatf("%0d flits not delivered %0d cycles after the traffic stopped", model.deliverable_left(),
+                           limit));
+    end
+  endtask
+
+  // CONFIGURATION
+  // Writes are spread over the four channels; the partitions only need their own destinations.
+  task automatic configure(int limit, int window, bit every_partition = 0, bit settle = 1);
+    int channel;
+    logic [3:0] enables;
+    channel = 0;
+    enables = 4'(model.current_plane_enable());
+    for (int d = 0; d < DESTS; d++) begin
+      push_config(channel, TARGET_TOP, ADDR_DEST_ENABLE + d, 1);
+      channel = (channel + 1) % 4;
+      for (int p = 0; p < 4; p++) begin
+        if (!every_partition && plane_of(d, enables) != p) continue;
+        push_config(channel, p, ADDR_WINDOW_SIZE + d, window);
+        channel = (channel + 1) % 4;
+        for (int c = 0; c < CLASSES; c++) begin
+          push_config(channel, p, ADDR_CREDIT_LIMIT + d * CLASSES + c, limit);
+          channel = (channel + 1) % 4;
+        end
+      end
+    end
+    wait_channels();
+    if (settle) cycles(model.cfg_settle + 2);
+  endtask
+
+  task automatic write_config(int channel, int target, int addr, int value, bit settle = 1);
+    push_config(channel, target, addr, value);
+    wait_channels();
+    if (settle) cycles(model.cfg_settle + 2);
+  endtask
+
+  // RESETS
+  // Each reset is asserted between two rising edges of clk_core and held for the given clk_link cycles.
+  task automatic assert_core_reset(real offset_ns = 0.2);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    take_handshakes();
+    model.core_reset(edge_count);
+    for (int p = 0; p < 4; p++) peer_reset(p);
+    #(0.001);
+    if (noc_ready !== 4'b0 || mac_valid !== 4'b0 || rsp_valid !== 1'b0) begin
+      bench_fail($sformatf("core reset asserted, 1 ps later noc ready %b mac valid %b rsp valid %b", noc_ready,
+                           mac_valid, rsp_valid));
+    end
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n = 1'b1;
+    model.core_release(edge_count);
+    core_release_edge = edge_count;
+    sweep_check = 1'b1;
+  endtask
+
+  task automatic assert_link_reset(real offset_ns = 0.2);
+    #(offset_ns);
+    rst_link_n = 1'b0;
+    model.link_reset(edge_count);
+    for (int p = 0; p < 4; p++) peer_reset(p);
+  endtask
+
+  task automatic release_link_reset();
+    rst_link_n = 1'b1;
+    model.link_release(edge_count);
+    model.link_cfg_open(edge_count);
+  endtask
+
+  task automatic core_reset(int link_cycles = 16);
+    @(ticked);
+    assert_core_reset();
+    repeat (link_cycles) @(posedge clk_link);
+    #(0.1);
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  task automatic link_reset(int link_cycles = 16);
+    @(ticked);
+    assert_link_reset();
+    repeat (link_cycles) @(posedge clk_link);
+    #(0.1);
+    release_link_reset();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (noc_ready !== 4'b1111) begin
+      @(ticked);
+      waited++;
+      if (waited == 1000) begin
+        bench_fail("nocI_ready not high 1000 cycles after the core reset");
+        return;
+      end
+    end
+  endtask
+
+  // END OF A RUN
+  task automatic read_counters();
+    int tags[$];
+    logic [63:0] value;
+    for (int p = 0; p < 4; p++) begin
+      for (int addr = STAT_DECODE; addr <= STAT_ACK; addr++) tags.push_back(push_stat(p, p, addr));
+    end
+    foreach (tags[i]) wait_answer(tags[i], value);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    model.resolve(edge_count);
+    read_counters();
+    cycles(30);
+    model.check_discard_total();
+    model.summary();
+    $display("FIGURE cycles %0d", edge_count);
+    $display("link edges %0d, updates dropped at resets %0d", link_edges, link_dropped);
+    if (model.errors + bench_errors > 0) begin
+      $display("test %s: %0d model errors, %0d bench errors", test_name, model.errors, bench_errors);
+      $error("test %s failed", test_name);
+      $display("BENCH FAIL");
+    end else begin
+      $display("test %s passed", test_name);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // START
+  task automatic start_run();
+    mac_ready = 4'b1111;
+    noc_valid = 4'b0;
+    lnk_valid = 4'b0;
+    for (int c = 0; c < 4; c++) begin
+      noc_header[c] = '0;
+      noc_data[c] = '0;
+      lnk_data[c] = '0;
+    end
+    rst_core_n = 1'b0;
+    rst_link_n = 1'b0;
+    started = 1'b1;
+    repeat (20) @(posedge clk_link);
+    #(0.3);
+    rst_link_n = 1'b1;
+    rst_core_n = 1'b1;
+    model.core_release(edge_count);
+    model.link_release(edge_count);
+    core_release_edge = edge_count;
+    sweep_check = 1'b1;
+    wait_ready();
+  endtask
+
+
+  // TESTS
+  localparam int WORKLOAD_WARMUP = 300;
+  localparam int WORKLOAD_CYCLES = 2400;
+
+  function automatic int push_flit(int channel, int dest, int cls);
+    packet_t packet;
+    packet = data_packet(dest, cls);
+    channel_queue[channel].push_back(packet);
+    return packet.id;
+  endfunction
+
+  function automatic bit flit_seen(int id);
+    return model.flits.exists(id) && model.flits[id].seen;
+  endfunction
+
+  task automatic wait_flit(int id, int limit = 200);
+    int waited;
+    waited = 0;
+    while (!flit_seen(id) && waited < limit) begin
+      @(ticked);
+      waited++;
+    end
+    if (!flit_seen(id)) bench_fail($sformatf("flit %0d not seen within %0d cycles", id, limit));
+  endtask
+
+  task automatic measure_rate(string figure);
+    real lowest;
+    real rate;
+    for (int p = 0; p < 4; p++) begin
+      measured[p] = 0;
+      offered[p] = 0;
+    end
+    measure_start = edge_count + WORKLOAD_WARMUP;
+    measure_end = measure_start + WORKLOAD_CYCLES;
+    while (edge_count < measure_end) @(ticked);
+    lowest = 1.0;
+    for (int p = 0; p < 4; p++) begin
+      rate = real'(measured[p]) / real'(WORKLOAD_CYCLES);
+      $display("port %0d: %0d flits in %0d cycles, %0.4f per cycle; channel %0d took %0d packets", p, measured[p],
+               WORKLOAD_CYCLES, rate, p, offered[p]);
+      if (rate < lowest) lowest = rate;
+    end
+    $display("FIGURE %s %0.4f", figure, lowest);
+  endtask
+
+  // Rate workload: the four channels on four planes, the permutation rotating every 64 cycles, which is
+  // 64 flits of a channel at the offered rate. Rotating on each channel's own count lets the channels drift
+  // into the same plane and measures head-of-line blocking instead of the ports.
+  task automatic test_workload();
+    configure(32, 2048);
+    peer_enable(1, 1);
+    gen_channels = 4'b1111;
+    if (!$value$plusargs("stat_every=%d", stat_every)) stat_every = 96;
+    rotate_base = edge_count;
+    gen_mode = GEN_WORKLOAD;
+    measure_rate("port_rate");
+    stat_every = 0;
+    gen_mode = GEN_NONE;
+    $display("FIGURE stat_read_latency_max %0d", model.max_stat_latency);
+    $display("activity window: the whole run, from 0 ns to the end of the run");
+  endtask
+
+  task automatic test_random();
+    configure(32, 2048);
+    peer_enable(1, 1);
+    gen_channels = 4'b1111;
+    stat_every = 0;
+    gen_mode = GEN_RANDOM;
+    measure_rate("random_port_rate");
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Latencies without contention, from a rise of macI_ready and from the NoC handshake.
+  task automatic test_latency();
+    int grant_to_flit;
+    int ingress_to_eligible;
+    configure(32, 2048);
+    peer_enable(1, 1);
+    grant_to_flit = 0;
+    for (int p = 0; p < 4; p++) begin
+      int id;
+      longint rise;
+      int figure;
+      mac_ready[p] = 1'b0;
+      cycles(12);
+      id = push_flit(p, dest_on_plane(p), random.below(CLASSES));
+      cycles(40);
+      mac_ready[p] = 1'b1;
+      rise = edge_count + 1;
+      wait_flit(id);
+      figure = int'(model.flits[id].seen_edge - rise) - READY_TO_GRANT;
+      $display("port %0d: ready sampled high at edge %0d, flit at edge %0d", p, rise, model.flits[id].seen_edge);
+      if (figure > grant_to_flit) grant_to_flit = figure;
+    end
+    ingress_to_eligible = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int id;
+      int channel;
+      int figure;
+      channel = trial % 4;
+      cycles(20);
+      id = push_flit(channel, dest_on_plane((trial + trial / 4) % 4), random.below(CLASSES));
+      wait_flit(id);
+      figure = int'(model.flits[id].seen_edge - model.flits[id].send_edge) - 1 - grant_to_flit;
+      $display("channel %0d: handshake at edge %0d, flit at edge %0d", channel, model.flits[id].send_edge,
+               model.flits[id].seen_edge);
+      if (figure > ingress_to_eligible) ingress_to_eligible = figure;
+    end
+    $display("FIGURE grant_to_flit_cycles %0d", grant_to_flit);
+    $display("FIGURE ingress_to_eligible_cycles %0d", ingress_to_eligible);
+    if (grant_to_flit > 6) bench_fail($sformatf("grant to flit %0d cycles, limit 6", grant_to_flit));
+    if (ingress_to_eligible > 8) bench_fail($sformatf("ingress to eligible %0d cycles, limit 8", ingress_to_eligible));
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8696;
+    if (!$value$plusargs("link_period_ns=%f", link_period)) link_period = 1.1035;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    stop_on_error = $test$plusargs("stop_on_error");
+    // an offset that is no multiple of 100 fs keeps the two clocks' edges apart
+    link_phase = 0.217313;
+    watchdog_ns = 40000.0;
+    model = new();
+    random = new(longint'(seed));
+    $display("test %s, seed %0d, clk_core %0.4f ns, clk_link %0.4f ns", test_name, seed, core_period, link_period);
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "latency": test_latency();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+
+endmodule
