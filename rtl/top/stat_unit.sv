@@ -209,22 +209,23 @@ module stat_unit
   end
 
   // DISCARD COUNTERS
+  // Discards are registered as they come and summed one cycle later, to keep the
+  // channels' removal logic short.
   logic [CHANNELS-1:0]     decode_seen;
-  logic [2:0]              stall_seen [PORTS];
+  logic [PORTS-1:0]        stall_seen [CHANNELS];
   logic [COUNTER_BITS-1:0] decode_count [CHANNELS];
   logic [COUNTER_BITS-1:0] stall_count [PORTS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       decode_seen <= '0;
-      for (int p = 0; p < PORTS; p++) begin
-        stall_seen[p] <= '0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        stall_seen[c] <= '0;
       end
     end else begin
       decode_seen <= decode_discard;
-      for (int p = 0; p < PORTS; p++) begin
-        stall_seen[p] <= 3'(stall_discard[0][p]) + 3'(stall_discard[1][p])
-                         + 3'(stall_discard[2][p]) + 3'(stall_discard[3][p]);
+      for (int c = 0; c < CHANNELS; c++) begin
+        stall_seen[c] <= stall_discard[c];
       end
     end
   end
@@ -238,7 +239,8 @@ module stat_unit
     end else begin
       for (int i = 0; i < PORTS; i++) begin
         decode_count[i] <= decode_count[i] + COUNTER_BITS'(decode_seen[i]);
-        stall_count[i] <= stall_count[i] + COUNTER_BITS'(stall_seen[i]);
+        stall_count[i] <= stall_count[i] + COUNTER_BITS'(stall_seen[0][i]) + COUNTER_BITS'(stall_seen[1][i])
+                          + COUNTER_BITS'(stall_seen[2][i]) + COUNTER_BITS'(stall_seen[3][i]);
       end
     end
   end
