@@ -28,6 +28,7 @@ type
     valid : boolean;
     entry : entry_t;
     next : entry_t;
+    current : boolean;                -- false for the word of an entry already read
   end;
 
   data_write_t : record
@@ -52,7 +53,6 @@ var
 
   -- QUEUE STATE
   queues : array [queue_t] of queue_regs_t;
-  round_robin : queue_t;
 
   -- REGISTERED WRITES, TO THE MACROS AT THE NEXT EDGE
   data_write : data_write_t;
@@ -197,7 +197,6 @@ begin
     undefine ghost_head[q];
     undefine ghost_tail[q];
   end;
-  round_robin := 0;
   undefine data_write;
   data_write.valid := false;
   undefine word_write;
@@ -213,8 +212,10 @@ end;
 -- arrival: queue of a new flit entering the ingress buffer head, or none
 -- grant: queue granted at this edge, or none
 -- prefer: bank for the flit when neither bank is read at the write edge
+-- word_pick: queue whose pending word is written when no flit claims the write,
+-- any queue or none, so that every round robin order is covered
 
-ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
+ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choice_t do
   rule "clock edge"
     (grant = QUEUES | eligible(grant))
   ==>
@@ -235,10 +236,7 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
   var stall : boolean;
   var claim : boolean;
   var flit_bank : bank_t;
-  var found : boolean;
   var e : entry_t;
-  var pick : queue_t;
-  var consumed : array [queue_t] of boolean;
   begin
     next_queues := queues;
     next_free := free;
@@ -269,8 +267,10 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
       if reading_now then
         assert bank(word_write.entry) != read_bank_now "word written in the bank being read";
       end;
-      word_valid[word_write.entry] := true;
-      word_next[word_write.entry] := word_write.next;
+      if word_write.current then
+        word_valid[word_write.entry] := true;
+        word_next[word_write.entry] := word_write.next;
+      end;
     end;
 
     -- MACRO READ, EDGE 2
@@ -289,9 +289,6 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
     end;
 
     -- WORD SOURCE, EDGE 3
-    for p : queue_t do
-      consumed[p] := false;
-    end;
     if stage3.valid then
       q := stage3.queue;
       h := stage3.entry;
@@ -302,10 +299,10 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
         successor := queues[q].tail;
         next_queues[q].has_pending := false;
         undefine next_queues[q].pending;
-        consumed[q] := true;
       elsif queues[q].tail = h then
         has_successor := false;
       elsif WRITE_WORD_SOURCE & word_write.valid & word_write.entry = h then
+        assert word_write.current "successor taken from the word of an earlier use";
         has_successor := true;
         successor := word_write.next;
       else
@@ -327,21 +324,46 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
       end;
     end;
 
-    -- ALLOCATION
-    -- The flit sees its queue after this edge's word source, and its data and its
-    -- queue's word are written at the next edge, outside the bank read then.
+    -- PENDING WORD WRITE
+    -- The flit's own queue claims the write. Its pending word is taken as it stood
+    -- before this edge, even when this edge's word source has just used it, and a
+    -- word in the bank read at the next edge makes the flit wait.
     stall := false;
     claim := false;
     if waiting != QUEUES then
       q := waiting;
-      if WRITE_CLAIM & next_queues[q].has_pending then
-        if reading_next & bank(next_queues[q].pending) = read_bank_next then
+      if WRITE_CLAIM & queues[q].has_pending then
+        if reading_next & bank(queues[q].pending) = read_bank_next then
           stall := true;
         else
           claim := true;
         end;
       end;
+    end;
+    if claim then
+      q := waiting;
+    elsif word_pick != QUEUES then
+      q := word_pick;
+    end;
+    if claim | word_pick != QUEUES then
+      if queues[q].has_pending
+         & !(reading_next & bank(queues[q].pending) = read_bank_next) then
+        next_word_write.valid := true;
+        next_word_write.entry := queues[q].pending;
+        next_word_write.next := queues[q].tail;
+        next_word_write.current := !free[queues[q].pending];
+        if next_queues[q].has_pending & next_queues[q].pending = queues[q].pending then
+          next_queues[q].has_pending := false;
+          undefine next_queues[q].pending;
+        end;
+      end;
+    end;
 
+    -- ALLOCATION
+    -- The flit sees its queue after this edge's word source, and its data is
+    -- written at the next edge, outside the bank read then.
+    if waiting != QUEUES & !stall then
+      q := waiting;
       if reading_next then
         flit_bank := 1 - read_bank_next;
       elsif has_free(prefer) then
@@ -349,9 +371,7 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
       else
         flit_bank := 1 - prefer;
       end;
-      if !has_free(flit_bank) then
-        stall := true;
-      end;
+      stall := !has_free(flit_bank);
 
       if !stall then
         e := lowest_free(flit_bank);
@@ -364,11 +384,6 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
         next_data_write.entry := e;
         ghost_enqueue(q, e);
 
-        if claim then
-          next_word_write.valid := true;
-          next_word_write.entry := next_queues[q].pending;
-          next_word_write.next := next_queues[q].tail;
-        end;
         if next_queues[q].has_head then
           next_queues[q].has_pending := true;
           next_queues[q].pending := next_queues[q].tail;
@@ -379,29 +394,6 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t do
           undefine next_queues[q].pending;
         end;
         next_queues[q].tail := e;
-      end;
-    end;
-
-    -- ROUND ROBIN WORD WRITE
-    -- It picks among the pending words from before this edge, less any that the
-    -- word source has just used.
-    if !next_word_write.valid then
-      found := false;
-      for offset := 0 to QUEUES - 1 do
-        pick := (round_robin + offset) % QUEUES;
-        if !found & queues[pick].has_pending & !consumed[pick] then
-          if !(reading_next & bank(queues[pick].pending) = read_bank_next) then
-            found := true;
-            next_word_write.valid := true;
-            next_word_write.entry := queues[pick].pending;
-            next_word_write.next := queues[pick].tail;
-            round_robin := (pick + 1) % QUEUES;
-            if next_queues[pick].has_pending & next_queues[pick].pending = queues[pick].pending then
-              next_queues[pick].has_pending := false;
-              undefine next_queues[pick].pending;
-            end;
-          end;
-        end;
       end;
     end;
 
