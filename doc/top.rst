@@ -349,11 +349,20 @@ top-level testbench is written separately from the interface document.
   and in order, decode and stall discards counted, a plane-enable write
   passing a blocked plane, a core reset in traffic with ready and
   ``noc_rsp_valid`` low at once, and the sweep.
+- The crossbar alone: with no credit returned, a plane took its eight flits
+  and dropped from the refused cycle ``STALL_BOUND + 1`` on, for bounds 0 to 3,
+  and one returned credit ended the stall. No plane took two flits and no
+  channel sent two in one cycle.
 - Random steering, offered at one flit per cycle on every channel, gave
   0.65 flit per cycle per lane. A cycle model of the same entry rules gives
   0.65 with this pick and 0.71 with a maximum matching, below the 0.78 of the
   specification's estimate.
+- The project's top-level testbench, with the partition's working copy of the
+  time and the compiled simulator that sign-off uses: the workload run passed
+  with ``port_rate`` 0.9862 and a largest statistics latency of 12 edges from
+  the handshake, the random run passed with ``random_port_rate`` 0.6400, and
+  the latency run passed.
 
-Not yet run: the top with the real partition, a four-state run from a random
-start state, and resets at the minimum length in each cycle of a transfer at
-the top.
+Not yet run: a four-state run of the project's testbench, and resets at the
+minimum length in each cycle of a transfer at the top. A scratch run from a
+random start state in two-state simulation passed once the reset had acted.
