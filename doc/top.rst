@@ -358,10 +358,10 @@ top-level testbench is written separately from the interface document.
   0.65 with this pick and 0.71 with a maximum matching, below the 0.78 of the
   specification's estimate.
 - The project's top-level testbench, with the partition RTL as it stood
-  before its first commit, in the compiled simulator that sign-off uses: the workload run passed
-  with ``port_rate`` 0.9862 and a largest statistics latency of 12 edges from
-  the handshake, the random run passed with ``random_port_rate`` 0.6400, and
-  the latency run passed.
+  before its first commit, in the compiled simulator that sign-off uses. The
+  workload run passed with ``port_rate`` 0.9862 and a largest statistics
+  latency of 12 edges from the handshake, the random run passed with
+  ``random_port_rate`` 0.6400, and the latency run passed.
 
 Not yet run: a four-state run of the project's testbench, and resets at the
 minimum length in each cycle of a transfer at the top. A scratch run from a
