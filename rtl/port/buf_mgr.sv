@@ -1,4 +1,4 @@
-// Buffer manager: free entries, allocation, the two banks and the pending link words.
+// Buffer manager: free entries, allocation, the two banks and the link words.
 module buf_mgr
   import voq_pkg::*;
 (
@@ -19,18 +19,14 @@ module buf_mgr
   output logic [QUEUES-1:0]      arrive_hit,
   output logic                   enq_valid,
   output logic [ENTRY_BITS-1:0]  enq_entry,
+  output logic                   enq_direct,
+  input  logic                   arrive_filled,
+  input  logic [ENTRY_BITS-1:0]  arrive_tail,
+  input  logic [SIDE_BITS-1:0]   arrive_tail_side,
   input  logic                   arrive_pend_valid,
-  input  logic                   arrive_pend_bank,
-
-  // pending words
-  input  logic [QUEUES-1:0]      pend_valid,
-  input  logic [QUEUES-1:0]      pend_bank,
-  output logic [QUEUES-1:0]      write_select,
-  output logic [QUEUES-1:0]      write_hit,
-  input  logic                   word_pend_valid,
-  input  logic [ENTRY_BITS-1:0]  word_pend_entry,
-  input  logic [ENTRY_BITS-1:0]  word_tail,
-  input  logic [SIDE_BITS-1:0]   word_pend_side,
+  input  logic [ENTRY_BITS-1:0]  arrive_pend_entry,
+  input  logic [ENTRY_BITS-1:0]  arrive_pend_next,
+  input  logic [SIDE_BITS-1:0]   arrive_pend_side,
 
   // dequeue read, two edges after the grant
   input  logic                   read_valid,
@@ -47,6 +43,7 @@ module buf_mgr
   input  logic [SIDE_BITS-1:0]   done_tail_side,
   input  logic                   done_pend_valid,
   input  logic [ENTRY_BITS-1:0]  done_pend_entry,
+  input  logic [ENTRY_BITS-1:0]  done_pend_next,
   input  logic [SIDE_BITS-1:0]   done_pend_side,
   output logic [ENTRY_BITS-1:0]  done_next,
   output logic                   done_next_is_tail,
@@ -56,7 +53,26 @@ module buf_mgr
 
   localparam int ADDR_BITS = ENTRY_BITS - 1;
   localparam int BANK_DEPTH = 1 << ADDR_BITS;
+  localparam int HALF_DEPTH = BANK_DEPTH / 2;
+  localparam int INDEX_BITS = ADDR_BITS - 1;
   localparam int SLICES = FLIT_BITS / 64;
+  localparam int PAD_BITS = WORD_BITS - ENTRY_BITS - SIDE_BITS;
+
+  // Link macro of an entry: its bank, swapped on odd addresses. The allocator picks the
+  // address parity, and with it the link macro, of every new entry.
+  function automatic logic link_macro(input logic [ENTRY_BITS-1:0] entry);
+    return entry[ENTRY_BITS-1] ^ entry[0];
+  endfunction
+
+  // Parallel prefix OR, log2(HALF_DEPTH) levels deep
+  function automatic logic [HALF_DEPTH-1:0] prefix_or(input logic [HALF_DEPTH-1:0] value);
+    logic [HALF_DEPTH-1:0] result;
+    result = value;
+    for (int span = 1; span < HALF_DEPTH; span = span * 2) begin
+      result = result | (result << span);
+    end
+    return result;
+  endfunction
 
   // BANK PORT REGISTERS
   logic [1:0]           data_ce;
@@ -68,46 +84,73 @@ module buf_mgr
   logic [WORD_BITS-1:0] link_wdata [2];
   logic [WORD_BITS-1:0] link_rdata [2];
 
-  // Parallel prefix OR, log2(WIDTH) levels deep
-  function automatic logic [BANK_DEPTH-1:0] prefix_or(input logic [BANK_DEPTH-1:0] value);
-    logic [BANK_DEPTH-1:0] result;
-    result = value;
-    for (int span = 1; span < BANK_DEPTH; span = span * 2) begin
-      result = result | (result << span);
-    end
-    return result;
-  endfunction
-
   // FREE ENTRIES
-  // Each bank keeps one free entry ready. The next one is picked from the bitmap with
-  // the ready entry masked, so both are never the same.
+  // Each bank keeps one free entry ready for each address parity. The next one is picked
+  // with the ready entry masked, so both are never the same.
   logic [BANK_DEPTH-1:0] free [2];
-  logic [ADDR_BITS-1:0]  spare [2];
-  logic [1:0]            spare_valid;
-  logic [ADDR_BITS-1:0]  pick_index [2];
-  logic [1:0]            pick_any;
+  logic [INDEX_BITS-1:0] spare [2][2];         // [bank][parity]
+  logic [1:0]            spare_valid [2];
+
+  // READ IN THE WRITE CYCLE
+  logic read_bank;
+  logic read_macro;
+
+  assign read_bank = read_entry[ENTRY_BITS-1];
+  assign read_macro = link_macro(read_entry);
+
+  // LINK WRITE OF THE ARRIVING QUEUE
+  // The flit completes the old tail's word, which is written now unless its link macro
+  // is being read. Then it becomes the pending word and the previous pending word is
+  // written instead. A new entry never shares a link macro with the queue's remaining
+  // pending word, so one of the two can always be written.
+  logic tail_macro;
+  logic pend_macro;
+  logic tail_blocked;
+  logic claim_blocked;
+  logic avoid_valid;
+  logic avoid_macro;
+
+  assign tail_macro = link_macro(arrive_tail);
+  assign pend_macro = link_macro(arrive_pend_entry);
+  assign tail_blocked = read_valid & (tail_macro == read_macro);
+  assign claim_blocked = tail_blocked & arrive_pend_valid & (pend_macro == read_macro);
+  assign avoid_valid = arrive_filled & (tail_blocked | arrive_pend_valid);
+  assign avoid_macro = tail_blocked ? tail_macro : pend_macro;
 
   // ALLOCATION
-  logic                  read_bank;
-  logic                  prefer;
+  logic                  prefer_bank;
+  logic                  prefer_parity;
+  logic [1:0]            parity;              // per bank
+  logic [1:0]            bank_ok;
   logic                  write_bank;
+  logic                  write_parity;
   logic                  dest_ok;
   logic [9:0]            occupancy [DESTS];
   logic [9:0]            occupancy_selected;
   logic                  over_cap;
   logic                  discard;
-  logic                  claim_blocked;
 
-  assign read_bank = read_entry[ENTRY_BITS-1];
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (avoid_valid) begin
+        parity[b] = ~avoid_macro ^ 1'(b);
+      end else if (spare_valid[b][prefer_parity]) begin
+        parity[b] = prefer_parity;
+      end else begin
+        parity[b] = ~prefer_parity;
+      end
+      bank_ok[b] = spare_valid[b][parity[b]];
+    end
+  end
 
-  // A read claims its bank's macros two edges after the grant, so the flit goes to the other bank.
+  // A read claims its bank's data macros two edges after the grant, so the flit goes to the other bank.
   always_comb begin
     if (read_valid) begin
       write_bank = ~read_bank;
-    end else if (spare_valid[prefer]) begin
-      write_bank = prefer;
+    end else if (bank_ok[prefer_bank]) begin
+      write_bank = prefer_bank;
     end else begin
-      write_bank = ~prefer;
+      write_bank = ~prefer_bank;
     end
   end
 
@@ -123,64 +166,73 @@ module buf_mgr
     end
   end
 
+  assign write_parity = parity[write_bank];
   assign dest_ok = int'(arrive_dest) < DESTS;
   assign over_cap = occupancy_selected >= buffer_share;
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
-  // The flit's own queue has the first claim on the link write. Its pending word must be
-  // written now, so a pending word in the bank being read makes the flit wait.
-  assign claim_blocked = arrive_pend_valid & read_valid & (arrive_pend_bank == read_bank);
-
-  assign enq_valid = arrive_valid & ~discard & spare_valid[write_bank] & ~claim_blocked;
-  assign enq_entry = {write_bank, spare[write_bank]};
+  assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank] & ~claim_blocked;
+  assign enq_entry = {write_bank, spare[write_bank][write_parity], write_parity};
+  assign enq_direct = arrive_filled & ~tail_blocked;
   assign arrive_pop = discard | enq_valid;
   assign write_load[0] = arrive_valid & ~write_bank;
   assign write_load[1] = arrive_valid & write_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      prefer <= 1'b0;
-    end else if (enq_valid & ~read_valid) begin
-      prefer <= ~write_bank;
+      prefer_bank <= 1'b0;
+      prefer_parity <= 1'b0;
+    end else if (enq_valid) begin
+      if (~read_valid) begin
+        prefer_bank <= ~write_bank;
+      end
+      if (~avoid_valid) begin
+        prefer_parity <= ~write_parity;
+      end
     end
   end
 
-  // PENDING WORD WRITE
-  // Outside a claim a round robin per bank offers a pending word; the picks are one
-  // cycle old, so the word is checked again after the select.
-  logic [QUEUES-1:0] pend_pick [2];
-  logic [1:0]        pend_pick_any;
-  logic [QUEUES-1:0] pend_after [2];
-  logic              claim_write;
-  logic              rotate_bank;
-  logic              word_ok;
+  // LINK WRITE
+  logic                 link_write_valid;
+  logic                 link_write_macro;
+  logic [ADDR_BITS-1:0] link_write_addr;
+  logic [WORD_BITS-1:0] link_write_word;
 
-  assign claim_write = arrive_valid & arrive_pend_valid & ~claim_blocked;
-  assign rotate_bank = read_valid ? ~read_bank : (pend_pick_any[1] & ~pend_pick_any[0]);
-  assign write_select = claim_write ? arrive_hit : pend_pick[rotate_bank];
-  assign word_ok = word_pend_valid & ~(read_valid & (word_pend_entry[ENTRY_BITS-1] == read_bank));
-  assign write_hit = write_select & {QUEUES{word_ok}};
+  always_comb begin
+    link_write_valid = enq_valid & arrive_filled & (enq_direct | arrive_pend_valid);
+    if (enq_direct) begin
+      link_write_macro = tail_macro;
+      link_write_addr = arrive_tail[ADDR_BITS-1:0];
+      link_write_word = {{PAD_BITS{1'b0}}, arrive_tail_side, enq_entry};
+    end else begin
+      link_write_macro = pend_macro;
+      link_write_addr = arrive_pend_entry[ADDR_BITS-1:0];
+      link_write_word = {{PAD_BITS{1'b0}}, arrive_pend_side, arrive_pend_next};
+    end
+  end
 
   // WORD SOURCE AT EDGE 3
   // The entry's word is taken from the pending register while it is pending, from the
   // tail registers while it is the tail, from the write in flight to its macro, and
   // otherwise from the macro output read at edge 2.
   logic                 done_bank;
+  logic                 done_macro;
   logic                 in_flight;
   logic [WORD_BITS-1:0] link_word;
-  logic [WORD_BITS-ENTRY_BITS-SIDE_BITS-1:0] unused_word_top;
+  logic [PAD_BITS-1:0]  unused_word_pad;
 
   assign done_bank = done_entry[ENTRY_BITS-1];
-  assign in_flight = link_we[done_bank] & (link_addr[done_bank] == done_entry[ADDR_BITS-1:0]);
-  assign link_word = in_flight ? link_wdata[done_bank] : link_rdata[done_bank];
-  assign unused_word_top = link_word[WORD_BITS-1:ENTRY_BITS+SIDE_BITS];
+  assign done_macro = link_macro(done_entry);
+  assign in_flight = link_we[done_macro] & (link_addr[done_macro] == done_entry[ADDR_BITS-1:0]);
+  assign link_word = in_flight ? link_wdata[done_macro] : link_rdata[done_macro];
+  assign unused_word_pad = link_word[WORD_BITS-1 -: PAD_BITS];
 
   always_comb begin
     if (done_single) begin
       done_next = done_tail;
       done_side = done_tail_side;
     end else if (done_head_pending) begin
-      done_next = done_tail;
+      done_next = done_pend_next;
       done_side = done_pend_side;
     end else begin
       done_next = link_word[ENTRY_BITS-1:0];
@@ -193,87 +245,67 @@ module buf_mgr
 
   // BANKS
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [BANK_DEPTH-1:0] available;
-    logic [BANK_DEPTH-1:0] pick;
-    logic [BANK_DEPTH-1:0] spare_mask;
-    logic                  allocate;
-    logic                  release_entry;
-    logic                  side_read;
-    logic                  side_write;
-    logic [QUEUES-1:0]     pend_request;
-    logic [QUEUES-1:0]     pend_next;
-    logic                  pend_next_any;
-    logic [QUEUES-1:0]     pend_after_next;
-
-    // free entry pick
-    assign spare_mask = spare_valid[b] ? (BANK_DEPTH'(1) << spare[b]) : '0;
-    assign available = free[b] & ~spare_mask;
-
-    assign pick = available & ~(prefix_or(available) << 1);
-    assign pick_any[b] = |available;
-
-    always_comb begin
-      pick_index[b] = '0;
-      for (int e = 0; e < BANK_DEPTH; e++) begin
-        if (pick[e]) begin
-          pick_index[b] = pick_index[b] | ADDR_BITS'(e);
-        end
-      end
-    end
+    logic allocate;
+    logic release_entry;
+    logic data_read;
+    logic link_read;
+    logic link_write;
 
     assign allocate = enq_valid & (write_bank == 1'(b));
     assign release_entry = done_valid & (done_bank == 1'(b));
 
+    // free entry pick per address parity
+    for (genvar p = 0; p < 2; p++) begin : g_parity
+      logic [HALF_DEPTH-1:0] available;
+      logic [HALF_DEPTH-1:0] pick;
+      logic [INDEX_BITS-1:0] pick_index;
+
+      always_comb begin
+        for (int i = 0; i < HALF_DEPTH; i++) begin
+          available[i] = free[b][2*i + p] & ~(spare_valid[b][p] & (spare[b][p] == INDEX_BITS'(i)));
+        end
+      end
+
+      assign pick = available & ~(prefix_or(available) << 1);
+
+      always_comb begin
+        pick_index = '0;
+        for (int i = 0; i < HALF_DEPTH; i++) begin
+          if (pick[i]) begin
+            pick_index = pick_index | INDEX_BITS'(i);
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          spare_valid[b][p] <= 1'b0;
+          spare[b][p] <= '0;
+        end else if ((allocate & (write_parity == 1'(p))) | ~spare_valid[b][p]) begin
+          spare_valid[b][p] <= |available;
+          spare[b][p] <= pick_index;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         free[b] <= '1;
-        spare_valid[b] <= 1'b0;
-        spare[b] <= '0;
       end else begin
         for (int e = 0; e < BANK_DEPTH; e++) begin
-          if (allocate & (spare[b] == ADDR_BITS'(e))) begin
+          if (allocate & (enq_entry[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
             free[b][e] <= 1'b0;
           end else if (release_entry & (done_entry[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
             free[b][e] <= 1'b1;
           end
         end
-        if (allocate | ~spare_valid[b]) begin
-          spare_valid[b] <= pick_any[b];
-          spare[b] <= pick_index[b];
-        end
-      end
-    end
-
-    // pending word round robin
-    assign pend_request = pend_valid & (b == 1 ? pend_bank : ~pend_bank);
-
-    rr_pick #(
-      .WIDTH (QUEUES)
-    ) u_pend_pick (
-      .request    (pend_request),
-      .after      (pend_after[b]),
-      .pick       (pend_next),
-      .any        (pend_next_any),
-      .after_next (pend_after_next)
-    );
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        pend_pick[b] <= '0;
-        pend_pick_any[b] <= 1'b0;
-        pend_after[b] <= '0;
-      end else begin
-        pend_pick[b] <= pend_next;
-        pend_pick_any[b] <= pend_next_any;
-        if (pend_next_any) begin
-          pend_after[b] <= pend_after_next;
-        end
       end
     end
 
     // port registers beside the bank
-    assign side_read = read_valid & (read_bank == 1'(b));
-    assign side_write = word_ok & (word_pend_entry[ENTRY_BITS-1] == 1'(b));
+    assign data_read = read_valid & (read_bank == 1'(b));
+    assign link_read = read_valid & (read_macro == 1'(b));
+    assign link_write = link_write_valid & (link_write_macro == 1'(b));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -282,23 +314,26 @@ module buf_mgr
         link_ce[b] <= 1'b0;
         link_we[b] <= 1'b0;
       end else begin
-        data_ce[b] <= side_read | allocate;
+        data_ce[b] <= data_read | allocate;
         data_we[b] <= allocate;
-        link_ce[b] <= side_read | side_write;
-        link_we[b] <= side_write;
+        link_ce[b] <= link_read | link_write;
+        link_we[b] <= link_write;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (side_read) begin
+      if (data_read) begin
         data_addr[b] <= read_entry[ADDR_BITS-1:0];
+      end else begin
+        data_addr[b] <= enq_entry[ADDR_BITS-1:0];
+      end
+      if (link_read) begin
         link_addr[b] <= read_entry[ADDR_BITS-1:0];
       end else begin
-        data_addr[b] <= spare[b];
-        link_addr[b] <= word_pend_entry[ADDR_BITS-1:0];
+        link_addr[b] <= link_write_addr;
       end
-      if (side_write) begin
-        link_wdata[b] <= {{(WORD_BITS-ENTRY_BITS-SIDE_BITS){1'b0}}, word_pend_side, word_tail};
+      if (link_write) begin
+        link_wdata[b] <= link_write_word;
       end
     end
 
