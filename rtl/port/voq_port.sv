@@ -1,0 +1,359 @@
+// Port partition: queues flits per destination and class and sends one per cycle to the MAC.
+module voq_port
+  import voq_pkg::*;
+(
+  // NORTH
+  input  logic         ing_valid,
+  input  logic [511:0] ing_data,
+  input  logic [4:0]   ing_dest,
+  input  logic [1:0]   ing_class,
+  input  logic         ing_last,
+  input  logic [15:0]  ing_tag,
+  output logic         ing_credit,
+  input  logic         cfg_valid,
+  input  logic [9:0]   cfg_addr,
+  input  logic [31:0]  cfg_data,
+  output logic         cfg_ready,
+  input  logic         cfg_skip,
+  output logic         stat_valid,
+  output logic [6:0]   stat_queue,
+  output logic [15:0]  stat_flush_count,
+  output logic [15:0]  stat_cap_count,
+  output logic [15:0]  stat_clamp_count,
+  output logic [15:0]  stat_ack_count,
+  // SOUTH
+  output logic         mac_valid,
+  input  logic         mac_ready,
+  output logic [511:0] mac_data,
+  output logic [4:0]   mac_dest,
+  output logic [1:0]   mac_class,
+  output logic         mac_last,
+  output logic [15:0]  mac_tag,
+  output logic [11:0]  mac_seq,
+  input  logic         lnk_valid,
+  input  logic [63:0]  lnk_data,
+  input  logic         clk_core,
+  input  logic         clk_link,
+  input  logic         rst_core_n,
+  input  logic         rst_link_n,
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // RESETS
+  // The credit table also clears on a link reset. Both synchronizer outputs assert
+  // with the raw reset and gate the port handshakes below.
+  logic core_rst_n;
+  logic table_rst_n;
+  logic table_rst_raw_n;
+
+  assign table_rst_raw_n = rst_core_n & rst_link_n;
+
+  reset_sync u_core_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_core_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_rst_n)
+  );
+
+  reset_sync u_table_reset (
+    .clk        (clk_core),
+    .rst_n      (table_rst_raw_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (table_rst_n)
+  );
+
+  // SCAN
+  // Chains are stitched in layout.
+  logic [8:0] unused_scan;
+
+  assign unused_scan = {scan_en, scan_in};
+  assign scan_out = '0;
+
+  // LINK UPDATES
+  logic                   credit_valid;
+  logic [QUEUE_BITS-1:0]  credit_queue;
+  logic [CREDIT_BITS-1:0] credit_count;
+  logic                   ack_valid;
+  logic [DEST_BITS-1:0]   ack_dest;
+  logic [SEQ_BITS-1:0]    ack_seq;
+
+  link_rx u_link_rx (
+    .clk_link     (clk_link),
+    .clk_core     (clk_core),
+    .rst_link_n   (rst_link_n),
+    .rst_core_n   (rst_core_n),
+    .scan_mode    (scan_mode),
+    .lnk_valid    (lnk_valid),
+    .lnk_data     (lnk_data),
+    .credit_valid (credit_valid),
+    .credit_queue (credit_queue),
+    .credit_count (credit_count),
+    .ack_valid    (ack_valid),
+    .ack_dest     (ack_dest),
+    .ack_seq      (ack_seq)
+  );
+
+  // CONFIGURATION INPUT
+  logic                cfg_ready_q;
+  logic                cfg_write;
+  logic [9:0]          cfg_write_addr;
+  logic [SEQ_BITS-1:0] cfg_write_data;
+  logic [31:SEQ_BITS]  unused_cfg_data;
+
+  assign cfg_ready = cfg_ready_q & core_rst_n & table_rst_n;
+  assign unused_cfg_data = cfg_data[31:SEQ_BITS];
+
+  always_ff @(posedge clk_core) begin
+    if (!table_rst_n) begin
+      cfg_ready_q <= 1'b0;
+      cfg_write <= 1'b0;
+    end else begin
+      cfg_ready_q <= 1'b1;
+      cfg_write <= cfg_valid & cfg_ready;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    cfg_write_addr <= cfg_addr;
+    cfg_write_data <= cfg_data[SEQ_BITS-1:0];
+  end
+
+  // GRANT ARBITER
+  logic [QUEUES-1:0]     queue_filled;
+  logic [QUEUES-1:0]     queue_single;
+  logic [QUEUES-1:0]     queue_send_ok;
+  logic [DESTS-1:0]      dest_flush;
+  logic [DESTS-1:0]      dest_window_idle;
+  logic [DESTS-1:0]      dest_window_sent;
+  logic [DESTS-1:0]      dest_send;
+  logic [QUEUES-1:0]     grant;
+  logic                  grant_valid;
+  logic                  grant_flush;
+  logic [QUEUE_BITS-1:0] grant_queue;
+  logic [QUEUES-1:0]     grant_done;
+
+  grant_arb u_grant_arb (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .mac_ready        (mac_ready),
+    .cfg_skip         (cfg_skip),
+    .queue_filled     (queue_filled),
+    .queue_single     (queue_single),
+    .queue_send_ok    (queue_send_ok),
+    .dest_flush       (dest_flush),
+    .dest_window_idle (dest_window_idle),
+    .dest_window_sent (dest_window_sent),
+    .dest_send        (dest_send),
+    .grant            (grant),
+    .grant_valid      (grant_valid),
+    .grant_flush      (grant_flush),
+    .grant_queue      (grant_queue),
+    .grant_done       (grant_done)
+  );
+
+  // CREDIT TABLE
+  logic [SEQ_BITS-1:0] grant_seq;
+  logic [9:0]          buffer_share;
+
+  credit_table u_credit_table (
+    .clk              (clk_core),
+    .table_rst_n      (table_rst_n),
+    .core_rst_n       (core_rst_n),
+    .cfg_valid        (cfg_write),
+    .cfg_addr         (cfg_write_addr),
+    .cfg_data         (cfg_write_data),
+    .credit_valid     (credit_valid),
+    .credit_queue     (credit_queue),
+    .credit_count     (credit_count),
+    .ack_valid        (ack_valid),
+    .ack_dest         (ack_dest),
+    .ack_seq          (ack_seq),
+    .grant            (grant),
+    .grant_flush      (grant_flush),
+    .dest_send        (dest_send),
+    .queue_send_ok    (queue_send_ok),
+    .dest_flush       (dest_flush),
+    .dest_window_idle (dest_window_idle),
+    .dest_window_sent (dest_window_sent),
+    .grant_seq        (grant_seq),
+    .buffer_share     (buffer_share),
+    .clamp_count      (stat_clamp_count),
+    .ack_count        (stat_ack_count)
+  );
+
+  // INGRESS
+  logic                  ing_credit_q;
+  logic                  head_valid;
+  logic [DEST_BITS-1:0]  head_dest;
+  logic [CLASS_BITS-1:0] head_class;
+  logic [SIDE_BITS-1:0]  head_side;
+  logic                  head_pop;
+  logic [1:0]            write_load;
+  logic [FLIT_BITS-1:0]  write_data [2];
+
+  enq_path u_enq_path (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .ing_valid  (ing_valid),
+    .ing_data   (ing_data),
+    .ing_dest   (ing_dest),
+    .ing_class  (ing_class),
+    .ing_last   (ing_last),
+    .ing_tag    (ing_tag),
+    .ing_credit (ing_credit_q),
+    .head_valid (head_valid),
+    .head_dest  (head_dest),
+    .head_class (head_class),
+    .head_side  (head_side),
+    .head_pop   (head_pop),
+    .write_load (write_load),
+    .write_data (write_data)
+  );
+
+  // QUEUE STATE
+  logic [QUEUES-1:0]     arrive_hit;
+  logic                  enq_valid;
+  logic [ENTRY_BITS-1:0] enq_entry;
+  logic                  enq_direct;
+  logic                  arrive_filled;
+  logic [ENTRY_BITS-1:0] arrive_tail;
+  logic [SIDE_BITS-1:0]  arrive_tail_side;
+  logic                  arrive_pend_valid;
+  logic [ENTRY_BITS-1:0] arrive_pend_entry;
+  logic [ENTRY_BITS-1:0] arrive_pend_next;
+  logic [SIDE_BITS-1:0]  arrive_pend_side;
+  logic [ENTRY_BITS-1:0] read_entry;
+  logic [ENTRY_BITS-1:0] done_next;
+  logic                  done_next_is_tail;
+  logic                  done_next_is_pend;
+  logic                  done_single;
+  logic                  done_head_pending;
+  logic [ENTRY_BITS-1:0] done_tail;
+  logic [SIDE_BITS-1:0]  done_tail_side;
+  logic                  done_pend_valid;
+  logic [ENTRY_BITS-1:0] done_pend_entry;
+  logic [ENTRY_BITS-1:0] done_pend_next;
+  logic [SIDE_BITS-1:0]  done_pend_side;
+
+  queue_state u_queue_state (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .arrive_hit        (arrive_hit),
+    .enq_valid         (enq_valid),
+    .enq_entry         (enq_entry),
+    .enq_side          (head_side),
+    .enq_direct        (enq_direct),
+    .arrive_filled     (arrive_filled),
+    .arrive_tail       (arrive_tail),
+    .arrive_tail_side  (arrive_tail_side),
+    .arrive_pend_valid (arrive_pend_valid),
+    .arrive_pend_entry (arrive_pend_entry),
+    .arrive_pend_next  (arrive_pend_next),
+    .arrive_pend_side  (arrive_pend_side),
+    .grant             (grant),
+    .read_entry        (read_entry),
+    .done_hit          (grant_done),
+    .done_next         (done_next),
+    .done_next_is_tail (done_next_is_tail),
+    .done_next_is_pend (done_next_is_pend),
+    .done_single       (done_single),
+    .done_head_pending (done_head_pending),
+    .done_tail         (done_tail),
+    .done_tail_side    (done_tail_side),
+    .done_pend_valid   (done_pend_valid),
+    .done_pend_entry   (done_pend_entry),
+    .done_pend_next    (done_pend_next),
+    .done_pend_side    (done_pend_side),
+    .filled            (queue_filled),
+    .single            (queue_single)
+  );
+
+  // BUFFER MANAGER
+  logic                  done_valid;
+  logic [ENTRY_BITS-1:0] done_entry;
+  logic [DEST_BITS-1:0]  done_dest;
+  logic [SIDE_BITS-1:0]  done_side;
+  logic [FLIT_BITS-1:0]  read_data [2];
+
+  buf_mgr u_buf_mgr (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .arrive_valid      (head_valid),
+    .arrive_dest       (head_dest),
+    .arrive_class      (head_class),
+    .arrive_pop        (head_pop),
+    .write_load        (write_load),
+    .write_data        (write_data),
+    .buffer_share      (buffer_share),
+    .cap_count         (stat_cap_count),
+    .arrive_hit        (arrive_hit),
+    .enq_valid         (enq_valid),
+    .enq_entry         (enq_entry),
+    .enq_direct        (enq_direct),
+    .arrive_filled     (arrive_filled),
+    .arrive_tail       (arrive_tail),
+    .arrive_tail_side  (arrive_tail_side),
+    .arrive_pend_valid (arrive_pend_valid),
+    .arrive_pend_entry (arrive_pend_entry),
+    .arrive_pend_next  (arrive_pend_next),
+    .arrive_pend_side  (arrive_pend_side),
+    .read_valid        (grant_valid),
+    .read_entry        (read_entry),
+    .read_data         (read_data),
+    .done_valid        (done_valid),
+    .done_entry        (done_entry),
+    .done_dest         (done_dest),
+    .done_single       (done_single),
+    .done_head_pending (done_head_pending),
+    .done_tail         (done_tail),
+    .done_tail_side    (done_tail_side),
+    .done_pend_valid   (done_pend_valid),
+    .done_pend_entry   (done_pend_entry),
+    .done_pend_next    (done_pend_next),
+    .done_pend_side    (done_pend_side),
+    .done_next         (done_next),
+    .done_next_is_tail (done_next_is_tail),
+    .done_next_is_pend (done_next_is_pend),
+    .done_side         (done_side)
+  );
+
+  // DEQUEUE
+  logic mac_valid_q;
+  logic stat_valid_q;
+
+  deq_path u_deq_path (
+    .clk         (clk_core),
+    .rst_n       (core_rst_n),
+    .grant_valid (grant_valid),
+    .grant_flush (grant_flush),
+    .grant_queue (grant_queue),
+    .read_entry  (read_entry),
+    .grant_seq   (grant_seq),
+    .done_valid  (done_valid),
+    .done_entry  (done_entry),
+    .done_dest   (done_dest),
+    .done_side   (done_side),
+    .read_data   (read_data),
+    .mac_valid   (mac_valid_q),
+    .mac_data    (mac_data),
+    .mac_dest    (mac_dest),
+    .mac_class   (mac_class),
+    .mac_last    (mac_last),
+    .mac_tag     (mac_tag),
+    .mac_seq     (mac_seq),
+    .stat_valid  (stat_valid_q),
+    .stat_queue  (stat_queue),
+    .flush_count (stat_flush_count)
+  );
+
+  // PORT HANDSHAKES
+  // Gated by the asynchronously asserted reset so that nothing is offered between a
+  // reset's assertion and the next edge.
+  assign ing_credit = ing_credit_q & core_rst_n;
+  assign mac_valid = mac_valid_q & core_rst_n;
+  assign stat_valid = stat_valid_q & core_rst_n;
+
+endmodule
