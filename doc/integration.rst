@@ -144,8 +144,9 @@ send an update at every ``clk_link`` edge. Each partition takes the updates
 into an eight-word FIFO whose core side reads one word per core cycle, which
 is faster than ``clk_link`` can fill it. Updates are dropped while either
 reset is low and until a fixed ``clk_link`` edge after both are released,
-which Crotone-VOQ partition gives, so the peer must resend its state after a
-reset.
+which Crotone-VOQ top gives under Reset and release edges. The peer must
+therefore send its credit returns again after a reset, once the
+destination's limits have been rewritten.
 
 Rebuilding the views
 --------------------

@@ -143,8 +143,8 @@ Ingress to grant-eligible, from the NoC handshake (limit 8):
 ====  =====================================  ==============================================================
 edge  place                                  step
 ====  =====================================  ==============================================================
-1     top, above the channel                 skid buffer
-2     top                                    decode, plane choice, crossbar pick
+1     top, above the channel                 skid buffer entry, with its decode and plane choice
+2     top                                    crossbar pick, flit in the channel's send register
 3     top, above the target partition        crossbar output register
 4     partition, north                       ingress buffer (eight entries, credit-controlled)
 5     partition                              allocation, tail and pending update, write data registered
@@ -186,11 +186,12 @@ The target is 0.95 flit per cycle per port, sustained. A 4x4 crossbar whose
 channels draw planes at random loses flits to head-of-line blocking, whatever
 the partitions do. With one flit at the head of each channel, the saturation
 rate of a 4x4 input-queued switch under uniform random steering is about 0.65
-(a well known result for FIFO input queues). The two-entry pick above
-raises it to about 0.78, and only eight entries per channel and plane reach
-about 0.95, which is some 70,000 more flops. These two figures come from a
-cycle model of the crossbar made while the plan was written, which is not part
-of this repository *(est.)*. No flit buffer in the partition can absorb the
+(a well known result for FIFO input queues). The plan expected the two-entry
+pick above to raise it to about 0.78, and eight entries per channel and plane,
+some 70,000 more flops, to about 0.95, both from a cycle model of the crossbar
+that is not part of this repository *(est.)*. The top's own runs do not bear
+out the first figure: the two-entry pick gives about 0.65, as Crotone-VOQ top
+records under Testing so far. No flit buffer in the partition can absorb the
 loss, because a plane writes its macros at one flit per cycle.
 
 The rate target is therefore measured under a workload that does not block
@@ -247,7 +248,7 @@ Configuration writes during reset
 
 Statistics read forwarding
   A statistics read asks its partition to skip one grant and reads the
-  register file in the event-free cycle that follows. The read-modify-write
+  register file in the slot that the missing event leaves free. The read-modify-write
   of the last event before the skip can still be writing its word back in that
   cycle or the next, so the read takes the newer count from the write-back
   stage. Events on one word are at least four cycles apart, so events need no
