@@ -87,9 +87,8 @@ document gives in its section Resets. ``scan_mode`` must be 0 in functional
 operation, because it bypasses the reset synchronizers.
 
 After a reset of either domain, every destination's credit, window and
-sequence numbers are cleared. The chip's software must write each
-destination's credit limits and window size again, and the link's peers must
-expect that flits sent before the reset are no longer accounted.
+sequence numbers are cleared, and no queue is eligible until the chip's
+software has written its credit limit and window size again.
 
 Scan
 ----
@@ -144,9 +143,13 @@ send an update at every ``clk_link`` edge. Each partition takes the updates
 into an eight-word FIFO whose core side reads one word per core cycle, which
 is faster than ``clk_link`` can fill it. Updates are dropped while either
 reset is low and until a fixed ``clk_link`` edge after both are released,
-which Crotone-VOQ top gives under Reset and release edges. The peer must
-therefore send its credit returns again after a reset, once the
-destination's limits have been rewritten.
+which Crotone-VOQ top gives under Reset and release edges.
+
+After a reset, rewriting a destination's credit limit gives it full credit
+again and its sequence numbers restart at 0. Credit returns and
+acknowledgements for flits sent before the reset are then clamped or ignored,
+and counted. The peer's link layer must restart its own credit and sequence
+state together with ours.
 
 Rebuilding the views
 --------------------
