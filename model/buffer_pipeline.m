@@ -2,6 +2,7 @@ const
   QUEUES : 2;
   ENTRIES : 4;
   PER_BANK : 2;                       -- entries 0 and 1 in bank 0, 2 and 3 in bank 1
+  FREE_EDGE : 2;                      -- edge after the grant at which the entry is freed, 2 or 3
 
   -- RULE SWITCHES
   -- Each switch set to false restores the rule as it stood before the review.
@@ -13,6 +14,7 @@ type
   queue_t : 0..QUEUES-1;
   entry_t : 0..ENTRIES-1;
   bank_t : 0..1;
+  slot_t : 0..PER_BANK-1;
   choice_t : 0..QUEUES;               -- QUEUES stands for none
 
   stage_t : record
@@ -86,11 +88,11 @@ begin
   return exists i : 0..PER_BANK-1 do free[b * PER_BANK + i] endexists;
 end;
 
-function lowest_free(b : bank_t) : entry_t;
+function pick_free(b : bank_t; first : slot_t) : entry_t;
 begin
-  for i := 0 to PER_BANK - 1 do
-    if free[b * PER_BANK + i] then
-      return b * PER_BANK + i;
+  for offset := 0 to PER_BANK - 1 do
+    if free[b * PER_BANK + (first + offset) % PER_BANK] then
+      return b * PER_BANK + (first + offset) % PER_BANK;
     end;
   end;
   error "no free entry";
@@ -139,6 +141,11 @@ end;
 function awaiting_read(e : entry_t) : boolean;
 begin
   return (stage1.valid & stage1.entry = e) | (stage2.valid & stage2.entry = e);
+end;
+
+function awaiting_release(e : entry_t) : boolean;
+begin
+  return awaiting_read(e) | (FREE_EDGE = 3 & stage3.valid & stage3.entry = e);
 end;
 
 procedure clear_stage(var stage : stage_t);
@@ -212,10 +219,11 @@ end;
 -- arrival: queue of a new flit entering the ingress buffer head, or none
 -- grant: queue granted at this edge, or none
 -- prefer: bank for the flit when neither bank is read at the write edge
+-- slot: first entry tried within the bank, so that every free-entry pick is covered
 -- word_pick: queue whose pending word is written when no flit claims the write,
 -- any queue or none, so that every round robin order is covered
 
-ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choice_t do
+ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t do
   rule "clock edge"
     (grant = QUEUES | eligible(grant))
   ==>
@@ -274,7 +282,8 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choic
     end;
 
     -- MACRO READ, EDGE 2
-    -- The entry goes back to the bitmap here and can be allocated from the next edge.
+    -- With FREE_EDGE 2 the entry goes back to the bitmap here and can be allocated
+    -- from the next edge.
     next_stage3 := stage2;
     if stage2.valid then
       h := stage2.entry;
@@ -285,13 +294,18 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choic
       else
         undefine next_stage3.read_next;
       end;
-      next_free[h] := true;
+      if FREE_EDGE = 2 then
+        next_free[h] := true;
+      end;
     end;
 
     -- WORD SOURCE, EDGE 3
     if stage3.valid then
       q := stage3.queue;
       h := stage3.entry;
+      if FREE_EDGE = 3 then
+        next_free[h] := true;
+      end;
       if !SOURCE_AT_EDGE3 & stage3.tail_at_edge1 then
         has_successor := false;
       elsif queues[q].has_pending & queues[q].pending = h then
@@ -351,7 +365,8 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choic
         next_word_write.valid := true;
         next_word_write.entry := queues[q].pending;
         next_word_write.next := queues[q].tail;
-        next_word_write.current := !free[queues[q].pending];
+        next_word_write.current := !free[queues[q].pending]
+                                   & !(stage3.valid & stage3.entry = queues[q].pending);
         if next_queues[q].has_pending & next_queues[q].pending = queues[q].pending then
           next_queues[q].has_pending := false;
           undefine next_queues[q].pending;
@@ -374,7 +389,7 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; word_pick : choic
       stall := !has_free(flit_bank);
 
       if !stall then
-        e := lowest_free(flit_bank);
+        e := pick_free(flit_bank, slot);
         assert !awaiting_read(e) "entry reused before its read";
         next_free[e] := false;
         data_written[e] := false;
@@ -429,9 +444,9 @@ end;
 
 -- PROPERTIES
 
-invariant "every entry free, queued or awaiting its read, exactly once"
+invariant "every entry free, queued or in the dequeue pipeline, exactly once"
   forall e : entry_t do
-    (free[e] ? 1 : 0) + (in_ghost_list(e) ? 1 : 0) + (awaiting_read(e) ? 1 : 0) = 1
+    (free[e] ? 1 : 0) + (in_ghost_list(e) ? 1 : 0) + (awaiting_release(e) ? 1 : 0) = 1
   endforall;
 
 invariant "pending word only behind a head and before the tail"
