@@ -282,14 +282,24 @@ side and bank 1 on the east. A column is 4 x 42.0 = 168 um tall. The outer
 column is flush with the core edge. Both columns face their pins (left edge,
 M4) toward the centre, so bank 0's macros are mirrored about the vertical
 axis and bank 1's stand at R0. The sideband macro stands at the south end of
-its bank's inner column, which is then 168 + 42 = 210 um of the 232.
+its bank's inner column.
+
+The macros stand on a vertical pitch of 43.2 um, the first multiple of
+2.16 um (8 rows of 0.27 um, and 45 M4 tracks of 0.048 um) above the macro's
+42.0 um, so that every macro sits on both grids. The sideband macro takes the
+south slot and the four data macros the four above it, so a column reaches
+4 x 43.2 + 42.0 = 214.8 um. That leaves 232 - 214.8 = 17 um of full rows at
+the north end, above the 14 um that tap insertion needs there.
 
 Between the two columns of a bank lies a channel of 14 um with rows. It
 carries the outer column's pin access, the hold buffers of those pins, and the
-bank's read register. The channel is 14 um because rows under 14 um beside a
-macro get no well taps, and the cells in a 168 um channel would then lie
-beyond the 30 um tap distance. A bank takes 16.72 + 14 + 16.72 = 47.4 um, both
-banks 94.9 um, and the centre 166 - 94.9 = 71 um.
+bank's read register, and half its rows are kept free for them. Rows under
+14 um beside a macro get no well taps from the tap step, and the cells in a
+channel about 170 um long would then lie beyond the 30 um tap distance. With
+the 2 um halo around each macro, the channel's rows are 10 um, so the
+floorplan places their taps by script (Crotone-VOQ partition gives the
+steps). A bank takes 16.72 + 14 + 16.72 = 47.4 um, both banks 94.9 um, and
+the centre 166 - 94.9 = 71 um.
 
 The centre holds, from north to south, the ingress buffer and allocation,
 queue state and the grant arbiter, the bank select, and the MAC and link port
@@ -306,7 +316,10 @@ south  ``mac_`` (550), ``lnk_`` (65), clocks, resets, scan     637   61 um
        (22)
 =====  =====================================================  ====  ======================
 
-Both spans fit in the 71 um centre, over which the pins stand. The partition
+Both spans fit in the 71 um centre. The pins stand in bit order about the
+centre of each edge, with the middle of ``ing_data`` and of ``mac_data`` at the
+centre line and the clock pins between the two halves of ``mac_data``, where
+the top's clock trunk ends. The partition
 routes signals on M1 to M6, with power straps on M5 and M6 and its supply
 pins on M6.
 
