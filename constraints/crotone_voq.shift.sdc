@@ -1,0 +1,49 @@
+# CLOCKS
+create_clock -name clk_core -period 5000 [get_ports clk_core]
+create_clock -name clk_link -period 5000 [get_ports clk_link]
+set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan shift: the chains are enabled and scan_mode bypasses the reset synchronizers.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The statistics files have a typical view only, so they take 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every port gets a fifth of the shift period, 1000 ps.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set link [at_mean_arrival clk_link]
+
+set core_inputs [get_ports -filter "direction == input" {noc* mac*}]
+set_input_delay {*}$core -max 1000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set core_outputs [get_ports -filter "direction == output" {noc* mac*}]
+set_output_delay {*}$core -max 1000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+set_input_delay {*}$link -max 1000 [get_ports lnk*]
+set_input_delay {*}$link -min 0 [get_ports lnk*]
+
+# Scan ports
+set_input_delay {*}$core -max 1000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 1000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# RESETS
+# Both resets are asserted asynchronously and, with scan_mode high, reach the logic
+# directly. Their paths get one core period and no removal or hold check.
+set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]

@@ -1,0 +1,73 @@
+# CLOCKS
+create_clock -name clk_core -period 869.5 [get_ports clk_core]
+create_clock -name clk_link -period 1103.4 [get_ports clk_link]
+set_clock_uncertainty -setup 26 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Functional mode: scan shift is off and the reset synchronizers are in circuit.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The memories have a typical view only, so they take 10% instead of 5%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set link [at_mean_arrival clk_link]
+
+# Crossbar lane: from and to the top's crossbar output register above the partition.
+set ing_inputs [get_ports -filter "direction == input" ing_*]
+set_input_delay {*}$core -max 300 $ing_inputs
+set_input_delay {*}$core -min 0 $ing_inputs
+set_output_delay {*}$core -max 300 [get_ports ing_credit]
+set_output_delay {*}$core -min 0 [get_ports ing_credit]
+
+# Configuration and statistics: from and to the east end of the top's north strip.
+set cfg_inputs [get_ports -filter "direction == input" cfg_*]
+set_input_delay {*}$core -max 500 $cfg_inputs
+set_input_delay {*}$core -min 0 $cfg_inputs
+set far_outputs [get_ports {cfg_ready stat_*}]
+set_output_delay {*}$core -max 500 $far_outputs
+set_output_delay {*}$core -min 0 $far_outputs
+
+# MAC port: the top's 350 ps plus its port buffer and strip wire.
+set_input_delay {*}$core -max 390 [get_ports mac_ready]
+set_input_delay {*}$core -min 0 [get_ports mac_ready]
+set mac_outputs [get_ports -filter "direction == output" mac_*]
+set_output_delay {*}$core -max 390 $mac_outputs
+set_output_delay {*}$core -min 0 $mac_outputs
+
+# Link updates: the top's 500 ps plus its port buffer and strip wire.
+set lnk_inputs [get_ports lnk_*]
+set_input_delay {*}$link -max 540 $lnk_inputs
+set_input_delay {*}$link -min 0 $lnk_inputs
+
+# Scan ports: idle here, given a fifth of the period so that their paths stay timed.
+set_input_delay {*}$core -max 174 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 174 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# CLOCK CROSSINGS
+# clk_core and clk_link are asynchronous. The link FIFO's Gray write pointer enters a
+# synchronizer and its words are held still until that pointer passes, so a bound of
+# one core period keeps the pointer bits together and no hold check applies. Nothing
+# crosses the other way, since the FIFO has no back-pressure.
+set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+
+# RESETS
+# Both resets are asserted asynchronously and released through a synchronizer in each
+# domain, so their paths get one core period and no removal or hold check.
+set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
