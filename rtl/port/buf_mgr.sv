@@ -7,8 +7,7 @@ module buf_mgr
 
   // flit at the ingress head
   input  logic                   arrive_valid,
-  input  logic [DEST_BITS-1:0]   arrive_dest,
-  input  logic [CLASS_BITS-1:0]  arrive_class,
+  input  logic [QUEUES-1:0]      arrive_hit,        // one-hot, registered
   output logic                   arrive_pop,
   output logic [1:0]             write_load,        // bank whose write data register takes the flit
   input  logic [FLIT_BITS-1:0]   write_data [2],
@@ -16,7 +15,6 @@ module buf_mgr
   output logic [COUNTER_BITS-1:0] cap_count,
 
   // enqueue into the queue state
-  output logic [QUEUES-1:0]      arrive_hit,
   output logic                   enq_valid,
   output logic [ENTRY_BITS-1:0]  enq_entry,
   output logic                   enq_direct,
@@ -30,7 +28,9 @@ module buf_mgr
 
   // dequeue read, two edges after the grant
   input  logic                   read_valid,
-  input  logic [ENTRY_BITS-1:0]  read_entry,
+  input  logic [ENTRY_BITS-2:0]  read_addr,
+  input  logic                   read_bank,
+  input  logic                   read_macro,
   output logic [FLIT_BITS-1:0]   read_data [2],
 
   // dequeue completion, edge 3 after the grant
@@ -38,16 +38,11 @@ module buf_mgr
   input  logic [ENTRY_BITS-1:0]  done_entry,
   input  logic [DEST_BITS-1:0]   done_dest,
   input  logic                   done_single,
-  input  logic                   done_head_pending,
-  input  logic [ENTRY_BITS-1:0]  done_tail,
+  input  logic                   done_pending,
   input  logic [SIDE_BITS-1:0]   done_tail_side,
-  input  logic                   done_pend_valid,
-  input  logic [ENTRY_BITS-1:0]  done_pend_entry,
   input  logic [ENTRY_BITS-1:0]  done_pend_next,
   input  logic [SIDE_BITS-1:0]   done_pend_side,
   output logic [ENTRY_BITS-1:0]  done_next,
-  output logic                   done_next_is_tail,
-  output logic                   done_next_is_pend,
   output logic [SIDE_BITS-1:0]   done_side
 );
 
@@ -90,13 +85,6 @@ module buf_mgr
   logic [BANK_DEPTH-1:0] free [2];
   logic [INDEX_BITS-1:0] spare [2][2];         // [bank][parity]
   logic [1:0]            spare_valid [2];
-
-  // READ IN THE WRITE CYCLE
-  logic read_bank;
-  logic read_macro;
-
-  assign read_bank = read_entry[ENTRY_BITS-1];
-  assign read_macro = link_macro(read_entry);
 
   // LINK WRITE OF THE ARRIVING QUEUE
   // The flit completes the old tail's word, which is written now unless its link macro
@@ -154,20 +142,18 @@ module buf_mgr
     end
   end
 
+  logic [DESTS-1:0] arrive_dest_hit;
+
   always_comb begin
     occupancy_selected = '0;
     for (int d = 0; d < DESTS; d++) begin
-      if (arrive_dest == DEST_BITS'(d)) begin
-        occupancy_selected = occupancy[d];
-      end
-    end
-    for (int q = 0; q < QUEUES; q++) begin
-      arrive_hit[q] = ({arrive_dest, arrive_class} == QUEUE_BITS'(q));
+      arrive_dest_hit[d] = |arrive_hit[4*d +: 4];
+      occupancy_selected = occupancy_selected | (occupancy[d] & {10{arrive_dest_hit[d]}});
     end
   end
 
   assign write_parity = parity[write_bank];
-  assign dest_ok = int'(arrive_dest) < DESTS;
+  assign dest_ok = |arrive_hit;
   assign over_cap = occupancy_selected >= buffer_share;
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
@@ -229,9 +215,9 @@ module buf_mgr
 
   always_comb begin
     if (done_single) begin
-      done_next = done_tail;
+      done_next = link_word[ENTRY_BITS-1:0];
       done_side = done_tail_side;
-    end else if (done_head_pending) begin
+    end else if (done_pending) begin
       done_next = done_pend_next;
       done_side = done_pend_side;
     end else begin
@@ -239,9 +225,6 @@ module buf_mgr
       done_side = link_word[ENTRY_BITS +: SIDE_BITS];
     end
   end
-
-  assign done_next_is_tail = done_next == done_tail;
-  assign done_next_is_pend = done_pend_valid & (done_next == done_pend_entry);
 
   // BANKS
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -259,10 +242,12 @@ module buf_mgr
       logic [HALF_DEPTH-1:0] available;
       logic [HALF_DEPTH-1:0] pick;
       logic [INDEX_BITS-1:0] pick_index;
+      logic [INDEX_BITS-1:0] ready_index;
+      logic                  ready;
 
       always_comb begin
         for (int i = 0; i < HALF_DEPTH; i++) begin
-          available[i] = free[b][2*i + p] & ~(spare_valid[b][p] & (spare[b][p] == INDEX_BITS'(i)));
+          available[i] = free[b][2*i + p] & ~(ready & (ready_index == INDEX_BITS'(i)));
         end
       end
 
@@ -279,13 +264,16 @@ module buf_mgr
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          spare_valid[b][p] <= 1'b0;
-          spare[b][p] <= '0;
-        end else if ((allocate & (write_parity == 1'(p))) | ~spare_valid[b][p]) begin
-          spare_valid[b][p] <= |available;
-          spare[b][p] <= pick_index;
+          ready <= 1'b0;
+          ready_index <= '0;
+        end else if ((allocate & (write_parity == 1'(p))) | ~ready) begin
+          ready <= |available;
+          ready_index <= pick_index;
         end
       end
+
+      assign spare[b][p] = ready_index;
+      assign spare_valid[b][p] = ready;
     end
 
     always_ff @(posedge clk) begin
@@ -293,7 +281,7 @@ module buf_mgr
         free[b] <= '1;
       end else begin
         for (int e = 0; e < BANK_DEPTH; e++) begin
-          if (allocate & (enq_entry[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
+          if (allocate & (write_parity == 1'(e % 2)) & (spare[b][e % 2] == INDEX_BITS'(e / 2))) begin
             free[b][e] <= 1'b0;
           end else if (release_entry & (done_entry[ADDR_BITS-1:0] == ADDR_BITS'(e))) begin
             free[b][e] <= 1'b1;
@@ -323,12 +311,12 @@ module buf_mgr
 
     always_ff @(posedge clk) begin
       if (data_read) begin
-        data_addr[b] <= read_entry[ADDR_BITS-1:0];
+        data_addr[b] <= read_addr;
       end else begin
         data_addr[b] <= enq_entry[ADDR_BITS-1:0];
       end
       if (link_read) begin
-        link_addr[b] <= read_entry[ADDR_BITS-1:0];
+        link_addr[b] <= read_addr;
       end else begin
         link_addr[b] <= link_write_addr;
       end
@@ -370,7 +358,7 @@ module buf_mgr
       for (int d = 0; d < DESTS; d++) begin
         logic add;
         logic remove;
-        add = enq_valid & (arrive_dest == DEST_BITS'(d));
+        add = enq_valid & arrive_dest_hit[d];
         remove = done_valid & (done_dest == DEST_BITS'(d));
         if (add & ~remove) begin
           occupancy[d] <= occupancy[d] + 1'b1;

@@ -179,7 +179,9 @@ module credit_table
 
   // ROOM ADJUSTMENT
   // Taken acknowledgements and size changes reach the room one edge after they are
-  // registered; a grant takes its place at once through dest_send.
+  // registered; a grant takes its place at once through dest_send. The room of the
+  // destination to adjust is selected from the next values at the same edge, which
+  // keeps the selection off the adder.
   logic                        ack_apply;
   logic [DEST_BITS-1:0]        ack_apply_dest;
   logic [SEQ_BITS-1:0]         ack_apply_delta;
@@ -194,16 +196,20 @@ module credit_table
   logic signed [ROOM_BITS-1:0] size_room_less;
   logic signed [ROOM_BITS-1:0] room_adjusted [DESTS];
   logic signed [ROOM_BITS-1:0] room_less [DESTS];
+  logic signed [ROOM_BITS-1:0] room_next [DESTS];
+  logic signed [ROOM_BITS-1:0] room_at_ack_next;
+  logic signed [ROOM_BITS-1:0] room_at_size_next;
 
   always_comb begin
-    room_at_ack = '0;
-    room_at_size = '0;
+    room_at_ack_next = '0;
+    room_at_size_next = '0;
     for (int d = 0; d < DESTS; d++) begin
-      if (ack_apply_dest == DEST_BITS'(d)) begin
-        room_at_ack = room[d];
+      room_next[d] = dest_send[d] ? room_less[d] : room_adjusted[d];
+      if (ack_dest == DEST_BITS'(d)) begin
+        room_at_ack_next = room_next[d];
       end
-      if (size_apply_dest == DEST_BITS'(d)) begin
-        room_at_size = room[d];
+      if (cfg_dest == DEST_BITS'(d)) begin
+        room_at_size_next = room_next[d];
       end
     end
   end
@@ -213,9 +219,9 @@ module credit_table
     if (size_apply & (size_apply_dest == ack_apply_dest)) begin
       ack_room = ack_room + size_apply_delta;
     end
-    ack_room_less = ack_room - 1'sb1;
+    ack_room_less = ack_room - ROOM_BITS'(1);
     size_room = room_at_size + size_apply_delta;
-    size_room_less = size_room - 1'sb1;
+    size_room_less = size_room - ROOM_BITS'(1);
     for (int d = 0; d < DESTS; d++) begin
       if (ack_apply & (ack_apply_dest == DEST_BITS'(d))) begin
         room_adjusted[d] = ack_room;
@@ -225,7 +231,7 @@ module credit_table
         room_less[d] = size_room_less;
       end else begin
         room_adjusted[d] = room[d];
-        room_less[d] = room[d] - 1'sb1;
+        room_less[d] = room[d] - ROOM_BITS'(1);
       end
       dest_window_idle[d] = size_set[d] & ~room_adjusted[d][ROOM_BITS-1] & (|room_adjusted[d][ROOM_BITS-2:0]);
       dest_window_sent[d] = size_set[d] & ~room_adjusted[d][ROOM_BITS-1] & (|room_adjusted[d][ROOM_BITS-2:1]);
@@ -242,6 +248,8 @@ module credit_table
         acked[d] <= '0;
       end
       size_set <= '0;
+      room_at_ack <= '0;
+      room_at_size <= '0;
       ack_apply <= 1'b0;
       ack_apply_dest <= '0;
       ack_apply_delta <= '0;
@@ -250,7 +258,7 @@ module credit_table
       size_apply_delta <= '0;
     end else begin
       for (int d = 0; d < DESTS; d++) begin
-        room[d] <= dest_send[d] ? room_less[d] : room_adjusted[d];
+        room[d] <= room_next[d];
         if (grant_dest[d] & ~grant_flush) begin
           sent[d] <= grant_seq + 1'b1;
         end
@@ -262,6 +270,8 @@ module credit_table
           size_set[d] <= 1'b1;
         end
       end
+      room_at_ack <= room_at_ack_next;
+      room_at_size <= room_at_size_next;
       ack_apply <= ack_take;
       ack_apply_dest <= ack_dest;
       ack_apply_delta <= ack_delta;

@@ -14,8 +14,7 @@ module enq_path
   output logic                  ing_credit,         // registered, not yet gated by reset
 
   output logic                  head_valid,
-  output logic [DEST_BITS-1:0]  head_dest,
-  output logic [CLASS_BITS-1:0] head_class,
+  output logic [QUEUES-1:0]     head_hit,           // one-hot queue, none for a destination out of range
   output logic [SIDE_BITS-1:0]  head_side,
   input  logic                  head_pop,
 
@@ -66,10 +65,54 @@ module enq_path
     end
   end
 
-  assign head_valid = count != '0;
-  assign head_dest = dest_store[read_ptr];
-  assign head_class = class_store[read_ptr];
-  assign head_side = side_store[read_ptr];
+  // HEAD REGISTERS
+  // The head's sideband and its decoded queue are kept in registers, so that allocation
+  // starts from flops. The late pop only selects between two prepared values.
+  logic [PTR_BITS-1:0]  after_ptr;
+  logic [SIDE_BITS-1:0] side_popped;
+  logic [SIDE_BITS-1:0] side_kept;
+  logic [QUEUES-1:0]    hit_popped;
+  logic [QUEUES-1:0]    hit_kept;
+
+  function automatic logic [QUEUES-1:0] decode(input logic [DEST_BITS-1:0] dest, input logic [CLASS_BITS-1:0] class_id);
+    logic [QUEUES-1:0] hit;
+    for (int q = 0; q < QUEUES; q++) begin
+      hit[q] = {dest, class_id} == QUEUE_BITS'(q);
+    end
+    return hit;
+  endfunction
+
+  assign after_ptr = read_ptr + 1'b1;
+
+  always_comb begin
+    if (count == (PTR_BITS+1)'(1)) begin
+      side_popped = {ing_tag, ing_last};
+      hit_popped = decode(ing_dest, ing_class);
+    end else begin
+      side_popped = side_store[after_ptr];
+      hit_popped = decode(dest_store[after_ptr], class_store[after_ptr]);
+    end
+    if (count == '0) begin
+      side_kept = {ing_tag, ing_last};
+      hit_kept = decode(ing_dest, ing_class);
+    end else begin
+      side_kept = head_side;
+      hit_kept = head_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= (count > (PTR_BITS+1)'(1)) | ing_valid | ((count == (PTR_BITS+1)'(1)) & ~head_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_side <= head_pop ? side_popped : side_kept;
+    head_hit <= head_pop ? hit_popped : hit_kept;
+  end
 
   // WRITE DATA REGISTERS
   for (genvar b = 0; b < 2; b++) begin : g_bank

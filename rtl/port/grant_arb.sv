@@ -7,12 +7,13 @@ module grant_arb
   input  logic                  mac_ready,
   input  logic                  cfg_skip,
   input  logic [QUEUES-1:0]     queue_filled,
-  input  logic [QUEUES-1:0]     queue_single,        // head is the tail
+  input  logic                  done_single,         // the entry granted two edges ago is its queue's last
   input  logic [QUEUES-1:0]     queue_send_ok,       // credit above 0 and configured
   input  logic [DESTS-1:0]      dest_flush,          // destination disabled
   input  logic [DESTS-1:0]      dest_window_idle,    // window open next cycle without a send
   input  logic [DESTS-1:0]      dest_window_sent,    // window open next cycle after a send
   output logic [DESTS-1:0]      dest_send,           // send granted this cycle, not registered
+  output logic [QUEUES-1:0]     grant_next,          // grant being made, not registered
   output logic [QUEUES-1:0]     grant,               // one-hot
   output logic                  grant_valid,
   output logic                  grant_flush,
@@ -73,6 +74,7 @@ module grant_arb
   end
 
   assign dest_send = dest_pick & ~flushing;
+  assign grant_next = grant_now;
 
   // NEXT FLAGS
   // A queue granted at edge t is blocked at t+1 to t+3. At t+4 it is eligible only if
@@ -86,7 +88,7 @@ module grant_arb
                        & ~grant_now[q]
                        & ~grant[q]
                        & ~grant_last[q]
-                       & ~(grant_done[q] & queue_single[q])
+                       & ~(grant_done[q] & done_single)
                        & (dest_flush[q / 4] | queue_send_ok[q]);
     end
     for (int d = 0; d < DESTS; d++) begin

@@ -20,24 +20,21 @@ module queue_state
   output logic [SIDE_BITS-1:0]  arrive_pend_side,
 
   // dequeue: head lookup at the grant, completion two edges later
+  input  logic [QUEUES-1:0]     grant_next,          // grant being made
   input  logic [QUEUES-1:0]     grant,
   output logic [ENTRY_BITS-1:0] read_entry,
+  output logic                  read_bank,           // of read_entry, registered with the grant
+  output logic                  read_macro,
   input  logic [QUEUES-1:0]     done_hit,            // one-hot
+  input  logic [ENTRY_BITS-1:0] done_entry,
   input  logic [ENTRY_BITS-1:0] done_next,
-  input  logic                  done_next_is_tail,
-  input  logic                  done_next_is_pend,
-  output logic                  done_single,
-  output logic                  done_head_pending,
-  output logic [ENTRY_BITS-1:0] done_tail,
+  output logic                  done_single,         // the completing entry is the tail
+  output logic                  done_pending,        // the completing entry's word is pending
   output logic [SIDE_BITS-1:0]  done_tail_side,
-  output logic                  done_pend_valid,
-  output logic [ENTRY_BITS-1:0] done_pend_entry,
   output logic [ENTRY_BITS-1:0] done_pend_next,
   output logic [SIDE_BITS-1:0]  done_pend_side,
 
-  // flags
-  output logic [QUEUES-1:0]     filled,
-  output logic [QUEUES-1:0]     single               // head is the tail
+  output logic [QUEUES-1:0]     filled
 );
 
   // STATE
@@ -48,7 +45,6 @@ module queue_state
   logic [ENTRY_BITS-1:0] pend_entry [QUEUES];
   logic [ENTRY_BITS-1:0] pend_next [QUEUES];
   logic [SIDE_BITS-1:0]  pend_side [QUEUES];
-  logic [QUEUES-1:0]     head_pending;           // the head's own word is the pending one
 
   // LOOKUPS
   always_comb begin
@@ -77,9 +73,32 @@ module queue_state
     end
   end
 
+  // The bank and link macro of the head are taken at the grant, so that allocation in the
+  // next cycle starts from flops. A granted queue's head cannot change at its grant edge.
+  logic read_bank_next;
+  logic read_macro_next;
+
   always_comb begin
-    done_single = 1'b0;
-    done_head_pending = 1'b0;
+    read_bank_next = 1'b0;
+    read_macro_next = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      read_bank_next = read_bank_next | (grant_next[q] & head[q][ENTRY_BITS-1]);
+      read_macro_next = read_macro_next | (grant_next[q] & (head[q][ENTRY_BITS-1] ^ head[q][0]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank <= read_bank_next;
+    read_macro <= read_macro_next;
+  end
+
+  // The completing entry is still the head, so the tail and the pending entry tell
+  // where its word is without the macro output.
+  logic [ENTRY_BITS-1:0] done_tail;
+  logic                  done_pend_valid;
+  logic [ENTRY_BITS-1:0] done_pend_entry;
+
+  always_comb begin
     done_tail = '0;
     done_tail_side = '0;
     done_pend_valid = 1'b0;
@@ -87,8 +106,6 @@ module queue_state
     done_pend_next = '0;
     done_pend_side = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      done_single = done_single | (done_hit[q] & single[q]);
-      done_head_pending = done_head_pending | (done_hit[q] & head_pending[q]);
       done_tail = done_tail | (tail[q] & {ENTRY_BITS{done_hit[q]}});
       done_tail_side = done_tail_side | (tail_side[q] & {SIDE_BITS{done_hit[q]}});
       done_pend_valid = done_pend_valid | (done_hit[q] & pend_valid[q]);
@@ -98,6 +115,9 @@ module queue_state
     end
   end
 
+  assign done_single = done_tail == done_entry;
+  assign done_pending = done_pend_valid & (done_pend_entry == done_entry);
+
   // FLAG UPDATE
   // An enqueue and the completion of a dequeue can meet on one queue. When the
   // completing entry was the tail, the new flit becomes the head and no pending
@@ -105,57 +125,26 @@ module queue_state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
-      single <= '0;
       pend_valid <= '0;
-      head_pending <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         logic enq;
-        logic done;
         logic done_last;
-        logic done_pend;
-        logic new_pend;
         enq = enq_valid & arrive_hit[q];
-        done = done_hit[q];
-        done_last = done & single[q];
-        done_pend = done & head_pending[q];
-        new_pend = enq & filled[q] & ~done_last & ~enq_direct;
+        done_last = done_hit[q] & done_single;
 
-        // filled
         if (done_last & ~enq) begin
           filled[q] <= 1'b0;
         end else if (enq) begin
           filled[q] <= 1'b1;
         end
 
-        // single
-        if (enq) begin
-          single[q] <= ~filled[q] | done_last;
-        end else if (done_last) begin
-          single[q] <= 1'b0;
-        end else if (done) begin
-          single[q] <= done_next_is_tail;
-        end
-
-        // pending word: the old tail's word when it could not be written, replacing
-        // the previous one, which is written in the same cycle
-        if (new_pend) begin
+        // the old tail's word when it could not be written, replacing the previous
+        // pending word, which is written in the same cycle
+        if (enq & filled[q] & ~done_last & ~enq_direct) begin
           pend_valid[q] <= 1'b1;
-        end else if (done_pend | done_last) begin
+        end else if (done_hit[q] & done_pending) begin
           pend_valid[q] <= 1'b0;
-        end
-
-        // head pending
-        if (new_pend) begin
-          if (done) begin
-            head_pending[q] <= done_next_is_tail;
-          end else begin
-            head_pending[q] <= single[q];
-          end
-        end else if (done_pend | done_last) begin
-          head_pending[q] <= 1'b0;
-        end else if (done) begin
-          head_pending[q] <= done_next_is_pend;
         end
       end
     end
@@ -169,9 +158,9 @@ module queue_state
       enq = enq_valid & arrive_hit[q];
       done = done_hit[q];
 
-      if (enq & (~filled[q] | (done & single[q]))) begin
+      if (enq & (~filled[q] | (done & done_single))) begin
         head[q] <= enq_entry;
-      end else if (done & ~single[q]) begin
+      end else if (done & ~done_single) begin
         head[q] <= done_next;
       end
 

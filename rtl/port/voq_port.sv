@@ -123,17 +123,18 @@ module voq_port
 
   // GRANT ARBITER
   logic [QUEUES-1:0]     queue_filled;
-  logic [QUEUES-1:0]     queue_single;
   logic [QUEUES-1:0]     queue_send_ok;
   logic [DESTS-1:0]      dest_flush;
   logic [DESTS-1:0]      dest_window_idle;
   logic [DESTS-1:0]      dest_window_sent;
   logic [DESTS-1:0]      dest_send;
+  logic [QUEUES-1:0]     grant_next;
   logic [QUEUES-1:0]     grant;
   logic                  grant_valid;
   logic                  grant_flush;
   logic [QUEUE_BITS-1:0] grant_queue;
   logic [QUEUES-1:0]     grant_done;
+  logic                  done_single;
 
   grant_arb u_grant_arb (
     .clk              (clk_core),
@@ -141,12 +142,13 @@ module voq_port
     .mac_ready        (mac_ready),
     .cfg_skip         (cfg_skip),
     .queue_filled     (queue_filled),
-    .queue_single     (queue_single),
+    .done_single      (done_single),
     .queue_send_ok    (queue_send_ok),
     .dest_flush       (dest_flush),
     .dest_window_idle (dest_window_idle),
     .dest_window_sent (dest_window_sent),
     .dest_send        (dest_send),
+    .grant_next       (grant_next),
     .grant            (grant),
     .grant_valid      (grant_valid),
     .grant_flush      (grant_flush),
@@ -187,8 +189,7 @@ module voq_port
   // INGRESS
   logic                  ing_credit_q;
   logic                  head_valid;
-  logic [DEST_BITS-1:0]  head_dest;
-  logic [CLASS_BITS-1:0] head_class;
+  logic [QUEUES-1:0]     head_hit;
   logic [SIDE_BITS-1:0]  head_side;
   logic                  head_pop;
   logic [1:0]            write_load;
@@ -205,8 +206,7 @@ module voq_port
     .ing_tag    (ing_tag),
     .ing_credit (ing_credit_q),
     .head_valid (head_valid),
-    .head_dest  (head_dest),
-    .head_class (head_class),
+    .head_hit   (head_hit),
     .head_side  (head_side),
     .head_pop   (head_pop),
     .write_load (write_load),
@@ -214,7 +214,9 @@ module voq_port
   );
 
   // QUEUE STATE
-  logic [QUEUES-1:0]     arrive_hit;
+  logic                  done_valid;
+  logic [ENTRY_BITS-1:0] done_entry;
+  logic [DEST_BITS-1:0]  done_dest;
   logic                  enq_valid;
   logic [ENTRY_BITS-1:0] enq_entry;
   logic                  enq_direct;
@@ -226,22 +228,18 @@ module voq_port
   logic [ENTRY_BITS-1:0] arrive_pend_next;
   logic [SIDE_BITS-1:0]  arrive_pend_side;
   logic [ENTRY_BITS-1:0] read_entry;
+  logic                  read_bank;
+  logic                  read_macro;
   logic [ENTRY_BITS-1:0] done_next;
-  logic                  done_next_is_tail;
-  logic                  done_next_is_pend;
-  logic                  done_single;
-  logic                  done_head_pending;
-  logic [ENTRY_BITS-1:0] done_tail;
+  logic                  done_pending;
   logic [SIDE_BITS-1:0]  done_tail_side;
-  logic                  done_pend_valid;
-  logic [ENTRY_BITS-1:0] done_pend_entry;
   logic [ENTRY_BITS-1:0] done_pend_next;
   logic [SIDE_BITS-1:0]  done_pend_side;
 
   queue_state u_queue_state (
     .clk               (clk_core),
     .rst_n             (core_rst_n),
-    .arrive_hit        (arrive_hit),
+    .arrive_hit        (head_hit),
     .enq_valid         (enq_valid),
     .enq_entry         (enq_entry),
     .enq_side          (head_side),
@@ -253,28 +251,23 @@ module voq_port
     .arrive_pend_entry (arrive_pend_entry),
     .arrive_pend_next  (arrive_pend_next),
     .arrive_pend_side  (arrive_pend_side),
+    .grant_next        (grant_next),
     .grant             (grant),
     .read_entry        (read_entry),
+    .read_bank         (read_bank),
+    .read_macro        (read_macro),
     .done_hit          (grant_done),
+    .done_entry        (done_entry),
     .done_next         (done_next),
-    .done_next_is_tail (done_next_is_tail),
-    .done_next_is_pend (done_next_is_pend),
     .done_single       (done_single),
-    .done_head_pending (done_head_pending),
-    .done_tail         (done_tail),
+    .done_pending      (done_pending),
     .done_tail_side    (done_tail_side),
-    .done_pend_valid   (done_pend_valid),
-    .done_pend_entry   (done_pend_entry),
     .done_pend_next    (done_pend_next),
     .done_pend_side    (done_pend_side),
-    .filled            (queue_filled),
-    .single            (queue_single)
+    .filled            (queue_filled)
   );
 
   // BUFFER MANAGER
-  logic                  done_valid;
-  logic [ENTRY_BITS-1:0] done_entry;
-  logic [DEST_BITS-1:0]  done_dest;
   logic [SIDE_BITS-1:0]  done_side;
   logic [FLIT_BITS-1:0]  read_data [2];
 
@@ -282,14 +275,12 @@ module voq_port
     .clk               (clk_core),
     .rst_n             (core_rst_n),
     .arrive_valid      (head_valid),
-    .arrive_dest       (head_dest),
-    .arrive_class      (head_class),
+    .arrive_hit        (head_hit),
     .arrive_pop        (head_pop),
     .write_load        (write_load),
     .write_data        (write_data),
     .buffer_share      (buffer_share),
     .cap_count         (stat_cap_count),
-    .arrive_hit        (arrive_hit),
     .enq_valid         (enq_valid),
     .enq_entry         (enq_entry),
     .enq_direct        (enq_direct),
@@ -301,22 +292,19 @@ module voq_port
     .arrive_pend_next  (arrive_pend_next),
     .arrive_pend_side  (arrive_pend_side),
     .read_valid        (grant_valid),
-    .read_entry        (read_entry),
+    .read_addr         (read_entry[ENTRY_BITS-2:0]),
+    .read_bank         (read_bank),
+    .read_macro        (read_macro),
     .read_data         (read_data),
     .done_valid        (done_valid),
     .done_entry        (done_entry),
     .done_dest         (done_dest),
     .done_single       (done_single),
-    .done_head_pending (done_head_pending),
-    .done_tail         (done_tail),
+    .done_pending      (done_pending),
     .done_tail_side    (done_tail_side),
-    .done_pend_valid   (done_pend_valid),
-    .done_pend_entry   (done_pend_entry),
     .done_pend_next    (done_pend_next),
     .done_pend_side    (done_pend_side),
     .done_next         (done_next),
-    .done_next_is_tail (done_next_is_tail),
-    .done_next_is_pend (done_next_is_pend),
     .done_side         (done_side)
   );
 
