@@ -1,0 +1,161 @@
+Constraints
+===========
+
+Each level has one SDC file per mode in ``constraints/``. Sign-off, synthesis
+and layout read the same files, in ps and fF as ASAP7's Liberty gives them.
+
+=============================================  =======  ======  ===================================
+file                                           level    mode    case analysis
+=============================================  =======  ======  ===================================
+``constraints/voq_port.func.sdc``              port     func    ``scan_en`` = 0, ``scan_mode`` = 0
+``constraints/voq_port.shift.sdc``             port     shift   ``scan_en`` = 1, ``scan_mode`` = 1
+``constraints/crotone_voq.func.sdc``           top      func    ``scan_en`` = 0, ``scan_mode`` = 0
+``constraints/crotone_voq.shift.sdc``          top      shift   ``scan_en`` = 1, ``scan_mode`` = 1
+=============================================  =======  ======  ===================================
+
+Every file follows the same order: clocks, mode, derates, drivers and loads,
+port budgets by interface, clock crossings, resets. Only ports and leaf pins are
+named, because sign-off reads the layout flat.
+
+Clocks and margins
+------------------
+
+==========  ===========  ===========  ====================================
+clock       func         shift        uncertainty (setup, hold)
+==========  ===========  ===========  ====================================
+clk_core    869.5 ps     5000 ps      26 ps, 8 ps
+clk_link    1103.4 ps    5000 ps      26 ps, 8 ps
+==========  ===========  ===========  ====================================
+
+Cells and nets get 5% derates, early and late. The memories (fakeram_256x64,
+fakeram7_256x32 and fakeregfile_128x64) have a typical view only, so their
+cells get 10%. Every input is driven by BUFx4_ASAP7_75t_R and every output
+carries 5 fF. The driver is an RVT cell while the design uses LVT and SLVT, so
+the flow reads the RVT buffer Liberty for its timing model only, and synthesis
+bars every RVT cell.
+
+Port budgets
+------------
+
+All budgets count from the mean clock arrival at the level's own registers
+(``at_mean_arrival``), so they leave out the insertion delay. Every ``-min``
+is 0, which keeps a hold check on every clocked port without trusting any
+outside path for it.
+
+Top
+~~~
+
+The top's budgets are the specification's, unchanged.
+
+===============================  =====  ========  ========
+ports                            clock  input     output
+===============================  =====  ========  ========
+``noc*`` (incl. ``noc_rsp_``)    core   390 ps    390 ps
+``mac*``                         core   350 ps    350 ps
+``lnk*``                         link   500 ps
+``scan_in``, ``scan_out``        core   174 ps    174 ps
+===============================  =====  ========  ========
+
+Partition
+~~~~~~~~~
+
+The partition's budgets are derived from the top's, port group by port group.
+The top's registers are balanced to the partitions' registers, so the two mean
+arrivals are taken as equal. Flat timing of the hierarchy checks that.
+
+=====================================  =====  ========  ========
+ports                                  clock  input     output
+=====================================  =====  ========  ========
+``ing_*`` (crossbar lane)              core   300 ps    300 ps
+``cfg_*``, ``stat_*``                  core   500 ps    500 ps
+``mac_*``                              core   390 ps    390 ps
+``lnk_*``                              link   540 ps
+``scan_in``, ``scan_out``              core   174 ps    174 ps
+=====================================  =====  ========  ========
+
+The figures rest on these estimates at the slow corner (LVT, 0.63 V, 100 C):
+
+- A DFFHQN's clock-to-output is 76 to 84 ps (first synthesis of ``voq_port``,
+  gatesyn's estimate report).
+- The top's port buffer and its 10 um of south strip take 40 ps. An OpenSTA run
+  on the SS Liberty gave 38 ps for BUFx4_ASAP7_75t_L driving 6.7 fF (the 5 fF
+  port load and 10 um of wire at 0.17 fF/um) from a BUFx4_ASAP7_75t_R driver,
+  and the wire's own delay is below 1 ps.
+- A buffered wire on M4 costs about 0.6 ps/um and on M6 about 0.45 ps/um, from
+  the platform's resistance and capacitance per um with a repeater every 80 to
+  130 um (about 25 ps each).
+
+Each group:
+
+- ``mac_*`` and ``lnk_*`` go straight to the top's south pins below the
+  partition. The partition gets the top's budget plus the top's port buffer
+  and wire: 350 + 40 = 390 ps for ``mac_*`` and 500 + 40 = 540 ps for
+  ``lnk_*``.
+- ``ing_*`` faces the crossbar output register, which stands in the north
+  strip right above the partition. The top's side is its clock-to-output
+  (80 ps), up to 85 um of strip wire with one buffer (75 ps), and 120 ps for
+  the difference between the two levels' clock arrivals that the skew target
+  across the hierarchy allows. That is 275 ps, and we give the top 300 ps. The
+  partition keeps 869.5 - 26 - 300 = 543.5 ps, enough for the ingress buffer's
+  write decode. ``ing_credit`` goes back to the crossbar's credit counters over
+  the same distance and gets the same split.
+- ``cfg_*`` and ``stat_*`` face the configuration and statistics units at the
+  east end of the north strip, up to 800 um from partition 0's pins. On M6 that
+  is about 360 ps of wire and buffers, and with the top's clock-to-output
+  80 ps, about 440 ps. We give the top 500 ps. The partition keeps 343.5 ps, so
+  it must register ``cfg_*`` at its north edge and drive ``cfg_ready`` and
+  ``stat_*`` from registers. The top may add a pipeline register in the strip
+  on these paths, since only the ``cfg_skip`` to ``stat_valid`` timing is fixed
+  and that is counted at the partition's pins.
+- ``scan_in`` and ``scan_out`` are idle in ``func``. They get a fifth of the
+  core period, as in ``shift``, so that their paths stay timed once the chains
+  are stitched.
+
+In ``shift`` every port gets 20% of the 5 ns period (1000 ps) at both levels.
+
+The sign-off configuration holds these as the partition's port limits, each as
+a ``[[timing.port]]`` entry in ``func`` with the figures above as the largest
+``-max`` and 0 as the ``-min``, and the scan ports at both levels as
+``input_pct`` and ``output_pct`` of [0, 20].
+
+Exceptions
+----------
+
+There are no clock groups and no false paths on setup. Every exception has its
+reason in a comment above it.
+
+- Clock crossing, partition only: the link FIFO's Gray write pointer enters a
+  two-flop synchronizer in ``clk_core``, and its storage words are read only
+  once that pointer has passed them. ``set_max_delay 869.5 -ignore_clock_latency``
+  from ``clk_link`` to ``clk_core`` keeps the pointer bits within one core
+  period of each other, and ``set_false_path -hold`` on the same pair removes
+  the hold check, which has no meaning between asynchronous clocks. Nothing
+  crosses from ``clk_core`` to ``clk_link`` (the FIFO has no back-pressure), and
+  the top has no ``clk_link`` register, so neither has an exception there.
+- Resets: ``rst_core_n`` and ``rst_link_n`` are asserted asynchronously and
+  released through synchronizers in each domain. Their paths get the same
+  one-period bound and no hold or removal check. In ``shift``, ``scan_mode``
+  hands the raw reset to the logic, and the same bound covers that path.
+- ``scan_en`` and ``scan_mode`` are static and held by case analysis in each
+  mode. The resets are not held in any mode.
+
+Scan chains
+-----------
+
+The scan ports are timed against ``clk_core``. Each clock domain has chains of
+its own, so a chain of ``clk_link`` registers (in the partition's link FIFO)
+makes a path from a ``clk_core`` port budget into ``clk_link`` once it is
+stitched. When the layout fixes which chains hold ``clk_link`` registers, those
+``scan_in`` and ``scan_out`` bits move to ``clk_link`` in both modes, at both
+levels.
+
+Runs
+----
+
+An early sign-off run (``signoff run ... --early``) on each level's first
+synthesized netlist passed the checks lock, sdc, constrained and exceptions
+(SIGNOFF PARTIAL, the best verdict of an early run). The partition's run used
+the port limits above in the configuration. At the top, the partitions were
+black boxes without Liberty, so paths into and out of them were not judged.
+Slack, clock latencies and the reference pins of the port budgets are judged
+only by a whole run on a routed layout, which has not been run yet.
