@@ -55,21 +55,22 @@ proc bus_bits {args} {
   return $names
 }
 
-# Places pins in a row on one edge, the pin at anchor index on the given x,
-# every step um, on the layer's tracks.
-proc place_pin_row {pins edge layer step x_anchor anchor} {
+# Places pins in a row on one edge, the pin at the anchor index on the given
+# coordinate along the edge, every step um.
+proc place_pin_row {pins edge layer step anchor_position anchor} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  if {$edge eq "top"} {
-    set y [expr {double([$die yMax]) / $dbu}]
-  } else {
-    set y [expr {double([$die yMin]) / $dbu}]
-  }
   set index 0
   foreach pin $pins {
-    set x [expr {$x_anchor + ($index - $anchor) * $step}]
-    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    set along [expr {$anchor_position + ($index - $anchor) * $step}]
+    switch $edge {
+      top    { set location [list $along [expr {double([$die yMax]) / $dbu}]] }
+      bottom { set location [list $along [expr {double([$die yMin]) / $dbu}]] }
+      left   { set location [list [expr {double([$die xMin]) / $dbu}] $along] }
+      right  { set location [list [expr {double([$die xMax]) / $dbu}] $along] }
+    }
+    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
     incr index
   }
 }

@@ -10,19 +10,10 @@ set macro_halo          2.0
 set bank_channel        14.0
 set macro_pitch_y       43.2
 set channel_density     50
+set max_utilization     0.80
 
 # PINS
 set pin_layer           M5
-set pin_edges {
-  ing_*   top
-  cfg_*   top
-  stat_*  top
-  mac_*   bottom
-  lnk_*   bottom
-  clk_*   bottom
-  rst_*   bottom
-  scan_*  bottom
-}
 
 # TAPS AND GRID
 set tap_distance        25

@@ -145,7 +145,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The core's M5 straps run over the macros and take their M4 rails.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
-pdngen
+pdngen -failed_via_report $::env(STAGE_DIR)/failed_vias.rpt
 
 # ROUTING LAYERS
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}

@@ -1,0 +1,205 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/crotone_voq.settings.tcl
+source $flow_dir/read_libraries.tcl
+foreach lef $::env(BLOCK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(BLOCK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $design
+source $flow_dir/floorplan_procs.tcl
+source $flow_dir/scan.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# The partitions stand in a row over the south strip and under the north
+# strip. Partition origins keep to 0.432 um in x and 2.16 um in y, so that
+# their M5 pins and rows fall on the top's tracks and rows.
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [expr {double([$partition getWidth]) / $dbu}]
+set partition_height [expr {double([$partition getHeight]) / $dbu}]
+set partition_pitch [snap_up [expr {$partition_width + $partition_channel}] 0.432]
+set core_llx [snap_up $core_margin_x 0.432]
+set core_lly $core_margin_y
+set row_y [snap_up [expr {$core_lly + $south_strip}] 2.16]
+set core_ury [snap_up [expr {$row_y + $partition_height + $north_strip}] 2.16]
+set die_ury [expr {$core_ury + $core_margin_y}]
+set die_urx [snap_up [expr {$die_aspect * $die_ury}] 0.432]
+set core_urx [expr {$die_urx - $core_llx}]
+puts [format "die %.3f x %.3f um, partition pitch %.3f um" $die_urx $die_ury $partition_pitch]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_urx $die_ury] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# PARTITIONS
+# u_port0 to u_port3 stand west to east, flush with the core's west edge.
+set ports [find_macros $block $partition_master {^u_port(\d)$}]
+if {[llength $ports] != 8} {
+  error "expected four partitions, found [expr {[llength $ports] / 2}]"
+}
+foreach {inst index} $ports {
+  set x [expr {$core_llx + $index * $partition_pitch}]
+  place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation R0 -exact
+  set port_x($index) $x
+}
+set row_end [expr {$port_x(3) + $partition_width}]
+
+# STATISTICS FILES
+# Two columns of two in the north strip's east end, beyond the row and out of
+# the crossbar's span, with their pins facing west toward the logic.
+set stat_macros [find_macros $block fakeregfile_128x64 {g_port\[(\d)\]}]
+set stat_width 8.36
+set stat_height 33.6
+set stat_x(1) [expr {$core_urx - $stat_width}]
+set stat_x(0) [expr {$stat_x(1) - $stat_channel - $stat_width}]
+set stat_y(0) [expr {floor(($core_ury - $stat_height) / 0.048) * 0.048}]
+set stat_y(1) [expr {floor(($stat_y(0) - 1.2 - $stat_height) / 0.048) * 0.048}]
+foreach {inst index} $stat_macros {
+  set column [expr {$index / 2}]
+  set slot [expr {$index % 2}]
+  place_macro -macro_name [$inst getName] -location [list $stat_x($column) $stat_y($slot)] \
+    -orientation R0
+}
+if {$stat_x(0) < $row_end + 14.0} {
+  error "statistics files reach into the partition row"
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
+  -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+fill_tap_gaps $block TAPCELL_ASAP7_75t_R $tap_distance
+
+# PINS
+# MAC and link pins lie straight below the partition pins that they feed.
+set pin_step 0.192
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^(mac|lnk)\d_} $name]} {
+    continue
+  }
+  set partition_pin ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+      set partition_pin $iterm
+    }
+  }
+  if {$partition_pin eq ""} {
+    error "port $name reaches no partition pin"
+  }
+  set box [$partition_pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -force_to_die_boundary
+}
+
+# Channel I's pins are centred over partition I, in bit order.
+for {set channel 0} {$channel < 4} {incr channel} {
+  set pins [bus_bits noc${channel}_valid noc${channel}_ready noc${channel}_header noc${channel}_data]
+  set middle [expr {$port_x($channel) + $partition_width / 2.0}]
+  place_pin_row $pins top $pin_layer $pin_step $middle [expr {[llength $pins] / 2}]
+}
+
+# Statistics answers leave above the statistics files.
+set pins [bus_bits noc_rsp_valid noc_rsp_tag noc_rsp_data]
+place_pin_row $pins top $pin_layer $pin_step [expr {$stat_x(0) - 20.0}] [expr {[llength $pins] / 2}]
+
+# Clocks, resets and scan enter on the west edge next to the south-west
+# corner, where the clock spine ends; the clocks come first.
+set pins [bus_bits clk_core clk_link rst_core_n rst_link_n scan_en scan_mode scan_in scan_out]
+place_pin_row $pins left $side_pin_layer $pin_step [expr {$core_lly + 2.0}] 0
+
+# POWER GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The M8 straps lie over the partitions' M6 straps, one supply each per
+# 10.8 um, so that each M8 strap reaches its own supply straight down. The
+# phase comes from the partition's own supply pins.
+proc first_strap_centre {master net layer} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set lowest ""
+  foreach mpin [[$master findMTerm $net] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $layer} {
+        continue
+      }
+      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {$lowest eq "" || $centre < $lowest} {
+        set lowest $centre
+      }
+    }
+  }
+  return $lowest
+}
+set strap_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 10.8
+set vdd_centre [expr {$row_y + [first_strap_centre $partition VDD M6]}]
+set vss_centre [expr {$row_y + [first_strap_centre $partition VSS M6]}]
+while {$vss_centre < $vdd_centre + $mesh_width} {
+  set vss_centre [expr {$vss_centre + $strap_pitch}]
+}
+# Each pitch holds one strap of each supply, the nearer pair first.
+if {$vss_centre - $vdd_centre <= $mesh_pitch / 2} {
+  set mesh_first POWER
+  set mesh_gap [expr {$vss_centre - $vdd_centre}]
+  set mesh_start $vdd_centre
+} else {
+  set mesh_first GROUND
+  set mesh_gap [expr {$vdd_centre - ($vss_centre - $strap_pitch)}]
+  set mesh_start [expr {$vss_centre - $strap_pitch}]
+}
+set mesh_offset [expr {fmod($mesh_start - $mesh_width / 2 - $core_lly + 10 * $mesh_pitch, $mesh_pitch)}]
+set mesh_spacing [expr {$mesh_gap - $mesh_width}]
+
+# The strips' own M6 straps keep the partitions' phase and order, so that
+# the mesh lands on them too.
+if {fmod($vdd_centre - $vss_centre + 10 * $strap_pitch, $strap_pitch) < $strap_pitch / 2} {
+  set m6_first GROUND
+  set m6_start $vss_centre
+} else {
+  set m6_first POWER
+  set m6_start $vdd_centre
+}
+set m6_offset [expr {fmod($m6_start - 0.144 - $core_lly + 10 * $strap_pitch, $strap_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset \
+  -starts_with $m6_first
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
+  -offset $mesh_offset -starts_with $mesh_first
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch - $mesh_width}] \
+  -pitch [expr {2 * $mesh_pitch}] -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Stacked cuts above M6 keep wider pitches than the grid's default arrays.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
+add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch 0.078
+
+define_pdn_grid -name stat -voltage_domains CORE -macro -cells {fakeregfile.*} -halo $macro_halo
+add_pdn_connect -grid stat -layers {M4 M5}
+pdngen
+
+# ROUTING LAYERS
+set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
+
+# SCAN FLOPS
+swap_scan_flops $block scan_en $sync_first_stage
+
+write_db $::env(STAGE_DIR)/$design.odb
+write_def $::env(STAGE_DIR)/$design.def
+report_design_area
