@@ -4,6 +4,7 @@ module grant_arb
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  table_rst_n,         // credit table out of reset, asserted asynchronously
   input  logic                  mac_ready,
   input  logic                  cfg_skip,
   input  logic [QUEUES-1:0]     queue_filled,
@@ -31,6 +32,7 @@ module grant_arb
   logic              skip_q;
 
   // CLASS PICK PER DESTINATION
+  // Sends also wait on the credit table's reset, whose flags in this unit are a cycle late.
   logic [3:0]           class_pick [DESTS];
   logic [CLASS_BITS-1:0] class_code [DESTS];
   logic [DESTS-1:0]     dest_request;
@@ -44,7 +46,7 @@ module grant_arb
       class_pick[d][2] = request[2] & ~request[1] & ~request[0];
       class_pick[d][3] = request[3] & ~request[2] & ~request[1] & ~request[0];
       class_code[d] = {~request[0] & ~request[1], ~request[0] & (request[1] | ~request[2])};
-      dest_request[d] = (|request) & ~skip_q & (flushing[d] | (window_open[d] & mac_ready_q));
+      dest_request[d] = (|request) & ~skip_q & (flushing[d] | (window_open[d] & mac_ready_q & table_rst_n));
     end
   end
 

@@ -139,6 +139,7 @@ module voq_port
   grant_arb u_grant_arb (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
+    .table_rst_n      (table_rst_n),
     .mac_ready        (mac_ready),
     .cfg_skip         (cfg_skip),
     .queue_filled     (queue_filled),
