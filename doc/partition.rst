@@ -1,0 +1,299 @@
+Crotone-VOQ partition
+=====================
+
+The port partition (``voq_port``) queues the flits of one switch plane by
+destination and class and sends one flit per core cycle to its MAC while the
+peer has credit and window space. It holds 128 queues (``DESTS`` x 4) as
+linked lists in a 512-entry buffer of two banks, a credit table in flops, and
+a link receiver that brings credit returns and acknowledgements over from
+``clk_link``. Its ports and registers are those of Crotone-VOQ interface. This
+note gives the edges, rules and exact figures behind them.
+
+All edges are rising edges of ``clk_core``. A register "at edge t" loads at
+that edge.
+
+Units
+-----
+
+================  ===================================  =====================================================
+unit              instance                             job
+================  ===================================  =====================================================
+``grant_arb``     ``u_grant_arb``                      eligibility flags, class pick, round robin, grant
+``queue_state``   ``u_queue_state``                    head, tail, tail sideband and pending word per queue
+``credit_table``  ``u_credit_table``                   credit, window, sequence numbers, partition registers
+``buf_mgr``       ``u_buf_mgr``                        free bitmaps, allocation, link words, word source,
+                                                       occupancy, both banks
+``enq_path``      ``u_enq_path``                       eight-entry ingress buffer, write data registers
+``deq_path``      ``u_deq_path``                       dequeue stages, read registers, bank select, MAC port
+``link_rx``       ``u_link_rx``                        link FIFO and update decode
+``rr_pick``       ``u_grant_arb.u_dest_pick``          round-robin pick with a thermometer mask
+``reset_sync``    ``u_core_reset``, ``u_table_reset``  core reset and credit table reset synchronizers
+================  ===================================  =====================================================
+
+The macros sit in the buffer manager as ``u_buf_mgr.g_bank[B].g_slice[S].u_data.u_macro``
+(bank B, 64-bit slice S of the flit) and ``u_buf_mgr.g_bank[B].u_link.u_macro``
+(link macro B).
+
+Ingress pipeline
+----------------
+
+A flit taken from ``ing_`` at edge k can be granted at edge k+3.
+
+=====  ====================================================================================
+edge   step
+=====  ====================================================================================
+k      ingress buffer entry; if the buffer was empty the flit is its head, with the head's
+       queue decoded into a register
+k+1    allocation: entry, queue pointers, tail sideband, pending word, occupancy; flit data
+       in the write data register of its bank, link word in the link port register;
+       ``ing_credit`` is high in the following cycle
+k+2    data and link macro writes; the queue's eligibility flag is set
+k+3    earliest grant
+=====  ====================================================================================
+
+A flit that waits at the buffer head (no free entry of the needed bank and
+parity) is allocated in a later cycle and keeps its place. The buffer holds
+``ING_CREDITS`` = 8 flits and returns one credit per flit that leaves it,
+enqueued or discarded. A flit for a destination that holds ``BUFFER_SHARE``
+entries or more at its allocation cycle is discarded, counted in
+``stat_cap_count`` at edge k+1, and its credit returned. Occupancy counts an
+entry from its allocation to its release at edge 3 of its dequeue.
+
+Dequeue pipeline
+----------------
+
+==============  ===============================================================================
+edge after g    step
+==============  ===============================================================================
+0 (grant)       one-hot grant, its queue, flush flag; head's bank and link macro; window room
+                of the destination less one for a send
+1               head looked up, address in the port registers beside the banks, sequence number
+                (``sent`` before the grant) captured, ``sent`` and the queue's used credit
+                advanced for a send, ``stat_flush_count`` advanced for a flush
+2               data macros of bank b(H) and link macro L(H) read
+3               read data registered in the bank's channel, word source chosen, new head
+                known, entry H back in the free bitmap, occupancy less one
+4               bank select, registered at the south centre
+5               MAC port register: ``mac_valid``, ``mac_*``, ``stat_valid`` and ``stat_queue``
+==============  ===============================================================================
+
+A queue granted at g is blocked at g+1 to g+3 and may be granted again at
+g+4 if the entry granted at g was not its last one. A flush (destination
+disabled) uses the same stages and leaves nothing on the MAC port, and neither
+credit nor sequence number changes.
+
+Grant loop
+----------
+
+The arbiter keeps one eligibility flag per queue and one window flag per
+destination in registers. Each destination picks its lowest eligible class,
+and a 32-way round robin picks the first requesting destination after the
+one last granted (thermometer mask, parallel prefix OR). The one-hot grant
+is registered. A destination requests when it has an eligible class, no
+``cfg_skip`` was sampled at the last edge, and it is either disabled
+(flush) or has its window flag set, ``mac_ready`` sampled high at the last
+edge and the credit table out of reset.
+
+A queue's flag for the next cycle is the AND of: the queue holds a flit; it
+is not granted now nor at the two edges before; it is not the queue granted
+three edges before with that grant taking its last entry; and its destination
+is disabled or its credit is above zero and its limit and window have been
+written. Only this cycle's grant enters the flag through a gate, and the
+window flag for the next cycle is a select, by this cycle's send to that
+destination, between room above 1 and room above 0. Every sum behind these
+values is computed from registers in parallel with the arbiter.
+
+Credit and window
+-----------------
+
+Credit is kept as the count used below the limit (``used``, 8 bits), so the
+credit is ``limit - used``. A ``CREDIT_LIMIT`` write changes only the limit,
+which gives the signed credit of Crotone-VOQ interface with no adder. A
+queue has credit while ``used < limit``. A send adds one to ``used`` at edge
+g+1; the queue is blocked until g+4, so its flag sees the new count in time.
+A credit return of count c on queue q sets ``used`` to ``used + s - c``, where
+s is 1 when a send of q lands in the same cycle, and to 0 with the return
+counted in ``stat_clamp_count`` when that is below 0.
+
+Each destination keeps its window as room, size minus outstanding, in 13
+signed bits, with ``sent`` and ``acked`` in 12 bits. A send takes one from
+the room at its grant edge. An acknowledgement a, registered by the link
+receiver at edge r, is checked at edge r+1 against (acked, sent]: it is taken
+when ``(a - acked) mod 4096`` is between 1 and ``(sent - acked) mod 4096``,
+with ``sent`` as of edge r. A taken one sets ``acked`` at r+1 and adds
+``(a - acked) mod 4096`` to the room at r+2; an ignored one is counted in
+``stat_ack_count`` at r+1. A ``WINDOW_SIZE`` write adds the new size minus the
+old one to the room one edge after the size is written. The room never wraps,
+so a window written below the outstanding count closes it.
+
+Effect of link updates and configuration writes, measured in simulation of
+one partition where marked:
+
+==========================================================  ==================================
+event                                                       earliest grant it allows
+==========================================================  ==================================
+``mac_ready`` sampled high at edge t                        t+1 (measured)
+``cfg_skip`` sampled high at edge t                         no grant at t+1 (checked)
+credit return registered by the link receiver at r          r+3 (measured)
+acknowledgement registered by the link receiver at r        r+3
+``CREDIT_LIMIT`` write taken at edge e                      e+3 (measured)
+``WINDOW_SIZE`` or ``DEST_ENABLE`` write taken at edge e    e+3
+``BUFFER_SHARE`` write taken at edge e                      flits allocated from edge e+2 on
+==========================================================  ==================================
+
+The link receiver registers an update at most four core edges after it was
+taken on the link side, so an update acts on grants at most seven core edges
+after that, within the ten of the interface.
+
+Buffer manager
+--------------
+
+An entry is ``{bank, address}``. Its data lie at that address in the eight
+data macros of its bank. Its link word (next entry in 9 bits, last flag,
+16-bit tag) lies at that address in link macro ``bank XOR address[0]``, so
+each link macro holds half of each bank's words.
+
+Bank rule. Every macro is single-port. A dequeue reads the data macros of
+bank b(H) and link macro L(H) at edge g+2. A flit allocated at edge k+1 is
+written at k+2 into the bank that is not read at k+2, and a link word written
+at k+2 goes to the link macro that is not read at k+2. The bank and link
+macro of the read at k+2 are registered with the grant at edge k, two cycles
+ahead. With no read, a flit takes either bank, alternating.
+
+Link word write. The word of an entry T can be written only once T's
+successor is known. Each queue keeps its tail and tail sideband in flops and
+at most one pending word ``{entry, next, sideband}`` that was not yet
+written. The arriving flit's queue owns the cycle's link write:
+
+- The new flit completes the old tail T's word. If T's link macro is not
+  read at the write edge, T's word is written now and the pending word, if
+  any, stays.
+- Otherwise T's word becomes the queue's pending word, and the previous
+  pending word, if any, is written now.
+
+The allocator chooses the new entry's address parity, and with it its link
+macro, so that the new tail never shares a link macro with the pending word
+that stays after the enqueue. Then one of the two words always lies in the
+free link macro, and a flit never waits for a link write. The rule that the
+claim on a pending word in the macro being read makes the flit wait remains in
+the logic, and with the parity rule it does not occur. A pending word is also
+dropped when its entry is dequeued. There is no write of pending words
+outside an enqueue.
+
+Word source at edge 3. At edge g+3 the next pointer and sideband of the
+dequeued entry H come, from that edge's queue state, from:
+
+#. the tail registers, when H is still the tail (the queue empties),
+#. the pending register, when H's word is pending (the word is then dropped),
+#. the link port register, when H's word is being written at edge g+3,
+#. the link macro output read at edge g+2, otherwise.
+
+H is still the head until edge g+3, so the first two are found by comparing H
+with the queue's tail and pending entry. The third source covers a word that
+left the pending register, or was written at once, after the read at g+2:
+queue A (head, word pending), B (tail); A granted at 0, link read at 2; flit C
+allocated at edge 2 writes A's word into the link port register, pending
+becomes B; at edge 3 A is neither tail nor pending and the macro returned
+A's old word, so the port register is the source. A word written at edge
+g+2 cannot be H's, because H's link macro is read then, and one written at
+g+1 or earlier is seen by the read.
+
+Enqueue and completion on one queue in one cycle. The enqueue sees the queue
+after the completion. A flit that joins a queue whose only entry H completes
+at that edge becomes its head and tail, and no pending word is made for H.
+A queue whose only entry was granted at g therefore takes a flit that joins
+at any edge up to g+3 as its next head. The flag for g+4 is computed before
+edge g+3 and shows the queue as empty, so such a flit is granted from g+5
+(from k+3 as above).
+
+Reuse. H returns to the free bitmap at edge g+3, after its read at g+2. Each
+bank keeps one ready free entry per address parity, picked from the bitmap
+with the ready one masked. An entry allocated at edge k+1 is written at k+2
+and read at k+5 at the earliest. A word written for a freed entry (the old
+tail's word in the cycle its queue empties) lands before the entry can be
+written again.
+
+Departure from the specification's bank schedule. The specification keeps the
+link word of every entry in its bank's link macro, a pending word whose next
+pointer is the queue's tail, a claim that makes a flit wait while its pending
+word lies in the bank being read, and a round robin that writes pending words
+in other cycles. We built that first. In a directed simulation of one
+partition with open credits, a flit offered on ``ing_`` every cycle and
+uniform random queues, it gave 0.78 flit per cycle at the MAC on four
+queues and 0.88 on eight, the loss being flits that waited at the buffer
+head for their claim. Most waits came from two flits of one queue a few
+cycles apart, which a round robin cannot help. With the rule above the same runs give 0.97 to 0.98 on
+four queues and 1.00 on eight, with no wait. The buffer pipeline model in
+Crotone-VOQ models checks the scheme of the specification, not this one.
+
+Resets
+------
+
+The core logic resets synchronously from ``u_core_reset`` (``rst_core_n``).
+The credit table, the configuration input register and ``cfg_ready`` reset
+from ``u_table_reset``, which is fed by ``rst_core_n & rst_link_n``. Each
+synchronizer has three stages, asserts with its raw input and, in scan mode,
+passes the raw reset on.
+
+- ``ing_credit``, ``mac_valid`` and ``stat_valid`` are gated by the core
+  synchronizer's output, and ``cfg_ready`` by both, so each falls with the
+  reset and not at the next edge. Send requests also wait on the table
+  reset, so no send is granted from a cleared table.
+- A core reset clears the ingress buffer, every queue and entry, the dequeue
+  stages, the occupancy counts, the destination enables, ``BUFFER_SHARE``
+  (128), all four counters and the credit table.
+- A link reset alone clears credit, limits, windows, sequence numbers and
+  configured flags. Queued flits, destination enables, ``BUFFER_SHARE`` and
+  the counters are kept, flits already granted go on to the MAC with the
+  sequence numbers taken at their grant, and disabled destinations go on
+  flushing.
+- ``cfg_ready`` rises at the fourth core edge after the later of the two
+  resets is released (fifth with a metastable first stage).
+
+The link receiver's release and the edges at which updates are dropped are
+given in its own section of the specification.
+
+Counters
+--------
+
+All four counters are 16 bits, wrap, and are cleared by a core reset only.
+
+=====================  ================================================================
+counter                advances at
+=====================  ================================================================
+``stat_flush_count``   edge g+1 of each flush grant
+``stat_cap_count``     edge k+1 of each flit discarded at the cap
+``stat_clamp_count``   edge r+1 of each clamped credit return
+``stat_ack_count``     edge r+1 of each ignored acknowledgement
+=====================  ================================================================
+
+Figures
+-------
+
+Trial synthesis of ``voq_port`` at the slow corner (SS, 0.63 V, 100 C, LVT
+and SLVT cells, both macro views), 869.5 ps with 26 ps uncertainty and a 5%
+late derate, on the RTL of this note: 86,672 cells of which 22,744 are
+flip-flops, 23,606 um2 of cells. The synthesis layout estimate meets the clock
+with 8 ps to spare, with the allocation path (ingress head's queue, lookups,
+entry choice, fan-out to 128 queues) the latest. Timing the same netlist
+with an ideal clock and wires by fan-out alone misses by 228 ps on that path.
+The same RTL met 800 ps by the layout estimate and missed 760 ps by 27 ps.
+Synthesis of the arbiter alone met the clock and rated it loose, with some
+375 ps to spare for a build for speed by a guess without loads. No layout
+has been run.
+
+Open points
+-----------
+
+- The buffer pipeline model does not cover the link word rule above (parity
+  steering, pending word with its own next pointer, word written at once).
+  The model and the specification's bank schedule need the change, and the
+  change needs review.
+- The allocation path is the partition's critical path and carries the
+  largest fan-out (enqueue to 128 queues). It is met only by the synthesis
+  estimate.
+- A flit waits when the bank it must take has no ready entry of the needed
+  parity, although the other parity may have free entries.
+- The figures marked as measured come from a directed simulation of one
+  partition outside the project testbench, which has not been run on this
+  RTL here.
