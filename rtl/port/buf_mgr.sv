@@ -90,18 +90,16 @@ module buf_mgr
   // The flit completes the old tail's word, which is written now unless its link macro
   // is being read. Then it becomes the pending word and the previous pending word is
   // written instead. A new entry never shares a link macro with the queue's remaining
-  // pending word, so one of the two can always be written.
+  // pending word, so one of the two can always be written and the flit never waits.
   logic tail_macro;
   logic pend_macro;
   logic tail_blocked;
-  logic claim_blocked;
   logic avoid_valid;
   logic avoid_macro;
 
   assign tail_macro = link_macro(arrive_tail);
   assign pend_macro = link_macro(arrive_pend_entry);
   assign tail_blocked = read_valid & (tail_macro == read_macro);
-  assign claim_blocked = tail_blocked & arrive_pend_valid & (pend_macro == read_macro);
   assign avoid_valid = arrive_filled & (tail_blocked | arrive_pend_valid);
   assign avoid_macro = tail_blocked ? tail_macro : pend_macro;
 
@@ -118,16 +116,16 @@ module buf_mgr
   logic                  over_cap;
   logic                  discard;
 
+  // A bank takes a flit only while it has a ready entry of both parities, so that the
+  // enqueue does not wait on the queue lookups; only the parity taken does.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (avoid_valid) begin
         parity[b] = ~avoid_macro ^ 1'(b);
-      end else if (spare_valid[b][prefer_parity]) begin
-        parity[b] = prefer_parity;
       end else begin
-        parity[b] = ~prefer_parity;
+        parity[b] = prefer_parity;
       end
-      bank_ok[b] = spare_valid[b][parity[b]];
+      bank_ok[b] = spare_valid[b][0] & spare_valid[b][1];
     end
   end
 
@@ -157,7 +155,7 @@ module buf_mgr
   assign over_cap = occupancy_selected >= buffer_share;
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
-  assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank] & ~claim_blocked;
+  assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank];
   assign enq_entry = {write_bank, spare[write_bank][write_parity], write_parity};
   assign enq_direct = arrive_filled & ~tail_blocked;
   assign arrive_pop = discard | enq_valid;
@@ -196,6 +194,11 @@ module buf_mgr
       link_write_word = {{PAD_BITS{1'b0}}, arrive_pend_side, arrive_pend_next};
     end
   end
+
+  // CHECKS
+  // A pending word that must be written now never lies in the link macro being read.
+  pending_write_free: assert property (@(posedge clk) disable iff (!rst_n)
+    (enq_valid & arrive_filled & tail_blocked & arrive_pend_valid) |-> (pend_macro != read_macro));
 
   // WORD SOURCE AT EDGE 3
   // The entry's word is taken from the pending register while it is pending, from the
