@@ -51,8 +51,8 @@ k+2    data and link macro writes; the queue's eligibility flag is set
 k+3    earliest grant
 =====  ====================================================================================
 
-A flit that waits at the buffer head (no free entry of the needed bank and
-parity) is allocated in a later cycle and keeps its place. The buffer holds
+A flit waits at the buffer head while the bank that it must take lacks a
+ready free entry of either address parity, and is allocated in a later cycle. The buffer holds
 ``ING_CREDITS`` = 8 flits and returns one credit per flit that leaves it,
 enqueued or discarded. A flit for a destination that holds ``BUFFER_SHARE``
 entries or more at its allocation cycle is discarded, counted in
@@ -174,9 +174,10 @@ written. The arriving flit's queue owns the cycle's link write:
 The allocator chooses the new entry's address parity, and with it its link
 macro, so that the new tail never shares a link macro with the pending word
 that stays after the enqueue. Then one of the two words always lies in the
-free link macro, and a flit never waits for a link write. The rule that the
-claim on a pending word in the macro being read makes the flit wait remains in
-the logic, and with the parity rule it does not occur. A pending word is also
+free link macro, and a flit never waits for a link write. By induction a
+pending word that stays never shares a link macro with the tail, so a pending
+word that must be written never lies in the link macro being read; an
+assertion in the buffer manager checks this in simulation. A pending word is also
 dropped when its entry is dequeued. There is no write of pending words
 outside an enqueue.
 
@@ -272,12 +273,15 @@ Figures
 
 Trial synthesis of ``voq_port`` at the slow corner (SS, 0.63 V, 100 C, LVT
 and SLVT cells, both macro views), 869.5 ps with 26 ps uncertainty and a 5%
-late derate, on the RTL of this note: 86,672 cells of which 22,744 are
-flip-flops, 23,606 um2 of cells. The synthesis layout estimate meets the clock
-with 8 ps to spare, with the allocation path (ingress head's queue, lookups,
-entry choice, fan-out to 128 queues) the latest. Timing the same netlist
-with an ideal clock and wires by fan-out alone misses by 228 ps on that path.
-The same RTL met 800 ps by the layout estimate and missed 760 ps by 27 ps.
+late derate, on the RTL of this note: 86,043 cells of which 22,744 are
+flip-flops, 23,516 um2 of cells. The synthesis layout estimate meets the clock
+with 2 ps to spare (synthesis trades any more for area). The latest paths run
+from the ingress head's decoded queue through the destination's occupancy and
+the cap check into the occupancy counters and queue pointers, and from the
+completion lookups into the new head. Timing the same netlist with an ideal
+clock and wires by fan-out alone misses by 151 ps on the first of these. The
+same RTL meets 800 ps by the layout estimate (0 ps to spare) and misses 760 ps
+by 29 ps, so the estimate leaves about 70 ps at 869.5 ps.
 Synthesis of the arbiter alone met the clock and rated it loose, with some
 375 ps to spare for a build for speed by a guess without loads. No layout
 has been run.
@@ -289,11 +293,11 @@ Open points
   steering, pending word with its own next pointer, word written at once).
   The model and the specification's bank schedule need the change, and the
   change needs review.
-- The allocation path is the partition's critical path and carries the
-  largest fan-out (enqueue to 128 queues). It is met only by the synthesis
-  estimate.
-- A flit waits when the bank it must take has no ready entry of the needed
-  parity, although the other parity may have free entries.
+- The allocation and completion paths are the partition's critical paths
+  and carry the largest fan-out (to 128 queues). They are met only by the
+  synthesis estimate.
+- A flit waits when the bank it must take lacks a ready entry of either
+  parity, although it may need only the other one.
 - The figures marked as measured come from a directed simulation of one
   partition outside the project testbench, which has not been run on this
   RTL here.
