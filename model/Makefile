@@ -1,6 +1,6 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/model
-MODELS := credit_protocol buffer_pipeline
+MODELS := credit_protocol buffer_pipeline buffer_pipeline_steered
 THREADS ?= 4
 TIME_LIMIT ?= 300
 
@@ -10,8 +10,8 @@ CFLAGS := -O2 -mcx16
 
 # The credit model checks progress with its liveness property and has final
 # states with nothing left to do, so stuttering is not taken as a deadlock there.
-credit_protocol_CHECK := --deadlock-detection off
-buffer_pipeline_CHECK := --deadlock-detection stuttering
+CHECK_credit_protocol := --deadlock-detection off
+CHECK_buffer := --deadlock-detection stuttering
 
 # Each switch set to false must fail with this property or assertion.
 VARIANTS := \
@@ -23,16 +23,31 @@ VARIANTS := \
   credit_protocol:RECONFIG_WHEN_QUIET:credit\ conserved \
   buffer_pipeline:WRITE_CLAIM:successor\ taken\ from\ a\ word\ not\ yet\ written \
   buffer_pipeline:SOURCE_AT_EDGE3:entries\ lost\ behind\ an\ emptied\ queue \
-  buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written
+  buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \
+  buffer_pipeline_steered:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written
 
 .PHONY: all variants clean $(MODELS)
 .SECONDARY:
 all: $(MODELS)
 
-# GENERATE AND COMPILE
-$(BUILD)/%.c: %.m
+# MODEL SOURCES
+# The steered link macro scheme is the buffer model with STEERED set.
+$(BUILD)/credit_protocol.m: credit_protocol.m
 	@mkdir -p $(BUILD)
-	$(RUMUR) --threads $(THREADS) $($*_CHECK) --output $@ $<
+	cp $< $@
+
+$(BUILD)/buffer_pipeline.m: buffer_pipeline.m
+	@mkdir -p $(BUILD)
+	cp $< $@
+
+$(BUILD)/buffer_pipeline_steered.m: buffer_pipeline.m
+	@mkdir -p $(BUILD)
+	sed 's/^\(  STEERED : \)false;/\1true;/' $< > $@
+	grep -q '^  STEERED : true;' $@
+
+# GENERATE AND COMPILE
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) --threads $(THREADS) $(if $(filter credit_%,$*),$(CHECK_credit_protocol),$(CHECK_buffer)) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
@@ -54,15 +69,14 @@ $(MODELS): %: $(BUILD)/%
 # FAILING RULES
 # Each switch is turned off in a copy, and the copy must fail on its own check.
 # One thread keeps the search breadth first, so each trace is a shortest one.
-variants:
-	@mkdir -p $(BUILD)
+variants: $(foreach model,$(MODELS),$(BUILD)/$(model).m)
 	@failed=0; \
 	for item in $(subst \ ,@,$(VARIANTS)); do \
 	  model=$${item%%:*}; rest=$${item#*:}; switch=$${rest%%:*}; expect=$$(echo "$${rest#*:}" | tr @ ' '); \
 	  name=$${model}_$$switch; \
-	  sed "s/^\(  $$switch : \)true;/\1false;/" $$model.m > $(BUILD)/$$name.m; \
+	  sed "s/^\(  $$switch : \)true;/\1false;/" $(BUILD)/$$model.m > $(BUILD)/$$name.m; \
 	  if ! grep -q "^  $$switch : false;" $(BUILD)/$$name.m; then echo "$$name: FAIL, no switch"; failed=1; continue; fi; \
-	  case $$model in credit_protocol) checks="$(credit_protocol_CHECK)";; buffer_pipeline) checks="$(buffer_pipeline_CHECK)";; esac; \
+	  case $$model in credit_*) checks="$(CHECK_credit_protocol)";; *) checks="$(CHECK_buffer)";; esac; \
 	  $(RUMUR) --quiet --threads 1 $$checks --output $(BUILD)/$$name.c $(BUILD)/$$name.m || { failed=1; continue; }; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread || { failed=1; continue; }; \
 	  status=0; (cd $(BUILD) && timeout $(TIME_LIMIT) ./$$name > $$name.log 2>&1) || status=$$?; \

@@ -4,6 +4,15 @@ const
   PER_BANK : 2;                       -- entries 0 and 1 in bank 0, 2 and 3 in bank 1
   FREE_EDGE : 2;                      -- edge after the grant at which the entry is freed, 2 or 3
 
+  -- LINK WORD SCHEME
+  -- false: one link macro per bank, one pending word per queue whose next is the
+  -- tail, claimed by an arriving flit, else written by a round robin.
+  -- true: the link macro of an entry is its bank, swapped on odd entries; an
+  -- arriving flit writes the old tail's word, or when that macro is read, the
+  -- pending word, and the old tail's word becomes pending; a new entry avoids
+  -- the link macro of the word left pending.
+  STEERED : false;
+
   -- RULE SWITCHES
   -- Each switch set to false restores the rule as it stood before the review.
   WRITE_CLAIM : true;                 -- false: the round robin alone picks the word to write
@@ -43,7 +52,8 @@ type
     head : entry_t;
     tail : entry_t;
     has_pending : boolean;
-    pending : entry_t;                -- its word is {pending, next = tail}
+    pending : entry_t;                -- its word is {pending, pending_next}
+    pending_next : entry_t;
   end;
 
 var
@@ -83,15 +93,30 @@ begin
   return e / PER_BANK;
 end;
 
-function has_free(b : bank_t) : boolean;
+function link_macro(e : entry_t) : bank_t;
 begin
-  return exists i : 0..PER_BANK-1 do free[b * PER_BANK + i] endexists;
+  if STEERED then
+    return (bank(e) + e % 2) % 2;
+  else
+    return bank(e);
+  end;
 end;
 
-function pick_free(b : bank_t; first : slot_t) : entry_t;
+-- A free entry of the bank, outside the link macro to avoid when there is one.
+function usable(e : entry_t; avoid : boolean; avoid_macro : bank_t) : boolean;
+begin
+  return free[e] & !(avoid & link_macro(e) = avoid_macro);
+end;
+
+function has_free(b : bank_t; avoid : boolean; avoid_macro : bank_t) : boolean;
+begin
+  return exists i : 0..PER_BANK-1 do usable(b * PER_BANK + i, avoid, avoid_macro) endexists;
+end;
+
+function pick_free(b : bank_t; first : slot_t; avoid : boolean; avoid_macro : bank_t) : entry_t;
 begin
   for offset := 0 to PER_BANK - 1 do
-    if free[b * PER_BANK + (first + offset) % PER_BANK] then
+    if usable(b * PER_BANK + (first + offset) % PER_BANK, avoid, avoid_macro) then
       return b * PER_BANK + (first + offset) % PER_BANK;
     end;
   end;
@@ -226,6 +251,7 @@ end;
 ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t do
   rule "clock edge"
     (grant = QUEUES | eligible(grant))
+    & (word_pick = QUEUES | !STEERED)
   ==>
   var next_queues : array [queue_t] of queue_regs_t;
   var next_free : array [entry_t] of boolean;
@@ -236,7 +262,14 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
   var read_bank_now : bank_t;
   var reading_now : boolean;
   var read_bank_next : bank_t;
+  var read_macro_now : bank_t;
+  var read_macro_next : bank_t;
   var reading_next : boolean;
+  var filled : boolean;
+  var tail_blocked : boolean;
+  var avoid : boolean;
+  var avoid_macro : bank_t;
+  var word_entry : entry_t;
   var h : entry_t;
   var q : queue_t;
   var has_successor : boolean;
@@ -258,10 +291,12 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
     reading_now := stage2.valid;
     if reading_now then
       read_bank_now := bank(stage2.entry);
+      read_macro_now := link_macro(stage2.entry);
     end;
     reading_next := stage1.valid;
     if reading_next then
       read_bank_next := bank(stage1.entry);
+      read_macro_next := link_macro(stage1.entry);
     end;
 
     -- MACRO WRITES
@@ -273,7 +308,7 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
     end;
     if word_write.valid then
       if reading_now then
-        assert bank(word_write.entry) != read_bank_now "word written in the bank being read";
+        assert link_macro(word_write.entry) != read_macro_now "word written in the link macro being read";
       end;
       if word_write.current then
         word_valid[word_write.entry] := true;
@@ -310,9 +345,10 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
         has_successor := false;
       elsif queues[q].has_pending & queues[q].pending = h then
         has_successor := true;
-        successor := queues[q].tail;
+        successor := queues[q].pending_next;
         next_queues[q].has_pending := false;
         undefine next_queues[q].pending;
+        undefine next_queues[q].pending_next;
       elsif queues[q].tail = h then
         has_successor := false;
       elsif WRITE_WORD_SOURCE & word_write.valid & word_write.entry = h then
@@ -338,16 +374,16 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       end;
     end;
 
-    -- PENDING WORD WRITE
+    -- PENDING WORD WRITE, ONE LINK MACRO PER BANK
     -- The flit's own queue claims the write. Its pending word is taken as it stood
     -- before this edge, even when this edge's word source has just used it, and a
     -- word in the bank read at the next edge makes the flit wait.
     stall := false;
     claim := false;
-    if waiting != QUEUES then
+    if !STEERED & waiting != QUEUES then
       q := waiting;
       if WRITE_CLAIM & queues[q].has_pending then
-        if reading_next & bank(queues[q].pending) = read_bank_next then
+        if reading_next & link_macro(queues[q].pending) = read_macro_next then
           stall := true;
         else
           claim := true;
@@ -361,16 +397,38 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
     end;
     if claim | word_pick != QUEUES then
       if queues[q].has_pending
-         & !(reading_next & bank(queues[q].pending) = read_bank_next) then
+         & !(reading_next & link_macro(queues[q].pending) = read_macro_next) then
+        word_entry := queues[q].pending;
         next_word_write.valid := true;
-        next_word_write.entry := queues[q].pending;
-        next_word_write.next := queues[q].tail;
-        next_word_write.current := !free[queues[q].pending]
-                                   & !(stage3.valid & stage3.entry = queues[q].pending);
-        if next_queues[q].has_pending & next_queues[q].pending = queues[q].pending then
+        next_word_write.entry := word_entry;
+        next_word_write.next := queues[q].pending_next;
+        next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
+        if next_queues[q].has_pending & next_queues[q].pending = word_entry then
           next_queues[q].has_pending := false;
           undefine next_queues[q].pending;
+          undefine next_queues[q].pending_next;
         end;
+      end;
+    end;
+
+    -- LINK WORD AND ENTRY CHOICE, STEERED MACROS
+    -- Taken from the queue as it stood before the edge, as the queue state does.
+    avoid := false;
+    avoid_macro := 0;
+    tail_blocked := false;
+    filled := false;
+    if STEERED & waiting != QUEUES then
+      q := waiting;
+      filled := queues[q].has_head;
+      tail_blocked := filled & reading_next & link_macro(queues[q].tail) = read_macro_next;
+      if tail_blocked & queues[q].has_pending then
+        stall := link_macro(queues[q].pending) = read_macro_next;
+      end;
+      avoid := filled & (tail_blocked | queues[q].has_pending);
+      if tail_blocked then
+        avoid_macro := link_macro(queues[q].tail);
+      elsif avoid then
+        avoid_macro := link_macro(queues[q].pending);
       end;
     end;
 
@@ -381,15 +439,15 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       q := waiting;
       if reading_next then
         flit_bank := 1 - read_bank_next;
-      elsif has_free(prefer) then
+      elsif has_free(prefer, avoid, avoid_macro) then
         flit_bank := prefer;
       else
         flit_bank := 1 - prefer;
       end;
-      stall := !has_free(flit_bank);
+      stall := !has_free(flit_bank, avoid, avoid_macro);
 
       if !stall then
-        e := pick_free(flit_bank, slot);
+        e := pick_free(flit_bank, slot, avoid, avoid_macro);
         assert !awaiting_read(e) "entry reused before its read";
         next_free[e] := false;
         data_written[e] := false;
@@ -399,14 +457,32 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
         next_data_write.entry := e;
         ghost_enqueue(q, e);
 
-        if next_queues[q].has_head then
-          next_queues[q].has_pending := true;
-          next_queues[q].pending := next_queues[q].tail;
-        else
+        if STEERED & filled then
+          if !tail_blocked then
+            word_entry := queues[q].tail;
+            next_word_write.valid := true;
+            next_word_write.entry := word_entry;
+            next_word_write.next := e;
+            next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
+          elsif queues[q].has_pending then
+            word_entry := queues[q].pending;
+            next_word_write.valid := true;
+            next_word_write.entry := word_entry;
+            next_word_write.next := queues[q].pending_next;
+            next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
+          end;
+        end;
+
+        if !next_queues[q].has_head then
           next_queues[q].has_head := true;
           next_queues[q].head := e;
           next_queues[q].has_pending := false;
           undefine next_queues[q].pending;
+          undefine next_queues[q].pending_next;
+        elsif !STEERED | tail_blocked then
+          next_queues[q].has_pending := true;
+          next_queues[q].pending := next_queues[q].tail;
+          next_queues[q].pending_next := e;
         end;
         next_queues[q].tail := e;
       end;
@@ -452,6 +528,13 @@ invariant "every entry free, queued or in the dequeue pipeline, exactly once"
 invariant "pending word only behind a head and before the tail"
   forall q : queue_t do
     queues[q].has_pending -> (queues[q].has_head & queues[q].pending != queues[q].tail)
+  endforall;
+
+invariant "pending word points at the tail, or lies in the other link macro"
+  forall q : queue_t do
+    queues[q].has_pending ->
+      (STEERED ? link_macro(queues[q].pending) != link_macro(queues[q].tail)
+               : queues[q].pending_next = queues[q].tail)
   endforall;
 
 liveness "buffer drains"
