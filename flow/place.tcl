@@ -34,25 +34,48 @@ global_placement -timing_driven -density $place_density
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 report_net -connections [get_nets scan_en] > $report_dir/scan_en.rpt
+
+# TIMING REPAIR
+repair_timing -setup -skip_gate_cloning
 
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
+
+# Legalization moves cells off the places that repair timed, so the worst
+# paths get a second repair on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup -skip_gate_cloning
+detailed_placement
 check_placement -verbose
 
 # REPORTS
 estimate_parasitics -placement
 report_design_area
-report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} \
-  -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold.rpt
 report_tns > $report_dir/summary.rpt
 report_wns >> $report_dir/summary.rpt
 report_worst_slack -max >> $report_dir/summary.rpt
 report_worst_slack -min >> $report_dir/summary.rpt
 report_design_area >> $report_dir/summary.rpt
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && ![string match *WELLTAP [$master getType]]} {
+    incr standard
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set file [open $report_dir/summary.rpt a]
+puts $file [format "cells %d, SLVT %d (%.1f%%)" $standard $slvt [expr {100.0 * $slvt / $standard}]]
+close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 report_logic_depth_histogram > $report_dir/logic_depth.rpt
 
