@@ -78,8 +78,8 @@ use                 macro                   count             organisation
 ==================  ======================  ================  ========================================
 flit data           fakeram_256x64          16 per partition  bank 0 and bank 1, eight macros each,
                                                               256 flits of 512 bits per bank
-link and sideband   fakeram7_256x32         2 per partition   one per bank, next entry (9 bits), last
-                                                              flag and 16-bit tag
+link and sideband   fakeram7_256x32         2 per partition   one beside each bank, next entry (9 bits),
+                                                              last flag and 16-bit tag
 statistics          fakeregfile_128x64      4 at the top      one per port, 1R1W, one word per queue
 ==================  ======================  ================  ========================================
 
@@ -97,40 +97,53 @@ macros from that typical view with a 10% derate.
 Bank schedule
 ~~~~~~~~~~~~~
 
-The flit macros are single-port, so each cycle carries one read in one bank
-and one write in the other.
+Every macro is single-port, so a cycle never reads and writes one macro.
+An entry is ``{bank, address}``. Its flit lies at that address in the eight
+data macros of its bank, and its link word (next entry, last flag and tag)
+at that address in link macro ``bank XOR address[0]``. Each link macro thus
+holds half of each bank's words.
 
-- A dequeue of entry H reads the eight data macros of bank b(H) and that
-  bank's sideband macro at the same address.
-- An arriving flit is allocated in the bank that is not read in its write
-  cycle. The grant pipeline publishes that bank two cycles ahead. If the bank
-  has no free entry the flit waits in the ingress buffer.
-- The link word of entry T (next pointer and sideband) can be written only
-  once T's successor is known. Each queue therefore keeps its tail's sideband
-  in flops and one pending word, whose next pointer is the queue's current
-  tail.
-- Each cycle one pending word in the bank that is not read is written. The
-  arriving flit's own queue has the first claim on that write. If its pending
-  word lies in the read bank, the flit waits until it can be written. Only in
-  other cycles does a round robin over queues choose the word.
+- A dequeue of entry H reads the data macros of bank b(H) and link macro
+  L(H) at edge 2 after the grant. The grant pipeline publishes both two
+  cycles ahead.
+- An arriving flit is written into the bank that is not read in its write
+  cycle, and its queue's link write goes to the link macro that is not read.
+  If that bank has no ready free entry the flit waits in the ingress buffer.
+- The link word of entry T can be written only once T's successor is known.
+  Each queue therefore keeps its tail and tail sideband in flops, and at most
+  one pending word ``{entry, next, sideband}`` that is not yet written.
+- The arriving flit's queue owns the cycle's link write. The flit completes
+  the old tail's word, which is written at once unless its link macro is
+  being read. In that case the old tail's word becomes the pending word and
+  the previous pending word, if any, is written instead.
+- The allocator picks the new entry's address parity, and with it its link
+  macro, so that the new tail never shares a link macro with the pending word
+  that stays. One of the two words then always lies in the free link macro,
+  so a flit never waits for a link write.
 - A read precedes any reuse of its entry. The entry returns to the free bitmap
-  after the read, and a newly written entry becomes eligible only after its
-  write.
+  at edge 3, after its read, and a newly written entry becomes eligible only
+  after its write.
 
 The word source of a dequeue is chosen at edge 3 of the grant pipeline, from
 that edge's queue state, among four places:
 
-#. the pending register, when H is a pending word;
-#. the registered write word, when H's word was chosen for this cycle's write
-   and has not reached the macro yet;
-#. the tail registers, when H is still the tail;
-#. the sideband macro, otherwise.
+#. the tail registers, when H is still the tail (the queue empties);
+#. the pending register, when H's word is pending (the word is then dropped);
+#. the registered write word, when H's word is being written at edge 3;
+#. the link macro output read at edge 2, otherwise.
 
-A pending word used this way is dropped. Choosing at edge 3 lets a flit that
-joins a one-entry queue between the grant and edge 3 become the new head. The
-second source closes the case where a word has left the pending register but
-its write is still in the register beside the bank, in which case the macro
-would return the word it held before.
+The four exclude each other, so their order is free. Choosing at edge 3 lets
+a flit that joins a one-entry queue between the grant and edge 3 become the
+new head. The third source covers a word that reached the write register
+after the read at edge 2, for which the macro returns the word it held before.
+
+The plan kept every entry's link word in its own bank's link macro, made a
+flit wait while its queue's pending word lay in the bank being read, and
+wrote other pending words by a round robin. That scheme lost flits at the
+buffer head to the wait, and Crotone-VOQ partition gives the rates before and
+after the change. The rule above came after both reviews of the plan and has
+not been reviewed in the same way. Crotone-VOQ models says which scheme the
+buffer pipeline model checks.
 
 Pipelines
 ---------
@@ -158,7 +171,7 @@ Grant to first flit at the port, from the grant edge (limit 6):
 edge  step
 ====  ==========================================================================
 1     head lookup (128 to 1), address and bank registered
-2     address at the bank, macro read
+2     address at the bank, data macros of b(H) and link macro L(H) read
 3     read data registered in the bank's channel, new head known, word source
 4     bank select, registered at the south centre
 5     MAC port register, the flit is on ``mac_data``
@@ -224,9 +237,10 @@ Ingress buffer and crossbar credits
   registers.
 
 Signed credit
-  The credit count of a queue is signed (9 bits for limits up to 255). A
-  ``CREDIT_LIMIT`` write adds the new limit minus the old one, which keeps
-  credit equal to the limit less the flits outstanding at the peer. For
+  A ``CREDIT_LIMIT`` write adds the new limit minus the old one to a signed
+  credit, which keeps credit equal to the limit less the flits outstanding at
+  the peer. The partition keeps the credit used below the limit instead, so
+  that a limit write changes only the limit and needs no adder. For
   example, limit 200 with 150 flits outstanding leaves credit 50. A write of 10
   gives 50 + 10 - 200 = -140, so the queue waits for 141 returns, and the peer
   never holds more than its new limit. Setting credit to the new limit would
@@ -255,8 +269,50 @@ Statistics read forwarding
   forwarding among themselves.
 
 Registered write word
-  The registered write word is the second of the four sources of a dequeued
-  entry's link word (see Bank schedule).
+  The registered write word is a fourth source of a dequeued entry's link
+  word, beside the plan's three (see Bank schedule). It is needed under the
+  plan's scheme and under the rule that replaced it.
+
+Decisions from the models
+-------------------------
+
+Writing the Murphi models of the credit protocol and the buffer pipeline
+called for these rules, which Crotone-VOQ models gives with the case that
+showed each.
+
+Software and the peer
+  - After either reset, software writes a destination's ``CREDIT_LIMIT`` and
+    ``WINDOW_SIZE`` only once the peer is quiet: it holds no flit from before
+    the reset, has delivered every return and acknowledgement for those flits,
+    and has restarted its receive sequence at 0. The partition cannot tell a
+    stale update from a new one after that write.
+  - Updates that arrive between a reset and the new configuration are clamped
+    (the limit is 0) or ignored (sent equals acked), and counted. Updates sent
+    while a reset is asserted are dropped and not counted.
+  - A limit or window written as 0 counts as configured and keeps the queue or
+    destination from any grant.
+  - A configuration write issued before a reset and taken after its release
+    lands in the new epoch, and the partition cannot tell it from a new write.
+    Software must have no configuration write for a partition in flight when
+    a reset may come, or repeat its writes once the peer is quiet. This point
+    is open, since the models do not cover it.
+
+Credit table
+  The credit table takes one link update per core cycle without
+  back-pressure, so the link FIFO never fills at the specified clocks.
+
+Buffer manager
+  - When a dequeue's word source and an enqueue meet on one queue in one
+    cycle, the enqueue sees the queue after the dequeue. A queue that the
+    dequeue empties takes the flit as its new head with no pending word, and a
+    pending word that the dequeue uses is dropped.
+  - An entry may return to the free bitmap at edge 2 or at edge 3 after its
+    grant. The partition frees it at edge 3.
+  - The four word sources exclude each other, so their priority is free.
+  - Under the plan's scheme, a flit's claim on the link write was made on its
+    queue's pending word as it stood before the edge, and pending words
+    outside a claim could be written in any order. The built rule has no
+    claim and no round robin.
 
 Floorplan
 ---------
@@ -481,7 +537,9 @@ the synchronizer's asynchronously asserted output, so no port accepts or
 offers a transfer between a reset's assertion and the next edge. What a reset
 of each domain alone clears, and each reset's minimum length, are given in the
 section Resets of the interface document. That minimum covers both
-synchronizers and the two sides of the link FIFO.
+synchronizers and the two sides of the link FIFO. The link receiver lies in
+the partition, and the ``clk_link`` edges after a release at which updates are
+still dropped are given in Crotone-VOQ top under Link receiver.
 
 Chains are stitched by location after global placement:
 
