@@ -88,7 +88,12 @@ operation, because it bypasses the reset synchronizers.
 
 After a reset of either domain, every destination's credit, window and
 sequence numbers are cleared, and no queue is eligible until the chip's
-software has written its credit limit and window size again.
+software has written its credit limit and window size again. Software must
+make those writes only once the peer is quiet (no flit from before the reset
+left in its buffer, every return and acknowledgement for them delivered, its
+receive sequence restarted at 0), and must have no configuration write for a
+partition in flight when a reset may come. The specification gives these
+rules under Decisions from the models.
 
 Scan
 ----
