@@ -57,6 +57,8 @@ NoC channel ``I`` has its pins on the north edge above partition ``I``, and
 MAC and link port ``I`` on the south edge below partition ``I``. The
 statistics answer (``noc_rsp_``) lies at the east end of the north edge.
 Clocks, resets and scan lie on the west edge near the south-west corner.
+Pins on the north and south edges are on M5, and those on the west edge on
+M4.
 
 Clocks
 ------

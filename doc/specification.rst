@@ -409,8 +409,10 @@ the ``noc_rsp_`` pins. So no macro stands in the crossbar's span, where a
 strip takes decap and fill.
 
 Channel ``I``'s pins lie on the north edge above partition ``I``, and MAC and
-link port ``I`` on the south edge below partition ``I``. Clocks, resets and
-scan lie on the west edge near the south-west corner.
+link port ``I`` on the south edge below partition ``I``, straight below the
+partition pins that they feed. Clocks, resets and scan lie on the west edge
+near the south-west corner, with the clocks nearest the corner. The north and
+south pins are on M5 and the west pins on M4.
 
 The top routes signals on M1 to M7. M8 and M9 carry power.
 
