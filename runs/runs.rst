@@ -1,0 +1,48 @@
+Layout runs
+===========
+
+Every run below is a placement (floorplan, scan swap, first placement, chain
+stitching, timing-driven placement, repair, legalization) on the slow corner
+(SS, 0.63 V, 100 C) with the functional SDC of its level, which carries the
+5% OCV derates and 26 ps of setup uncertainty. Clocks are ideal, so hold
+figures are before any clock tree and only show that no data path is short
+by itself. Wires are estimated from the placement. No run has been routed
+yet, so the overflow column gives the placer's final density overflow and
+the DRC column is empty. Area is cells, taps and macros, as the placer
+reports it, with the utilization of the core.
+
+The worst setup slack is given twice where the two differ: over every path,
+and over register-to-register paths alone. The difference at the partition is
+the scan input path described in `voq_port_place_r5`_.
+
+=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
+run                      level        stage      WNS ps (reg.)        TNS ps       hold ps     overflow    DRC    area um2                wall s
+=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
+voq_port_place_r1        voq_port     placed     -603.4               -317,334     +3.9        0.099       n/a    28,586 (68%)            27
+voq_port_place_r2        voq_port     placed     -362.7               -56,227      +4.0        0.099       n/a    28,695 (68%)            37
+voq_port_place_r3        voq_port     placed     -229.1 (-161.8)      -1,917       +4.2        0.099       n/a    28,640 (68%)            42
+voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
+voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
+crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
+crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
+=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
+
+Wall times are the placement stage alone, on four threads. The partition's
+floorplan takes 2 s, each of its three timing views 10 s, and the top's
+floorplan 4 s.
+
+Outlines
+--------
+
+===============  ======================  ======================  ============
+level            core um                 die um                  cells
+===============  ======================  ======================  ============
+voq_port         173.286 x 244.080       175.446 x 248.400       109,781
+crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,160
+===============  ======================  ======================  ============
+
+The partition core is sized from the netlist of run r3 (26,050 um2 of cells
+and macros) at 62%, with a height to width of 1.409. The top is 3.00:1, with
+the partitions on a pitch of 185.76 um (channels of 10.31 um).
+
+.. _voq_port_place_r5: voq_port_place_r5.rst
