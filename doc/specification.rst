@@ -227,14 +227,13 @@ interface document where it is visible at the ports.
 
 Ingress buffer and crossbar credits
   The partition's ingress buffer has eight entries, and the crossbar starts
-  with eight credits per plane. With a transport register each way, the
-  credit loop from a crossbar pick to the pick that reuses its credit is seven
-  cycles (Crotone-VOQ top and Crotone-VOQ partition give its edges). A lane
-  with C credits and a loop of L
-  cycles carries at most C / L flits per cycle, so the lane needs seven
-  credits, and the eighth absorbs one allocation wait. Four credits would cap
-  a lane at 4 / 7 = 0.57, and at 4 / 5 = 0.80 even without the two transport
-  registers.
+  with eight credits per plane. The credit loop from a crossbar pick to the
+  pick that reuses its credit is five cycles, and seven with a transport
+  register each way (Crotone-VOQ top gives its edges). A lane with C credits
+  and a loop of L cycles carries at most C / L flits per cycle, so the lane
+  needs seven credits, and the eighth absorbs one allocation wait. Four
+  credits would cap a lane at 4 / 5 = 0.80 without the transport registers,
+  and at 4 / 7 = 0.57 with them.
 
 Signed credit
   A ``CREDIT_LIMIT`` write adds the new limit minus the old one to a signed
@@ -262,10 +261,10 @@ Configuration writes during reset
 
 Statistics read forwarding
   A statistics read asks its partition to skip one grant and reads the
-  register file in the slot that the missing event leaves free. The read-modify-write
-  of the last event before the skip can still be writing its word back in that
-  cycle or the next, so the read takes the newer count from the write-back
-  stage. Events on one word are at least four cycles apart, so events need no
+  register file in the slot that the missing event leaves free. The
+  read-modify-write of the last event before the skip can still be writing
+  its word back in that cycle or the next, so the read takes the newer count
+  from the write-back stages. Events on one word are at least four cycles apart, so events need no
   forwarding among themselves.
 
 Registered write word
@@ -282,10 +281,10 @@ showed each.
 
 Software and the peer
   - After either reset, software writes a destination's ``CREDIT_LIMIT`` and
-    ``WINDOW_SIZE`` only once the peer is quiet: it holds no flit from before
-    the reset, has delivered every return and acknowledgement for those flits,
-    and has restarted its receive sequence at 0. The partition cannot tell a
-    stale update from a new one after that write.
+    ``WINDOW_SIZE`` only once the peer is quiet. The peer then holds no flit
+    from before the reset, has delivered every return and acknowledgement for
+    those flits, and has restarted its receive sequence at 0. The partition
+    cannot tell a stale update from a new one after that write.
   - Updates that arrive between a reset and the new configuration are clamped
     (the limit is 0) or ignored (sent equals acked), and counted. Updates sent
     while a reset is asserted are dropped and not counted.
@@ -308,7 +307,6 @@ Buffer manager
     pending word that the dequeue uses is dropped.
   - An entry may return to the free bitmap at edge 2 or at edge 3 after its
     grant. The partition frees it at edge 3.
-  - The four word sources exclude each other, so their priority is free.
   - Under the plan's scheme, a flit's claim on the link write was made on its
     queue's pending word as it stood before the edge, and pending words
     outside a claim could be written in any order. The built rule has no
@@ -329,12 +327,13 @@ an aspect ratio of 1:1.4 (width to height).
 - Core: (12,000 + 11,940) / 0.62 = 38,600 um2. With height 1.4 x width,
   width = sqrt(38,600 / 1.4) = 166 um and height 232 um.
 
-The first synthesis sets the cell area, and the core follows from it by the
-same arithmetic. The core and the bank columns below rest on the macros'
+The first synthesis sets the cell area, and the floorplan computes the core
+from the netlist by the same arithmetic. The run records give the core that
+results. The core and the bank columns below rest on the macros'
 abstract outlines, so they are estimates in the same sense.
 
 Each bank stands as two columns of four 256x64 macros, bank 0 on the west
-side and bank 1 on the east. A column is 4 x 42.0 = 168 um tall. The outer
+side and bank 1 on the east. The outer
 column is flush with the core edge. Both columns face their pins (left edge,
 M4) toward the centre, so bank 0's macros are mirrored about the vertical
 axis and bank 1's stand at R0. The sideband macro stands at the south end of
@@ -343,7 +342,8 @@ its bank's inner column.
 The macros stand on a vertical pitch of 43.2 um, the first multiple of
 2.16 um (8 rows of 0.27 um, and 45 M4 tracks of 0.048 um) above the macro's
 42.0 um, so that every macro sits on both grids. The sideband macro takes the
-south slot and the four data macros the four above it, so a column reaches
+south slot of the inner column, and the data macros take the four slots above
+it in both columns, so a column reaches
 4 x 43.2 + 42.0 = 214.8 um. That leaves 232 - 214.8 = 17 um of full rows at
 the north end, above the 14 um that tap insertion needs there.
 
@@ -375,8 +375,7 @@ south  ``mac_`` (550), ``lnk_`` (65), clocks, resets, scan     637   61 um
 Both spans fit in the 71 um centre. The pins stand in bit order about the
 centre of each edge, with the middle of ``ing_data`` and of ``mac_data`` at the
 centre line and the clock pins between the two halves of ``mac_data``, where
-the top's clock trunk ends. The partition
-routes signals on M1 to M6, with power straps on M5 and M6 and its supply
+the top's clock trunk ends. The partition routes signals on M1 to M6, with power straps on M5 and M6 and its supply
 pins on M6.
 
 Top
