@@ -329,14 +329,13 @@ an aspect ratio of 1:1.4 (width to height).
 
 The first synthesis sets the cell area, and the floorplan computes the core
 from the netlist by the same arithmetic. The run records give the core that
-results. The core and the bank columns below rest on the macros'
-abstract outlines, so they are estimates in the same sense.
+results. The core and the bank columns below rest on the macros' abstract
+outlines, so they are estimates in the same sense.
 
 Each bank stands as two columns of four 256x64 macros, bank 0 on the west
-side and bank 1 on the east. The outer
-column is flush with the core edge. Both columns face their pins (left edge,
-M4) toward the centre, so bank 0's macros are mirrored about the vertical
-axis and bank 1's stand at R0. The sideband macro stands at the south end of
+side and bank 1 on the east. The outer column is flush with the core edge.
+Both columns face their pins (left edge, M4) toward the centre, so bank 0's
+macros are mirrored about the vertical axis and bank 1's stand at R0. The sideband macro stands at the south end of
 its bank's inner column.
 
 The macros stand on a vertical pitch of 43.2 um, the first multiple of
@@ -521,7 +520,9 @@ threshold voltage            LVT, with SLVT on at most 25% of the cells of each 
 
 A NoC input thus leaves 869.5 - 390 - 26 = 453 ps inside the top, a MAC
 output 869.5 - 350 - 26 = 493 ps, and a link input 1103.4 - 500 - 26 = 577 ps
-to the link FIFO. Synthesis maps to LVT first, so flops and clock buffers are
+to the link FIFO. The partition's port budgets are derived from these, port
+group by port group, in the constraints document (Constraints, section Port
+budgets). Synthesis maps to LVT first, so flops and clock buffers are
 LVT, and SLVT goes only to paths that need it.
 
 Modes, resets and scan
