@@ -27,6 +27,7 @@ set max_routing_layer   M7
 set min_signal_layer    M2
 
 # SCAN
+set scan_pin_edge       left
 set scan_chains         4
 # first flop of each reset and bit synchronizer
 set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}

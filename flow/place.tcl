@@ -26,7 +26,7 @@ set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
 global_placement -density $place_density -skip_io
 
 # SCAN CHAINS
-stitch_scan_chains $block $scan_chains $sync_first_stage
+stitch_scan_chains $block $scan_chains $sync_first_stage $scan_pin_edge
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -64,11 +64,19 @@ proc swap_scan_flops {block enable_port sync_patterns} {
 
 # CHAIN STITCHING
 # Chains are cut per clock domain, in shares of the chain count that follow
-# the domains' flop counts. Each domain's flops are split into vertical
-# stripes, one a chain, and each chain climbs the west half of its stripe and
-# comes back down the east half, so both its ends lie near the south edge.
-# SDFH has only QN, so every stage inverts the shifted bit.
-proc stitch_scan_chains {block chain_count sync_patterns} {
+# the domains' flop counts. Each domain's flops are split into stripes across
+# the edge that holds the scan pins, one a chain, and each chain runs out
+# along one half of its stripe and back along the other, so that both its
+# ends lie near that edge. SDFH has only QN, so every stage inverts the
+# shifted bit.
+proc stitch_scan_chains {block chain_count sync_patterns pin_edge} {
+  if {$pin_edge eq "bottom"} {
+    set across 1
+    set along 2
+  } else {
+    set across 2
+    set along 1
+  }
   set dbu [$block getDbUnitsPerMicron]
   set domain_of [dict create]
   foreach clock [all_clocks] {
@@ -123,7 +131,7 @@ proc stitch_scan_chains {block chain_count sync_patterns} {
 
   set chain 0
   foreach domain $domains {
-    set members [lsort -integer -index 1 [dict get $flops $domain]]
+    set members [lsort -integer -index $across [dict get $flops $domain]]
     set share [dict get $shares $domain]
     set size [llength $members]
     for {set stripe 0} {$stripe < $share} {incr stripe} {
@@ -131,10 +139,10 @@ proc stitch_scan_chains {block chain_count sync_patterns} {
       set last [expr {$size * ($stripe + 1) / $share - 1}]
       set cells [lrange $members $first $last]
       set middle [expr {[llength $cells] / 2}]
-      set up [lsort -integer -index 2 [lrange $cells 0 [expr {$middle - 1}]]]
-      set down [lsort -integer -decreasing -index 2 [lrange $cells $middle end]]
+      set out [lsort -integer -index $along [lrange $cells 0 [expr {$middle - 1}]]]
+      set back [lsort -integer -decreasing -index $along [lrange $cells $middle end]]
       set order {}
-      foreach cell [concat $up $down] {
+      foreach cell [concat $out $back] {
         lappend order [lindex $cell 0]
       }
       connect_chain $block $chain $order

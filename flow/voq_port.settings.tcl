@@ -25,6 +25,7 @@ set max_routing_layer   M6
 set min_signal_layer    M2
 
 # SCAN
+set scan_pin_edge       bottom
 set scan_chains         8
 # first flop of each reset and bit synchronizer
 set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
