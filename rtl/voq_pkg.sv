@@ -2,7 +2,7 @@
 package voq_pkg;
 
   // SIZES
-  localparam int DESTS = 32;                     // destinations per port, 8 to 32
+  localparam int DESTS = 18;                     // destinations per port, 8 to 32
   localparam int CLASSES = 4;
   localparam int QUEUES = DESTS * CLASSES;
   localparam int PORTS = 4;
