@@ -5,7 +5,7 @@ The first synthesis of the partition at the planned 32 destinations gave
 99,057 cells, well above the 70,000 that the requirements estimate and close
 to the 110,000 that one level of sign-off fits on this machine. Scan swap,
 repair and the clock tree add to that count, so we set ``DESTS`` from a trial
-synthesis at each size, on the RTL of commit ad78757 with the synthesis script
+synthesis at each size, on the RTL of commit 8168160 with the synthesis script
 of that day (slow corner, LVT first, SLVT capped at 25%, registers kept by name).
 
 Each destination costs about 2,100 cells: its four queues' pointers, pending
