@@ -25,6 +25,7 @@ voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610      
 voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
 crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
+crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads. The partition's
@@ -45,4 +46,20 @@ The partition core is sized from the netlist of run r3 (26,050 um2 of cells
 and macros) at 62%, with a height to width of 1.409. The top is 3.00:1, with
 the partitions on a pitch of 185.76 um (channels of 10.31 um).
 
+Run crotone_voq_place_r3 stitches the top's chains in horizontal bands that
+start and end at the west edge, so that no chain end crosses the die to its
+``scan_out`` pin. Its worst register-to-register path is in the statistics
+read (``u_stat.read_port`` to ``u_stat.rsp_data``, -439.3 ps); the record of
+`crotone_voq_place_r2`_ covers the port paths above it.
+
+Pictures
+--------
+
+``make picture`` draws ``runs/voq_port_placed.png`` and
+``runs/crotone_voq_placed.png`` from the placed DEFs with
+``scripts/picture.tcl``. They show the macros and the placement density of
+the cells, with the supply grid and the taps hidden. Both pictures in the
+repository are of runs voq_port_place_r5 and crotone_voq_place_r3.
+
 .. _voq_port_place_r5: voq_port_place_r5.rst
+.. _crotone_voq_place_r2: crotone_voq_place_r2.rst
