@@ -45,11 +45,36 @@ set_output_delay {*}$core -min 0 $mac_outputs
 set_input_delay {*}$link -max 500 [get_ports lnk*]
 set_input_delay {*}$link -min 0 [get_ports lnk*]
 
-# Scan ports: idle here, given a fifth of the period so that their paths stay timed.
-set_input_delay {*}$core -max 174 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 174 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports: idle in this mode, timed against their chain's clock with a fifth of
+# its period, as in shift, so that every scan path stays timed.
+# Chains 0 to 3 are the top's own, all clk_core. Partition p's chains enter at
+# 4 + 8p, and its chain 7 (bits 11, 19, 27 and 35) holds its clk_link registers.
+set link_bits {11 19 27 35}
+set scan_core {}
+set scan_core_out {}
+set scan_link {}
+set scan_link_out {}
+for {set bit 0} {$bit < 36} {incr bit} {
+  if {$bit in $link_bits} {
+    lappend scan_link scan_in\[$bit\]
+    lappend scan_link_out scan_out\[$bit\]
+  } else {
+    lappend scan_core scan_in\[$bit\]
+    lappend scan_core_out scan_out\[$bit\]
+  }
+}
+set scan_core [get_ports $scan_core]
+set scan_core_out [get_ports $scan_core_out]
+set scan_link [get_ports $scan_link]
+set scan_link_out [get_ports $scan_link_out]
+set_input_delay {*}$core -max 174 $scan_core
+set_input_delay {*}$core -min 0 $scan_core
+set_output_delay {*}$core -max 174 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$link -max 221 $scan_link
+set_input_delay {*}$link -min 0 $scan_link
+set_output_delay {*}$link -max 221 $scan_link_out
+set_output_delay {*}$link -min 0 $scan_link_out
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer in each

@@ -36,11 +36,20 @@ set_output_delay {*}$core -min 0 $core_outputs
 set_input_delay {*}$link -max 1000 [get_ports lnk_*]
 set_input_delay {*}$link -min 0 [get_ports lnk_*]
 
-# Scan ports
-set_input_delay {*}$core -max 1000 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 1000 [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Scan ports, each against the clock of its chain
+# Chain 7 holds the clk_link registers and chains 0 to 6 the clk_core ones.
+set scan_core [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set scan_link [get_ports scan_in[7]]
+set scan_link_out [get_ports scan_out[7]]
+set_input_delay {*}$core -max 1000 $scan_core
+set_input_delay {*}$core -min 0 $scan_core
+set_output_delay {*}$core -max 1000 $scan_core_out
+set_output_delay {*}$core -min 0 $scan_core_out
+set_input_delay {*}$link -max 1000 $scan_link
+set_input_delay {*}$link -min 0 $scan_link
+set_output_delay {*}$link -max 1000 $scan_link_out
+set_output_delay {*}$link -min 0 $scan_link_out
 
 # CLOCK CROSSINGS
 # clk_core and clk_link are asynchronous. The link FIFO's Gray write pointer enters a
