@@ -53,7 +53,7 @@ ports                            clock  input     output
 ``noc*`` (incl. ``noc_rsp_``)    core   390 ps    390 ps
 ``mac*``                         core   350 ps    350 ps
 ``lnk*``                         link   500 ps
-``scan_in``, ``scan_out``        core   174 ps    174 ps
+``scan_in``, ``scan_out``        chain  20%       20%
 ===============================  =====  ========  ========
 
 Partition
@@ -70,7 +70,7 @@ ports                                  clock  input     output
 ``cfg_*``, ``stat_*``                  core   500 ps    500 ps
 ``mac_*``                              core   390 ps    390 ps
 ``lnk_*``                              link   540 ps
-``scan_in``, ``scan_out``              core   174 ps    174 ps
+``scan_in``, ``scan_out``              chain  20%       20%
 =====================================  =====  ========  ========
 
 The figures rest on these estimates at the slow corner (LVT, 0.63 V, 100 C):
@@ -107,16 +107,18 @@ Each group:
   ``stat_*`` from registers. The top may add a pipeline register in the strip
   on these paths, since only the ``cfg_skip`` to ``stat_valid`` timing is fixed
   and that is counted at the partition's pins.
-- ``scan_in`` and ``scan_out`` are idle in ``func``. They get a fifth of the
-  core period, as in ``shift``, so that their paths stay timed once the chains
-  are stitched.
+- ``scan_in`` and ``scan_out`` are idle in ``func``. They are timed against
+  the clock of their chain with a fifth of its period (174 ps on ``clk_core``,
+  221 ps on ``clk_link``), as in ``shift``, so that every scan path stays
+  timed. Sign-off takes no port budget of 0. The top's longest scan route,
+  from partition 3 to the west edge (about 700 um), still has some 650 ps.
 
 In ``shift`` every port gets 20% of the 5 ns period (1000 ps) at both levels.
 
 The sign-off configuration holds these as the partition's port limits, each as
 a ``[[timing.port]]`` entry in ``func`` with the figures above as the largest
-``-max`` and 0 as the ``-min``, and the scan ports at both levels as
-``input_pct`` and ``output_pct`` of [0, 20].
+``-max`` and 0 as the ``-min``, the scan ports at both levels in ``func`` as
+``input_pct`` and ``output_pct`` of [0, 20], as every port in ``shift``.
 
 Exceptions
 ----------
@@ -142,12 +144,21 @@ reason in a comment above it.
 Scan chains
 -----------
 
-The scan ports are timed against ``clk_core``. Each clock domain has chains of
-its own, so a chain of ``clk_link`` registers (in the partition's link FIFO)
-makes a path from a ``clk_core`` port budget into ``clk_link`` once it is
-stitched. When the layout fixes which chains hold ``clk_link`` registers, those
-``scan_in`` and ``scan_out`` bits move to ``clk_link`` in both modes, at both
-levels.
+Each clock domain has chains of its own, and every scan port is timed
+against the clock of its chain only, so no scan path crosses the two
+asynchronous clocks.
+
+=============  ============================  =========
+level          chains                        clock
+=============  ============================  =========
+partition      0 to 6                        clk_core
+partition      7 (the link FIFO registers)   clk_link
+top            0 to 3 (its own registers)    clk_core
+top            4 + 8p + k for partition p    as the partition's chain k
+=============  ============================  =========
+
+The top's ``clk_link`` bits are therefore 11, 19, 27 and 35. If the layout
+moves the ``clk_link`` registers to another chain, these lists change with it.
 
 Runs
 ----
