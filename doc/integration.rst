@@ -113,8 +113,11 @@ partition p chain k    ``scan_in[4 + 8p + k]``,         by location in partition
 =====================  ===============================  ======================================
 
 The first stage of every synchronizer is off the chains. Clock gates are
-enabled in shift by ``scan_en``. The chain lengths and which chains carry
-``clk_link`` are given in Crotone-VOQ partition and Crotone-VOQ top.
+enabled in shift by ``scan_en``. Chain 7 of each partition holds the
+``clk_link`` registers of its link FIFO and shifts on ``clk_link``, and every
+other chain shifts on ``clk_core``. The constraints document gives the scan
+bits of each clock (Constraints, section Scan chains), and the run records
+give the chain lengths of each layout.
 
 Power
 -----
