@@ -352,8 +352,7 @@ bank's read register, and half its rows are kept free for them. Rows under
 14 um beside a macro get no well taps from the tap step, and the cells in a
 channel about 170 um long would then lie beyond the 30 um tap distance. With
 the 2 um halo around each macro, the channel's rows are 10 um, so the
-floorplan places their taps by script (Crotone-VOQ partition gives the
-steps). A bank takes 16.72 + 14 + 16.72 = 47.4 um, both banks 94.9 um, and
+floorplan places their taps by script. A bank takes 16.72 + 14 + 16.72 = 47.4 um, both banks 94.9 um, and
 the centre 166 - 94.9 = 71 um.
 
 The centre holds, from north to south, the ingress buffer and allocation,
