@@ -61,7 +61,9 @@ arbiter picks the lowest class within each destination and round robin across
 destinations, and in the same cycle decrements the queue's credit and advances
 its destination's sent sequence number. The flags for the next cycle are
 computed from the counters together with this cycle's grant and returns, so
-no adder sits inside the one-cycle loop.
+no adder sits inside the one-cycle loop. The queues of a disabled destination
+are granted as flushes, with no credit or window needed, and their flits are
+counted and never reach the MAC.
 
 Window space is the outstanding count, ``(sent - acked) mod 4096``, compared
 with the window size without wrap. A window rewritten below the outstanding
