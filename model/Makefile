@@ -24,7 +24,8 @@ VARIANTS := \
   buffer_pipeline:WRITE_CLAIM:successor\ taken\ from\ a\ word\ not\ yet\ written \
   buffer_pipeline:SOURCE_AT_EDGE3:entries\ lost\ behind\ an\ emptied\ queue \
   buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \
-  buffer_pipeline_steered:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written
+  buffer_pipeline_steered:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \
+  buffer_pipeline_steered:AVOID_PENDING_MACRO:pending\ word\ points\ at\ the\ tail,\ or\ lies\ in\ the\ other\ link\ macro
 
 .PHONY: all variants clean $(MODELS)
 .SECONDARY:

@@ -14,10 +14,12 @@ const
   STEERED : false;
 
   -- RULE SWITCHES
-  -- Each switch set to false restores the rule as it stood before the review.
+  -- Each switch set to false drops one rule, and the model must then fail. The
+  -- first three give the rules as they stood before the reviews.
   WRITE_CLAIM : true;                 -- false: the round robin alone picks the word to write
   SOURCE_AT_EDGE3 : true;             -- false: the tail test of the word source is made at edge 1
   WRITE_WORD_SOURCE : true;           -- false: three word sources (pending, tail, macro)
+  AVOID_PENDING_MACRO : true;         -- steered only; false: a new entry may share the pending word's macro
 
 type
   queue_t : 0..QUEUES-1;
@@ -247,11 +249,15 @@ end;
 -- slot: first entry tried within the bank, so that every free-entry pick is covered
 -- word_pick: queue whose pending word is written when no flit claims the write,
 -- any queue or none, so that every round robin order is covered
+-- hold: with steered macros, the flit waits although an entry is usable, which
+-- covers a bank that takes flits only while it has a ready entry of both parities
 
-ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t do
+ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t;
+        hold : boolean do
   rule "clock edge"
     (grant = QUEUES | eligible(grant))
     & (word_pick = QUEUES | !STEERED)
+    & (!hold | STEERED)
   ==>
   var next_queues : array [queue_t] of queue_regs_t;
   var next_free : array [entry_t] of boolean;
@@ -422,9 +428,11 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       filled := queues[q].has_head;
       tail_blocked := filled & reading_next & link_macro(queues[q].tail) = read_macro_next;
       if tail_blocked & queues[q].has_pending then
-        stall := link_macro(queues[q].pending) = read_macro_next;
+        assert link_macro(queues[q].pending) != read_macro_next
+          "pending word to write lies in the link macro being read";
       end;
-      avoid := filled & (tail_blocked | queues[q].has_pending);
+      stall := hold;
+      avoid := AVOID_PENDING_MACRO & filled & (tail_blocked | queues[q].has_pending);
       if tail_blocked then
         avoid_macro := link_macro(queues[q].tail);
       elsif avoid then
