@@ -25,9 +25,11 @@ First review
        written, so a later dequeue follows a stale next pointer.
      - serious
      - The arriving flit's queue has the first claim on the word write, and
-       the flit waits while that word lies in the read bank.
-     - Buffer model, case 8; ``+test=bufmgr`` (full rate on four and on
-       eight queues of one plane); ``+test=workload``.
+       the flit waits while that word lies in the read bank. The buffer
+       manager as built steers each new entry's link macro instead, so that
+       the flit never waits; both schemes pass the buffer model.
+     - Buffer model, cases 8 and 11; ``+test=bufmgr`` (full rate on four and
+       on eight queues of one plane); ``+test=workload``.
    * - A one-entry queue is granted, the word source is chosen at edge 1
        (no successor), a flit joins at edge 2, and at edge 3 the queue is
        marked empty with the new flit as its tail, which is lost.
@@ -152,8 +154,9 @@ Second review
        its successor is taken from a macro word read before the write.
      - serious
      - The registered write word is a fourth word source.
-     - Buffer model, case 7; ``+test=bufmgr`` (third flit at each offset
-       around the grant of A).
+     - Buffer model, cases 7 and 10; ``+test=bufmgr`` (third flit at each
+       offset around the grant of A, and a second flit at each offset around
+       the grant of a one-entry queue).
    * - The effect of a ``CREDIT_LIMIT`` write on available credit was not
        defined. Loading credit with the new limit lets a peer that still
        holds flits receive more than its buffer.
