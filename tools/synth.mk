@@ -1,3 +1,6 @@
+ifndef synth_mk_included
+synth_mk_included := 1
+
 SYNTH_LEVELS := voq_port crotone_voq
 SYNTH_THREADS := 4
 TECH_DIR := build/tech
@@ -56,3 +59,5 @@ check-withdrawn: $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/$(level).v
 	    echo "check-withdrawn: no failure on tests/cases/withdrawn_shape.v (exit $$status)"; exit 1; \
 	  fi
 	scripts/check_withdrawn.sh $(WITHDRAWN_NETLISTS)
+
+endif
