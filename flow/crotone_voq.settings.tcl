@@ -11,6 +11,7 @@ set north_strip         85.0
 set partition_channel   10.0
 set macro_halo          2.0
 set stat_channel        14.0
+set stat_offset         20.0
 set max_utilization     0.80
 
 # PINS

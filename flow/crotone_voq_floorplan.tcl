@@ -50,13 +50,14 @@ foreach {inst index} $ports {
 set row_end [expr {$port_x(3) + $partition_width}]
 
 # STATISTICS FILES
-# Two columns of two in the north strip's east end, beyond the row and out of
-# the crossbar's span, with their pins facing west toward the logic.
+# Two columns of two in the north strip just beyond the row's east end, out
+# of the crossbar's span, with their pins facing west toward the logic. Close
+# to the row they keep the statistics events, the reset and the answers short.
 set stat_macros [find_macros $block fakeregfile_128x64 {g_port\[(\d)\]}]
 set stat_width 8.36
 set stat_height 33.6
-set stat_x(1) [expr {$core_urx - $stat_width}]
-set stat_x(0) [expr {$stat_x(1) - $stat_channel - $stat_width}]
+set stat_x(0) [expr {$row_end + $stat_offset}]
+set stat_x(1) [expr {$stat_x(0) + $stat_width + $stat_channel}]
 set stat_y(0) [expr {floor(($core_ury - $stat_height) / 0.048) * 0.048}]
 set stat_y(1) [expr {floor(($stat_y(0) - 1.2 - $stat_height) / 0.048) * 0.048}]
 foreach {inst index} $stat_macros {
