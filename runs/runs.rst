@@ -23,12 +23,17 @@ voq_port_place_r2        voq_port     placed     -362.7               -56,227   
 voq_port_place_r3        voq_port     placed     -229.1 (-161.8)      -1,917       +4.2        0.099       n/a    28,640 (68%)            42
 voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
 voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
+voq_port_place_r6        voq_port     placed     +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
 crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
+crotone_voq_place_r4     crotone_voq  placed     -3,098.6             -4,677,107   +40.6       0.099       n/a    186,330 (51%)           n/a
+crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
+crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           25
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
-Wall times are the placement stage alone, on four threads. The partition's
+Wall times are the placement stage alone, on four threads (run r4 of the top
+was not timed alone: floorplan and placement took 170 s together). The partition's
 floorplan takes 2 s, each of its three timing views 10 s, and the top's
 floorplan 4 s.
 
@@ -46,6 +51,12 @@ The partition core is sized from the netlist of run r3 (26,050 um2 of cells
 and macros) at 62%, with a height to width of 1.409. The top is 3.00:1, with
 the partitions on a pitch of 185.76 um (channels of 10.31 um).
 
+Run voq_port_place_r6 and the top's runs from r5 on use the SDC that times
+each scan port against the clock of its chain (partition chain 7 and the
+top's bits 11, 19, 27 and 35 on ``clk_link``). The partition's chains keep
+that order because the larger clock domain takes the first chains. The
+partition then meets setup at placement with 37.8 ps to spare.
+
 Run crotone_voq_place_r3 stitches the top's chains in horizontal bands that
 start and end at the west edge, so that no chain end crosses the die to its
 ``scan_out`` pin. Its worst register-to-register path is in the statistics
@@ -59,7 +70,12 @@ Pictures
 ``runs/crotone_voq_placed.png`` from the placed DEFs with
 ``scripts/picture.tcl``. They show the macros and the placement density of
 the cells, with the supply grid and the taps hidden. Both pictures in the
-repository are of runs voq_port_place_r5 and crotone_voq_place_r3.
+repository are of runs voq_port_place_r6 and crotone_voq_place_r6.
+
+The records of `crotone_voq_place_r4`_ and `crotone_voq_place_r6`_ give the
+two floorplan changes tried at the top since.
 
 .. _voq_port_place_r5: voq_port_place_r5.rst
+.. _crotone_voq_place_r4: crotone_voq_place_r4.rst
+.. _crotone_voq_place_r6: crotone_voq_place_r6.rst
 .. _crotone_voq_place_r2: crotone_voq_place_r2.rst
