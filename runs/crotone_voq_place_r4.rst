@@ -1,5 +1,5 @@
-crotone_voq placement, run r4 (failed)
-======================================
+crotone_voq placement, runs r4 and r7 (failed)
+==============================================
 
 Run r3 placed each channel's ingress logic near the middle of the north
 strip, pulled there by the crossbar, about 300 um from its pins above
@@ -25,7 +25,12 @@ r3      -870.7        -209,110      8.5%
 r4      -3,098.6      -4,677,107    24.5%
 ======  ============  ============  ===========
 
-The regions were taken out again. The ingress decode paths of channel 0
-(-262 ps from ``noc0_header`` to ``g_channel[0].u_ingress.decoded``) remain
-open. Not tried: regions for the ingress alone, without the east end, or
-soft guides that the legalizer may leave.
+The regions were taken out again. Run r7, on the floorplan of run r6,
+kept only the four ingress regions. The legalizer again moved cells by up to
+574 um, and the crossbar's input registers came out 1,661 ps late
+(``u_xbar.ing_data[263]``), with TNS at -1,569 ns and 30% SLVT cells. The
+global placement does not hold these cells in their regions, so the
+legalizer drags them in afterwards. The regions stay out, and channel 0's
+decode paths (-262 ps from ``noc0_header`` to
+``g_channel[0].u_ingress.decoded`` in run r6) remain open. Not tried: soft
+guides that the legalizer may leave.

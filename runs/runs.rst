@@ -29,11 +29,12 @@ crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993  
 crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
 crotone_voq_place_r4     crotone_voq  placed     -3,098.6             -4,677,107   +40.6       0.099       n/a    186,330 (51%)           n/a
 crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
-crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           25
+crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
+crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
-Wall times are the placement stage alone, on four threads (run r4 of the top
-was not timed alone: floorplan and placement took 170 s together). The partition's
+Wall times are the placement stage alone, on four threads (runs r4 and r7 of
+the top were not timed alone: floorplan and placement took 170 s and 98 s). The partition's
 floorplan takes 2 s, each of its three timing views 10 s, and the top's
 floorplan 4 s.
 
@@ -72,8 +73,8 @@ Pictures
 the cells, with the supply grid and the taps hidden. Both pictures in the
 repository are of runs voq_port_place_r6 and crotone_voq_place_r6.
 
-The records of `crotone_voq_place_r4`_ and `crotone_voq_place_r6`_ give the
-two floorplan changes tried at the top since.
+The records of `crotone_voq_place_r4`_ (with r7) and `crotone_voq_place_r6`_
+give the floorplan changes tried at the top since.
 
 .. _voq_port_place_r5: voq_port_place_r5.rst
 .. _crotone_voq_place_r4: crotone_voq_place_r4.rst
