@@ -16,7 +16,7 @@ FORCE:
 # A stage depends on its inputs.sha, which FORCE rewrites only when the sums of
 # its inputs differ, so stages rebuild on content and never on dates alone.
 define write_if_changed
-  mkdir -p $(@D); cat >$@.new; if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+{ mkdir -p $(@D); cat >$@.new; }; if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
 # TECHNOLOGY
