@@ -110,7 +110,8 @@ holds half of each bank's words.
   cycles ahead.
 - An arriving flit is written into the bank that is not read in its write
   cycle, and its queue's link write goes to the link macro that is not read.
-  If that bank has no ready free entry the flit waits in the ingress buffer.
+  A bank takes a flit only while it holds a ready free entry of each address
+  parity, and otherwise the flit waits in the ingress buffer.
 - The link word of entry T can be written only once T's successor is known.
   Each queue therefore keeps its tail and tail sideband in flops, and at most
   one pending word ``{entry, next, sideband}`` that is not yet written.
@@ -144,8 +145,10 @@ flit wait while its queue's pending word lay in the bank being read, and
 wrote other pending words by a round robin. That scheme lost flits at the
 buffer head to the wait, and Crotone-VOQ partition gives the rates before and
 after the change. The rule above came after both reviews of the plan and has
-not been reviewed in the same way. Crotone-VOQ models says which scheme the
-buffer pipeline model checks.
+not had a review of its own. The buffer pipeline model checks both schemes
+(Crotone-VOQ models). At the model's size a bank holds one entry of each
+parity, so it does not show that the two-parity rule alone never starves a
+flit.
 
 Pipelines
 ---------
@@ -307,12 +310,21 @@ Buffer manager
     cycle, the enqueue sees the queue after the dequeue. A queue that the
     dequeue empties takes the flit as its new head with no pending word, and a
     pending word that the dequeue uses is dropped.
+  - The link word that an enqueue writes, and the new entry's link macro, may
+    be chosen from the queue as it stood before the edge, even when the same
+    edge's dequeue uses or frees that word's entry. The word is then written
+    to an entry that has been read already, which is harmless because the
+    entry's next use writes its own word before a dequeue can take it from
+    the macro.
+  - A pending word may stay unwritten for as long as its queue gets no flit
+    whose old tail lies in the link macro being read. A dequeue then takes it
+    from the pending register, and no entry is lost.
+  - The registered write word is needed as a source under both schemes, with
+    the steered link macros even by a one-entry queue.
   - An entry may return to the free bitmap at edge 2 or at edge 3 after its
     grant. The partition frees it at edge 3.
-  - Under the plan's scheme, a flit's claim on the link write was made on its
-    queue's pending word as it stood before the edge, and pending words
-    outside a claim could be written in any order. The built rule has no
-    claim and no round robin.
+  - Under the plan's scheme, pending words outside a claim could be written in
+    any order. The built rule has no claim and no round robin.
 
 Floorplan
 ---------
