@@ -41,12 +41,15 @@ Note these points about the views.
 - The macros' Liberty is a typical-only view, which the slow and fast views of
   both levels use with a 10% derate. Every timing figure that passes through
   a macro is therefore an estimate until the memory views are replaced.
-- Each Liberty view is written in a session with one corner loaded, from
-  constraints without a driving cell on the clock ports. With several corners
-  loaded, the fast view would get the slow clock-to-output, and a driving
-  cell on the clock port would add its delay to every arc.
-- The abstract LEF and the GDS of ``voq_port`` come from the same run, and the
-  top's GDS merges that GDS.
+- The hand-off Liberty views must be written from the routed layout, one
+  corner to a session, from constraints without a driving cell on the clock
+  ports. With several corners loaded, the fast view would get the slow
+  clock-to-output, and a driving cell on the clock port would add its delay
+  to every arc. The views that the build writes today come from the placed
+  partition with estimated wires, so that the top can start, and serve for
+  the top's early work only.
+- The abstract LEF and the GDS of ``voq_port`` must come from the same run,
+  and the top's GDS merges that GDS.
 
 Placement and pins
 ------------------
