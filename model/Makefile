@@ -21,6 +21,7 @@ VARIANTS := \
   credit_protocol:WINDOW_WITHOUT_WRAP:window\ matches\ the\ flits\ in\ flight \
   credit_protocol:CONFIG_WAITS_FOR_READY:configured\ destination\ progresses \
   credit_protocol:RECONFIG_WHEN_QUIET:credit\ conserved \
+  credit_protocol:CONFIG_TAKEN_AT_ONCE:peer\ buffer\ overrun \
   buffer_pipeline:WRITE_CLAIM:successor\ taken\ from\ a\ word\ not\ yet\ written \
   buffer_pipeline:SOURCE_AT_EDGE3:entries\ lost\ behind\ an\ emptied\ queue \
   buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \

@@ -8,13 +8,15 @@ const
   WRITES : 4;                         -- configuration writes after each reset
 
   -- RULE SWITCHES
-  -- Each switch set to false restores the rule as it stood before the review.
+  -- Each switch set to false drops one rule or assumption, and the model must
+  -- then fail. The first five give the rules as they stood before the reviews.
   LIMIT_ADDS_DIFFERENCE : true;       -- false: a CREDIT_LIMIT write loads credit with the limit
   CLAMP_RETURNS : true;               -- false: a return may lift credit above the limit
   ACK_RANGE_CHECK : true;             -- false: every acknowledgement is taken
   WINDOW_WITHOUT_WRAP : true;         -- false: window space is (window - outstanding) mod 8
   CONFIG_WAITS_FOR_READY : true;      -- false: writes during a link reset are taken and lost
   RECONFIG_WHEN_QUIET : true;         -- false: software reconfigures while stale updates are on the way
+  CONFIG_TAKEN_AT_ONCE : true;        -- false: writes wait in a two-entry channel that no reset clears
 
 type
   class_t : 0..CLASSES-1;
@@ -22,6 +24,13 @@ type
   count_t : 1..SLOTS;
   credit_t : -SLOTS..3*SLOTS;
   update_kind_t : enum { CREDIT_RETURN, ACKNOWLEDGE };
+  value_t : 0..WINDOW_MAX;
+
+  config_t : record
+    is_limit : boolean;
+    class : class_t;                  -- limit only
+    value : value_t;
+  end;
 
   update_t : record
     kind : update_kind_t;
@@ -54,6 +63,10 @@ var
   peer_expected : seq_t;
   peer_ack_due : boolean;
   linked : boolean;                   -- peer quiet and restarted since the last reset
+
+  -- CONFIGURATION CHANNEL, ONLY WITHOUT CONFIG_TAKEN_AT_ONCE
+  channel : array [0..1] of config_t;
+  channel_count : 0..2;
 
   -- SOFTWARE
   writes_left : 0..WRITES;
@@ -172,6 +185,8 @@ begin
   end;
   peer_expected := 0;
   peer_ack_due := false;
+  undefine channel;
+  channel_count := 0;
   clear_table();
   linked := true;
 end;
@@ -281,50 +296,71 @@ end;
 
 
 -- CONFIGURATION
+-- A write that arrives while the credit table is held in a link reset is lost.
 
-ruleset c : class_t; value : 0..SLOTS do
-  rule "write credit limit"
-    writes_left > 0
-    & !core_reset
-    & (linked | !RECONFIG_WHEN_QUIET)
-    & (!link_reset | !CONFIG_WAITS_FOR_READY)
-  ==>
-  begin
-    writes_left := writes_left - 1;
-    if !linked then
-      relink();
-    end;
-    software_limit[c] := value;
-    if !link_reset then
+procedure apply_write(write : config_t);
+begin
+  if !link_reset then
+    if write.is_limit then
       if LIMIT_ADDS_DIFFERENCE then
-        credit[c] := credit[c] + value - limit[c];
+        credit[write.class] := credit[write.class] + write.value - limit[write.class];
       else
-        credit[c] := value;
+        credit[write.class] := write.value;
       end;
-      limit[c] := value;
-      limit_written[c] := true;
+      limit[write.class] := write.value;
+      limit_written[write.class] := true;
+    else
+      window := write.value;
+      window_written := true;
     end;
   end;
 end;
 
-ruleset value : 0..WINDOW_MAX do
-  rule "write window size"
+function config_ready() : boolean;
+begin
+  return !core_reset & (!link_reset | !CONFIG_WAITS_FOR_READY);
+end;
+
+ruleset is_limit : boolean; c : class_t; value : value_t do
+  rule "software writes configuration"
     writes_left > 0
-    & !core_reset
+    & (is_limit -> value <= SLOTS)
+    & (!is_limit -> c = 0)
     & (linked | !RECONFIG_WHEN_QUIET)
-    & (!link_reset | !CONFIG_WAITS_FOR_READY)
+    & (CONFIG_TAKEN_AT_ONCE ? config_ready() : channel_count < 2)
   ==>
+  var write : config_t;
   begin
     writes_left := writes_left - 1;
     if !linked then
       relink();
     end;
-    software_window := value;
-    if !link_reset then
-      window := value;
-      window_written := true;
+    undefine write;
+    write.is_limit := is_limit;
+    write.value := value;
+    if is_limit then
+      write.class := c;
+      software_limit[c] := value;
+    else
+      software_window := value;
+    end;
+    if CONFIG_TAKEN_AT_ONCE then
+      apply_write(write);
+    else
+      channel[channel_count] := write;
+      channel_count := channel_count + 1;
     end;
   end;
+end;
+
+rule "partition takes configuration"
+  channel_count > 0 & config_ready()
+==>
+begin
+  apply_write(channel[0]);
+  channel[0] := channel[1];
+  undefine channel[1];
+  channel_count := channel_count - 1;
 end;
 
 
