@@ -28,14 +28,14 @@ First review
        the flit waits while that word lies in the read bank. The buffer
        manager as built steers each new entry's link macro instead, so that
        the flit never waits; both schemes pass the buffer model.
-     - Buffer model, cases 8 and 11; ``+test=bufmgr`` (full rate on four and
+     - Buffer model, cases 9 and 12; ``+test=bufmgr`` (full rate on four and
        on eight queues of one plane); ``+test=workload``.
    * - A one-entry queue is granted, the word source is chosen at edge 1
        (no successor), a flit joins at edge 2, and at edge 3 the queue is
        marked empty with the new flit as its tail, which is lost.
      - serious
      - The word source is chosen at edge 3 from that edge's queue state.
-     - Buffer model, case 9; ``+test=bufmgr`` (arrival at each offset
+     - Buffer model, case 10; ``+test=bufmgr`` (arrival at each offset
        around the grant).
    * - At full rate every cycle carries a statistics update, so the single
        read port of the statistics file never frees for a read.
@@ -154,7 +154,7 @@ Second review
        its successor is taken from a macro word read before the write.
      - serious
      - The registered write word is a fourth word source.
-     - Buffer model, cases 7 and 10; ``+test=bufmgr`` (third flit at each
+     - Buffer model, cases 8 and 11; ``+test=bufmgr`` (third flit at each
        offset around the grant of A, and a second flit at each offset around
        the grant of a one-entry queue).
    * - The effect of a ``CREDIT_LIMIT`` write on available credit was not

@@ -12,8 +12,8 @@ Rumur as the checker. The models are ``model/credit_protocol.m`` and
 ``cc -O2 -mcx16``, runs it in ``build/model/`` with a bound of 300 s, and
 fails when a model finds an error, runs past the bound, or prints no state
 count. Each model keeps, as switches (constants that are true in the
-committed model), the rules that the reviews replaced and one rule of the
-steered scheme. ``make -C model variants`` sets each switch to false in a
+committed model), the rules that the reviews replaced, two assumptions about
+software, and one rule of the steered scheme. ``make -C model variants`` sets each switch to false in a
 copy under ``build/model/`` and passes only if that copy fails on its own
 property, which is how the cases below were found and how the checks are
 seen to fail.
@@ -107,9 +107,10 @@ The model leaves out the following:
 - FIFO overflow. The peer sends only while the FIFO has room. The eight-word
   FIFO does not fill as long as the core side takes an update every core
   cycle, at 1.15 GHz against 906.25 MHz on the link side (decision 5).
-- Writes in flight across a reset. A write is taken when software issues it,
-  so a write issued before a reset and taken after its release is not covered
-  (decision 2).
+- Writes in flight across a reset. In the passing model a write is taken
+  when software issues it. With ``CONFIG_TAKEN_AT_ONCE`` set to false, writes
+  wait in a two-entry channel that no reset clears, and the model fails
+  (case 7, decision 2).
 - Counters. Clamped returns and ignored acknowledgements are not counted.
 
 Buffer pipeline model
@@ -236,10 +237,15 @@ each of them.
    has been delivered, and its receive sequence restarts at 0. The partition
    cannot tell a stale update from a new one after that write (case 6).
 2. A configuration write issued before a reset and taken after its release
-   lands in the new epoch. The partition cannot tell it from a new write, so
-   software must have no configuration write for a partition in flight when
-   a reset may come, or must repeat the writes after the peer is quiet. This
-   is open: the models do not cover it.
+   lands in the new epoch, and the partition cannot tell it from a new write.
+   A limit and a window write taken that way open the destination before the
+   peer is quiet (case 7). Repeating the writes after the peer is quiet does
+   not help, since the early ones have already opened it. This is open. A
+   core reset also clears ``DEST_ENABLE``, which keeps the destination closed
+   unless an enable write is in flight too; a link reset keeps it. The
+   specification must choose a rule, for example that a link reset also
+   clears ``DEST_ENABLE`` and that software enables a destination only after
+   the peer is quiet.
 3. Updates that arrive between a reset and the new configuration are clamped
    (the limit is 0) or ignored (sent equals acked) and counted in the clamp
    and ignored-acknowledgement counters. Updates sent while a reset is
@@ -268,7 +274,7 @@ each of them.
     model tests pending, tail, write word, macro.
 11. The link port register (the registered write word) is a word source in
     both schemes. With steered macros it is needed even by a one-entry queue
-    (case 10).
+    (case 11).
 12. With steered macros a pending word may stay unwritten for as long as its
     queue gets no flit whose old tail lies in the link macro being read. The
     word is then taken from the pending register. The model shows that no
@@ -359,7 +365,21 @@ Case 6: reconfiguration before the peer is quiet (``RECONFIG_WHEN_QUIET``)
   reconfigure only after its peer model has drained and returned every
   credit and acknowledgement for flits sent before the reset.
 
-Case 7: three word sources, as the plan stood (``WRITE_WORD_SOURCE``)
+Case 7: configuration writes in flight across a reset (``CONFIG_TAKEN_AT_ONCE``)
+  Trace: window 1 and limit 1 written and taken; software issues window 2
+  and limit 2; one flit is granted and held by the peer; the window write is
+  still in its channel when a core reset is asserted, with the limit write
+  behind it. After the release both are taken, so the destination is
+  configured with credit 2 while the peer still holds the old flit, two
+  flits follow, and the second overruns the peer's two slots. The model has
+  no rule that passes this case (decision 2).
+  Directed run: after the specification decides, a core reset and a link
+  reset alone, each asserted while a ``CREDIT_LIMIT`` and a ``WINDOW_SIZE``
+  write for a destination with flits at the peer wait in their channel; no
+  flit may go to that destination before it is reconfigured after the peer
+  is quiet. Not yet covered.
+
+Case 8: three word sources, as the plan stood (``WRITE_WORD_SOURCE``)
   Trace: flits A and B for queue 0 are allocated as entries 0 and 1 in bank
   0, and A's word {0, next 1} is pending. A is granted at edge 0, when flit C
   for queue 0 reaches the buffer head. At edge 1 C waits, because its queue's
@@ -375,7 +395,7 @@ Case 7: three word sources, as the plan stood (``WRITE_WORD_SOURCE``)
   from 6 before to 8 after that rise. Every flit must leave once, in order.
   Testbench: ``+test=bufmgr``, second loop.
 
-Case 8: no write claim (``WRITE_CLAIM``)
+Case 9: no write claim (``WRITE_CLAIM``)
   Trace: A, B, C and D arrive back to back for queue 0. A takes entry 0 and B
   entry 1 in bank 0, and A's word is pending. A is granted at edge 0, and C is
   allocated at edge 0 as entry 2; with no claim the pending register takes
@@ -387,7 +407,7 @@ Case 8: no write claim (``WRITE_CLAIM``)
   queue while its head is granted.
   Testbench: ``+test=bufmgr`` runs the first; the second is not yet covered.
 
-Case 9: word source chosen at edge 1 (``SOURCE_AT_EDGE3``)
+Case 10: word source chosen at edge 1 (``SOURCE_AT_EDGE3``)
   Trace: queue 0 holds only H (entry 0). H is granted at edge 0, and at edge 1
   H is still the tail, so "no successor" is chosen. Flit B for queue 0 is
   allocated at edge 1 (entry 3) and H's word becomes pending. At edge 3 queue
@@ -398,17 +418,17 @@ Case 9: word source chosen at edge 1 (``SOURCE_AT_EDGE3``)
   grant. Every flit must leave.
   Testbench: ``+test=bufmgr``, first loop.
 
-Case 10: steered macros without the port register source (``STEERED``, ``WRITE_WORD_SOURCE``)
+Case 11: steered macros without the port register source (``STEERED``, ``WRITE_WORD_SOURCE``)
   Trace: queue 0 holds only H (entry 0, link macro 0). H is granted at edge
   0, and its macros are read at edge 2. Flit B for queue 0 is allocated at
   edge 2 as entry 1; link macro 0 is not read at edge 3, so H's word {0, next
   1} goes into the link port register at once and reaches the macro at edge
   3. At edge 3 H is neither the tail nor pending, so without the port
   register the successor is taken from the macro output read at edge 2.
-  Directed run: the one-entry sweep of case 9 (``+test=bufmgr``, first
+  Directed run: the one-entry sweep of case 10 (``+test=bufmgr``, first
   loop).
 
-Case 11: steered macros without the macro choice (``STEERED``, ``AVOID_PENDING_MACRO``)
+Case 12: steered macros without the macro choice (``STEERED``, ``AVOID_PENDING_MACRO``)
   Trace: queue 0 holds only H (entry 0, link macro 0), granted at edge 0.
   Flit B is allocated at edge 1, when link macro 0 is read at edge 2, so H's
   word becomes pending, and B takes entry 3, also in link macro 0. A pending
