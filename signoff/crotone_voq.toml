@@ -16,6 +16,14 @@ sdc = ["constraints/crotone_voq.func.sdc"]
 name = "shift"
 sdc = ["constraints/crotone_voq.shift.sdc"]
 
+# PORT BUDGETS
+# Scan ports are idle in func and keep a fifth of their chain's period, as in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 20]
+output_pct = [0, 20]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
@@ -32,6 +40,6 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # Partition views come from its own run.
 [[macro]]
 name = "voq_port"
-lef = "build/voq_port/views/voq_port.lef"
+lef = "build/voq_port/abstract/voq_port.lef"
 gds = "build/voq_port/final/voq_port.gds"
-lib = { slow = "build/voq_port/views/voq_port_ss.lib", typical = "build/voq_port/views/voq_port_tt.lib", fast = "build/voq_port/views/voq_port_ff.lib" }
+lib = { slow = "build/voq_port/abstract/voq_port_SS.lib", typical = "build/voq_port/abstract/voq_port_TT.lib", fast = "build/voq_port/abstract/voq_port_FF.lib" }
