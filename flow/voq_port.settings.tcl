@@ -20,7 +20,6 @@ set tap_distance        25
 set supply_pin_layer    M6
 
 # ROUTING
-set min_routing_layer   M1
 set max_routing_layer   M6
 set min_signal_layer    M2
 

@@ -55,13 +55,23 @@ set bank_x(1,inner) [expr {$core_urx - 2 * $data_width - $bank_channel}]
 set bank_orient(0) MY
 set bank_orient(1) R0
 
+# The columns stand on the south edge when at least 14 um of rows are left
+# above them, and otherwise against the north edge, so that no rows under
+# 14 um are left between a macro and the core edge.
+set stack_height [expr {4 * $macro_pitch_y + $macro_height}]
+if {$core_height - $stack_height >= 14.0} {
+  set stack_y $core_lly
+} else {
+  set stack_y [expr {$core_lly + floor(($core_height - $stack_height) / 2.16) * 2.16}]
+}
+
 foreach {inst bank slice} $data_macros {
   set column_slice [expr {$slice % 4}]
   set west [expr {$slice < 4}]
   set column [expr {($bank == 0) == $west ? "outer" : "inner"}]
   # slot 0 is the link macro's, slices fill slots 1 to 4 from the north
   set slot [expr {4 - $column_slice}]
-  set y [expr {$core_lly + $slot * $macro_pitch_y}]
+  set y [expr {$stack_y + $slot * $macro_pitch_y}]
   place_macro -macro_name [$inst getName] -location [list $bank_x($bank,$column) $y] \
     -orientation $bank_orient($bank)
 }
@@ -70,15 +80,11 @@ foreach {inst bank} $link_macros {
   if {$bank == 0} {
     set x [expr {$x + $data_width - $link_width}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $core_lly] \
+  place_macro -macro_name [$inst getName] -location [list $x $stack_y] \
     -orientation $bank_orient($bank)
 }
 
-set stack_top [expr {$core_lly + 4 * $macro_pitch_y + $macro_height}]
-set north_gap [expr {$core_ury - $stack_top}]
-if {$north_gap < 14.0} {
-  error [format "only %.2f um of rows above the macro columns, taps need 14" $north_gap]
-}
+set stack_top [expr {$stack_y + $stack_height}]
 
 # CHANNEL BLOCKAGES
 # The bank channels keep half their rows free for the outer column's pin
@@ -92,7 +98,7 @@ foreach bank {0 1} {
   }
   set x1 [expr {$x0 + $bank_channel - $macro_halo - 0.216}]
   set x0 [expr {$x0 + $macro_halo + 0.216}]
-  create_blockage -region [list $x0 [expr {$core_lly + $macro_pitch_y}] $x1 $stack_top] \
+  create_blockage -region [list $x0 [expr {$stack_y + $macro_pitch_y}] $x1 $stack_top] \
     -max_density $channel_density
 }
 

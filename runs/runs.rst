@@ -24,6 +24,7 @@ voq_port_place_r3        voq_port     placed     -229.1 (-161.8)      -1,917    
 voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
 voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
 voq_port_place_r6        voq_port     placed     +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
+voq_port_place_r7        voq_port     placed     +50.1                0            +17.3       0.100       n/a    23,875 (67%)            40
 crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -31,6 +32,7 @@ crotone_voq_place_r4     crotone_voq  placed     -3,098.6             -4,677,107
 crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
 crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
 crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
+crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       0.099       n/a    157,232 (49%)           26
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -41,16 +43,27 @@ floorplan 4 s.
 Outlines
 --------
 
-===============  ======================  ======================  ============
-level            core um                 die um                  cells
-===============  ======================  ======================  ============
-voq_port         173.286 x 244.080       175.446 x 248.400       109,781
-crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,160
-===============  ======================  ======================  ============
+===============  ======================  ======================  ===========  =========
+level            core um                 die um                  cells        run
+===============  ======================  ======================  ===========  =========
+voq_port         173.286 x 244.080       175.446 x 248.400       109,781      r3 to r6
+voq_port         158.976 x 224.640       161.136 x 228.960       77,909       r7
+crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,880       r5, r6
+crotone_voq      988.848 x 326.160       991.440 x 330.480       58,092       r8
+===============  ======================  ======================  ===========  =========
 
-The partition core is sized from the netlist of run r3 (26,050 um2 of cells
-and macros) at 62%, with a height to width of 1.409. The top is 3.00:1, with
-the partitions on a pitch of 185.76 um (channels of 10.31 um).
+The partition core is sized from the synthesized netlist at 62%, with a
+height to width of 1.41: 26,050 um2 of cells and macros up to run r6 and
+21,924 um2 (70,277 cells) from run r7 on. The top is 3.00:1, with the
+partitions on a pitch of 185.76 um up to run r6 and 171.50 um in run r8
+(channels of 10.31 and 10.37 um).
+
+From run r7 the partition's core is 224.64 um tall, which leaves 9.84 um next
+to the macro columns (four data slots of 43.2 um and the link macro). Rows
+that narrow beside a macro would get no taps, so the columns now stand
+against the north edge of the core whenever less than 14 um would be left
+above them, and the spare 8.64 um of rows runs under the link macros, joined
+to the full rows west and east of them.
 
 Run voq_port_place_r6 and the top's runs from r5 on use the SDC that times
 each scan port against the clock of its chain (partition chain 7 and the
@@ -71,7 +84,7 @@ Pictures
 ``runs/crotone_voq_placed.png`` from the placed DEFs with
 ``scripts/picture.tcl``. They show the macros and the placement density of
 the cells, with the supply grid and the taps hidden. Both pictures in the
-repository are of runs voq_port_place_r6 and crotone_voq_place_r6.
+repository are of runs voq_port_place_r7 and crotone_voq_place_r8.
 
 The records of `crotone_voq_place_r4`_ (with r7) and `crotone_voq_place_r6`_
 give the floorplan changes tried at the top since.

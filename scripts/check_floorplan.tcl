@@ -374,9 +374,10 @@ foreach net [$block getNets] {
     }
   }
 }
-set settings_ok [expr {$min_routing_layer eq $low && $max_routing_layer eq $high}]
+set low_level [[$tech findLayer $low] getRoutingLevel]
+set settings_ok [expr {$max_routing_layer eq $high && [[$tech findLayer $min_signal_layer] getRoutingLevel] >= $low_level}]
 result routing_layers [expr {$settings_ok && [llength $outside] == 0}] \
-  "flow $min_routing_layer-$max_routing_layer against $low-$high, [llength $outside] outside [lrange $outside 0 4]"
+  "flow $min_signal_layer-$max_routing_layer within $low-$high, [llength $outside] outside [lrange $outside 0 4]"
 
 if {$failures > 0} {
   puts "check_floorplan $level: $failures failed"
