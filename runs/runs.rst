@@ -46,13 +46,14 @@ Outlines
 ===============  ======================  ======================  ===========  =========
 level            core um                 die um                  cells        run
 ===============  ======================  ======================  ===========  =========
-voq_port         173.286 x 244.080       175.446 x 248.400       109,781      r3 to r6
+voq_port         173.286 x 244.080       175.446 x 248.400       109,781      r5
 voq_port         158.976 x 224.640       161.136 x 228.960       77,909       r7
-crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,880       r5, r6
+crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,221       r6
 crotone_voq      988.848 x 326.160       991.440 x 330.480       58,092       r8
 ===============  ======================  ======================  ===========  =========
 
-The partition core is sized from the synthesized netlist at 62%, with a
+The partition core is sized from the synthesized netlist at 62% (cells counted
+after placement, taps left out), with a
 height to width of 1.41: 26,050 um2 of cells and macros up to run r6 and
 21,924 um2 (70,277 cells) from run r7 on. The top is 3.00:1, with the
 partitions on a pitch of 185.76 um up to run r6 and 171.50 um in run r8
