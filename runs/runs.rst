@@ -52,10 +52,10 @@ crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,221       r6
 crotone_voq      988.848 x 326.160       991.440 x 330.480       58,092       r8
 ===============  ======================  ======================  ===========  =========
 
-The partition core is sized from the synthesized netlist at 62% (cells counted
-after placement, taps left out), with a
-height to width of 1.41: 26,050 um2 of cells and macros up to run r6 and
-21,924 um2 (70,277 cells) from run r7 on. The top is 3.00:1, with the
+The cell counts are those after placement, taps left out. The partition
+core is sized from the synthesized netlist at 62%, with a height to width of
+1.41: 26,050 um2 of cells and macros up to run r6 and 21,924 um2 (70,277
+cells) from run r7 on. The top is 3.00:1, with the
 partitions on a pitch of 185.76 um up to run r6 and 171.50 um in run r8
 (channels of 10.31 and 10.37 um).
 
