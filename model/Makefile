@@ -48,7 +48,9 @@ $(BUILD)/buffer_pipeline_steered.m: buffer_pipeline.m
 	grep -q '^  STEERED : true;' $@
 
 # GENERATE AND COMPILE
+# Rumur comes from Debian's package of that name.
 $(BUILD)/%.c: $(BUILD)/%.m
+	@command -v $(RUMUR) > /dev/null || { echo "$(RUMUR) not found (apt-get install rumur)"; exit 1; }
 	$(RUMUR) --threads $(THREADS) $(if $(filter credit_%,$*),$(CHECK_credit_protocol),$(CHECK_buffer)) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
@@ -64,7 +66,7 @@ $(MODELS): %: $(BUILD)/%
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, \([0-9]*\) rules fired.*/\1 states, \2 rules/p' $*.log); \
 	if [ $$status -eq 124 ]; then echo "$*: FAIL, stopped after $(TIME_LIMIT) s"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q "No error found" $*.log; then \
-	  echo "$*: FAIL (exit $$status), see $(BUILD)/$*.log"; grep -m1 -A1 "error trace\|violated" $*.log; exit 1; fi; \
+	  echo "$*: FAIL (exit $$status), see $(BUILD)/$*.log"; grep -m1 "failed:\?\|violated" $*.log; exit 1; fi; \
 	if [ -z "$$states" ]; then echo "$*: FAIL, no state count in $(BUILD)/$*.log"; exit 1; fi; \
 	echo "$*: PASS, $$states, $$wall s wall with $(THREADS) threads" | tee $*.result
 
