@@ -150,6 +150,41 @@ package voq_ref_model_pkg;
     endfunction
   endclass
 
+  // Arrays of queues are kept as arrays of these, and changed only through their own methods: the
+  // simulator that runs the checks in CI loses entries pushed onto an array element's queue directly.
+  class voq_list;
+    longint items[$];
+
+    function void push(longint value);
+      items.push_back(value);
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function longint get(int index);
+      return items[index];
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+
+    function void remove(longint value);
+      foreach (items[i]) begin
+        if (items[i] == value) begin
+          items.delete(i);
+          return;
+        end
+      end
+    endfunction
+
+    function void keep_last(int count);
+      while (items.size() > count) void'(items.pop_front());
+    endfunction
+  endclass
+
   // FLIT RECORD
   class voq_flit;
     int id;
@@ -217,6 +252,48 @@ package voq_ref_model_pkg;
   endclass
 
   typedef struct {
+    longint cycle;
+    longint certain;         // edge from which the write has surely acted
+    int value;
+  } enable_write_t;
+
+  // Writes of one top register, to find the values it may have had at some edge.
+  class voq_history;
+    enable_write_t writes[$];
+
+    function void restart(int value);
+      writes.delete();
+      writes.push_back('{cycle: -1000, certain: -1000, value: value});
+    endfunction
+
+    function void add(longint cycle, longint certain, int value);
+      writes.push_back('{cycle: cycle, certain: certain, value: value});
+    endfunction
+
+    function int last();
+      return writes[writes.size() - 1].value;
+    endfunction
+
+    function void open_held(longint certain);
+      foreach (writes[i]) begin
+        if (writes[i].certain == NEVER) writes[i].certain = certain;
+      end
+    endfunction
+
+    function void possible(longint first, longint latest, output int values[$]);
+      int start;
+      values.delete();
+      start = 0;
+      foreach (writes[i]) begin
+        if (writes[i].certain <= first) start = i;
+      end
+      for (int i = start; i < writes.size(); i++) begin
+        if (writes[i].cycle <= latest) values.push_back(writes[i].value);
+      end
+    endfunction
+  endclass
+
+  typedef struct {
     int kind;                // 0 config write, 1 link update
     int port;
     int addr;
@@ -233,10 +310,6 @@ package voq_ref_model_pkg;
     bit answered;
   } stat_read_t;
 
-  typedef struct {
-    longint cycle;
-    int value;
-  } enable_write_t;
 
   // PARTITION STATE
   class voq_port_state;
@@ -264,8 +337,8 @@ package voq_ref_model_pkg;
     longint last_ack[DESTS];
     int last_dest;
     bit last_dest_valid;
-    int held[QUEUES][$];
-    longint sent_edges[QUEUES][$];
+    voq_list held[QUEUES];
+    voq_list sent_edges[QUEUES];
     voq_counter counters[COUNTERS];
     bit maybe_limit[QUEUES];
     int maybe_limit_value[QUEUES];
@@ -281,6 +354,10 @@ package voq_ref_model_pkg;
 
     function new();
       for (int c = 0; c < COUNTERS; c++) counters[c] = new();
+      for (int q = 0; q < QUEUES; q++) begin
+        held[q] = new();
+        sent_edges[q] = new();
+      end
       reset_core();
     endfunction
 
@@ -314,8 +391,8 @@ package voq_ref_model_pkg;
       reset_link_state();
       for (int q = 0; q < QUEUES; q++) begin
         last_grant[q] = -100;
-        held[q].delete();
-        sent_edges[q].delete();
+        held[q].clear();
+        sent_edges[q].clear();
       end
       for (int d = 0; d < DESTS; d++) begin
         enable[d] = 0;
@@ -356,8 +433,8 @@ package voq_ref_model_pkg;
     stat_read_t reads[$];
 
     // top registers as possibly seen at decode
-    enable_write_t plane_writes[$];
-    enable_write_t dest_writes[DESTS][$];
+    voq_history plane_writes;
+    voq_history dest_writes[DESTS];
     longint stall_bound;
     bit stall_possible[PORTS];
 
@@ -367,9 +444,11 @@ package voq_ref_model_pkg;
     int link_edges_open;
     bit link_held;               // partitions hold configuration writes (cfg_ready low)
 
+    voq_list recent_packets[4];
+    model_event_t recent_writes[$];
+
     // order per channel and queue
-    int last_seen_id[4][QUEUES];
-    int last_seen_port[4][QUEUES];
+    int last_seen_id[4][QUEUES][PORTS];
 
     // figures
     longint flits_per_port[PORTS];
@@ -380,6 +459,7 @@ package voq_ref_model_pkg;
 
     function new();
       for (int p = 0; p < PORTS; p++) ports[p] = new();
+      for (int c = 0; c < 4; c++) recent_packets[c] = new();
       next_id = 1;
       epoch = 0;
       reset_top(0);
@@ -395,18 +475,19 @@ package voq_ref_model_pkg;
     endfunction
 
     function void reset_top(longint cycle);
-      plane_writes.delete();
-      plane_writes.push_back('{cycle: -1000, value: 'hF});
+      if (plane_writes == null) plane_writes = new();
+      plane_writes.restart('hF);
       for (int d = 0; d < DESTS; d++) begin
-        dest_writes[d].delete();
-        dest_writes[d].push_back('{cycle: -1000, value: 0});
+        if (dest_writes[d] == null) dest_writes[d] = new();
+        dest_writes[d].restart(0);
       end
+      for (int c = 0; c < 4; c++) recent_packets[c].clear();
+      recent_writes.delete();
       stall_bound = 1024;
       for (int p = 0; p < PORTS; p++) stall_possible[p] = 0;
       for (int c = 0; c < 4; c++) begin
         for (int q = 0; q < QUEUES; q++) begin
-          last_seen_id[c][q] = 0;
-          last_seen_port[c][q] = -1;
+          for (int p = 0; p < PORTS; p++) last_seen_id[c][q][p] = 0;
         end
       end
       queue_events.delete();
@@ -414,26 +495,13 @@ package voq_ref_model_pkg;
       reads.delete();
     endfunction
 
-    // Values a top register may have had at some edge in [first, latest].
-    function void possible_values(ref enable_write_t writes[$], input longint first, input longint latest,
-                                  output int values[$]);
-      int start;
-      values.delete();
-      start = 0;
-      foreach (writes[i]) begin
-        if (writes[i].cycle + cfg_settle <= first) start = i;
-      end
-      for (int i = start; i < writes.size(); i++) begin
-        if (writes[i].cycle <= latest) values.push_back(writes[i].value);
-      end
-    endfunction
 
     function int current_plane_enable();
-      return plane_writes[plane_writes.size() - 1].value;
+      return plane_writes.last();
     endfunction
 
     function bit top_dest_enabled(int dest);
-      return dest_writes[dest][dest_writes[dest].size() - 1].value != 0;
+      return dest_writes[dest].last() != 0;
     endfunction
 
     // RESETS
@@ -468,6 +536,23 @@ package voq_ref_model_pkg;
         ports[p].link_clear_edge = cycle + 1 + link_reset_slack;
         ports[p].settled = 0;
       end
+      // A limit or window write taken shortly before the reset may have been held over it instead.
+      foreach (recent_writes[i]) mark_maybe(recent_writes[i], cycle);
+      foreach (queue_events[i]) begin
+        if (queue_events[i].kind == 0) mark_maybe(queue_events[i], cycle);
+      end
+    endfunction
+
+    function void mark_maybe(model_event_t entry, longint cycle);
+      voq_port_state port = ports[entry.port];
+      if (entry.stamp + cfg_settle < cycle) return;
+      if (entry.addr < ADDR_CREDIT_LIMIT + QUEUES) begin
+        port.maybe_limit[entry.addr] = 1;
+        port.maybe_limit_value[entry.addr] = int'(entry.value[7:0]);
+      end else if (entry.addr >= ADDR_WINDOW_SIZE && entry.addr < ADDR_WINDOW_SIZE + DESTS) begin
+        port.maybe_window[entry.addr - ADDR_WINDOW_SIZE] = 1;
+        port.maybe_window_value[entry.addr - ADDR_WINDOW_SIZE] = int'(entry.value[11:0]);
+      end
     endfunction
 
     function void link_release(longint cycle);
@@ -477,6 +562,7 @@ package voq_ref_model_pkg;
     // cfg_ready rises some core edges after the release; held writes act from then on.
     function void link_cfg_open(longint cycle);
       link_held = 0;
+      for (int d = 0; d < DESTS; d++) dest_writes[d].open_held(cycle + cfg_settle);
       foreach (held_writes[i]) begin
         held_writes[i].stamp = cycle;
         queue_events.push_back(held_writes[i]);
@@ -484,10 +570,17 @@ package voq_ref_model_pkg;
       held_writes.delete();
     endfunction
 
+    // The maybe flags are set at the assertion and outlive the clear that follows.
     function void apply_link_clear(int p);
       voq_port_state port = ports[p];
+      bit maybe_limit[QUEUES];
+      bit maybe_window[DESTS];
+      maybe_limit = port.maybe_limit;
+      maybe_window = port.maybe_window;
       port.link_clear_pending = 0;
       port.reset_link_state();
+      port.maybe_limit = maybe_limit;
+      port.maybe_window = maybe_window;
     endfunction
 
     // Called at every clk_link edge; returns whether an update offered there is taken.
@@ -525,8 +618,9 @@ package voq_ref_model_pkg;
       flit.reasons = 0;
       flit.can_deliver = 0;
 
-      possible_values(plane_writes, cycle, cycle + decode_window, planes_seen);
-      possible_values(dest_writes[dest], cycle, cycle + decode_window, enables_seen);
+      plane_writes.possible(cycle, cycle + decode_window, planes_seen);
+      if (dest < DESTS) dest_writes[dest].possible(cycle, cycle + decode_window, enables_seen);
+      else enables_seen.push_back(0);
       may_enable = 0;
       may_disable = 0;
       foreach (enables_seen[i]) begin
@@ -553,7 +647,8 @@ package voq_ref_model_pkg;
       if (flit.can_deliver) begin
         for (int p = 0; p < PORTS; p++) begin
           if (!flit.planes[p]) continue;
-          ports[p].held[dest * CLASSES + cls].push_back(id);
+          if (dest >= DESTS) continue;
+          ports[p].held[dest * CLASSES + cls].push(id);
           ports[p].settled = 0;
           if (stall_possible[p]) begin
             flit.reasons |= CAN_STALL;
@@ -569,6 +664,40 @@ package voq_ref_model_pkg;
         end
       end
       flits[id] = flit;
+      note_packet(channel, id);
+    endfunction
+
+    function void note_packet(int channel, int id);
+      recent_packets[channel].push(id);
+      recent_packets[channel].keep_last(2);
+    endfunction
+
+    // A flit still in its channel's entry is decoded again from the current enables in every cycle, so the
+    // last two packets of each channel may take the enables written now.
+    function void redecode_entries(longint cycle);
+      for (int c = 0; c < 4; c++) begin
+        for (int i = 0; i < recent_packets[c].size(); i++) begin
+          voq_flit flit;
+          int id;
+          int plane;
+          id = int'(recent_packets[c].get(i));
+          if (id <= 0 || !flits.exists(id)) continue;
+          flit = flits[id];
+          if (flit.seen || flit.resolved || (flit.reasons & CAN_RESET)) continue;
+          plane = plane_of(flit.dest, 4'(current_plane_enable()));
+          if (!top_dest_enabled(flit.dest) || plane < 0) begin
+            if (flit.event_index[c][0] < 0) begin
+              flit.event_index[c][0] = ports[c].counters[CNT_DECODE].add(cycle, NEVER, 0);
+            end
+            flit.reasons |= CAN_DECODE;
+          end else if (!flit.planes[plane] || !flit.can_deliver) begin
+            flit.planes[plane] = 1;
+            flit.can_deliver = 1;
+            ports[plane].held[flit.dest * CLASSES + flit.cls].push(id);
+            ports[plane].settled = 0;
+          end
+        end
+      end
     endfunction
 
     // The destination may already hold BUFFER_SHARE entries when the flit arrives.
@@ -585,6 +714,7 @@ package voq_ref_model_pkg;
 
     function void send_reserved(int channel, longint cycle);
       now = cycle;
+      note_packet(channel, 0);
       reserved_sent++;
       void'(ports[channel].counters[CNT_DECODE].add(cycle, cycle + decode_window, 1));
     endfunction
@@ -592,16 +722,20 @@ package voq_ref_model_pkg;
     function void send_config(int channel, int target, int addr, logic [31:0] value, longint cycle);
       model_event_t entry;
       now = cycle;
+      note_packet(channel, 0);
       if (target == TARGET_TOP) begin
         if (addr == ADDR_PLANE_ENABLE) begin
-          plane_writes.push_back('{cycle: cycle, value: int'(value[3:0])});
+          plane_writes.add(cycle, cycle + cfg_settle, int'(value[3:0]));
+          redecode_entries(cycle);
         end else if (addr == ADDR_STALL_BOUND) begin
           stall_bound = value[15:0];
         end else if (addr >= ADDR_DEST_ENABLE && addr < ADDR_DEST_ENABLE + DESTS) begin
           int dest;
           dest = addr - ADDR_DEST_ENABLE;
-          dest_writes[dest].push_back('{cycle: cycle, value: int'(value[0])});
+          // a DEST_ENABLE write waits in its channel while any partition holds its writes
+          dest_writes[dest].add(cycle, link_held ? NEVER : cycle + cfg_settle, int'(value[0]));
           if (!value[0]) flush_marks(dest, cycle);
+          redecode_entries(cycle);
           for (int p = 0; p < PORTS; p++) begin
             entry = '{kind: 0, port: p, addr: addr, value: value[0], stamp: cycle};
             partition_write(entry);
@@ -642,6 +776,7 @@ package voq_ref_model_pkg;
 
     function void send_stat(int channel, int port, int addr, logic [15:0] tag, longint cycle);
       stat_read_t entry;
+      note_packet(channel, 0);
       entry.channel = channel;
       entry.port = port;
       entry.addr = addr;
@@ -661,23 +796,29 @@ package voq_ref_model_pkg;
     endfunction
 
     // EVENT ORDER
-    // Events stamped previous a grant edge are applied before that grant is checked.
+    // Events stamped before a grant edge are applied before that grant is checked.
     function void advance(longint grant);
-      for (int p = 0; p < PORTS; p++) begin
-        if (ports[p].link_clear_pending && ports[p].link_clear_edge < grant) apply_link_clear(p);
-      end
       while (queue_events.size() > 0 && queue_events[0].stamp < grant) begin
         model_event_t entry;
         entry = queue_events.pop_front();
-        if (ports[entry.port].link_clear_pending) apply_link_clear(entry.port);
+        for (int p = 0; p < PORTS; p++) begin
+          if (ports[p].link_clear_pending && ports[p].link_clear_edge <= entry.stamp) apply_link_clear(p);
+        end
         if (entry.kind == 0) apply_config(entry);
         else apply_update(entry);
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (ports[p].link_clear_pending && ports[p].link_clear_edge < grant) apply_link_clear(p);
       end
     endfunction
 
     function void apply_config(model_event_t entry);
       voq_port_state port = ports[entry.port];
       int addr = entry.addr;
+      recent_writes.push_back(entry);
+      while (recent_writes.size() > 0 && recent_writes[0].stamp + cfg_settle < entry.stamp) begin
+        void'(recent_writes.pop_front());
+      end
       if (addr < ADDR_CREDIT_LIMIT + QUEUES) begin
         int q;
         int value;
@@ -794,8 +935,8 @@ package voq_ref_model_pkg;
       tristate_t state;
       d = q / CLASSES;
       certain = 0;
-      foreach (port.held[q][i]) begin
-        voq_flit flit = flits[port.held[q][i]];
+      for (int i = 0; i < port.held[q].size(); i++) begin
+        voq_flit flit = flits[int'(port.held[q].get(i))];
         if (flit.reasons == 0 && flit.planes == (4'b1 << p)) certain++;
       end
       if (port.held[q].size() == 0) return NO;
@@ -880,14 +1021,16 @@ package voq_ref_model_pkg;
                        flit.seen_edge));
         return;
       end
+      q = dest * CLASSES + cls;
+      if (port.settled && grant >= port.settle_edge && flit.dest == dest && flit.cls == cls && dest < DESTS) begin
+        check_arbitration(p, q, grant);
+      end
       flit.seen = 1;
       flit.seen_port = p;
       flit.seen_edge = cycle;
       for (int k = 0; k < PORTS; k++) begin
-        int position[$];
         if (flit.dest * CLASSES + flit.cls >= QUEUES) continue;
-        position = ports[k].held[flit.dest * CLASSES + flit.cls].find_first_index(x) with (x == id);
-        if (position.size() > 0) ports[k].held[flit.dest * CLASSES + flit.cls].delete(position[0]);
+        ports[k].held[flit.dest * CLASSES + flit.cls].remove(id);
       end
       foreach (flit.event_index[k, c]) begin
         if (flit.event_index[k][c] >= 0) begin
@@ -896,6 +1039,10 @@ package voq_ref_model_pkg;
           if (c == 2) ports[k].counters[CNT_FLUSH].events[flit.event_index[k][c]].alive = 0;
           if (c == 3) ports[k].counters[CNT_CAP].events[flit.event_index[k][c]].alive = 0;
         end
+      end
+      if (dest >= DESTS) begin
+        fail($sformatf("port %0d: flit %0d for destination %0d, beyond DESTS", p, id, dest));
+        return;
       end
       if (flit.dest != dest || flit.cls != cls || flit.last != last || flit.tag !== tag) begin
         fail($sformatf("port %0d: flit %0d fields dest %0d class %0d last %0d tag %h, sent dest %0d class %0d last %0d tag %h",
@@ -911,20 +1058,14 @@ package voq_ref_model_pkg;
       if (grant <= flit.send_edge) fail($sformatf("port %0d: flit %0d granted before it was sent", p, id));
 
       // order per channel and queue
-      q = dest * CLASSES + cls;
-      if (id < last_seen_id[flit.channel][q]) begin
-        voq_flit previous = flits[last_seen_id[flit.channel][q]];
-        if (previous.seen_port == p || ($countones(flit.planes) < 2 && $countones(previous.planes) < 2)) begin
-          fail($sformatf("port %0d: queue %0d channel %0d: flit %0d after flit %0d", p, q, flit.channel, id,
-                         previous.id));
-        end
+      // A destination keeps one plane while the enables are unchanged, so flits of one channel and queue
+      // seen on two ports were split by an enable change, and only their order within each port is fixed.
+      if (id < last_seen_id[flit.channel][q][p]) begin
+        fail($sformatf("port %0d: queue %0d channel %0d: flit %0d after flit %0d", p, q, flit.channel, id,
+                       last_seen_id[flit.channel][q][p]));
       end else begin
-        last_seen_id[flit.channel][q] = id;
-        last_seen_port[flit.channel][q] = p;
+        last_seen_id[flit.channel][q][p] = id;
       end
-
-      // arbitration, only where the model knows every queue's state
-      if (port.settled && grant >= port.settle_edge) check_arbitration(p, q, grant);
 
       // credit, window, enable, sequence
       commit_maybe(port, q, grant);
@@ -953,7 +1094,7 @@ package voq_ref_model_pkg;
       port.last_grant[q] = grant;
       port.last_dest = dest;
       port.last_dest_valid = 1;
-      port.sent_edges[q].push_back(cycle);
+      port.sent_edges[q].push(cycle);
     endfunction
 
     // Class priority within a destination and round robin across destinations.
@@ -1030,9 +1171,9 @@ package voq_ref_model_pkg;
       if (entry.addr < QUEUES) begin
         low = 0;
         high = 0;
-        foreach (port.sent_edges[entry.addr][i]) begin
-          if (port.sent_edges[entry.addr][i] < entry.taken) low++;
-          if (port.sent_edges[entry.addr][i] <= cycle) high++;
+        for (int i = 0; i < port.sent_edges[entry.addr].size(); i++) begin
+          if (port.sent_edges[entry.addr].get(i) <= entry.taken) low++;
+          if (port.sent_edges[entry.addr].get(i) <= cycle) high++;
         end
         if (data < low || data > high) begin
           fail($sformatf("statistics port %0d queue %0d: %0d, expected %0d to %0d", entry.port, entry.addr, data,

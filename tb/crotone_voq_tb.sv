@@ -130,6 +130,7 @@ module crotone_voq_tb;
   int seed;
   bit started;
   bit stop_on_error;
+  bit trace;
   int bench_errors;
   real watchdog_ns;
 
@@ -218,6 +219,7 @@ module crotone_voq_tb;
       if (noc_valid[c] === 1'b1 && noc_ready[c] === 1'b1) begin
         hs_pending[c] = 1'b1;
         hs_edge[c] = edge_count;
+        if (trace) $display("handshake channel %0d edge %0d", c, edge_count);
         if (edge_count > measure_start && edge_count <= measure_end) offered[c]++;
       end
     end
@@ -230,6 +232,7 @@ module crotone_voq_tb;
       taken = model.link_edge(rst_core_n === 1'b1 && rst_link_n === 1'b1);
       for (int p = 0; p < 4; p++) begin
         if (lnk_valid[p]) begin
+          if (trace) $display("link port %0d edge %0d data %h", p, edge_count, lnk_data[p]);
           if (taken) model.link_update(p, lnk_data[p], edge_count);
           else link_dropped++;
         end
@@ -307,6 +310,7 @@ module crotone_voq_tb;
         model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], mac_seq[p], mac_data[p],
                        ready_sampled[p]);
         flit_count[p]++;
+        if (trace) $display("flit port %0d edge %0d id %0d", p, edge_count, int'(mac_data[p][31:0]));
         last_flit_edge[p] = edge_count;
         last_flit_id[p] = int'(mac_data[p][31:0]);
         if (edge_count > measure_start && edge_count <= measure_end) measured[p]++;
@@ -574,7 +578,10 @@ module crotone_voq_tb;
         end
       end
     end
+    if (trace) $display("configure: %0d %0d %0d %0d packets queued at edge %0d", channel_queue[0].size(),
+                        channel_queue[1].size(), channel_queue[2].size(), channel_queue[3].size(), edge_count);
     wait_channels();
+    if (trace) $display("configure: channels empty at edge %0d", edge_count);
     if (settle) cycles(model.cfg_settle + 2);
   endtask
 
@@ -818,6 +825,675 @@ module crotone_voq_tb;
     if (ingress_to_eligible > 8) bench_fail($sformatf("ingress to eligible %0d cycles, limit 8", ingress_to_eligible));
   endtask
 
+  // DIRECTED HELPERS
+  function automatic int seen_count(int ids[$]);
+    int count;
+    count = 0;
+    foreach (ids[i]) count += flit_seen(ids[i]);
+    return count;
+  endfunction
+
+  function automatic void push_flits(int channel, int dest, int cls, int count, ref int ids[$]);
+    for (int i = 0; i < count; i++) ids.push_back(push_flit(channel, dest, cls));
+  endfunction
+
+  task automatic expect_seen(string what, int ids[$], int low, int high);
+    int count;
+    count = seen_count(ids);
+    if (count < low || count > high) begin
+      bench_fail($sformatf("%s: %0d of %0d flits left, expected %0d to %0d", what, count, ids.size(), low, high));
+    end else begin
+      $display("%s: %0d of %0d flits left", what, count, ids.size());
+    end
+  endtask
+
+  task automatic expect_counter(int port, int addr, longint expected);
+    logic [63:0] value;
+    read_stat(port, port, addr, value);
+    if (value != expected) begin
+      bench_fail($sformatf("port %0d counter %h reads %0d, expected %0d", port, addr, value, expected));
+    end
+  endtask
+
+  function automatic void force_update(int p, logic [63:0] data);
+    link_forced[p].push_back(data);
+  endfunction
+
+  // A return forced by the test is taken off what the peer still owes, so the peer never returns it twice.
+  function automatic void force_return(int p, int dest, int cls, int count);
+    int q;
+    q = dest * CLASSES + cls;
+    link_forced[p].push_back(credit_update(dest, cls, count));
+    pending_return[p][q] = pending_return[p][q] > count ? pending_return[p][q] - count : 0;
+  endfunction
+
+  task automatic set_limit(int port, int dest, int cls, int limit, bit settle = 1);
+    write_config(0, port, ADDR_CREDIT_LIMIT + dest * CLASSES + cls, limit, settle);
+  endtask
+
+  task automatic set_window(int port, int dest, int window, bit settle = 1);
+    write_config(0, port, ADDR_WINDOW_SIZE + dest, window, settle);
+  endtask
+
+  // CREDITS AND WINDOWS
+  task automatic test_credit();
+    int ids[$];
+    int more[$];
+    configure(8, 64);
+    peer_enable(0, 1);
+
+    // credit exhausted, then returned
+    push_flits(0, 0, 0, 12, ids);
+    cycles(80);
+    expect_seen("limit 8, no returns", ids, 8, 8);
+    force_return(0, 0, 0, 4);
+    cycles(60);
+    expect_seen("after 4 returned", ids, 12, 12);
+    force_return(0, 0, 0, 8);
+    cycles(60);
+
+    // over-return clamped at the limit and counted
+    force_return(0, 0, 0, 3);
+    force_return(0, 0, 0, 0);
+    cycles(40);
+    expect_counter(0, STAT_CLAMP, 1);
+    ids.delete();
+    push_flits(1, 0, 0, 10, ids);
+    cycles(80);
+    expect_seen("after the clamp", ids, 8, 8);
+    force_return(0, 0, 0, 8);
+    cycles(60);
+    expect_seen("after 8 returned", ids, 10, 10);
+    force_return(0, 0, 0, 2);
+    cycles(40);
+    expect_counter(0, STAT_CLAMP, 1);
+
+    // acknowledgements outside (acked, sent]
+    peer_enable(1, 0);
+    push_flits(0, 0, 0, 3, ids);
+    cycles(60);
+    begin
+      int sent;
+      int acked;
+      sent = model.ports[0].sent[0];
+      acked = model.ports[0].acked[0];
+      force_update(0, ack_update(0, acked));
+      force_update(0, ack_update(0, (sent + 1) % SEQ_MOD));
+      force_update(0, ack_update(0, (acked + SEQ_MOD - 1) % SEQ_MOD));
+      force_update(0, ack_update(0, (sent + 2000) % SEQ_MOD));
+      cycles(40);
+      expect_counter(0, STAT_ACK, 4);
+      force_update(0, ack_update(0, sent));
+      cycles(40);
+      expect_counter(0, STAT_ACK, 4);
+    end
+
+    // window shrink under traffic: 20 outstanding, window rewritten to 8
+    set_window(0, 4, 20);
+    for (int c = 0; c < CLASSES; c++) set_limit(0, 4, c, 32, 0);
+    cycles(40);
+    ids.delete();
+    for (int i = 0; i < 30; i++) ids.push_back(push_flit(i % 4, 4, i % CLASSES));
+    cycles(100);
+    expect_seen("window 20", ids, 20, 20);
+    set_window(0, 4, 8);
+    force_update(0, ack_update(4, (model.ports[0].acked[4] + 6) % SEQ_MOD));
+    cycles(60);
+    expect_seen("window 8 with 14 outstanding", ids, 20, 20);
+    force_update(0, ack_update(4, (model.ports[0].acked[4] + 8) % SEQ_MOD));
+    cycles(60);
+    expect_seen("window 8 with 6 outstanding", ids, 22, 22);
+    peer_enable(1, 1);
+    cycles(100);
+    expect_seen("acknowledgements resumed", ids, 30, 30);
+
+    // limit 8 with six outstanding, rewritten to 8: only two more before returns
+    peer_enable(0, 1);
+    cycles(40);
+    ids.delete();
+    push_flits(2, 8, 1, 6, ids);
+    cycles(60);
+    expect_seen("six sent", ids, 6, 6);
+    set_limit(0, 8, 1, 8);
+    push_flits(2, 8, 1, 6, ids);
+    cycles(80);
+    expect_seen("limit rewritten to 8", ids, 8, 8);
+    force_return(0, 8, 1, 8);
+    cycles(60);
+    expect_seen("after 8 returned", ids, 12, 12);
+
+    // a limit lowered below the outstanding count makes credit negative
+    ids.delete();
+    push_flits(3, 12, 2, 8, ids);
+    cycles(60);
+    expect_seen("limit 8", ids, 8, 8);
+    set_limit(0, 12, 2, 4);
+    push_flits(3, 12, 2, 3, ids);
+    force_return(0, 12, 2, 4);
+    cycles(60);
+    expect_seen("limit 4 with 8 outstanding, 4 returned", ids, 8, 8);
+    force_return(0, 12, 2, 1);
+    cycles(60);
+    expect_seen("one more returned", ids, 9, 9);
+    peer_enable(1, 1);
+    cycles(100);
+    expect_counter(0, STAT_CLAMP, 1);
+  endtask
+
+  // CONFIGURATION CHANGES
+  task automatic test_config();
+    int ids[$];
+    int others[$];
+    logic [63:0] previous;
+    configure(32, 2048, 1);
+    peer_enable(1, 1);
+
+    // plane enables changed under traffic
+    gen_channels = 4'b1111;
+    gen_mode = GEN_RANDOM;
+    cycles(150);
+    push_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 'b0111);
+    cycles(150);
+    push_config(1, TARGET_TOP, ADDR_PLANE_ENABLE, 'b1010);
+    cycles(150);
+    push_config(2, TARGET_TOP, ADDR_PLANE_ENABLE, 'b1111);
+    cycles(150);
+    gen_mode = GEN_NONE;
+    drain();
+
+    // a disabled destination is flushed and counted
+    read_stat(0, 1, STAT_FLUSH, previous);
+    for (int c = 0; c < CLASSES; c++) set_limit(1, 5, c, 0, 0);
+    cycles(40);
+    ids.delete();
+    for (int i = 0; i < 10; i++) ids.push_back(push_flit(i % 4, 5, i % CLASSES));
+    cycles(60);
+    expect_seen("no credit", ids, 0, 0);
+    write_config(1, TARGET_TOP, ADDR_DEST_ENABLE + 5, 0);
+    cycles(40);
+    expect_counter(1, STAT_FLUSH, previous + 10);
+    read_stat(0, 0, STAT_DECODE, previous);
+    push_flits(0, 5, 0, 3, ids);
+    for (int d = DESTS; d < 32; d += 5) push_flits(0, d, 1, 1, ids);
+    cycles(40);
+    expect_counter(0, STAT_DECODE, previous + 3 + (32 - DESTS + 4) / 5);
+    write_config(1, TARGET_TOP, ADDR_DEST_ENABLE + 5, 1);
+    for (int c = 0; c < CLASSES; c++) set_limit(1, 5, c, 32, 0);
+    cycles(40);
+    ids.delete();
+    push_flits(2, 5, 3, 4, ids);
+    cycles(60);
+    expect_seen("enabled again", ids, 4, 4);
+
+    // BUFFER_SHARE: a destination without credit holds at most its share
+    write_config(0, 2, ADDR_BUFFER_SHARE, 16);
+    for (int c = 0; c < CLASSES; c++) set_limit(2, 2, c, 0, 0);
+    cycles(40);
+    read_stat(0, 2, STAT_CAP, previous);
+    ids.delete();
+    others.delete();
+    for (int i = 0; i < 40; i++) begin
+      ids.push_back(push_flit(i % 4, 2, i % CLASSES));
+      others.push_back(push_flit((i + 1) % 4, 6 + 4 * (i % 3), (i / 3) % CLASSES));
+    end
+    cycles(200);
+    expect_seen("other destinations of the plane", others, 40, 40);
+    expect_counter(2, STAT_CAP, previous + 24);
+    for (int c = 0; c < CLASSES; c++) set_limit(2, 2, c, 32, 0);
+    cycles(80);
+    expect_seen("destination over its share", ids, 16, 16);
+    write_config(0, 2, ADDR_BUFFER_SHARE, 128);
+
+    // writes from four channels in one cycle
+    peer_enable(0, 1);
+    cycles(60);
+    for (int c = 0; c < 4; c++) push_config(c, 3, ADDR_CREDIT_LIMIT + (3 + 4 * c) * CLASSES, 2 + c);
+    wait_channels();
+    cycles(40);
+    ids.delete();
+    for (int c = 0; c < 4; c++) begin
+      int group[$];
+      push_flits(c, 3 + 4 * c, 0, 8, group);
+      cycles(60);
+      expect_seen($sformatf("dest %0d after a write from channel %0d", 3 + 4 * c, c), group, 2 + c, 2 + c);
+    end
+    for (int c = 0; c < 4; c++) push_config(c, 3, ADDR_CREDIT_LIMIT + 7 * CLASSES + 1, 1 + c);
+    wait_channels();
+    cycles(40);
+    ids.delete();
+    push_flits(0, 7, 1, 8, ids);
+    cycles(60);
+    expect_seen("one queue written from four channels at once", ids, 1, 4);
+    set_limit(3, 7, 1, 32);
+    peer_enable(1, 1);
+    for (int c = 0; c < 4; c++) set_limit(3, 3 + 4 * c, 0, 32, 0);
+    cycles(100);
+  endtask
+
+  // MAC HELD OFF
+  task automatic test_mac_hold();
+    int ids[$];
+    configure(32, 2048, 1);
+    peer_enable(1, 1);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 64);
+    model.stall_possible[2] = 1;
+    mac_ready[2] = 1'b0;
+    gen_channels = 4'b1111;
+    gen_mode = GEN_RANDOM;
+    cycles(900);
+
+    // the plane-enable write queued behind the blocked traffic must get through
+    begin
+      logic [63:0] stalled;
+      read_stat(3, 2, STAT_STALL, stalled);
+      $display("plane 2 held off: %0d flits waiting, %0d stall discards", model.unseen_left(), stalled);
+      if (stalled == 0) bench_fail("the held plane never reached its stall bound");
+    end
+    push_config(1, TARGET_TOP, ADDR_PLANE_ENABLE, 'b1011);
+    begin
+      int waited;
+      waited = 0;
+      while (model.current_plane_enable() != 'b1011 && waited < 400) begin
+        @(ticked);
+        waited++;
+      end
+      if (model.current_plane_enable() != 'b1011) bench_fail("plane-enable write stuck behind the blocked plane");
+      else $display("plane-enable write taken %0d cycles after it was queued", waited);
+    end
+    cycles(200);
+    gen_mode = GEN_NONE;
+    wait_channels();
+    cycles(40);
+    model.stall_possible[2] = 0;
+
+    // no plane enabled: flits are discarded at decode
+    write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 0);
+    for (int i = 0; i < 8; i++) push_flits(i % 4, i, 0, 1, ids);
+    cycles(20);
+    write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 'hF);
+
+    // a destination held in the blocked partition is flushed
+    write_config(0, TARGET_TOP, ADDR_DEST_ENABLE + 6, 0);
+    cycles(100);
+    mac_ready[2] = 1'b1;
+    cycles(100);
+    write_config(0, TARGET_TOP, ADDR_DEST_ENABLE + 6, 1);
+    cycles(600);
+  endtask
+
+  // RESETS
+  task automatic expect_first_access(string what);
+    int id;
+    id = channel_queue[0].size() > 0 ? channel_queue[0][0].id : 0;
+    if (first_ready_edge == 0) return;
+    cycles(2);
+    if (channel_queue[0].size() > 0 && channel_queue[0][0].id == id && id != 0) begin
+      bench_fail($sformatf("%s: the transfer offered was not taken in the first ready cycle", what));
+    end
+  endtask
+
+  task automatic test_reset();
+    int ids[$];
+    logic [63:0] value;
+    configure(32, 2048);
+    peer_enable(1, 1);
+
+    // core reset alone in mid-traffic, asserted between edges with transfers offered
+    for (int round = 0; round < 3; round++) begin
+      real offset;
+      offset = 0.05 + 0.15 * round;
+      gen_channels = 4'b1111;
+      gen_mode = GEN_WORKLOAD;
+      rotate_base = edge_count;
+      cycles(150);
+      @(ticked);
+      assert_core_reset(offset);
+      repeat (16) @(posedge clk_link);
+      #(0.1);
+      release_core_reset();
+      gen_mode = GEN_NONE;
+      wait_ready();
+      @(ticked);
+      if (!hs_pending[0] && model.recent_packets[0].size() == 0) begin
+        bench_fail("core reset: no transfer in the first cycle nocI_ready is high");
+      end
+      $display("core reset %0d: nocI_ready high %0d cycles after the release", round,
+               first_ready_edge - core_release_edge);
+      read_stat(1, 0, 5, value);
+      if (value != 0) bench_fail($sformatf("queue word 5 reads %0d after the sweep", value));
+      wait_channels();
+      configure(32, 2048);
+    end
+
+    // link reset alone in mid-traffic, then reconfiguration
+    for (int round = 0; round < 2; round++) begin
+      gen_channels = 4'b1111;
+      gen_mode = GEN_WORKLOAD;
+      rotate_base = edge_count;
+      cycles(150);
+      link_reset(16 + round);
+      cycles(20);
+      gen_mode = GEN_NONE;
+      wait_channels();
+      configure(32, 2048);
+      cycles(200);
+    end
+
+    // both resets together at the minimum length
+    gen_channels = 4'b1111;
+    gen_mode = GEN_RANDOM;
+    cycles(120);
+    @(ticked);
+    assert_link_reset(0.1);
+    assert_core_reset(0.0);
+    repeat (16) @(posedge clk_link);
+    #(0.1);
+    release_link_reset();
+    release_core_reset();
+    gen_mode = GEN_NONE;
+    wait_ready();
+    wait_channels();
+    configure(32, 2048);
+    drain();
+
+    // the first link edges after a release: updates at edges 1 to 4 dropped, from 5 on taken
+    peer_enable(0, 0);
+    for (int k = 1; k <= 7; k++) begin
+      logic [63:0] acks_before;
+      logic [63:0] clamps_before;
+      read_stat(0, 0, STAT_ACK, acks_before);
+      read_stat(1, 1, STAT_CLAMP, clamps_before);
+      @(ticked);
+      assert_link_reset(0.1);
+      repeat (16) @(posedge clk_link);
+      #(0.1);
+      release_link_reset();
+      for (int i = 1; i < k; i++) begin
+        force_update(0, 64'd0);
+        force_update(1, 64'd0);
+      end
+      force_update(0, ack_update(1, 7));
+      force_return(1, 1, 0, 3);
+      cycles(40);
+      expect_counter(0, STAT_ACK, acks_before + (k >= model.link_first_edge));
+      expect_counter(1, STAT_CLAMP, clamps_before + (k >= model.link_first_edge));
+    end
+
+    // the same after a core reset alone
+    for (int k = 4; k <= 5; k++) begin
+      @(ticked);
+      assert_core_reset(0.1);
+      repeat (16) @(posedge clk_link);
+      @(posedge clk_link);
+      #(0.1);
+      release_core_reset();
+      for (int i = 1; i < k; i++) force_update(0, 64'd0);
+      force_update(0, ack_update(1, 7));
+      wait_ready();
+      cycles(10);
+      expect_counter(0, STAT_ACK, k >= model.link_first_edge);
+    end
+    configure(32, 2048);
+    peer_enable(1, 1);
+  endtask
+
+  // Link updates in flight across a reset, and writes around both ends of a link reset.
+  task automatic test_reset_crossing();
+    int ids[$];
+    logic [63:0] clamps;
+    logic [63:0] acks;
+    configure(4, 64);
+    peer_enable(0, 0);
+
+    for (int offset = 0; offset < 8; offset++) begin
+      int dest;
+      bit core;
+      core = offset % 2;
+      dest = 4 * (offset % (DESTS / 4));
+      ids.delete();
+      push_flits(offset % 4, dest, 0, 8, ids);
+      cycles(60);
+      expect_seen($sformatf("crossing %0d before the reset", offset), ids, 4, 4);
+      read_stat(0, 0, STAT_CLAMP, clamps);
+      read_stat(0, 0, STAT_ACK, acks);
+      force_return(0, dest, 0, 4);
+      force_update(0, ack_update(dest, (model.ports[0].sent[dest]) % SEQ_MOD));
+      @(posedge clk_link);
+      @(posedge clk_link);
+      repeat (offset) @(posedge clk_core);
+      #(0.2);
+      if (core) begin
+        assert_core_reset(0.0);
+      end else begin
+        assert_link_reset(0.0);
+      end
+      repeat (16) @(posedge clk_link);
+      #(0.1);
+      if (core) begin
+        release_core_reset();
+        wait_ready();
+      end else begin
+        release_link_reset();
+      end
+      configure(4, 64);
+      if (!core) begin
+        expect_seen($sformatf("crossing %0d, queued flits after the link reset", offset), ids, 8, 8);
+      end
+      ids.delete();
+      if (trace) $display("model credit %0d limit %0d", model.ports[0].credit[dest * CLASSES], model.ports[0].limit[dest * CLASSES]);
+      push_flits(offset % 4, dest, 0, 8, ids);
+      cycles(80);
+      if (trace) $display("model credit %0d limit %0d", model.ports[0].credit[dest * CLASSES], model.ports[0].limit[dest * CLASSES]);
+      expect_seen($sformatf("crossing %0d, fresh credit after the reset", offset), ids, core ? 4 : 0,
+                  core ? 4 : 0);
+      expect_counter(0, STAT_CLAMP, core ? 0 : clamps);
+      expect_counter(0, STAT_ACK, core ? 0 : acks);
+      peer_enable(1, 1);
+      cycles(80);
+      peer_enable(0, 0);
+    end
+
+    // writes in each cycle around the assertion and the release of a link reset
+    for (int side = 0; side < 2; side++) begin
+      int dests[$];
+      int groups[$];
+      for (int offset = -4; offset <= 4; offset++) dests.push_back(offset + 4);
+      foreach (dests[i]) set_limit(plane_of(dests[i], 4'hF), dests[i], 1, 0, 0);
+      cycles(40);
+      @(ticked);
+      for (int step = -4; step <= 4 + 20; step++) begin
+        int index;
+        index = step + 4;
+        if (index < dests.size()) begin
+          push_config(index % 4, plane_of(dests[index], 4'hF), ADDR_CREDIT_LIMIT + dests[index] * CLASSES + 1, 3);
+        end
+        if (side == 0 && step == 0) assert_link_reset(0.1);
+        if (side == 1 && step == -20) assert_link_reset(0.1);
+        if (side == 1 && step == 0) begin
+          #(0.1);
+          release_link_reset();
+        end
+        @(ticked);
+        if (side == 0 && step == 20) begin
+          release_link_reset();
+        end
+      end
+      wait_channels();
+      cycles(40);
+      for (int d = 0; d < DESTS; d++) begin
+        if (d < dests.size()) set_window(plane_of(d, 4'hF), d, 64, 0);
+      end
+      cycles(40);
+      foreach (dests[i]) begin
+        int group[$];
+        push_flits(i % 4, dests[i], 1, 6, group);
+        cycles(50);
+        if (side == 0 && i < 4) begin
+          expect_seen($sformatf("write %0d cycles before the link reset", 4 - i), group, 0, 3);
+        end else begin
+          expect_seen($sformatf("write at %0d around the %s", i - 4, side ? "release" : "assertion"), group, 3, 3);
+        end
+      end
+      configure(4, 64);
+      peer_enable(1, 1);
+      cycles(100);
+      peer_enable(0, 0);
+    end
+    peer_enable(1, 1);
+  endtask
+
+  // BUFFER MANAGER CASES
+  task automatic test_bufmgr();
+    configure(32, 2048);
+    peer_enable(1, 1);
+
+    // one-entry queue granted while the next flit arrives, at each offset
+    for (int offset = -7; offset <= 3; offset++) begin
+      int port;
+      int dest;
+      int first;
+      int second;
+      port = (offset + 8) % 4;
+      dest = port + 4 * ((offset + 8) % (DESTS / 4));
+      mac_ready[port] = 1'b0;
+      first = push_flit(port, dest, 2);
+      cycles(30);
+      for (int step = -7; step <= 3; step++) begin
+        if (step == offset) second = push_flit(port, dest, 2);
+        if (step == 0) mac_ready[port] = 1'b1;
+        @(ticked);
+      end
+      wait_flit(second);
+      cycles(4);
+    end
+
+    // head A and B granted while C arrives
+    for (int offset = -6; offset <= 8; offset++) begin
+      int port;
+      int dest;
+      int last;
+      port = (offset + 8) % 4;
+      dest = port + 4 * ((offset + 9) % (DESTS / 4));
+      mac_ready[port] = 1'b0;
+      void'(push_flit(port, dest, 1));
+      void'(push_flit(port, dest, 1));
+      cycles(30);
+      for (int step = -6; step <= 8; step++) begin
+        if (step == offset) last = push_flit(port, dest, 1);
+        if (step == 0) mac_ready[port] = 1'b1;
+        @(ticked);
+      end
+      wait_flit(last);
+      cycles(4);
+    end
+
+    // full rate on four, then eight queues of one plane
+    for (int size = 4; size <= 8; size += 4) begin
+      longint start;
+      longint count;
+      gen_queues.delete();
+      for (int i = 0; i < size; i++) gen_queues.push_back(4 * (i % 4) * CLASSES + i / 4);
+      gen_channels = 4'b1111;
+      gen_mode = GEN_LIST;
+      cycles(100);
+      start = edge_count;
+      count = flit_count[0];
+      cycles(500);
+      $display("FIGURE queues%0d_port_rate %0.4f", size, real'(flit_count[0] - count) / real'(edge_count - start));
+      gen_mode = GEN_NONE;
+      drain();
+    end
+
+    // a full buffer: allocation waits, and no flit may be lost in the ingress buffer
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 65535);
+    write_config(0, 1, ADDR_BUFFER_SHARE, 512);
+    mac_ready[1] = 1'b0;
+    gen_queues.delete();
+    for (int d = 1; d < DESTS; d += 4) begin
+      for (int c = 0; c < CLASSES; c++) gen_queues.push_back(d * CLASSES + c);
+    end
+    gen_channels = 4'b1111;
+    gen_mode = GEN_LIST;
+    cycles(700);
+    $display("flits held for port 1 after 700 cycles: %0d", model.unseen_left());
+    mac_ready[1] = 1'b1;
+    cycles(500);
+    for (int i = 0; i < 10; i++) begin
+      mac_ready[1] = 1'b0;
+      cycles(3 + i);
+      mac_ready[1] = 1'b1;
+      cycles(20);
+    end
+    gen_mode = GEN_NONE;
+    drain();
+    write_config(0, 1, ADDR_BUFFER_SHARE, 128);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
+  endtask
+
+  // STATISTICS READS MEETING UPDATES
+  task automatic test_stat();
+    int ids[$];
+    int tags[$];
+    logic [63:0] value;
+    configure(64, 2048);
+    peer_enable(1, 1);
+    for (int round = 0; round < 2; round++) begin
+      int dest;
+      dest = 4 * round;
+      mac_ready[0] = 1'b0;
+      ids.delete();
+      push_flits(round, dest, 3, 40, ids);
+      cycles(70);
+      mac_ready[0] = 1'b1;
+      for (int i = 0; i < 60; i++) begin
+        tags.push_back(push_stat(2 + round, 0, dest * CLASSES + 3));
+        if (i % 3 == 0) tags.push_back(push_stat(1 - round, 1, dest * CLASSES + 3));
+        @(ticked);
+      end
+      wait_channels();
+      wait_flit(ids[ids.size() - 1], 400);
+      cycles(10);
+      read_stat(1, 0, dest * CLASSES + 3, value);
+      if (value != 40) bench_fail($sformatf("queue word %0d reads %0d after 40 flits", dest * CLASSES + 3, value));
+    end
+    // counter reads meeting decode discards
+    for (int i = 0; i < 30; i++) begin
+      push_reserved(0);
+      if (i % 2 == 0) void'(push_stat(1, 0, STAT_DECODE));
+      @(ticked);
+    end
+    wait_channels();
+    cycles(40);
+    expect_counter(0, STAT_DECODE, 30);
+  endtask
+
+  // CLASS PRIORITY AND ROUND ROBIN
+  task automatic test_arbiter();
+    configure(32, 2048);
+    peer_enable(0, 0);
+    for (int round = 0; round < 12; round++) begin
+      int port;
+      int loads;
+      port = round % 4;
+      mac_ready[port] = 1'b0;
+      cycles(8);
+      loads = 6 + random.below(20);
+      for (int i = 0; i < loads; i++) begin
+        void'(push_flit(random.below(4), port + 4 * random.below(DESTS / 4), random.below(CLASSES)));
+      end
+      wait_channels();
+      cycles(40);
+      model.settle(port, edge_count + 2);
+      mac_ready[port] = 1'b1;
+      cycles(loads * 4 + 30);
+      model.unsettle(port);
+      peer_enable(1, 1);
+      cycles(60);
+      peer_enable(0, 0);
+    end
+    peer_enable(1, 1);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8696;
@@ -825,6 +1501,7 @@ module crotone_voq_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     stop_on_error = $test$plusargs("stop_on_error");
+    trace = $test$plusargs("trace");
     // an offset that is no multiple of 100 fs keeps the two clocks' edges apart
     link_phase = 0.217313;
     watchdog_ns = 40000.0;
@@ -836,6 +1513,14 @@ module crotone_voq_tb;
       "workload": test_workload();
       "random": test_random();
       "latency": test_latency();
+      "credit": test_credit();
+      "config": test_config();
+      "mac_hold": test_mac_hold();
+      "reset": test_reset();
+      "reset_crossing": test_reset_crossing();
+      "bufmgr": test_bufmgr();
+      "stat": test_stat();
+      "arbiter": test_arbiter();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
