@@ -120,76 +120,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M8 straps lie over the partitions' M6 straps, one supply each per
-# 10.8 um, so that each M8 strap reaches its own supply straight down. The
-# phase comes from the partition's own supply pins.
-proc first_strap_centre {master net layer} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set lowest ""
-  foreach mpin [[$master findMTerm $net] getMPins] {
-    foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] ne $layer} {
-        continue
-      }
-      set centre [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      if {$lowest eq "" || $centre < $lowest} {
-        set lowest $centre
-      }
-    }
-  }
-  return $lowest
-}
+# M7 straps cross the partitions' M6 straps and take their supply up to the
+# M8/M9 mesh. Direct M6 to M8 vias would lie along the whole length of each
+# overlap and leave the top no vertical M7 track over the partitions.
 set strap_pitch 5.4
-set mesh_width 1.6
-set mesh_pitch 10.8
-set vdd_centre [expr {$row_y + [first_strap_centre $partition VDD M6]}]
-set vss_centre [expr {$row_y + [first_strap_centre $partition VSS M6]}]
-while {$vss_centre < $vdd_centre + $mesh_width} {
-  set vss_centre [expr {$vss_centre + $strap_pitch}]
-}
-# Each pitch holds one strap of each supply, the nearer pair first.
-if {$vss_centre - $vdd_centre <= $mesh_pitch / 2} {
-  set mesh_first POWER
-  set mesh_gap [expr {$vss_centre - $vdd_centre}]
-  set mesh_start $vdd_centre
-} else {
-  set mesh_first GROUND
-  set mesh_gap [expr {$vdd_centre - ($vss_centre - $strap_pitch)}]
-  set mesh_start [expr {$vss_centre - $strap_pitch}]
-}
-set mesh_offset [expr {fmod($mesh_start - $mesh_width / 2 - $core_lly + 10 * $mesh_pitch, $mesh_pitch)}]
-set mesh_spacing [expr {$mesh_gap - $mesh_width}]
-
-# The strips' own M6 straps keep the partitions' phase and order, so that
-# the mesh lands on them too.
-if {fmod($vdd_centre - $vss_centre + 10 * $strap_pitch, $strap_pitch) < $strap_pitch / 2} {
-  set m6_first GROUND
-  set m6_start $vss_centre
-} else {
-  set m6_first POWER
-  set m6_start $vdd_centre
-}
-set m6_offset [expr {fmod($m6_start - 0.144 - $core_lly + 10 * $strap_pitch, $strap_pitch)}]
-
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer -starts_with POWER
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_offset \
-  -starts_with $m6_first
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset $mesh_offset -starts_with $mesh_first
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch - $mesh_width}] \
-  -pitch [expr {2 * $mesh_pitch}] -offset 5.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Stacked cuts above M6 keep wider pitches than the grid's default arrays.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# Cuts above M5 keep wider pitches than the grid's default arrays, which
+# break the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells $partition_master
-add_pdn_connect -grid partition -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name stat -voltage_domains CORE -macro -cells {fakeregfile.*} -halo $macro_halo
 add_pdn_connect -grid stat -layers {M4 M5}

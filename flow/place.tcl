@@ -82,3 +82,8 @@ report_logic_depth_histogram > $report_dir/logic_depth.rpt
 write_db $report_dir/$design.odb
 write_def $report_dir/$design.def
 write_verilog $report_dir/$design.v
+
+# ROUTABILITY
+# A global route on the saved placement shows the overflow; nothing of it is
+# kept.
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose

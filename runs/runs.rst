@@ -7,8 +7,9 @@ stitching, timing-driven placement, repair, legalization) on the slow corner
 5% OCV derates and 26 ps of setup uncertainty. Clocks are ideal, so hold
 figures are before any clock tree and only show that no data path is short
 by itself. Wires are estimated from the placement. No run has been routed
-yet, so the overflow column gives the placer's final density overflow and
-the DRC column is empty. Area is cells, taps and macros, as the placer
+in detail, so the DRC column is empty. The overflow column gives the
+placer's final density overflow, or, marked GR, the gcell edges short of
+tracks in a global route of the placement (from run r8 of the top on). Area is cells, taps and macros, as the placer
 reports it, with the utilization of the core.
 
 The worst setup slack is given twice where the two differ: over every path,
@@ -32,7 +33,8 @@ crotone_voq_place_r4     crotone_voq  placed     -3,098.6             -4,677,107
 crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
 crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
 crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
-crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       0.099       n/a    157,232 (49%)           26
+crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       56 (GR)     n/a    157,232 (49%)           26
+crotone_voq_place_r9     crotone_voq  placed     -387.7               -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -85,12 +87,14 @@ Pictures
 ``runs/crotone_voq_placed.png`` from the placed DEFs with
 ``scripts/picture.tcl``. They show the macros and the placement density of
 the cells, with the supply grid and the taps hidden. Both pictures in the
-repository are of runs voq_port_place_r7 and crotone_voq_place_r8.
+repository are of runs voq_port_place_r7 and crotone_voq_place_r9.
 
-The records of `crotone_voq_place_r4`_ (with r7) and `crotone_voq_place_r6`_
-give the floorplan changes tried at the top since.
+The records of `crotone_voq_place_r4`_ (with r7), `crotone_voq_place_r6`_ and
+`crotone_voq_place_r9`_ give the floorplan and grid changes tried at the top
+since.
 
 .. _voq_port_place_r5: voq_port_place_r5.rst
 .. _crotone_voq_place_r4: crotone_voq_place_r4.rst
 .. _crotone_voq_place_r6: crotone_voq_place_r6.rst
+.. _crotone_voq_place_r9: crotone_voq_place_r9.rst
 .. _crotone_voq_place_r2: crotone_voq_place_r2.rst
