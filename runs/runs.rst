@@ -25,7 +25,7 @@ voq_port_place_r3        voq_port     placed     -229.1 (-161.8)      -1,917    
 voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
 voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
 voq_port_place_r6        voq_port     placed     +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
-voq_port_place_r7        voq_port     placed     +50.1                0            +17.3       0.100       n/a    23,875 (67%)            40
+voq_port_place_r7        voq_port     placed     +50.1                0            +17.3       0 (GR)      n/a    23,875 (67%)            40
 crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -67,6 +67,11 @@ that narrow beside a macro would get no taps, so the columns now stand
 against the north edge of the core whenever less than 14 um would be left
 above them, and the spare 8.64 um of rows runs under the link macros, joined
 to the full rows west and east of them.
+
+``signoff run signoff/voq_port.toml --early build/voq_port/place/voq_port.def``
+on run r7 passes lock, placement (taps, by the rows and by all 77,909
+cells), exceptions, constrained and sdc, and ends SIGNOFF PARTIAL (the
+other checks are not run early).
 
 Run voq_port_place_r6 and the top's runs from r5 on use the SDC that times
 each scan port against the clock of its chain (partition chain 7 and the
