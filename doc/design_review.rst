@@ -104,7 +104,9 @@ First review
      - serious
      - The strip starts at 85 um, and the statistics macros move east of the
        crossbar's span.
-     - Not yet covered (global route of the top).
+     - Global route of the top's placement, run crotone_voq_place_r9 (no
+       gcell edge short of tracks); a detailed route of the top is not yet
+       covered.
    * - The outline was 2.3:1 while the row of partitions alone is 2.99:1.
      - serious
      - The die is about 981 x 327 um (3:1) with the row flush west.
@@ -135,7 +137,8 @@ First review
    * - Rows in 10 um bank channels get no taps.
      - minor
      - 14 um channels.
-     - Not yet covered (early sign-off of the placed partition).
+     - ``signoff run --early`` on the placed partition of run
+       voq_port_place_r7 (taps pass).
 
 Second review
 -------------
