@@ -157,9 +157,10 @@ Second review
        its successor is taken from a macro word read before the write.
      - serious
      - The registered write word is a fourth word source.
-     - Buffer model, cases 8 and 11; ``+test=bufmgr`` (third flit at each
-       offset around the grant of A, and a second flit at each offset around
-       the grant of a one-entry queue).
+     - Buffer model, cases 8 and 11; ``+test=bufmgr``, first loop (a second
+       flit at each offset around the grant of a one-entry queue, which
+       reaches this source in the buffer manager as built). The run of
+       case 8 with A's word still pending at the grant is not yet covered.
    * - The effect of a ``CREDIT_LIMIT`` write on available credit was not
        defined. Loading credit with the new limit lets a peer that still
        holds flits receive more than its buffer.

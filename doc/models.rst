@@ -393,7 +393,10 @@ Case 8: three word sources, as the plan stood (``WRITE_WORD_SOURCE``)
   Directed run: on one queue with ``macI_ready`` low, A is enqueued, then B
   just before ``macI_ready`` rises for one grant of A, and C at each cycle
   from 6 before to 8 after that rise. Every flit must leave once, in order.
-  Testbench: ``+test=bufmgr``, second loop.
+  Testbench: the second loop of ``+test=bufmgr`` enqueues B 30 cycles before
+  the grant, so A's word has reached the macro by then and this case is not
+  reached. With the steered macros as built, case 11 reaches the same
+  source, and the first loop covers it.
 
 Case 9: no write claim (``WRITE_CLAIM``)
   Trace: A, B, C and D arrive back to back for queue 0. A takes entry 0 and B
