@@ -34,7 +34,7 @@ crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535  
 crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
 crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
 crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       56 (GR)     n/a    157,232 (49%)           26
-crotone_voq_place_r9     crotone_voq  placed     -387.7               -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
+crotone_voq_place_r9     crotone_voq  placed     -387.7 (-168.7)      -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -71,7 +71,9 @@ to the full rows west and east of them.
 ``signoff run signoff/voq_port.toml --early build/voq_port/place/voq_port.def``
 on run r7 passes lock, placement (taps, by the rows and by all 77,909
 cells), exceptions, constrained and sdc, and ends SIGNOFF PARTIAL (the
-other checks are not run early).
+other checks are not run early). The same run on the top's DEF of run r9
+(``signoff/crotone_voq.toml``) passes the same five checks, taps by all
+58,090 cells.
 
 Run voq_port_place_r6 and the top's runs from r5 on use the SDC that times
 each scan port against the clock of its chain (partition chain 7 and the
