@@ -103,8 +103,9 @@ foreach bank {0 1} {
 }
 
 # TAPS
-# Rows within the halo of a macro are cut. The cutter gives no taps to row
-# pieces narrower than 14 um, so the bank channels get theirs by script.
+# Rows within the halo of a macro are cut. The end caps are tap cells too, so
+# every row piece, the bank channels' included, has a tap at each end; the
+# script adds taps to any piece that is still left without one.
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
