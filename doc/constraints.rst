@@ -163,10 +163,24 @@ moves the ``clk_link`` registers to another chain, these lists change with it.
 Runs
 ----
 
-An early sign-off run (``signoff run ... --early``) on each level's first
-synthesized netlist passed the checks lock, sdc, constrained and exceptions
-(SIGNOFF PARTIAL, the best verdict of an early run). The partition's run used
-the port limits above in the configuration. At the top, the partitions were
-black boxes without Liberty, so paths into and out of them were not judged.
-Slack, clock latencies and the reference pins of the port budgets are judged
-only by a whole run on a routed layout, which has not been run yet.
+An early sign-off run (``signoff run ... --early``) on each level's
+synthesized netlist passed sdc, constrained and exceptions in both modes, with
+the port limits above in the sign-off configurations. The netlists were built
+from the committed RTL with ``DESTS`` = 18 (partition 69,865 cells, top 42,674
+cells). SIGNOFF PARTIAL is the best verdict of an early run. In that run the
+partitions were black boxes at the top. A second run of the top, with the
+partition's abstract timing views from its first placement, also passed. Slack,
+clock latencies and the reference pins of the port budgets are judged only by
+a whole run on a routed layout, which has not been run on these constraints
+yet.
+
+The first placements (runs ``voq_port_place_r5`` and ``crotone_voq_place_r2``)
+used an earlier version of these files, in which every scan port was timed
+against both clocks. The scan paths that they report between the two clocks
+are gone with the chain assignment above. The reset path that
+``crotone_voq_place_r2`` reports is still open: in ``func`` the raw
+``rst_core_n`` reaches ``noc_rsp_valid`` at the east end of the north strip
+through the bypass of the reset synchronizer, which synthesis merges into one
+complex gate, so the case analysis on ``scan_mode`` does not cut it. That path
+has 869.5 - 390 = 479.5 ps for about 1,300 um of wire, and no bound of the
+specification is longer than one core period.
