@@ -333,10 +333,10 @@ Case 3: acknowledgement outside the window taken (``ACK_RANGE_CHECK``)
   sequence numbers are checked by the reference model in every run.
 
 Case 4: window space compared with wrap (``WINDOW_WITHOUT_WRAP``)
-  Trace: limits 2 and 2 and window 1; one flit granted; window rewritten to
+  Trace: window 1 and limit 2 written; one flit granted; window rewritten to
   0, below the one outstanding; (0 - 1) mod 8 = 7 reads as open space, and
-  grants go on with credit returns and no acknowledgement until 8 flits are
-  outstanding and the count wraps to 0.
+  grants go on, with credit returns and a limit written for class 1, and no
+  acknowledgement, until 8 flits are outstanding and the count wraps to 0.
   Directed run: window 20 with 20 outstanding, window rewritten to 8; no
   flit is sent until acknowledgements bring the outstanding count below 8,
   and then only up to 8 outstanding.
@@ -344,10 +344,11 @@ Case 4: window space compared with wrap (``WINDOW_WITHOUT_WRAP``)
 
 Case 5: configuration write taken during a link reset (``CONFIG_WAITS_FOR_READY``)
   Trace: a link reset is asserted; the peer is quiet and restarts; the
-  ``CREDIT_LIMIT`` write of class 0 is taken while the credit table is held
-  in reset and is lost; the reset is released; class 1 is configured and runs.
-  Software has written class 0, which is never granted, so the liveness
-  property fails.
+  ``CREDIT_LIMIT`` write of class 1 is taken while the credit table is held
+  in reset and is lost; the reset is released; the window and class 0 are
+  configured, class 0 runs, and its limit is later written to 0. Software
+  has written class 1, which is never granted, so the liveness property
+  fails.
   Directed run: a link reset alone; writes of ``CREDIT_LIMIT`` to queues at
   each cycle from 4 before the assertion to 20 after it, and at each cycle
   from 20 before to 4 after the release; every write taken after the
@@ -357,9 +358,9 @@ Case 5: configuration write taken during a link reset (``CONFIG_WAITS_FOR_READY`
 
 Case 6: reconfiguration before the peer is quiet (``RECONFIG_WHEN_QUIET``)
   Trace: limit 1 and window 1; one flit granted and held by the peer; core
-  reset asserted and released; limit written at once. Credit no longer
+  reset asserted and released; the window written at once. Credit no longer
   counts the flit that the peer still holds, so "credit conserved" fails, and
-  a limit equal to the peer's slots overruns them. This is a rule for
+  a limit equal to the peer's slots would overrun them. This is a rule for
   software and for the peer, not for the RTL (decision 1).
   Directed run: none on the RTL. Every reset run of the testbench must
   reconfigure only after its peer model has drained and returned every
