@@ -5,9 +5,11 @@ EQUIV_LEVELS := voq_port crotone_voq
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 2400
 
-# The last netlist of each level: the layout's once it exists, else synthesis's.
-EQUIV_NETLIST_voq_port ?= $(firstword $(wildcard build/voq_port/final/voq_port.v) build/voq_port/synth/voq_port.v)
-EQUIV_NETLIST_crotone_voq ?= $(firstword $(wildcard build/crotone_voq/final/crotone_voq.v) build/crotone_voq/synth/crotone_voq.v)
+# The last netlist of each level: the latest layout stage's once one exists,
+# else synthesis's.
+LAYOUT_STAGES_LATEST_FIRST := final route cts place
+EQUIV_NETLIST_voq_port ?= $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES_LATEST_FIRST),build/voq_port/$(stage)/voq_port.v)) build/voq_port/synth/voq_port.v)
+EQUIV_NETLIST_crotone_voq ?= $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES_LATEST_FIRST),build/crotone_voq/$(stage)/crotone_voq.v)) build/crotone_voq/synth/crotone_voq.v)
 EQUIV_BOXES_voq_port :=
 EQUIV_BOXES_crotone_voq := --blackbox voq_port
 
@@ -36,7 +38,7 @@ build/$(1)/equiv/result.txt: build/$(1)/equiv/inputs.sha
 	  cp $(EQUIV_NETLIST_$(1)) build/$(1)/equiv/in/net.v; remove=''; constants=''; \
 	fi; \
 	macro_libs=$$$$(sed -n 's/^MACRO_LIBS_SS =//p' $(TECH_DIR)/macros.mk); \
-	cell_libs=$$$$(sed -n 's/^CELL_LIBS_\(LVT\|SLVT\)_SS =//p' $(TECH_DIR)/cells.mk); \
+	cell_libs=$$$$(sed -n 's/^CELL_LIBS_\(LVT\|SLVT\|RVT\)_SS =//p' $(TECH_DIR)/cells.mk); \
 	gatesyn ref --top $(1) $(EQUIV_BOXES_$(1)) $$$$remove $$$$(printf -- '--lib %s ' $$$$macro_libs) \
 	  -o build/$(1)/equiv/in/ref.v --findings build/$(1)/equiv/in/ref.findings $(SYNTH_SOURCES_$(1)) \
 	  >build/$(1)/equiv/ref.log 2>&1 || { tail -n 20 build/$(1)/equiv/ref.log; exit 1; }; \

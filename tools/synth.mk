@@ -49,7 +49,7 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
 # WITHDRAWN SHAPES
 # The check must fail on its bad input, then pass on every netlist there is.
 WITHDRAWN_NETLISTS = $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/$(level).v) \
-  $(wildcard $(foreach level,$(SYNTH_LEVELS),build/$(level)/final/$(level).v))
+  $(wildcard $(foreach level,$(SYNTH_LEVELS),$(foreach stage,place cts route final,build/$(level)/$(stage)/$(level).v)))
 
 check-withdrawn: $(foreach level,$(SYNTH_LEVELS),build/$(level)/synth/$(level).v)
 	@mkdir -p build/check
