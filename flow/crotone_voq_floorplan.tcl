@@ -147,12 +147,15 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name stat -voltage_domains CORE -macro -cells {fakeregfile.*} -halo $macro_halo
 add_pdn_connect -grid stat -layers {M4 M5}
 pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # ROUTING LAYERS
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
 
 # SCAN FLOPS
 swap_scan_flops $block scan_en $sync_first_stage
+global_connect
 
 write_db $::env(STAGE_DIR)/$design.odb
 write_def $::env(STAGE_DIR)/$design.def

@@ -79,6 +79,12 @@ close $file
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 report_logic_depth_histogram > $report_dir/logic_depth.rpt
 
+# SUPPLIES
+# Buffers and resized cells from the repairs join the supply nets here.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_db $report_dir/$design.odb
 write_def $report_dir/$design.def
 write_verilog $report_dir/$design.v

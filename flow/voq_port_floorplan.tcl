@@ -153,12 +153,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 pdngen -failed_via_report $::env(STAGE_DIR)/failed_vias.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # ROUTING LAYERS
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer}
 
 # SCAN FLOPS
 swap_scan_flops $block scan_en $sync_first_stage
+global_connect
 
 write_db $::env(STAGE_DIR)/$design.odb
 write_def $::env(STAGE_DIR)/$design.def

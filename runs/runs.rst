@@ -87,6 +87,17 @@ start and end at the west edge, so that no chain end crosses the die to its
 read (``u_stat.read_port`` to ``u_stat.rsp_data``, -439.3 ps); the record of
 `crotone_voq_place_r2`_ covers the port paths above it.
 
+Supplies
+--------
+
+Up to run r7 of the partition and r9 of the top, the saved databases left
+the swapped scan flops and the repairs' buffers off the supply nets (33,184
+supply pins at the partition), because the supply connection ran before the
+scan swap and never after the repairs. Both stages now connect supplies after
+the cells they add, the floorplan check holds every supply pin to a net,
+and the grid check finds both nets whole at both levels. Placement and
+timing are unchanged by it: both levels' figures above stand.
+
 Pictures
 --------
 

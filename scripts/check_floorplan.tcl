@@ -379,6 +379,18 @@ set settings_ok [expr {$max_routing_layer eq $high && [[$tech findLayer $min_sig
 result routing_layers [expr {$settings_ok && [llength $outside] == 0}] \
   "flow $min_signal_layer-$max_routing_layer within $low-$high, [llength $outside] outside [lrange $outside 0 4]"
 
+# SUPPLIES
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[clean [$inst getName]]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result supplies [expr {[llength $floating] == 0}] \
+  "[llength $floating] supply pins on no net [lrange $floating 0 4]"
+
 if {$failures > 0} {
   puts "check_floorplan $level: $failures failed"
   exit 1
