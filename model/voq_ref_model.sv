@@ -501,6 +501,7 @@ package voq_ref_model_pkg;
     endfunction
 
     function bit top_dest_enabled(int dest);
+      if (dest >= DESTS) return 0;
       return dest_writes[dest].last() != 0;
     endfunction
 
