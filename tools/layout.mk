@@ -17,6 +17,7 @@ FORCE:
 # of the stage's inputs change, so stages rebuild on content, never on dates.
 define layout_sums
   mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) >$@.new; echo "threads $(LAYOUT_THREADS)" >>$@.new; \
+  laypnr -version >>$@.new; \
   if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
@@ -47,7 +48,7 @@ $(VOQ_PORT)/floorplan/voq_port.def: $(VOQ_PORT)/floorplan/inputs.sha
 	$(call layout_stage,flow/voq_port_floorplan.tcl,NETLIST=$(VOQ_PORT_NETLIST) STAGE_DIR=$(@D))
 
 $(VOQ_PORT)/place/inputs.sha: $(VOQ_PORT)/floorplan/voq_port.def flow/place.tcl \
-  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) $(LAYOUT_COMMON) $(LAYOUT_TECH) FORCE
+  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
 $(VOQ_PORT)/place/voq_port.def: $(VOQ_PORT)/place/inputs.sha
@@ -59,7 +60,7 @@ $(VOQ_PORT)/place/voq_port.def: $(VOQ_PORT)/place/inputs.sha
 VOQ_PORT_VIEWS := $(foreach corner,SS FF TT,$(VOQ_PORT)/abstract/voq_port_$(corner).lib)
 
 $(VOQ_PORT)/abstract/inputs.sha: $(VOQ_PORT)/place/voq_port.def flow/abstract.tcl \
-  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
+  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) /opt/signoff/sdc.tcl flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
 $(VOQ_PORT)/abstract/view.sdc: $(VOQ_PORT)/abstract/inputs.sha
@@ -92,7 +93,7 @@ $(TOP)/floorplan/crotone_voq.def: $(TOP)/floorplan/inputs.sha
 	$(call layout_stage,flow/crotone_voq_floorplan.tcl,NETLIST=$(TOP_NETLIST) STAGE_DIR=$(@D) $(TOP_BLOCK))
 
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/crotone_voq.def $(VOQ_PORT)/abstract/voq_port_SS.lib \
-  flow/place.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(LAYOUT_COMMON) $(LAYOUT_TECH) FORCE
+  flow/place.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) /opt/signoff/sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
 $(TOP)/place/crotone_voq.def: $(TOP)/place/inputs.sha
