@@ -56,6 +56,8 @@ estimate_parasitics -placement
 report_design_area
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $report_dir/setup.rpt
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 20 \
+  -endpoint_path_count 1 -sort_by_slack -format end -digits 1 > $report_dir/registers.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/hold.rpt
 report_tns > $report_dir/summary.rpt
 report_wns >> $report_dir/summary.rpt

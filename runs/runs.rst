@@ -13,7 +13,8 @@ tracks in a global route of the placement (from run r8 of the top on). Area is c
 reports it, with the utilization of the core.
 
 The worst setup slack is given twice where the two differ: over every path,
-and over register-to-register paths alone. The difference at the partition is
+and over register-to-register paths alone (the stage's ``registers.rpt``
+from run r7 of the partition and r9 of the top on). The difference at the partition is
 the scan input path described in `voq_port_place_r5`_.
 
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
