@@ -3,19 +3,19 @@ Layout runs
 
 Every run below is a placement (floorplan, scan swap, first placement, chain
 stitching, timing-driven placement, repair, legalization) on the slow corner
-(SS, 0.63 V, 100 C) with the functional SDC of its level, which carries the
-5% OCV derates and 26 ps of setup uncertainty. Clocks are ideal, so hold
-figures are before any clock tree and only show that no data path is short
-by itself. Wires are estimated from the placement. No run has been routed
-in detail, so the DRC column is empty. The overflow column gives the
-placer's final density overflow, or, marked GR, the gcell edges short of
-tracks in a global route of the placement (from run r8 of the top on). Area is cells, taps and macros, as the placer
-reports it, with the utilization of the core.
+(SS, 0.63 V, 100 C) with the functional SDC of its level, which carries the 5%
+OCV derates and 26 ps of setup uncertainty. Clocks are ideal, so hold figures
+are before any clock tree and only show that no data path is short by itself.
+Wires are estimated from the placement. No run has been routed in detail, so
+the DRC column is empty. The overflow column gives the placer's final density
+overflow, or, marked GR, the gcell edges short of tracks in a global route of
+the placement (from run r8 of the top on). Area is cells, taps and macros, as
+the placer reports it, with the utilization of the core.
 
 The worst setup slack is given twice where the two differ: over every path,
-and over register-to-register paths alone (the stage's ``registers.rpt``
-from run r7 of the partition and r9 of the top on). The difference at the partition is
-the scan input path described in `voq_port_place_r5`_.
+and over register-to-register paths alone (the stage's ``registers.rpt`` from
+run r7 of the partition and r9 of the top on). The difference at the partition
+is the scan input path described in `voq_port_place_r5`_.
 
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 run                      level        stage      WNS ps (reg.)        TNS ps       hold ps     overflow    DRC    area um2                wall s
@@ -39,9 +39,9 @@ crotone_voq_place_r9     crotone_voq  placed     -387.7 (-168.7)      -75,794   
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
-the top were not timed alone: floorplan and placement took 170 s and 98 s). The partition's
-floorplan takes 2 s, each of its three timing views 10 s, and the top's
-floorplan 4 s.
+the top were not timed alone: floorplan and placement took 170 s and 98 s).
+The partition's floorplan takes 2 s, each of its three timing views 10 s, and
+the top's floorplan 4 s.
 
 Outlines
 --------
@@ -55,32 +55,31 @@ crotone_voq      1,047.168 x 345.600     1,049.760 x 349.920     58,221       r6
 crotone_voq      988.848 x 326.160       991.440 x 330.480       58,092       r8
 ===============  ======================  ======================  ===========  =========
 
-The cell counts are those after placement, taps left out. The partition
-core is sized from the synthesized netlist at 62%, with a height to width of
-1.41: 26,050 um2 of cells and macros up to run r6 and 21,924 um2 (70,277
-cells) from run r7 on. The top is 3.00:1, with the
-partitions on a pitch of 185.76 um up to run r6 and 171.50 um in run r8
-(channels of 10.31 and 10.37 um).
+The cell counts are those after placement, taps left out. The partition core
+is sized from the synthesized netlist at 62%, with a height to width of 1.41:
+26,050 um2 of cells and macros up to run r6 and 21,924 um2 (70,277 cells) from
+run r7 on. The top is 3.00:1, with the partitions on a pitch of 185.76 um up
+to run r6 and 171.50 um in run r8 (channels of 10.31 and 10.37 um).
 
 From run r7 the partition's core is 224.64 um tall, which leaves 9.84 um next
 to the macro columns (four data slots of 43.2 um and the link macro). Rows
-that narrow beside a macro would get no taps, so the columns now stand
-against the north edge of the core whenever less than 14 um would be left
-above them, and the spare 8.64 um of rows runs under the link macros, joined
-to the full rows west and east of them.
+that narrow beside a macro would get no taps, so the columns now stand against
+the north edge of the core whenever less than 14 um would be left above them,
+and the spare 8.64 um of rows runs under the link macros, joined to the full
+rows west and east of them.
 
-``signoff run signoff/voq_port.toml --early build/voq_port/place/voq_port.def``
-on run r7 passes lock, placement (taps, by the rows and by all 77,909
-cells), exceptions, constrained and sdc, and ends SIGNOFF PARTIAL (the
-other checks are not run early). The same run on the top's DEF of run r9
-(``signoff/crotone_voq.toml``) passes the same five checks, taps by all
-58,090 cells.
+``signoff run signoff/voq_port.toml --early
+build/voq_port/place/voq_port.def`` on run r7 passes lock, placement (taps, by
+the rows and by all 77,909 cells), exceptions, constrained and sdc, and ends
+SIGNOFF PARTIAL (the other checks are not run early). The same run on the
+top's DEF of run r9 (``signoff/crotone_voq.toml``) passes the same five
+checks, taps by all 58,090 cells.
 
 Run voq_port_place_r6 and the top's runs from r5 on use the SDC that times
-each scan port against the clock of its chain (partition chain 7 and the
-top's bits 11, 19, 27 and 35 on ``clk_link``). The partition's chains keep
-that order because the larger clock domain takes the first chains. The
-partition then meets setup at placement with 37.8 ps to spare.
+each scan port against the clock of its chain (partition chain 7 and the top's
+bits 11, 19, 27 and 35 on ``clk_link``). The partition's chains keep that
+order because the larger clock domain takes the first chains. The partition
+then meets setup at placement with 37.8 ps to spare.
 
 Run crotone_voq_place_r3 stitches the top's chains in horizontal bands that
 start and end at the west edge, so that no chain end crosses the die to its
@@ -91,21 +90,21 @@ read (``u_stat.read_port`` to ``u_stat.rsp_data``, -439.3 ps); the record of
 Supplies
 --------
 
-Up to run r7 of the partition and r9 of the top, the saved databases left
-the swapped scan flops and the repairs' buffers off the supply nets (33,184
-supply pins at the partition), because the supply connection ran before the
-scan swap and never after the repairs. Both stages now connect supplies after
-the cells they add, the floorplan check holds every supply pin to a net,
-and the grid check finds both nets whole at both levels. Placement and
-timing are unchanged by it: both levels' figures above stand.
+Up to run r7 of the partition and r9 of the top, the saved databases left the
+swapped scan flops and the repairs' buffers off the supply nets (33,184 supply
+pins at the partition), because the supply connection ran before the scan swap
+and never after the repairs. Both stages now connect supplies after the cells
+they add, the floorplan check holds every supply pin to a net, and the grid
+check finds both nets whole at both levels. Placement and timing are unchanged
+by it: both levels' figures above stand.
 
 Pictures
 --------
 
 ``make picture`` draws ``runs/voq_port_placed.png`` and
 ``runs/crotone_voq_placed.png`` from the placed DEFs with
-``scripts/picture.tcl``. They show the macros and the placement density of
-the cells, with the supply grid and the taps hidden. Both pictures in the
+``scripts/picture.tcl``. They show the macros and the placement density of the
+cells, with the supply grid and the taps hidden. Both pictures in the
 repository are of runs voq_port_place_r7 and crotone_voq_place_r9.
 
 The records of `crotone_voq_place_r4`_ (with r7), `crotone_voq_place_r6`_ and
@@ -117,3 +116,4 @@ since.
 .. _crotone_voq_place_r6: crotone_voq_place_r6.rst
 .. _crotone_voq_place_r9: crotone_voq_place_r9.rst
 .. _crotone_voq_place_r2: crotone_voq_place_r2.rst
+
