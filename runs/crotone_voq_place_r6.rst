@@ -19,7 +19,6 @@ the crossbar's span, and the ``noc_rsp_`` pins with them. The reset, the
 statistics events and the answers all got shorter:
 
 ==============================================  ===========  ===========
-==============================================  ===========  ===========
 worst slack, ps                                 r5           r6
 ==============================================  ===========  ===========
 all paths                                       -657.1       -463.3
