@@ -22,7 +22,7 @@ statistics events and the answers all got shorter:
 worst slack, ps                                 r5           r6
 ==============================================  ===========  ===========
 all paths                                       -657.1       -463.3
-register to register (``u_stat.rsp_data``)     -441.1       -304.0
+register to register (``u_stat.rsp_data``)      -441.1       -304.0
 reset to ``u_cfg`` registers                    -570.0       -463.3
 ``noc0_header`` to channel 0 decode             -269.9       -261.8
 TNS                                             -175,535     -101,350
