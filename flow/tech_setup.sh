@@ -46,10 +46,12 @@ cell_libs() {
   echo "$files"
 }
 
-echo "TECH_LEF = $tech_lef" >"$tmp/cells.mk"
+echo "PLATFORM_DIR = $platform" >"$tmp/cells.mk"
+echo "TECH_LEF = $tech_lef" >>"$tmp/cells.mk"
 echo "CELL_LEFS =$cell_lefs" >>"$tmp/cells.mk"
 echo "CELL_GDS =$cell_gds" >>"$tmp/cells.mk"
-echo "set tech_lef $tech_lef" >"$tmp/cells.tcl"
+echo "set platform_dir $platform" >"$tmp/cells.tcl"
+echo "set tech_lef $tech_lef" >>"$tmp/cells.tcl"
 echo "set cell_lefs [list$cell_lefs]" >>"$tmp/cells.tcl"
 echo "set cell_gds [list$cell_gds]" >>"$tmp/cells.tcl"
 for vt in LVT SLVT RVT; do
