@@ -20,7 +20,7 @@ foreach name $macro_names {
   read_liberty $macro_lib($name,SS)
 }
 read_lef $tech_lef {*}$cell_lefs
-flow_source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
+flow_source $platform_dir/setRC.tcl
 
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which layout swaps for SDFH.
 # Sequential cells stay LVT, and the small x1p and xp cells and every RVT cell
