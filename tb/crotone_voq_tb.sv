@@ -130,6 +130,8 @@ module crotone_voq_tb;
   int seed;
   bit started;
   bit stop_on_error;
+  string inject;
+  int injected;
   bit trace;
   int bench_errors;
   real watchdog_ns;
@@ -137,6 +139,7 @@ module crotone_voq_tb;
   longint edge_count;
   event ticked;
   bit hs_pending [4];
+  longint last_hs_edge [4];
   longint hs_edge [4];
   bit ready_sampled [4];
   packet_t channel_queue [4][$];
@@ -213,12 +216,14 @@ module crotone_voq_tb;
     edge_count++;
     for (int p = 0; p < 4; p++) begin
       ready_sampled[p] = mac_ready[p];
-      if (started) model.mac_ready(p, edge_count, mac_ready[p]);
+      if (inject == "ready" && edge_count >= 400 && edge_count < 420) ready_sampled[p] = 1'b0;
+      if (started) model.mac_ready(p, edge_count, ready_sampled[p]);
     end
     for (int c = 0; c < 4; c++) begin
       if (noc_valid[c] === 1'b1 && noc_ready[c] === 1'b1) begin
         hs_pending[c] = 1'b1;
         hs_edge[c] = edge_count;
+        last_hs_edge[c] = edge_count;
         if (trace) $display("handshake channel %0d edge %0d", c, edge_count);
         if (edge_count > measure_start && edge_count <= measure_end) offered[c]++;
       end
@@ -263,7 +268,12 @@ module crotone_voq_tb;
       end
       packet = channel_queue[c].pop_front();
       case (packet.kind)
-        KIND_DATA: model.send_data(packet.id, c, packet.dest, packet.cls, packet.last, packet.tag, hs_edge[c]);
+        KIND_DATA: begin
+          model.send_data(packet.id, c, packet.dest, packet.cls, packet.last, packet.tag, hs_edge[c]);
+          if (inject == "phantom" && packet.id == 300) begin
+            model.send_data(model.new_flit_id(), c, packet.dest, packet.cls, packet.last, packet.tag, hs_edge[c]);
+          end
+        end
         KIND_CONFIG: model.send_config(c, packet.target, packet.addr, packet.value, hs_edge[c]);
         KIND_STAT: model.send_stat(c, packet.port, packet.addr, packet.tag, hs_edge[c]);
         default: model.send_reserved(c, hs_edge[c]);
@@ -307,8 +317,30 @@ module crotone_voq_tb;
 
     for (int p = 0; p < 4; p++) begin
       if (mac_valid[p] === 1'b1) begin
-        model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], mac_seq[p], mac_data[p],
-                       ready_sampled[p]);
+        logic [511:0] data;
+        int seq;
+        bit ready;
+        data = mac_data[p];
+        seq = mac_seq[p];
+        ready = ready_sampled[p];
+        injected++;
+        if (inject != "" && injected >= 200 && injected < 210) begin
+          int q;
+          q = mac_dest[p] * CLASSES + mac_class[p];
+          case (inject)
+            "corrupt": data[300] = !data[300];
+            "sequence": seq = (seq + 1) % SEQ_MOD;
+            "credit": model.ports[p].credit[q] = 0;
+            "window": model.ports[p].window[mac_dest[p]] = 0;
+            default: ;
+          endcase
+        end
+        if (!(inject == "drop" && injected == 200)) begin
+          model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], seq, data, ready);
+        end
+        if (inject == "duplicate" && injected == 200) begin
+          model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], seq, data, ready);
+        end
         flit_count[p]++;
         if (trace) $display("flit port %0d edge %0d id %0d", p, edge_count, int'(mac_data[p][31:0]));
         last_flit_edge[p] = edge_count;
@@ -319,7 +351,7 @@ module crotone_voq_tb;
     end
 
     if (rsp_valid === 1'b1) begin
-      model.stat_answer(rsp_tag, rsp_data, edge_count);
+      model.stat_answer(rsp_tag, inject == "statistics" ? rsp_data + 3 : rsp_data, edge_count);
       answers[rsp_tag] = rsp_data;
       answer_edges[rsp_tag] = edge_count;
     end
@@ -682,8 +714,8 @@ module crotone_voq_tb;
     $display("link edges %0d, updates dropped at resets %0d", link_edges, link_dropped);
     if (model.errors + bench_errors > 0) begin
       $display("test %s: %0d model errors, %0d bench errors", test_name, model.errors, bench_errors);
-      $error("test %s failed", test_name);
       $display("BENCH FAIL");
+      $error("test %s failed", test_name);
     end else begin
       $display("test %s passed", test_name);
       $display("BENCH PASS");
@@ -826,6 +858,10 @@ module crotone_voq_tb;
       $display("channel %0d: handshake at edge %0d, flit at edge %0d", channel, model.flits[id].send_edge,
                model.flits[id].seen_edge);
       if (figure > ingress_to_eligible) ingress_to_eligible = figure;
+    end
+    if (inject == "latency") begin
+      grant_to_flit += 2;
+      ingress_to_eligible += 4;
     end
     $display("FIGURE grant_to_flit_cycles %0d", grant_to_flit);
     $display("FIGURE ingress_to_eligible_cycles %0d", ingress_to_eligible);
@@ -1157,14 +1193,23 @@ module crotone_voq_tb;
       cycles(150);
       @(ticked);
       assert_core_reset(offset);
+      gen_mode = GEN_NONE;
+      // offer a statistics read, a write and two flits for the first cycle after the sweep
+      for (int c = 0; c < 4; c++) channel_queue[c].delete();
+      void'(push_stat(0, 1, STAT_DECODE));
+      push_config(1, TARGET_TOP, ADDR_DEST_ENABLE + 2, 1);
+      push_flits(2, 2, 0, 1, ids);
+      push_flits(3, 3, 0, 1, ids);
       repeat (16) @(posedge clk_link);
       #(0.1);
       release_core_reset();
-      gen_mode = GEN_NONE;
       wait_ready();
       @(ticked);
-      if (!hs_pending[0] && model.recent_packets[0].size() == 0) begin
-        bench_fail("core reset: no transfer in the first cycle nocI_ready is high");
+      for (int c = 0; c < 4; c++) begin
+        if (last_hs_edge[c] != first_ready_edge + 1) begin
+          bench_fail($sformatf("core reset: channel %0d took nothing at edge %0d, the first with nocI_ready high", c,
+                               first_ready_edge + 1));
+        end
       end
       $display("core reset %0d: nocI_ready high %0d cycles after the release", round,
                first_ready_edge - core_release_edge);
@@ -1255,15 +1300,18 @@ module crotone_voq_tb;
     configure(4, 64);
     peer_enable(0, 0);
 
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int run = 0; run < 16; run++) begin
       int dest;
+      int offset;
       bit core;
-      core = offset % 2;
-      dest = 4 * (offset % (DESTS / 4));
+      core = run / 8;
+      offset = run % 8;
+      dest = 4 * (run % (DESTS / 4));
       ids.delete();
       push_flits(offset % 4, dest, 0, 8, ids);
       cycles(60);
-      expect_seen($sformatf("crossing %0d before the reset", offset), ids, 4, 4);
+      expect_seen($sformatf("%s reset %0d cycles into a crossing, before it", core ? "core" : "link", offset), ids,
+                  4, 4);
       read_stat(0, 0, STAT_CLAMP, clamps);
       read_stat(0, 0, STAT_ACK, acks);
       force_return(0, dest, 0, 4);
@@ -1290,7 +1338,8 @@ module crotone_voq_tb;
       configure(4, 64);
       push_flits(offset % 4, dest, 0, 8, ids);
       cycles(80);
-      expect_seen($sformatf("crossing %0d, %0d sent before the reset, fresh credit of 4 after it", offset,
+      expect_seen($sformatf("%s reset %0d cycles into a crossing, %0d sent before it, fresh credit of 4 after it",
+                            core ? "core" : "link", offset,
                             held_over), ids, held_over + 4, held_over + 4);
       expect_counter(0, STAT_CLAMP, core ? 0 : clamps);
       expect_counter(0, STAT_ACK, core ? 0 : acks);
@@ -1512,6 +1561,8 @@ module crotone_voq_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     stop_on_error = $test$plusargs("stop_on_error");
     trace = $test$plusargs("trace");
+    // a fault put into what the monitors report, to see each check fail once
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
     // an offset that is no multiple of 100 fs keeps the two clocks' edges apart
     link_phase = 0.217313;
     watchdog_ns = 40000.0;
