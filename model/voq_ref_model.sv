@@ -416,8 +416,8 @@ package voq_ref_model_pkg;
     int link_first_edge = 5;     // first taken clk_link edge after both resets are high
     int cfg_settle = 32;         // bench bound on a configuration write's effect
     int decode_window = 4;       // edges from the NoC handshake to the plane choice
-    int reeligible_maybe = 8;    // a queue granted 4 to 7 edges ago may or may not be eligible
-    int link_reset_slack = 1;    // grants this many edges after a link reset may still use the old state
+    int reeligible_maybe = 6;    // a queue granted 4 or 5 edges ago may or may not be eligible
+    int link_reset_slack = 0;    // grants this many edges after a link reset may still use the old state
 
     int unsigned errors;
     int unsigned reported;
@@ -534,8 +534,12 @@ package voq_ref_model_pkg;
       link_edges_open = 0;
       for (int p = 0; p < PORTS; p++) begin
         ports[p].link_clear_pending = 1;
-        ports[p].link_clear_edge = cycle + 1 + link_reset_slack;
+        ports[p].link_clear_edge = cycle + link_reset_slack;
         ports[p].settled = 0;
+      end
+      // An update taken on the link side at this edge or later is still in the FIFO that the reset clears.
+      for (int i = queue_events.size() - 1; i >= 0; i--) begin
+        if (queue_events[i].kind == 1 && queue_events[i].stamp >= cycle) queue_events.delete(i);
       end
       // A limit or window write taken shortly before the reset may have been held over it instead.
       foreach (recent_writes[i]) mark_maybe(recent_writes[i], cycle);
