@@ -3,6 +3,7 @@
   "files": [
     "rtl/voq_pkg.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/reset_bypass.sv",
     "rtl/common/sync_bit.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x32.sv",

@@ -98,15 +98,60 @@ module crotone_voq
   input  logic [63:0]  lnk3_data
 );
 
-  // RESET
-  logic core_rst_n;
+  // RESETS
+  // The raw reset feeds one synchronizer beside each channel's pins and one at the
+  // east end for the statistics answers. Their outputs assert with the raw reset and
+  // gate only the handshake ports. The logic resets from a plain register behind each
+  // synchronizer, so no path from rst_core_n runs past that register. The
+  // synchronizer's own bypass is tied off and replaced by reset_bypass, which
+  // synthesis keeps as a separate mux so that case analysis on scan_mode cuts it.
+  logic [CHANNELS-1:0] channel_sync_n;
+  logic [CHANNELS-1:0] channel_rst_n;             // gates nocI_ready
+  logic                east_sync_n;
+  logic                east_rst_n;                // gates noc_rsp_valid
 
-  reset_sync u_reset (
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_reset
+    reset_sync u_sync (
+      .clk        (clk_core),
+      .rst_n      (rst_core_n),
+      .scan_mode  (1'b0),
+      .rst_sync_n (channel_sync_n[c])
+    );
+
+    reset_bypass u_bypass (
+      .rst_n      (rst_core_n),
+      .rst_sync_n (channel_sync_n[c]),
+      .scan_mode  (scan_mode),
+      .rst_out_n  (channel_rst_n[c])
+    );
+  end
+
+  reset_sync u_east_sync (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (core_rst_n)
+    .scan_mode  (1'b0),
+    .rst_sync_n (east_sync_n)
   );
+
+  reset_bypass u_east_bypass (
+    .rst_n      (rst_core_n),
+    .rst_sync_n (east_sync_n),
+    .scan_mode  (scan_mode),
+    .rst_out_n  (east_rst_n)
+  );
+
+  // Logic resets, one register stage after the synchronizers
+  logic [CHANNELS-1:0] ingress_rst_n;
+  logic                xbar_rst_n;
+  logic                cfg_rst_n;
+  logic                stat_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    ingress_rst_n <= channel_rst_n;
+    xbar_rst_n <= channel_rst_n[1];
+    cfg_rst_n <= east_rst_n;
+    stat_rst_n <= east_rst_n;
+  end
 
   // CHANNEL BUSES
   logic                  noc_valid [CHANNELS];
@@ -129,10 +174,10 @@ module crotone_voq
 
   // Ready leaves the register through the synchronizer's asynchronous assertion,
   // so no transfer is taken between a reset's assertion and the next edge.
-  assign noc0_ready = noc_ready[0] & core_rst_n;
-  assign noc1_ready = noc_ready[1] & core_rst_n;
-  assign noc2_ready = noc_ready[2] & core_rst_n;
-  assign noc3_ready = noc_ready[3] & core_rst_n;
+  assign noc0_ready = noc_ready[0] & channel_rst_n[0];
+  assign noc1_ready = noc_ready[1] & channel_rst_n[1];
+  assign noc2_ready = noc_ready[2] & channel_rst_n[2];
+  assign noc3_ready = noc_ready[3] & channel_rst_n[3];
 
   // INGRESS
   logic                  sweeping;
@@ -158,7 +203,7 @@ module crotone_voq
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     noc_ingress u_ingress (
       .clk            (clk_core),
-      .rst_n          (core_rst_n),
+      .rst_n          (ingress_rst_n[c]),
       .hold           (sweeping),
       .noc_valid      (noc_valid[c]),
       .noc_ready      (noc_ready[c]),
@@ -195,7 +240,7 @@ module crotone_voq
 
   plane_xbar u_xbar (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (xbar_rst_n),
     .want        (want),
     .want_head   (want_head),
     .take        (take),
@@ -228,7 +273,7 @@ module crotone_voq
 
   cfg_unit u_cfg (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (cfg_rst_n),
     .ctrl_valid   (ctrl_valid),
     .ctrl_header  (ctrl_header),
     .ctrl_take    (ctrl_take),
@@ -258,7 +303,7 @@ module crotone_voq
 
   stat_unit u_stat (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (stat_rst_n),
     .sweeping         (sweeping),
     .stat_valid       (stat_valid),
     .stat_queue       (stat_queue),
@@ -277,7 +322,7 @@ module crotone_voq
     .rsp_data         (noc_rsp_data)
   );
 
-  assign noc_rsp_valid = rsp_valid & core_rst_n;
+  assign noc_rsp_valid = rsp_valid & east_rst_n;
 
   // SCAN
   // The top's own chains 0 to 3 are stitched after placement.
