@@ -246,18 +246,47 @@ module stat_unit
   end
 
   // ANSWER
-  logic [63:0] answer;
+  // The answer takes two registers: the word of each port and the counter chosen by
+  // the read at T+10, then the port select at T+11. The select alone spans the four
+  // register files.
+  logic                        hold_valid;
+  logic [1:0]                  hold_port;
+  logic                        hold_word;
+  logic [TAG_BITS-1:0]         hold_tag;
+  logic [63:0]                 hold_data [PORTS];
+  logic [COUNTER_BITS-1:0]     hold_count;
+  logic [COUNTER_BITS-1:0]     count;
 
   always_comb begin
     case (read_addr)
-      STAT_DECODE_DISCARDS: answer = 64'(decode_count[read_port]);
-      STAT_STALL_DISCARDS:  answer = 64'(stall_count[read_port]);
-      STAT_FLUSHED:         answer = 64'(stat_flush_count[read_port]);
-      STAT_CAP_DISCARDS:    answer = 64'(stat_cap_count[read_port]);
-      STAT_CLAMPED:         answer = 64'(stat_clamp_count[read_port]);
-      STAT_ACKS_IGNORED:    answer = 64'(stat_ack_count[read_port]);
-      default:              answer = read_addr < CONFIG_ADDR_BITS'(QUEUES) ? word[read_port] : '0;
+      STAT_DECODE_DISCARDS: count = decode_count[read_port];
+      STAT_STALL_DISCARDS:  count = stall_count[read_port];
+      STAT_FLUSHED:         count = stat_flush_count[read_port];
+      STAT_CAP_DISCARDS:    count = stat_cap_count[read_port];
+      STAT_CLAMPED:         count = stat_clamp_count[read_port];
+      STAT_ACKS_IGNORED:    count = stat_ack_count[read_port];
+      default:              count = '0;
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      hold_port <= read_port;
+      hold_word <= read_addr < CONFIG_ADDR_BITS'(QUEUES);
+      hold_tag <= read_tag;
+      hold_count <= count;
+      for (int p = 0; p < PORTS; p++) begin
+        hold_data[p] <= word[p];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -266,10 +295,10 @@ module stat_unit
       rsp_tag <= '0;
       rsp_data <= '0;
     end else begin
-      rsp_valid <= read_valid;
-      if (read_valid) begin
-        rsp_tag <= read_tag;
-        rsp_data <= answer;
+      rsp_valid <= hold_valid;
+      if (hold_valid) begin
+        rsp_tag <= hold_tag;
+        rsp_data <= hold_word ? hold_data[hold_port] : 64'(hold_count);
       end
     end
   end
