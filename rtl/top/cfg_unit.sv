@@ -14,7 +14,7 @@ module cfg_unit
   output logic [PORTS-1:0]            plane_enable,
   output logic [15:0]                 stall_bound,
   output logic [DESTS-1:0]            dest_enable,
-  output logic                        settle,         // plane or destination enables written at the last edge
+  output logic                        settle,         // plane or destination enables written at one of the last two edges
 
   // PARTITIONS
   input  logic [PORTS-1:0]            cfg_ready,
@@ -32,12 +32,24 @@ module cfg_unit
 
   // ELIGIBILITY
   // A write waits while its partition is in reset; a destination enable goes to
-  // every partition and so waits for all of them.
+  // every partition and so waits for all of them. The choice uses cfg_ready as
+  // registered at the last edge, so it lags the partition by one cycle. A write that
+  // meets a falling cfg_ready in that cycle is held below until the partition takes it.
   logic [CHANNELS-1:0] eligible;
+  logic [PORTS-1:0]    ready_seen;
+  logic                spare_busy;
 
   function automatic logic is_dest_enable(input logic [CONFIG_ADDR_BITS-1:0] addr);
     return addr >= ADDR_DEST_ENABLE && addr < ADDR_DEST_ENABLE + CONFIG_ADDR_BITS'(DESTS);
   endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= '0;
+    end else begin
+      ready_seen <= cfg_ready;
+    end
+  end
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_eligible
     logic [1:0]                  kind;
@@ -53,9 +65,9 @@ module cfg_unit
       if (kind != KIND_CONFIG) begin
         ready = 1'b1;
       end else if (target < TARGET_TOP) begin
-        ready = cfg_ready[target[1:0]];
+        ready = ready_seen[target[1:0]] && !spare_busy;
       end else if (target == TARGET_TOP && is_dest_enable(addr)) begin
-        ready = &cfg_ready;
+        ready = &ready_seen && !spare_busy;
       end else begin
         ready = 1'b1;
       end
@@ -126,31 +138,74 @@ module cfg_unit
     end
   end
 
+  // The channels decode from a table registered from the enables, so the two cycles
+  // after an enable write are held off.
+  logic enable_write;
+  logic settle_first;
+
+  assign enable_write = top_write && (addr == ADDR_PLANE_ENABLE || is_dest_enable(addr));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      settle_first <= 1'b0;
       settle <= 1'b0;
     end else begin
-      settle <= top_write && (addr == ADDR_PLANE_ENABLE || is_dest_enable(addr));
+      settle_first <= enable_write;
+      settle <= enable_write || settle_first;
     end
   end
 
   // PARTITION WRITES
+  // cfg_valid holds, per partition, until the partition samples it with cfg_ready
+  // high, which is the partition's own condition for taking it. A write taken while
+  // the output still holds one waits in the spare register, and no further partition
+  // write is taken while the spare is in use. Only the hold uses cfg_ready directly.
+  logic [PORTS-1:0]            send;
+  logic [PORTS-1:0]            left;
+  logic                        out_free;
+  logic [PORTS-1:0]            spare_valid;
+  logic [CONFIG_ADDR_BITS-1:0] spare_addr;
+  logic [31:0]                 spare_data;
+
+  always_comb begin
+    send = '0;
+    if (config_write && target < TARGET_TOP) begin
+      send[target[1:0]] = 1'b1;
+    end
+    if (top_write && is_dest_enable(addr)) begin
+      send = '1;
+    end
+  end
+
+  assign left = cfg_valid & ~cfg_ready;
+  assign out_free = ~|left;
+  assign spare_busy = |spare_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= '0;
       cfg_addr <= '0;
       cfg_data <= '0;
-    end else begin
-      cfg_valid <= '0;
-      if (config_write && target < TARGET_TOP) begin
-        cfg_valid[target[1:0]] <= 1'b1;
-      end
-      if (top_write && is_dest_enable(addr)) begin
-        cfg_valid <= '1;
-      end
-      if (config_write) begin
+      spare_valid <= '0;
+      spare_addr <= '0;
+      spare_data <= '0;
+    end else if (out_free && spare_busy) begin
+      cfg_valid <= spare_valid;
+      cfg_addr <= spare_addr;
+      cfg_data <= spare_data;
+      spare_valid <= '0;
+    end else if (out_free) begin
+      cfg_valid <= send;
+      if (|send) begin
         cfg_addr <= addr;
         cfg_data <= value;
+      end
+    end else begin
+      cfg_valid <= left;
+      if (|send) begin
+        spare_valid <= send;
+        spare_addr <= addr;
+        spare_data <= value;
       end
     end
   end

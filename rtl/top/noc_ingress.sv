@@ -15,7 +15,7 @@ module noc_ingress
   // CONFIGURATION STATE
   input  logic [PORTS-1:0]      plane_enable,
   input  logic [DESTS-1:0]      dest_enable,
-  input  logic                  settle,           // enables written at the last edge
+  input  logic                  settle,           // enables written at one of the last two edges
 
   // CROSSBAR
   output logic [PORTS-1:0]      want,             // planes with a waiting flit of this channel
@@ -46,8 +46,10 @@ module noc_ingress
 
   // DECODE
   // Each entry's decode is registered, from the NoC input as it arrives and from the
-  // entry's own header after that, so a waiting flit follows the enables one cycle
-  // late. The cycle after a write to them is held off (settle) for that reason.
+  // entry's own header after that. Both read a per-destination table registered from
+  // the enables, so the NoC header meets only a 32-way select before the register.
+  // A waiting flit therefore follows the enables two cycles late, and the two cycles
+  // after a write to them are held off (settle) for that reason.
   typedef struct packed {
     logic             data;                       // data flit with a plane
     logic             ctrl;                       // configuration or statistics packet
@@ -85,23 +87,42 @@ module noc_ingress
     return result;
   endfunction
 
+  // Destination table, one entry per destination number; those at DESTS and above
+  // stay 0 and so discard.
+  localparam int TABLE = 2 ** DEST_BITS;
+
+  logic [PORTS-1:0] table_plane [TABLE];
+  logic [TABLE-1:0] table_ok;                     // enabled and some plane enabled
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < TABLE; d++) begin
+      if (d < DESTS) begin
+        table_plane[d] <= plane_of(DEST_BITS'(d), plane_enable);
+        table_ok[d] <= dest_enable[d] && |plane_enable;
+      end else begin
+        table_plane[d] <= '0;
+        table_ok[d] <= 1'b0;
+      end
+    end
+  end
+
   function automatic decode_t decode(input logic [1:0] kind,
-                                     input logic [DEST_BITS-1:0] dest,
-                                     input logic [PORTS-1:0] planes,
-                                     input logic [DESTS-1:0] dests);
-    logic    dest_ok;
+                                     input logic ok,
+                                     input logic [PORTS-1:0] plane);
     decode_t result;
-    dest_ok = {1'b0, dest} < (DEST_BITS + 1)'(DESTS) && dests[dest];
-    result.plane = plane_of(dest, planes);
-    result.data = kind == KIND_DATA && dest_ok && |planes;
+    result.plane = plane;
+    result.data = kind == KIND_DATA && ok;
     result.ctrl = kind == KIND_CONFIG || kind == KIND_STAT;
     result.bad = !result.data && !result.ctrl;
     return result;
   endfunction
 
-  assign arriving = decode(noc_header[63:62], noc_header[DEST_BITS-1:0], plane_enable, dest_enable);
-  assign waiting[0] = decode(header[0][63:62], header[0][DEST_BITS-1:0], plane_enable, dest_enable);
-  assign waiting[1] = decode(header[1][63:62], header[1][DEST_BITS-1:0], plane_enable, dest_enable);
+  assign arriving = decode(noc_header[63:62], table_ok[noc_header[DEST_BITS-1:0]],
+                           table_plane[noc_header[DEST_BITS-1:0]]);
+  assign waiting[0] = decode(header[0][63:62], table_ok[header[0][DEST_BITS-1:0]],
+                             table_plane[header[0][DEST_BITS-1:0]]);
+  assign waiting[1] = decode(header[1][63:62], table_ok[header[1][DEST_BITS-1:0]],
+                             table_plane[header[1][DEST_BITS-1:0]]);
 
   logic [1:0]       is_data;
   logic [1:0]       is_bad;
