@@ -205,6 +205,10 @@ package voq_ref_model_pkg;
     int event_index[PORTS][4];
 
     function new();
+      seen = 0;
+      resolved = 0;
+      seen_port = -1;
+      seen_edge = 0;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < 4; c++) event_index[p][c] = -1;
       end
@@ -389,6 +393,8 @@ package voq_ref_model_pkg;
 
     function void reset_core();
       reset_link_state();
+      settle_edge = 0;
+      last_dest = 0;
       for (int q = 0; q < QUEUES; q++) begin
         last_grant[q] = -100;
         held[q].clear();
@@ -458,6 +464,18 @@ package voq_ref_model_pkg;
     int max_stat_latency;
 
     function new();
+      errors = 0;
+      reported = 0;
+      now = 0;
+      link_in_reset = 0;
+      core_in_reset = 0;
+      link_edges_open = 0;
+      link_held = 0;
+      updates_taken = 0;
+      updates_dropped = 0;
+      reserved_sent = 0;
+      max_stat_latency = 0;
+      for (int p = 0; p < PORTS; p++) flits_per_port[p] = 0;
       for (int p = 0; p < PORTS; p++) ports[p] = new();
       for (int c = 0; c < 4; c++) recent_packets[c] = new();
       next_id = 1;

@@ -128,7 +128,7 @@ module crotone_voq_tb;
   voq_random random;
   string test_name;
   int seed;
-  bit started;
+  bit started = 1'b0;
   bit stop_on_error;
   string inject;
   int injected;
@@ -154,7 +154,6 @@ module crotone_voq_tb;
   longint core_release_edge;
   bit sweep_check;
   longint first_ready_edge;
-  int max_stat_latency;
 
   // traffic
   int gen_mode;
@@ -724,6 +723,49 @@ module crotone_voq_tb;
   endtask
 
   // START
+  // Every variable of the bench is set here, because gate-level runs start them at random.
+  function automatic void clear_state();
+    stop_on_error = 1'b0;
+    trace = 1'b0;
+    injected = 0;
+    bench_errors = 0;
+    edge_count = 0;
+    next_tag = 0;
+    core_release_edge = 0;
+    sweep_check = 1'b0;
+    first_ready_edge = 0;
+    gen_mode = GEN_NONE;
+    gen_channels = 4'b0;
+    stat_every = 0;
+    rotate_base = 0;
+    measure_start = NEVER;
+    measure_end = NEVER;
+    link_edges = 0;
+    link_dropped = 0;
+    for (int c = 0; c < 4; c++) begin
+      hs_pending[c] = 1'b0;
+      last_hs_edge[c] = 0;
+      hs_edge[c] = 0;
+      ready_sampled[c] = 1'b0;
+      flit_count[c] = 0;
+      last_flit_edge[c] = 0;
+      last_flit_id[c] = 0;
+      gen_count[c] = 0;
+      measured[c] = 0;
+      offered[c] = 0;
+      peer_returns[c] = 1'b0;
+      peer_acks[c] = 1'b0;
+      return_pointer[c] = 0;
+      ack_pointer[c] = 0;
+      prefer_ack[c] = 1'b0;
+      channel_queue[c].delete();
+      peer_reset(c);
+    end
+    gen_queues.delete();
+    answers.delete();
+    answer_edges.delete();
+  endfunction
+
   task automatic start_run();
     mac_ready = 4'b1111;
     noc_valid = 4'b0;
@@ -1555,6 +1597,7 @@ module crotone_voq_tb;
 
   // MAIN
   initial begin
+    clear_state();
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8696;
     if (!$value$plusargs("link_period_ns=%f", link_period)) link_period = 1.1035;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
