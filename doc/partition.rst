@@ -51,8 +51,9 @@ k+2    data and link macro writes; the queue's eligibility flag is set
 k+3    earliest grant
 =====  ====================================================================================
 
-A flit waits at the buffer head while the bank that it must take lacks a
-ready free entry of either address parity, and is allocated in a later cycle. The buffer holds
+A flit waits at the buffer head while the bank that it must take cannot
+give it an entry (see the allocation rule below), and is allocated in a later
+cycle. The buffer holds
 ``ING_CREDITS`` = 8 flits and returns one credit per flit that leaves it,
 enqueued or discarded. A flit for a destination that holds ``BUFFER_SHARE``
 entries or more at its allocation cycle is discarded, counted in
@@ -160,6 +161,25 @@ at k+2 goes to the link macro that is not read at k+2. The bank and link
 macro of the read at k+2 are registered with the grant at edge k, two cycles
 ahead. With no read, a flit takes either bank, alternating.
 
+Allocation. Each bank keeps its own parity preference, which flips to the
+other parity on every allocation in that bank, so a bank never runs out of one
+parity while the other bank holds the free entries of it.
+
+- In a cycle with a read, the flit goes to the bank that is not read. That
+  bank takes it only while it has a ready entry of both parities, so that the
+  enqueue decision does not wait on the queue lookups. The parity is the one
+  that the link word rule below asks for, or else the bank's preference.
+- In a cycle with no read, the parity is free. The flit goes to the preferred
+  bank if it has a ready entry of either parity, otherwise to the other bank,
+  and takes the bank's preferred parity if that one is ready, otherwise the
+  other one.
+
+So with no dequeue running every free entry can be taken, and a flit waits
+only for the one edge after which a freed entry becomes ready. An assertion
+in the buffer manager checks that a flit is allocated in a cycle with no read
+while any entry is ready, and another that a free entry is ready one edge
+after it is freed.
+
 Link word write. The word of an entry T can be written only once T's
 successor is known. Each queue keeps its tail and tail sideband in flops and
 at most one pending word ``{entry, next, sideband}`` that was not yet
@@ -170,15 +190,19 @@ written. The arriving flit's queue owns the cycle's link write:
   any, stays.
 - Otherwise T's word becomes the queue's pending word, and the previous
   pending word, if any, is written now.
+- In a cycle with no read, both link macros are free. T's word and the
+  pending word, if any, are written together (they lie in different link
+  macros, see below) and the pending word is cleared.
 
-The allocator chooses the new entry's address parity, and with it its link
-macro, so that the new tail never shares a link macro with the pending word
-that stays after the enqueue. Then one of the two words always lies in the
+In a cycle with a read, the allocator chooses the new entry's address parity,
+and with it its link macro, so that the new tail never shares a link macro
+with the pending word that stays after the enqueue. Then one of the two words always lies in the
 free link macro, and a flit never waits for a link write. By induction a
 pending word that stays never shares a link macro with the tail, so a pending
 word that must be written never lies in the link macro being read; an
-assertion in the buffer manager checks this in simulation. A pending word is also
-dropped when its entry is dequeued. There is no write of pending words
+assertion in the buffer manager checks this in simulation, and another that
+a queue's pending word and tail never share a link macro. A pending word is
+also dropped when its entry is dequeued. There is no write of pending words
 outside an enqueue.
 
 Word source at edge 3. At edge g+3 the next pointer and sideband of the
@@ -209,7 +233,8 @@ edge g+3 and shows the queue as empty, so such a flit is granted from g+5
 
 Reuse. H returns to the free bitmap at edge g+3, after its read at g+2. Each
 bank keeps one ready free entry per address parity, picked from the bitmap
-with the ready one masked. An entry allocated at edge k+1 is written at k+2
+with the ready one masked. A parity with no ready entry picks again at every
+edge. An entry allocated at edge k+1 is written at k+2
 and read at k+5 at the earliest. A word written for a freed entry (the old
 tail's word in the cycle its queue empties) lands before the entry can be
 written again.
@@ -226,6 +251,34 @@ head for their claim. Most waits came from two flits of one queue a few
 cycles apart, which a round robin cannot help. With the rule above the same runs give 0.97 to 0.98 on
 four queues and 1.00 on eight, with no wait. The buffer pipeline model in
 Crotone-VOQ models checks the scheme of the specification, not this one.
+
+Fill and hold-off. Allocation first flipped one parity preference for both
+banks together with the bank choice, so every flit from reset went to bank 0
+at an even address or to bank 1 at an odd one, and the buffer stopped taking
+flits at 256 entries. We measured both rules in a directed simulation of one
+partition (a testbench kept outside the repository, run in a two-state and a
+four-state simulator, with the same results) with ``BUFFER_SHARE`` at
+1023, a flit offered whenever the ingress buffer has a credit, and uniform
+random queues. The fill runs start at a core reset with ``mac_ready`` low, or
+with no credit limit written, and count the credits returned on
+``ing_credit`` until none comes for 200 cycles. The hold-off runs send at
+full rate with open credits for 3,001, 7,777 or 10,000 cycles, then hold
+``mac_ready`` low and count the free entries once the ingress stalls.
+
+==========================  =====================  =====================
+run                         one parity preference  per-bank preference
+==========================  =====================  =====================
+fill from reset, 1 to 72    256 of 512             512 of 512
+queues (6 runs)
+hold-off, 4 to 72 queues    22 to 254 stranded     0 stranded
+(12 runs)
+rate, 4 / 8 / 16 / 72       0.991 / 0.999 /        0.990 / 0.999 /
+queues                      1.000 / 1.000          1.000 / 1.000
+==========================  =====================  =====================
+
+The same runs check order, data, sequence numbers and that every entry is
+free again after the buffer drains, and add two runs with ``mac_ready``
+random (70% high) on 8 and 72 queues.
 
 Resets
 ------
@@ -296,8 +349,24 @@ Open points
 - The allocation and completion paths are the partition's critical paths
   and carry the largest fan-out (to 128 queues). They are met only by the
   synthesis estimate.
-- A flit waits when the bank it must take lacks a ready entry of either
-  parity, although it may need only the other one.
+- In a cycle with a read, a flit waits when the bank it must take lacks a
+  ready entry of either parity, although it may need only the other one.
+  Taking the flit on the parity that it needs would put the queue lookups on
+  the enqueue decision, which is a critical path. The runs above saw no such
+  wait at full rate with open credits. A buffer held nearly full while
+  dequeues go on (credit-limited destinations) can still make flits wait in
+  read cycles, and no run measured how long.
+- The buffer pipeline model does not cover the pending word written in a
+  cycle with no read.
+- Trial synthesis of ``voq_port`` (``DESTS`` = 18) before and after the
+  allocation change gives 69,865 and 70,277 cells, a worst slack by ideal
+  clocks of -120.6 ps and -41.4 ps (both in the credit table), and a miss by
+  the layout estimate of 18 ps and 43 ps. The estimate's worst paths in both
+  runs go from the core reset synchronizer to ``cfg_ready`` and
+  ``stat_valid``, where the second run shares the reset's first gate with
+  more loads. No path of the buffer manager or queue state is among the
+  estimate's reported paths in either run. The 25 ps on the port paths are
+  open.
 - The figures marked as measured come from a directed simulation of one
   partition outside the project testbench, which has not been run on this
   RTL here.

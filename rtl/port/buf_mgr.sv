@@ -18,6 +18,7 @@ module buf_mgr
   output logic                   enq_valid,
   output logic [ENTRY_BITS-1:0]  enq_entry,
   output logic                   enq_direct,
+  output logic                   enq_pend_clear,    // the queue's pending word is written now
   input  logic                   arrive_filled,
   input  logic [ENTRY_BITS-1:0]  arrive_tail,
   input  logic [SIDE_BITS-1:0]   arrive_tail_side,
@@ -91,21 +92,25 @@ module buf_mgr
   // is being read. Then it becomes the pending word and the previous pending word is
   // written instead. A new entry never shares a link macro with the queue's remaining
   // pending word, so one of the two can always be written and the flit never waits.
+  // With no read both link macros are free, so both words are written and the pending
+  // word is cleared. The new entry's parity is then free.
   logic tail_macro;
   logic pend_macro;
   logic tail_blocked;
+  logic pend_write;
   logic avoid_valid;
   logic avoid_macro;
 
   assign tail_macro = link_macro(arrive_tail);
   assign pend_macro = link_macro(arrive_pend_entry);
   assign tail_blocked = read_valid & (tail_macro == read_macro);
-  assign avoid_valid = arrive_filled & (tail_blocked | arrive_pend_valid);
+  assign pend_write = arrive_filled & arrive_pend_valid & (tail_blocked | ~read_valid);
+  assign avoid_valid = read_valid & arrive_filled & (tail_blocked | arrive_pend_valid);
   assign avoid_macro = tail_blocked ? tail_macro : pend_macro;
 
   // ALLOCATION
   logic                  prefer_bank;
-  logic                  prefer_parity;
+  logic [1:0]            prefer_parity;       // per bank
   logic [1:0]            parity;              // per bank
   logic [1:0]            bank_ok;
   logic                  write_bank;
@@ -116,16 +121,23 @@ module buf_mgr
   logic                  over_cap;
   logic                  discard;
 
-  // A bank takes a flit only while it has a ready entry of both parities, so that the
-  // enqueue does not wait on the queue lookups; only the parity taken does.
+  // In a read cycle a bank takes a flit only while it has a ready entry of both parities,
+  // so that the enqueue does not wait on the queue lookups; only the parity taken does.
+  // With no read the parity is free and a bank takes a flit on a ready entry of either.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (avoid_valid) begin
         parity[b] = ~avoid_macro ^ 1'(b);
+      end else if (spare_valid[b][prefer_parity[b]]) begin
+        parity[b] = prefer_parity[b];
       end else begin
-        parity[b] = prefer_parity;
+        parity[b] = ~prefer_parity[b];
       end
-      bank_ok[b] = spare_valid[b][0] & spare_valid[b][1];
+      if (read_valid) begin
+        bank_ok[b] = spare_valid[b][0] & spare_valid[b][1];
+      end else begin
+        bank_ok[b] = spare_valid[b][0] | spare_valid[b][1];
+      end
     end
   end
 
@@ -162,43 +174,44 @@ module buf_mgr
   assign write_load[0] = arrive_valid & ~write_bank;
   assign write_load[1] = arrive_valid & write_bank;
 
+  assign enq_pend_clear = ~read_valid;
+
+  // Each bank alternates its own parities, so that a bank never runs out of one parity
+  // while the other bank holds the free entries of it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prefer_bank <= 1'b0;
-      prefer_parity <= 1'b0;
+      prefer_parity <= '0;
     end else if (enq_valid) begin
       if (~read_valid) begin
         prefer_bank <= ~write_bank;
       end
-      if (~avoid_valid) begin
-        prefer_parity <= ~write_parity;
-      end
+      prefer_parity[write_bank] <= ~write_parity;
     end
   end
 
   // LINK WRITE
-  logic                 link_write_valid;
-  logic                 link_write_macro;
-  logic [ADDR_BITS-1:0] link_write_addr;
-  logic [WORD_BITS-1:0] link_write_word;
+  // The old tail's word goes to its own link macro and the pending word to the other one.
+  logic                 tail_write;
+  logic [WORD_BITS-1:0] tail_word;
+  logic [WORD_BITS-1:0] pend_word;
 
-  always_comb begin
-    link_write_valid = enq_valid & arrive_filled & (enq_direct | arrive_pend_valid);
-    if (enq_direct) begin
-      link_write_macro = tail_macro;
-      link_write_addr = arrive_tail[ADDR_BITS-1:0];
-      link_write_word = {{PAD_BITS{1'b0}}, arrive_tail_side, enq_entry};
-    end else begin
-      link_write_macro = pend_macro;
-      link_write_addr = arrive_pend_entry[ADDR_BITS-1:0];
-      link_write_word = {{PAD_BITS{1'b0}}, arrive_pend_side, arrive_pend_next};
-    end
-  end
+  assign tail_write = enq_valid & enq_direct;
+  assign tail_word = {{PAD_BITS{1'b0}}, arrive_tail_side, enq_entry};
+  assign pend_word = {{PAD_BITS{1'b0}}, arrive_pend_side, arrive_pend_next};
 
   // CHECKS
   // A pending word that must be written now never lies in the link macro being read.
   pending_write_free: assert property (@(posedge clk) disable iff (!rst_n)
     (enq_valid & arrive_filled & tail_blocked & arrive_pend_valid) |-> (pend_macro != read_macro));
+
+  // A queue's pending word and its tail never share a link macro, so both can be written.
+  pending_tail_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    (arrive_valid & arrive_filled & arrive_pend_valid) |-> (pend_macro != tail_macro));
+
+  // With no read a flit waits only while neither bank has a ready entry.
+  no_read_fill: assert property (@(posedge clk) disable iff (!rst_n)
+    (arrive_valid & ~discard & ~read_valid & (|{spare_valid[0], spare_valid[1]})) |-> enq_valid);
 
   // WORD SOURCE AT EDGE 3
   // The entry's word is taken from the pending register while it is pending, from the
@@ -236,6 +249,7 @@ module buf_mgr
     logic data_read;
     logic link_read;
     logic link_write;
+    logic link_tail;
 
     assign allocate = enq_valid & (write_bank == 1'(b));
     assign release_entry = done_valid & (done_bank == 1'(b));
@@ -275,6 +289,13 @@ module buf_mgr
         end
       end
 
+      // A free entry is ready one edge after it is freed. The reset term keeps the
+      // edge that ends a reset out of the check.
+      localparam logic [BANK_DEPTH-1:0] PARITY_MASK = {HALF_DEPTH{p ? 2'b10 : 2'b01}};
+
+      ready_refill: assert property (@(posedge clk) disable iff (!rst_n)
+        (rst_n & ~ready & (|(free[b] & PARITY_MASK))) |=> ready);
+
       assign spare[b][p] = ready_index;
       assign spare_valid[b][p] = ready;
     end
@@ -296,7 +317,8 @@ module buf_mgr
     // port registers beside the bank
     assign data_read = read_valid & (read_bank == 1'(b));
     assign link_read = read_valid & (read_macro == 1'(b));
-    assign link_write = link_write_valid & (link_write_macro == 1'(b));
+    assign link_tail = tail_write & (tail_macro == 1'(b));
+    assign link_write = link_tail | (enq_valid & pend_write & (pend_macro == 1'(b)));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -320,13 +342,20 @@ module buf_mgr
       end
       if (link_read) begin
         link_addr[b] <= read_addr;
+      end else if (link_tail) begin
+        link_addr[b] <= arrive_tail[ADDR_BITS-1:0];
       end else begin
-        link_addr[b] <= link_write_addr;
+        link_addr[b] <= arrive_pend_entry[ADDR_BITS-1:0];
       end
       if (link_write) begin
-        link_wdata[b] <= link_write_word;
+        link_wdata[b] <= link_tail ? tail_word : pend_word;
       end
     end
+
+    // Each macro has one port: a read or one write in a cycle.
+    single_port: assert property (@(posedge clk) disable iff (!rst_n)
+      ~(data_read & allocate) & ~(link_read & link_write)
+      & ~(link_tail & enq_valid & pend_write & (pend_macro == 1'(b))));
 
     // macros
     for (genvar s = 0; s < SLICES; s++) begin : g_slice

@@ -11,6 +11,7 @@ module queue_state
   input  logic [ENTRY_BITS-1:0] enq_entry,
   input  logic [SIDE_BITS-1:0]  enq_side,
   input  logic                  enq_direct,          // the old tail's word is written now
+  input  logic                  enq_pend_clear,      // the pending word is written now
   output logic                  arrive_filled,
   output logic [ENTRY_BITS-1:0] arrive_tail,
   output logic [SIDE_BITS-1:0]  arrive_tail_side,
@@ -143,7 +144,7 @@ module queue_state
         // pending word, which is written in the same cycle
         if (enq & filled[q] & ~done_last & ~enq_direct) begin
           pend_valid[q] <= 1'b1;
-        end else if (done_hit[q] & done_pending) begin
+        end else if ((done_hit[q] & done_pending) | (enq & enq_pend_clear)) begin
           pend_valid[q] <= 1'b0;
         end
       end

@@ -221,6 +221,7 @@ module voq_port
   logic                  enq_valid;
   logic [ENTRY_BITS-1:0] enq_entry;
   logic                  enq_direct;
+  logic                  enq_pend_clear;
   logic                  arrive_filled;
   logic [ENTRY_BITS-1:0] arrive_tail;
   logic [SIDE_BITS-1:0]  arrive_tail_side;
@@ -245,6 +246,7 @@ module voq_port
     .enq_entry         (enq_entry),
     .enq_side          (head_side),
     .enq_direct        (enq_direct),
+    .enq_pend_clear    (enq_pend_clear),
     .arrive_filled     (arrive_filled),
     .arrive_tail       (arrive_tail),
     .arrive_tail_side  (arrive_tail_side),
@@ -285,6 +287,7 @@ module voq_port
     .enq_valid         (enq_valid),
     .enq_entry         (enq_entry),
     .enq_direct        (enq_direct),
+    .enq_pend_clear    (enq_pend_clear),
     .arrive_filled     (arrive_filled),
     .arrive_tail       (arrive_tail),
     .arrive_tail_side  (arrive_tail_side),
