@@ -257,7 +257,7 @@ banks together with the bank choice, so every flit from reset went to bank 0
 at an even address or to bank 1 at an odd one, and the buffer stopped taking
 flits at 256 entries. We measured both rules in a directed simulation of one
 partition (a testbench kept outside the repository, run in a two-state and a
-four-state simulator, with the same results) with ``BUFFER_SHARE`` at
+four-state simulator) with ``BUFFER_SHARE`` at
 1023, a flit offered whenever the ingress buffer has a credit, and uniform
 random queues. The fill runs start at a core reset with ``mac_ready`` low, or
 with no credit limit written, and count the credits returned on
@@ -276,9 +276,11 @@ rate, 4 / 8 / 16 / 72       0.991 / 0.999 /        0.990 / 0.999 /
 queues                      1.000 / 1.000          1.000 / 1.000
 ==========================  =====================  =====================
 
-The same runs check order, data, sequence numbers and that every entry is
-free again after the buffer drains, and add two runs with ``mac_ready``
-random (70% high) on 8 and 72 queues.
+The rates are from the two-state run. The four-state run draws other random
+queues and gave the same fill and hold-off figures and rates of 0.987, 0.999,
+1.000 and 1.000. The same runs check order, data, sequence numbers and that
+every entry is free again after the buffer drains, and add two runs with
+``mac_ready`` random (70% high) on 8 and 72 queues.
 
 Resets
 ------
