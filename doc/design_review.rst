@@ -192,3 +192,52 @@ Second review
      - minor
      - The read takes the count from the write-back stage.
      - ``+test=stat`` (reads of a word while its queue sends).
+
+Review of the steered link macros
+---------------------------------
+
+The buffer manager as built departs from the plan's bank schedule: an entry's
+link word lives in link macro ``bank XOR address[0]``, the pending word keeps
+its own next pointer, the old tail's word is written at once unless its link
+macro is being read, and each new entry's address parity is steered so that a
+queue's pending word and its tail never share a link macro. This change was
+reviewed in the same way as the plan, against the requirements, the plan and
+the partition notes, with cycle-by-cycle cases and a simulation of the
+partition alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - With no dequeue running (MAC ready held low from reset, or no credit
+       limits written), bank choice and address parity flipped together, so
+       flits went only to even entries of bank 0 and odd entries of bank 1.
+       After 256 enqueues both banks refused flits with 256 entries free, the
+       lane stopped and the stall bound discarded. Mid-traffic hold-offs
+       stranded 10 to 254 entries.
+     - serious
+     - Each bank keeps its own parity preference. In a cycle with no read both
+       link macros are free, so the old tail's word and the pending word are
+       written together, the pending word is cleared, and the new entry may
+       take either parity. A partition simulation then filled 512 of 512
+       entries from reset and stranded none in 12 hold-off runs.
+     - ``+test=mac_hold`` (MAC held low); the buffer model's allocation
+       property (a flit waits only when its bank has no free entry of a
+       usable parity).
+   * - The plan and the buffer model still described the old schedule, so
+       the new rules rested on simulation alone.
+     - minor
+     - The specification and the partition notes state the steered rules,
+       and the buffer model checks them.
+     - ``make model`` (buffer pipeline, steered scheme).
+
+Cases worked that held: at most one link write per macro and cycle and never
+in the macro being read; enqueues at each offset 0 to 3 after a grant on one-
+and two-entry queues; the word source at edge 3 (pending word, word in flight
+to the macro, tail, macro); a freed entry's late word write; a core reset in
+mid-traffic; a destination flush with pending words; and the rate, 0.989 on
+four queues and 0.9998 or more on 8 to 72 queues of one partition.
