@@ -1464,19 +1464,43 @@ module crotone_voq_tb;
       cycles(4);
     end
 
-    // head A and B granted while C arrives
-    for (int offset = -6; offset <= 8; offset++) begin
+    // head A and B granted while C arrives; B comes shortly before the grant, so that A's word may
+    // still be pending or on its way to the macro
+    for (int run = 0; run < 45; run++) begin
+      int port;
+      int dest;
+      int last;
+      int offset;
+      int second;
+      offset = run % 15 - 6;
+      second = -9 + 2 * (run / 15);
+      port = run % 4;
+      dest = port + 4 * ((run / 4) % (DESTS / 4));
+      mac_ready[port] = 1'b0;
+      void'(push_flit(port, dest, 1));
+      cycles(30);
+      for (int step = -9; step <= 8; step++) begin
+        if (step == second) void'(push_flit(port, dest, 1));
+        if (step == offset) last = push_flit(port, dest, 1);
+        if (step == 0) mac_ready[port] = 1'b1;
+        @(ticked);
+      end
+      wait_flit(last);
+      cycles(4);
+    end
+
+    // four flits back to back into one queue while its head is granted
+    for (int offset = -8; offset <= 2; offset++) begin
       int port;
       int dest;
       int last;
       port = (offset + 8) % 4;
-      dest = port + 4 * ((offset + 9) % (DESTS / 4));
+      dest = port + 4 * ((offset + 8) % (DESTS / 4));
       mac_ready[port] = 1'b0;
-      void'(push_flit(port, dest, 1));
-      void'(push_flit(port, dest, 1));
+      void'(push_flit(port, dest, 0));
       cycles(30);
-      for (int step = -6; step <= 8; step++) begin
-        if (step == offset) last = push_flit(port, dest, 1);
+      for (int step = -8; step <= 6; step++) begin
+        if (step >= offset && step < offset + 4) last = push_flit(port, dest, 0);
         if (step == 0) mac_ready[port] = 1'b1;
         @(ticked);
       end
