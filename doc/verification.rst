@@ -1,0 +1,213 @@
+Crotone-VOQ verification
+========================
+
+The top-level testbench (``tb/crotone_voq_tb.sv``) drives ``crotone_voq``
+through its ports only: the four NoC channels, the four MAC ports, the four
+link ports, the two clocks and the two resets. Scan inputs are held at 0. The
+bench plays the NoC, the MAC and the peer on the far side of each link. Every
+flit, answer and counter that the design puts out is checked by the reference
+model (``model/voq_ref_model.sv``), a SystemVerilog package written from
+Crotone-VOQ interface, then Crotone-VOQ top and Crotone-VOQ partition where
+the interface leaves a choice to the design. Neither file reads a signal
+inside the design.
+
+Clocks and running
+------------------
+
+``clk_core`` runs at the period given by ``+period_ns`` (0.8696 ns when it is
+absent) and ``clk_link`` at 1.1035 ns (``+link_period_ns``). The link clock
+starts 217.313 ps late. The bench runs at 1 fs resolution, and that offset is
+no multiple of the 100 fs that both periods share, so the edges of the two
+clocks never coincide. Both resets are active low, asserted from time 0 and
+released after 20 link cycles.
+
+Each run is one plusargs entry. Verilator builds the bench once with
+``--binary --timing``, and the simulator of the tools/ page runs the same
+files with ``--top crotone_voq_tb``. The file order is ``rtl/voq_pkg.sv``,
+``rtl/common``, ``rtl/port``, ``rtl/top``, the macro models in
+``tb/models``, the model, then the bench. A run passes when its last line is
+``BENCH PASS``. Checks print ``ERROR`` lines; at the end of a failing run the
+bench prints ``BENCH FAIL`` and raises ``$error``. A watchdog ends every run
+after 40 us of simulated time. ``+seed=N`` changes the stimulus, which comes
+from a generator of the bench's own and is the same in both simulators.
+``+trace`` prints every handshake, flit and link update.
+
+What every run checks
+---------------------
+
+The model receives each NoC handshake, each link update taken, each flit on a
+MAC port and each statistics answer, with the core edge at which it was seen.
+
+- Each flit carries its identity in its payload, so a flit is checked against
+  the one sent: payload, tag, last flag, destination and class.
+- The flit's port must be its destination's plane under the plane enables in
+  force when it left its channel. A flit that waits in a channel entry across
+  an enable write may take either plane.
+- No flit is lost or doubled. At the end of each run every flit that has not
+  appeared must have had a reason to be discarded (decode, stall bound,
+  buffer share, flush, or a core reset), and the four discard counters of all
+  ports, read back, must add up to the flits discarded.
+- Flits of one channel and one queue leave each port in the order sent. The
+  order across ports is free, because a destination reaches two ports only
+  through a change of the plane enables.
+- At its grant (the flit's edge less ``GRANT_TO_FLIT``) a queue must hold
+  credit above zero, its destination's outstanding count must be below its
+  window, its destination must be enabled, and its limit and window must have
+  been written since the last reset. The model keeps the signed credit
+  (a ``CREDIT_LIMIT`` write adds the new limit less the old one, a return is
+  clamped at the limit and counted) and the outstanding count
+  ``(sent - acked) mod 4096``, compared without wrap. An acknowledgement
+  outside (acked, sent] is ignored and counted.
+- ``macI_seq`` is the destination's sent count before the grant, from 0 after
+  either reset.
+- A flit at edge e needs ``macI_ready`` sampled high at edge
+  e - 1 - ``GRANT_TO_FLIT``, and no more than ``MAC_INFLIGHT`` flits may
+  arrive while ``macI_ready`` is sampled low.
+- A statistics answer must match an outstanding read by tag, come at most 24
+  cycles after the read's NoC handshake, keep the order of reads of one
+  channel, and hold a value between the count of flits on the port at the
+  handshake edge and the count at the answer edge.
+- While ``rst_core_n`` is low every ``nocI_ready``, ``macI_valid`` and
+  ``noc_rsp_valid`` is 0, from 1 ps after the reset falls, and no handshake
+  output is unknown otherwise.
+- After a core reset no ``nocI_ready`` rises within 128 cycles.
+
+Timing that the interface leaves open is taken as a window: a configuration
+write acts within 32 cycles of its handshake, a link update within 10 core
+cycles of the link edge that takes it, and a queue granted at edge g may be
+granted again from g + 4 and must be eligible again by g + 6.
+
+Runs
+----
+
+==========================  ==========================================================================
+plusargs                    what it checks
+==========================  ==========================================================================
+``+test=workload``          Rate workload below, with statistics reads of random queue words and
+                            counters on about one packet in 96. Prints ``port_rate`` and
+                            ``stat_read_latency_max``. The activity window for power is the whole run.
+``+test=random``            Every flit to a random destination and class. Prints ``random_port_rate``.
+``+test=latency``           One flit per port waits with ``macI_ready`` low, and the flit's edge less
+                            the edge that samples ``macI_ready`` high, less ``READY_TO_GRANT``, gives
+                            ``grant_to_flit_cycles``. Eight single flits with ``macI_ready`` high give
+                            ``ingress_to_eligible_cycles``, the flit's edge less the handshake edge,
+                            less 1 and ``grant_to_flit_cycles``. Fails above 6 and 8.
+``+test=credit``            Limit 8 exhausted and returned; a return over the limit clamped and
+                            counted, after which the limit is sent exactly; four acknowledgements
+                            outside (acked, sent] ignored and counted and one inside taken; window 20
+                            with 20 outstanding rewritten to 8, no flit until acknowledgements bring
+                            the count to 6, then exactly 2; limit 8 with 6 outstanding rewritten to 8,
+                            exactly 2 more; limit 8 with 8 outstanding lowered to 4, nothing after 4
+                            returns and exactly one after a fifth.
+``+test=config``            Plane enables changed three times under random traffic; a destination
+                            without credit disabled with 10 flits queued, flush counter +10, then
+                            flits to it and beyond ``DESTS`` counted as decode discards;
+                            ``BUFFER_SHARE`` 16 with one destination of a plane without credit: the
+                            others deliver all 40 flits, 24 cap discards, 16 sent once credit is
+                            given; writes to four queues from four channels in one cycle all act;
+                            four writes to one queue in one cycle leave one of the four limits.
+``+test=mac_hold``          ``macI_ready`` of port 2 held low under random traffic with
+                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64 until the plane stalls; a
+                            plane-enable write queued behind the blocked traffic must act within 400
+                            cycles; no plane enabled (decode discards); a queued destination disabled
+                            (flush); then the port drains.
+``+test=reset``             Core reset in mid-traffic three times, asserted 0.05, 0.2 and 0.35 ns
+                            after a falling edge with transfers offered, held 16 link cycles; a
+                            statistics read, a write and two flits offered at the release must each
+                            be taken at the first edge with ``nocI_ready`` high; queue words read 0
+                            after the sweep. Link reset alone in mid-traffic twice, then
+                            reconfiguration. Both resets together at 16 link cycles. An
+                            acknowledgement and a credit return at each link edge 1 to 7 after a link
+                            reset's release (edges 1 to 4 dropped, 5 on taken, seen in the counters),
+                            and at edges 4 and 5 after a core reset alone.
+``+test=reset_crossing``    A credit return and an acknowledgement in flight from the link side, with
+                            a link reset and then a core reset asserted 0 to 7 core cycles later
+                            (16 runs): after reconfiguration the queue sends exactly its new limit and
+                            neither counter moves. Then limit writes at each cycle from 4 before to 20
+                            after a link reset's assertion, and from 20 before to 4 after its release:
+                            every write taken after the assertion must act.
+``+test=bufmgr``            A one-entry queue granted while the next flit arrives, from 7 cycles before
+                            to 3 after the rise of ``macI_ready``; a queue holding A with B arriving
+                            9, 7 or 5 cycles before the grant and C at each cycle from 6 before to 8
+                            after it; four flits back to back into a queue whose head is granted, at
+                            11 offsets; full rate on four and then eight queues of one plane; a full
+                            buffer (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off for
+                            700 cycles, then pulsed) in which no flit may be lost.
+``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
+                            of the decode counter while reserved packets are discarded; the final
+                            values exact.
+``+test=arbiter``           Twelve rounds of 6 to 25 flits loaded on one port with ``macI_ready`` low
+                            and the peer quiet, then released: each grant must be the lowest eligible
+                            class of the first eligible destination after the last one granted, and a
+                            grant must follow in every cycle while a queue is eligible.
+==========================  ==========================================================================
+
+Rate workload
+~~~~~~~~~~~~~
+
+Each channel offers a flit in every cycle. The four channels are steered to
+four different planes, and the permutation rotates every 64 cycles, which is
+64 flits of each channel at the offered rate. Within its plane each flit
+takes a uniform destination and class. Every queue has limit 32 and every
+destination window 2048, and the peer returns credit and acknowledges on its
+link as it takes flits, one update per link cycle, alternating between the
+two. The rate is measured over 2,400 cycles after 300 cycles of warm-up.
+
+The permutation is rotated by time rather than by each channel's own count.
+With per-channel counts a channel that is refused once falls behind the
+others, two channels then share a plane for part of every period, and the
+figure measures head-of-line blocking in the crossbar. A scratch run of that
+variant gave 0.934.
+
+Results
+-------
+
+Runs on the RTL as committed at 1ae18c2, seed 1, ``+period_ns=0.8696``:
+
+===================================  ==========  ====================
+figure                               value       run
+===================================  ==========  ====================
+``port_rate``                        0.9867      ``+test=workload``
+``stat_read_latency_max``            13 cycles   ``+test=workload``
+``random_port_rate``                 0.5575      ``+test=random``
+``grant_to_flit_cycles``             5           ``+test=latency``
+``ingress_to_eligible_cycles``       5           ``+test=latency``
+``queues4_port_rate``                0.9500      ``+test=bufmgr``
+``queues8_port_rate``                0.9900      ``+test=bufmgr``
+===================================  ==========  ====================
+
+All eleven runs passed in both simulators, with the same figures. Verilator
+took 2.9 s for the eleven runs together and the simulator of the tools/ page
+4.2 s, both without the build, on the shared machine. The ``reset`` and
+``workload`` runs also passed from two random start states of the design
+(the simulator's two-state random start, seeds 3 and 11).
+
+Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
+the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
+``ready``, ``credit``, ``window``, ``statistics``, ``phantom``, ``latency``),
+and each makes the workload, ``bufmgr`` or ``latency`` run fail with the check
+named. The class priority and round robin checks were seen to fail with the
+model's rule reversed in a scratch copy.
+
+Not checked
+-----------
+
+- Scan: ``scan_en`` and ``scan_mode`` are held at 0, and ``scan_out`` is not
+  read.
+- Arbitration order is checked only in the ``arbiter`` run, where the bench
+  knows every queue's contents. Under traffic the model checks only that each
+  grant was allowed, and work conservation shows only in the rate figures.
+- A reset released inside a synchronizer's capture window, which moves the
+  first taken link update to edge 6, does not occur in RTL simulation.
+- ``STALL_BOUND`` is checked only in that stall discards happen and are
+  counted, not in the exact number of refused cycles before them.
+- Counter wrap at 16 bits, statistics reads of unlisted addresses, writes to
+  targets 5 to 7, partition writes to ``DEST_ENABLE``, and link updates for
+  destinations at ``DESTS`` or above are not sent.
+- Whether a disabled destination is flushed while ``macI_ready`` is low is
+  left open: the ``mac_hold`` run accepts either.
+- Configuration writes waiting in a channel across a reset, with flits of
+  that destination still at the peer (case 7 of Crotone-VOQ models), wait
+  for a decision of the specification and are not run.
+- Clock periods other than the nominal ones, and runs at other seeds, are
+  not part of the bench's list.
