@@ -26,14 +26,16 @@ VARIANTS := \
   buffer_pipeline:SOURCE_AT_EDGE3:entries\ lost\ behind\ an\ emptied\ queue \
   buffer_pipeline:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \
   buffer_pipeline_steered:WRITE_WORD_SOURCE:successor\ taken\ from\ a\ word\ not\ yet\ written \
-  buffer_pipeline_steered:AVOID_PENDING_MACRO:pending\ word\ points\ at\ the\ tail,\ or\ lies\ in\ the\ other\ link\ macro
+  buffer_pipeline_steered:AVOID_PENDING_MACRO:pending\ word\ points\ at\ the\ tail,\ or\ lies\ in\ the\ other\ link\ macro \
+  buffer_pipeline_steered:PARITY_PER_BANK:flit\ waits\ while\ the\ bank\ it\ must\ take\ has\ an\ entry\ it\ could\ use
 
 .PHONY: all variants clean $(MODELS)
 .SECONDARY:
 all: $(MODELS)
 
 # MODEL SOURCES
-# The steered link macro scheme is the buffer model with STEERED set.
+# The steered link macro scheme is the buffer model with STEERED set, and with entries
+# freed at edge 3 after the grant as the buffer manager frees them.
 $(BUILD)/credit_protocol.m: credit_protocol.m
 	@mkdir -p $(BUILD)
 	cp $< $@
@@ -44,8 +46,9 @@ $(BUILD)/buffer_pipeline.m: buffer_pipeline.m
 
 $(BUILD)/buffer_pipeline_steered.m: buffer_pipeline.m
 	@mkdir -p $(BUILD)
-	sed 's/^\(  STEERED : \)false;/\1true;/' $< > $@
+	sed -e 's/^\(  STEERED : \)false;/\1true;/' -e 's/^\(  FREE_EDGE : \)2;/\13;/' $< > $@
 	grep -q '^  STEERED : true;' $@
+	grep -q '^  FREE_EDGE : 3;' $@
 
 # GENERATE AND COMPILE
 # Rumur comes from Debian's package of that name.

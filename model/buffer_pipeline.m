@@ -2,15 +2,15 @@ const
   QUEUES : 2;
   ENTRIES : 4;
   PER_BANK : 2;                       -- entries 0 and 1 in bank 0, 2 and 3 in bank 1
-  FREE_EDGE : 2;                      -- edge after the grant at which the entry is freed, 2 or 3
+  FREE_EDGE : 2;                      -- edge after the grant at which the entry is freed, 2 or 3 (3 when steered)
 
   -- LINK WORD SCHEME
   -- false: one link macro per bank, one pending word per queue whose next is the
   -- tail, claimed by an arriving flit, else written by a round robin.
   -- true: the link macro of an entry is its bank, swapped on odd entries; an
   -- arriving flit writes the old tail's word, or when that macro is read, the
-  -- pending word, and the old tail's word becomes pending; a new entry avoids
-  -- the link macro of the word left pending.
+  -- pending word, and the old tail's word becomes pending; with no read both
+  -- words are written; a new entry avoids the link macro of the word left pending.
   STEERED : false;
 
   -- RULE SWITCHES
@@ -20,6 +20,8 @@ const
   SOURCE_AT_EDGE3 : true;             -- false: the tail test of the word source is made at edge 1
   WRITE_WORD_SOURCE : true;           -- false: three word sources (pending, tail, macro)
   AVOID_PENDING_MACRO : true;         -- steered only; false: a new entry may share the pending word's macro
+  PARITY_PER_BANK : true;             -- steered only; false: the earlier allocator, one parity preference
+                                      -- for both banks and both parities ready in every cycle
 
 type
   queue_t : 0..QUEUES-1;
@@ -27,6 +29,7 @@ type
   bank_t : 0..1;
   slot_t : 0..PER_BANK-1;
   choice_t : 0..QUEUES;               -- QUEUES stands for none
+  parity_t : 0..1;
 
   stage_t : record
     valid : boolean;
@@ -68,9 +71,16 @@ var
   -- QUEUE STATE
   queues : array [queue_t] of queue_regs_t;
 
+  -- ALLOCATOR, STEERED MACROS
+  -- At two entries per bank each bank holds one entry of each parity, so the ready
+  -- register of a bank and parity is a flag on that entry.
+  ready : array [entry_t] of boolean;
+  prefer_bank : bank_t;
+  prefer_parity : array [bank_t] of parity_t;  -- bank 0's alone when shared
+
   -- REGISTERED WRITES, TO THE MACROS AT THE NEXT EDGE
   data_write : data_write_t;
-  word_write : word_write_t;
+  word_write : array [bank_t] of word_write_t;   -- port register of each link macro
 
   -- DEQUEUE PIPELINE, GRANT AT EDGE 0
   stage1 : stage_t;
@@ -104,21 +114,26 @@ begin
   end;
 end;
 
--- A free entry of the bank, outside the link macro to avoid when there is one.
-function usable(e : entry_t; avoid : boolean; avoid_macro : bank_t) : boolean;
+function entry_of(b : bank_t; p : parity_t) : entry_t;
 begin
-  return free[e] & !(avoid & link_macro(e) = avoid_macro);
+  return b * PER_BANK + p;
 end;
 
-function has_free(b : bank_t; avoid : boolean; avoid_macro : bank_t) : boolean;
+-- Parity whose entries of bank b lie outside link macro m.
+function parity_outside(b : bank_t; m : bank_t) : parity_t;
 begin
-  return exists i : 0..PER_BANK-1 do usable(b * PER_BANK + i, avoid, avoid_macro) endexists;
+  return (b + m + 1) % 2;
 end;
 
-function pick_free(b : bank_t; first : slot_t; avoid : boolean; avoid_macro : bank_t) : entry_t;
+function has_free(b : bank_t) : boolean;
+begin
+  return exists i : 0..PER_BANK-1 do free[b * PER_BANK + i] endexists;
+end;
+
+function pick_free(b : bank_t; first : slot_t) : entry_t;
 begin
   for offset := 0 to PER_BANK - 1 do
-    if usable(b * PER_BANK + (first + offset) % PER_BANK, avoid, avoid_macro) then
+    if free[b * PER_BANK + (first + offset) % PER_BANK] then
       return b * PER_BANK + (first + offset) % PER_BANK;
     end;
   end;
@@ -173,6 +188,15 @@ end;
 function awaiting_release(e : entry_t) : boolean;
 begin
   return awaiting_read(e) | (FREE_EDGE = 3 & stage3.valid & stage3.entry = e);
+end;
+
+procedure set_word(var write : word_write_t; e : entry_t; next : entry_t; current : boolean);
+begin
+  assert !write.valid "two words written in one link macro";
+  write.valid := true;
+  write.entry := e;
+  write.next := next;
+  write.current := current;
 end;
 
 procedure clear_stage(var stage : stage_t);
@@ -233,8 +257,17 @@ begin
   end;
   undefine data_write;
   data_write.valid := false;
-  undefine word_write;
-  word_write.valid := false;
+  for m : bank_t do
+    undefine word_write[m];
+    word_write[m].valid := false;
+  end;
+  for e : entry_t do
+    ready[e] := false;
+  end;
+  prefer_bank := 0;
+  for b : bank_t do
+    prefer_parity[b] := 0;
+  end;
   clear_stage(stage1);
   clear_stage(stage2);
   clear_stage(stage3);
@@ -249,19 +282,17 @@ end;
 -- slot: first entry tried within the bank, so that every free-entry pick is covered
 -- word_pick: queue whose pending word is written when no flit claims the write,
 -- any queue or none, so that every round robin order is covered
--- hold: with steered macros, the flit waits although an entry is usable, which
--- covers a bank that takes flits only while it has a ready entry of both parities
+-- The last three are choices of the specification's scheme only. With steered
+-- macros the bank, the parity and the link writes follow from the registers.
 
-ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t;
-        hold : boolean do
+ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; word_pick : choice_t do
   rule "clock edge"
     (grant = QUEUES | eligible(grant))
-    & (word_pick = QUEUES | !STEERED)
-    & (!hold | STEERED)
+    & (!STEERED | (word_pick = QUEUES & prefer = 0 & slot = 0))
   ==>
   var next_queues : array [queue_t] of queue_regs_t;
   var next_free : array [entry_t] of boolean;
-  var next_word_write : word_write_t;
+  var next_word_write : array [bank_t] of word_write_t;
   var next_data_write : data_write_t;
   var next_stage1 : stage_t;
   var next_stage3 : stage_t;
@@ -273,8 +304,12 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
   var reading_next : boolean;
   var filled : boolean;
   var tail_blocked : boolean;
+  var pending_write : boolean;
   var avoid : boolean;
   var avoid_macro : bank_t;
+  var parity : array [bank_t] of parity_t;
+  var bank_ok : array [bank_t] of boolean;
+  var allocated : boolean;
   var word_entry : entry_t;
   var h : entry_t;
   var q : queue_t;
@@ -287,10 +322,13 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
   begin
     next_queues := queues;
     next_free := free;
-    undefine next_word_write;
-    next_word_write.valid := false;
+    for m : bank_t do
+      undefine next_word_write[m];
+      next_word_write[m].valid := false;
+    end;
     undefine next_data_write;
     next_data_write.valid := false;
+    allocated := false;
 
     -- BANK RULE
     -- The grant of edge t-2 reads at edge t, and the one of edge t-1 at edge t+1.
@@ -312,19 +350,21 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       end;
       data_written[data_write.entry] := true;
     end;
-    if word_write.valid then
-      if reading_now then
-        assert link_macro(word_write.entry) != read_macro_now "word written in the link macro being read";
-      end;
-      if word_write.current then
-        word_valid[word_write.entry] := true;
-        word_next[word_write.entry] := word_write.next;
+    for m : bank_t do
+      if word_write[m].valid then
+        assert link_macro(word_write[m].entry) = m "word written in another link macro";
+        if reading_now then
+          assert m != read_macro_now "word written in the link macro being read";
+        end;
+        if word_write[m].current then
+          word_valid[word_write[m].entry] := true;
+          word_next[word_write[m].entry] := word_write[m].next;
+        end;
       end;
     end;
 
     -- MACRO READ, EDGE 2
-    -- With FREE_EDGE 2 the entry goes back to the bitmap here and can be allocated
-    -- from the next edge.
+    -- With FREE_EDGE 2 the entry goes back to the bitmap here.
     next_stage3 := stage2;
     if stage2.valid then
       h := stage2.entry;
@@ -357,10 +397,10 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
         undefine next_queues[q].pending_next;
       elsif queues[q].tail = h then
         has_successor := false;
-      elsif WRITE_WORD_SOURCE & word_write.valid & word_write.entry = h then
-        assert word_write.current "successor taken from the word of an earlier use";
+      elsif WRITE_WORD_SOURCE & word_write[link_macro(h)].valid & word_write[link_macro(h)].entry = h then
+        assert word_write[link_macro(h)].current "successor taken from the word of an earlier use";
         has_successor := true;
-        successor := word_write.next;
+        successor := word_write[link_macro(h)].next;
       else
         assert stage3.read_valid "successor taken from a word not yet written";
         has_successor := true;
@@ -405,10 +445,8 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       if queues[q].has_pending
          & !(reading_next & link_macro(queues[q].pending) = read_macro_next) then
         word_entry := queues[q].pending;
-        next_word_write.valid := true;
-        next_word_write.entry := word_entry;
-        next_word_write.next := queues[q].pending_next;
-        next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
+        set_word(next_word_write[link_macro(word_entry)], word_entry, queues[q].pending_next,
+                 !free[word_entry] & !(stage3.valid & stage3.entry = word_entry));
         if next_queues[q].has_pending & next_queues[q].pending = word_entry then
           next_queues[q].has_pending := false;
           undefine next_queues[q].pending;
@@ -417,22 +455,41 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       end;
     end;
 
-    -- LINK WORD AND ENTRY CHOICE, STEERED MACROS
+    -- ALLOCATION, ONE LINK MACRO PER BANK
+    -- The flit sees its queue after this edge's word source, and its data is
+    -- written at the next edge, outside the bank read then.
+    if !STEERED & waiting != QUEUES & !stall then
+      if reading_next then
+        flit_bank := 1 - read_bank_next;
+      elsif has_free(prefer) then
+        flit_bank := prefer;
+      else
+        flit_bank := 1 - prefer;
+      end;
+      stall := !has_free(flit_bank);
+      if !stall then
+        e := pick_free(flit_bank, slot);
+        allocated := true;
+      end;
+    end;
+
+    -- LINK WORDS, STEERED MACROS
     -- Taken from the queue as it stood before the edge, as the queue state does.
     avoid := false;
     avoid_macro := 0;
     tail_blocked := false;
+    pending_write := false;
     filled := false;
     if STEERED & waiting != QUEUES then
       q := waiting;
       filled := queues[q].has_head;
       tail_blocked := filled & reading_next & link_macro(queues[q].tail) = read_macro_next;
+      pending_write := filled & queues[q].has_pending & (tail_blocked | !reading_next);
       if tail_blocked & queues[q].has_pending then
         assert link_macro(queues[q].pending) != read_macro_next
           "pending word to write lies in the link macro being read";
       end;
-      stall := hold;
-      avoid := AVOID_PENDING_MACRO & filled & (tail_blocked | queues[q].has_pending);
+      avoid := AVOID_PENDING_MACRO & reading_next & filled & (tail_blocked | queues[q].has_pending);
       if tail_blocked then
         avoid_macro := link_macro(queues[q].tail);
       elsif avoid then
@@ -440,60 +497,120 @@ ruleset arrival : choice_t; grant : choice_t; prefer : bank_t; slot : slot_t; wo
       end;
     end;
 
-    -- ALLOCATION
-    -- The flit sees its queue after this edge's word source, and its data is
-    -- written at the next edge, outside the bank read then.
-    if waiting != QUEUES & !stall then
-      q := waiting;
+    -- ALLOCATION, STEERED MACROS
+    -- In a read cycle the flit takes the bank not read, and that bank must have a
+    -- ready entry of both parities. With no read the preferred bank takes it on a
+    -- ready entry of either parity, else the other bank.
+    if STEERED & waiting != QUEUES then
+      for b : bank_t do
+        if avoid then
+          parity[b] := parity_outside(b, avoid_macro);
+        elsif !PARITY_PER_BANK then
+          parity[b] := prefer_parity[0];
+        elsif ready[entry_of(b, prefer_parity[b])] then
+          parity[b] := prefer_parity[b];
+        else
+          parity[b] := 1 - prefer_parity[b];
+        end;
+        if reading_next | !PARITY_PER_BANK then
+          bank_ok[b] := ready[entry_of(b, 0)] & ready[entry_of(b, 1)];
+        else
+          bank_ok[b] := ready[entry_of(b, 0)] | ready[entry_of(b, 1)];
+        end;
+      end;
       if reading_next then
         flit_bank := 1 - read_bank_next;
-      elsif has_free(prefer, avoid, avoid_macro) then
-        flit_bank := prefer;
+      elsif bank_ok[prefer_bank] then
+        flit_bank := prefer_bank;
       else
-        flit_bank := 1 - prefer;
+        flit_bank := 1 - prefer_bank;
       end;
-      stall := !has_free(flit_bank, avoid, avoid_macro);
+      stall := !bank_ok[flit_bank];
 
-      if !stall then
-        e := pick_free(flit_bank, slot, avoid, avoid_macro);
-        assert !awaiting_read(e) "entry reused before its read";
-        next_free[e] := false;
-        data_written[e] := false;
-        word_valid[e] := false;
-        undefine word_next[e];
-        next_data_write.valid := true;
-        next_data_write.entry := e;
-        ghost_enqueue(q, e);
+      -- A flit waits only while the bank it must take has no ready entry of a
+      -- parity it could use, or in a read cycle lacks one of the two parities.
+      if stall then
+        assert (!exists i : entry_t do
+                   ready[i]
+                   & !(reading_next & bank(i) = read_bank_next)
+                   & !(avoid & link_macro(i) = avoid_macro)
+                 endexists)
+               | (reading_next
+                  & !(ready[entry_of(1 - read_bank_next, 0)] & ready[entry_of(1 - read_bank_next, 1)]))
+          "flit waits while the bank it must take has an entry it could use";
+      else
+        e := entry_of(flit_bank, parity[flit_bank]);
+        assert ready[e] & free[e] "flit takes an entry that is not ready";
+        allocated := true;
+        if !reading_next then
+          prefer_bank := 1 - flit_bank;
+        end;
+        if PARITY_PER_BANK then
+          prefer_parity[flit_bank] := 1 - parity[flit_bank];
+        elsif !avoid then
+          prefer_parity[0] := 1 - parity[flit_bank];
+        end;
+      end;
+    end;
 
-        if STEERED & filled then
-          if !tail_blocked then
-            word_entry := queues[q].tail;
-            next_word_write.valid := true;
-            next_word_write.entry := word_entry;
-            next_word_write.next := e;
-            next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
-          elsif queues[q].has_pending then
-            word_entry := queues[q].pending;
-            next_word_write.valid := true;
-            next_word_write.entry := word_entry;
-            next_word_write.next := queues[q].pending_next;
-            next_word_write.current := !free[word_entry] & !(stage3.valid & stage3.entry = word_entry);
+    -- READY ENTRIES
+    -- A ready register reloads from the bitmap before the edge, so a freed entry is
+    -- ready one edge after it returns to the bitmap.
+    if STEERED then
+      for i : entry_t do
+        if ready[i] then
+          if allocated then
+            ready[i] := e != i;
           end;
+        else
+          ready[i] := free[i];
         end;
-
-        if !next_queues[q].has_head then
-          next_queues[q].has_head := true;
-          next_queues[q].head := e;
-          next_queues[q].has_pending := false;
-          undefine next_queues[q].pending;
-          undefine next_queues[q].pending_next;
-        elsif !STEERED | tail_blocked then
-          next_queues[q].has_pending := true;
-          next_queues[q].pending := next_queues[q].tail;
-          next_queues[q].pending_next := e;
-        end;
-        next_queues[q].tail := e;
       end;
+    end;
+
+    -- ENQUEUE
+    if allocated then
+      q := waiting;
+      assert !awaiting_read(e) "entry reused before its read";
+      next_free[e] := false;
+      data_written[e] := false;
+      word_valid[e] := false;
+      undefine word_next[e];
+      next_data_write.valid := true;
+      next_data_write.entry := e;
+      ghost_enqueue(q, e);
+
+      -- The old tail's word goes to its own link macro unless that one is read, and
+      -- the pending word to the other one when it must be written.
+      if STEERED & filled then
+        if !tail_blocked then
+          word_entry := queues[q].tail;
+          set_word(next_word_write[link_macro(word_entry)], word_entry, e,
+                   !free[word_entry] & !(stage3.valid & stage3.entry = word_entry));
+        end;
+        if pending_write then
+          word_entry := queues[q].pending;
+          set_word(next_word_write[link_macro(word_entry)], word_entry, queues[q].pending_next,
+                   !free[word_entry] & !(stage3.valid & stage3.entry = word_entry));
+        end;
+      end;
+
+      if !next_queues[q].has_head then
+        next_queues[q].has_head := true;
+        next_queues[q].head := e;
+        next_queues[q].has_pending := false;
+        undefine next_queues[q].pending;
+        undefine next_queues[q].pending_next;
+      elsif !STEERED | tail_blocked then
+        next_queues[q].has_pending := true;
+        next_queues[q].pending := next_queues[q].tail;
+        next_queues[q].pending_next := e;
+      elsif !reading_next then
+        next_queues[q].has_pending := false;
+        undefine next_queues[q].pending;
+        undefine next_queues[q].pending_next;
+      end;
+      next_queues[q].tail := e;
     end;
 
     -- GRANT, EDGE 0
@@ -531,6 +648,11 @@ end;
 invariant "every entry free, queued or in the dequeue pipeline, exactly once"
   forall e : entry_t do
     (free[e] ? 1 : 0) + (in_ghost_list(e) ? 1 : 0) + (awaiting_release(e) ? 1 : 0) = 1
+  endforall;
+
+invariant "a ready entry is free"
+  forall e : entry_t do
+    ready[e] -> free[e]
   endforall;
 
 invariant "pending word only behind a head and before the tail"
