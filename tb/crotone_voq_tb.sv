@@ -1103,6 +1103,12 @@ module crotone_voq_tb;
     for (int d = DESTS; d < 32; d += 5) push_flits(0, d, 1, 1, ids);
     cycles(40);
     expect_counter(0, STAT_DECODE, previous + 3 + (32 - DESTS + 4) / 5);
+    others.delete();
+    for (int d = 0; d < DESTS; d++) begin
+      if (d != 5) others.push_back(push_flit(d % 4, d, d % CLASSES));
+    end
+    cycles(80);
+    expect_seen("every other destination while one is disabled", others, DESTS - 1, DESTS - 1);
     write_config(1, TARGET_TOP, ADDR_DEST_ENABLE + 5, 1);
     for (int c = 0; c < CLASSES; c++) set_limit(1, 5, c, 32, 0);
     cycles(40);
@@ -1523,6 +1529,33 @@ module crotone_voq_tb;
       $display("FIGURE queues%0d_port_rate %0.4f", size, real'(flit_count[0] - count) / real'(edge_count - start));
       gen_mode = GEN_NONE;
       drain();
+    end
+
+    // The partition holds exactly its 512 entries and the ING_CREDITS entries of its ingress buffer. It is
+    // filled twice, so that an entry that is never freed after its first use shows in the second fill.
+    for (int fill = 0; fill < 2; fill++) begin
+      int ids[$];
+      logic [63:0] stalled;
+      write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
+      write_config(0, 0, ADDR_BUFFER_SHARE, 512);
+      read_stat(0, 0, STAT_STALL, stalled);
+      mac_ready[0] = 1'b0;
+      for (int i = 0; i < 512 + 8; i++) begin
+        ids.push_back(push_flit(i % 4, 4 * ((i / 4) % ((DESTS + 3) / 4)), (i / 16) % CLASSES));
+        if (i % 64 == 63) cycles(16);
+      end
+      wait_channels();
+      cycles(100);
+      expect_counter(0, STAT_STALL, stalled);
+      model.stall_possible[0] = 1;
+      ids.push_back(push_flit(0, 0, 0));
+      cycles(100);
+      expect_counter(0, STAT_STALL, stalled + 1);
+      model.stall_possible[0] = 0;
+      mac_ready[0] = 1'b1;
+      for (int waited = 0; waited < 2000 && seen_count(ids) < 520; waited += 10) cycles(10);
+      expect_seen($sformatf("a full partition, fill %0d", fill), ids, 520, 520);
+      write_config(0, 0, ADDR_BUFFER_SHARE, 128);
     end
 
     // a full buffer: allocation waits, and no flit may be lost in the ingress buffer
