@@ -13,31 +13,36 @@ Rumur as the checker. The models are ``model/credit_protocol.m`` and
 fails when a model finds an error, runs past the bound, or prints no state
 count. Each model keeps, as switches (constants that are true in the
 committed model), the rules that the reviews replaced, two assumptions about
-software, and one rule of the steered scheme. ``make -C model variants`` sets each switch to false in a
-copy under ``build/model/`` and passes only if that copy fails on its own
+software, one rule of the steered scheme and the buffer manager's earlier
+allocator. ``make -C model variants`` sets each switch to false in a copy
+under ``build/model/`` and passes only if that copy fails on its own
 property, which is how the cases below were found and how the checks are
 seen to fail.
 
 Results
 -------
 
-Run: ``make model`` on the models as committed with this note, Rumur
-2025.02.02, GCC 12.4 at ``-O2 -mcx16``, four threads, on the shared
-15-core development machine. Logs are ``build/model/*.log``.
+Run ``model_alloc``: ``make model`` and ``make -C model variants`` on the
+models of commit 631dde8, from an empty ``build/model/``, Rumur 2025.02.02,
+GCC 12.4 at ``-O2 -mcx16``, four threads (one for the variants), on the
+shared 15-core development machine with a load average near 8 from other
+work. Logs are ``build/model/*.log``.
 
 ===============================  ==========  ============  ========  ========
 model                            states      rules fired   time      result
 ===============================  ==========  ============  ========  ========
-credit protocol                  1,925,846   13,377,730    10.2 s    pass
-buffer pipeline, plan's scheme   144,108     8,001,936     59.3 s    pass
-buffer pipeline, steered macros  96,012      3,213,216     19.9 s    pass
+credit protocol                  1,925,846   13,377,730    13.4 s    pass
+buffer pipeline, plan's scheme   144,108     8,001,936     58.3 s    pass
+buffer pipeline, steered macros  152,518     691,482       11.3 s    pass
 ===============================  ==========  ============  ========  ========
 
-Both buffer schemes were also run by hand with ``FREE_EDGE`` set to 3, the
-edge at which the buffer manager frees an entry: 134,076 states in 54 s and
-84,756 states in 18 s, both pass. The times depend on the load that other
-work puts on the machine, and about half of each goes to the final liveness
-pass.
+All 13 variants failed on their own check, as required. The steered scheme
+runs with ``FREE_EDGE`` set to 3, the edge at which the buffer manager frees
+an entry. The plan's scheme was also run by hand at 3 in the same session
+(134,076 states in 52 s, pass). The times depend on the load that other work
+puts on the machine, and about half of each goes to the final liveness
+pass. The steered scheme fires far fewer rules than before because its bank,
+parity and link writes now follow from registers instead of free choices.
 
 Credit protocol model
 ---------------------
@@ -131,18 +136,21 @@ queues and four entries, 0 and 1 in bank 0 and 2 and 3 in bank 1, with:
   have been written since it was allocated, with the next pointer;
 - per queue the head, the tail, and the pending entry with the next pointer
   of its word; the tail sideband is not modelled;
-- the flit write and the link word write registered at one edge and written
-  to the macros at the next;
+- the flit write and the link word writes (one port register per link
+  macro) registered at one edge and written to the macros at the next;
+- with steered macros, the ready registers and the bank and parity
+  preferences of the allocator;
 - three dequeue stages: the grant at edge 0, the macro read of data and link
   word at edge 2 with the link word captured, and the word source at edge 3;
 - the flit at the head of the ingress buffer, which waits there when it
   cannot be allocated.
 
-Each edge chooses whether a flit arrives and for which queue, which eligible
-queue is granted, which bank and entry a flit takes when both banks are
-free, and which pending word is written when no flit claims the write. The
-choices cover every round robin order and every free-entry pick, including
-the buffer manager's picks that are one cycle old.
+Each edge chooses whether a flit arrives and for which queue and which
+eligible queue is granted. In the specification's scheme it also chooses
+which bank and entry a flit takes when both banks are free, and which
+pending word is written when no flit claims the write, so the choices cover
+every round robin order and every free-entry pick, including picks that are
+one cycle old. With steered macros these follow from the registers.
 
 The rules of the specification's scheme are:
 
@@ -166,25 +174,44 @@ The rules of the specification's scheme are:
 - An entry is freed at edge 2 (``FREE_EDGE``), and can be allocated from the
   next edge.
 
-With ``STEERED`` the link macro of an entry is its bank, swapped on odd
-entries (entries 0 and 3 in link macro 0, 1 and 2 in link macro 1), and the
-following rules replace the claim and the round robin:
+With ``STEERED`` the model follows the buffer manager as built. The link
+macro of an entry is ``bank XOR address[0]`` (entries 0 and 3 in link macro
+0, 1 and 2 in link macro 1), each link macro has its own port register, and
+an entry is freed at edge 3. The following rules replace the claim, the
+round robin and the free choices of bank and entry:
 
 - The arriving flit completes its queue's old tail word. If that word's link
   macro is not read at the write edge it is written, and the pending word
   stays. Otherwise it becomes the pending word, with its own next pointer,
   and the previous pending word is written.
-- The new entry takes the link macro that the word left pending does not
-  use. The model asserts that a pending word that must be written never lies
-  in the link macro being read, so a flit never waits for a link write.
+- In a cycle with no read both link macros are free. The old tail's word and
+  the pending word, if any, are written together and the pending word is
+  cleared.
+- Each bank has a ready register per address parity. At two entries per bank
+  it is a flag on the bank's one entry of that parity. It is cleared when its
+  entry is allocated and otherwise reloads from the bitmap before the edge,
+  so a freed entry is ready one edge after it returns to the bitmap.
+- Each bank keeps its own parity preference, which flips to the other parity
+  at every allocation in that bank. The bank preference flips at every
+  allocation in a cycle with no read.
+- In a cycle with a read, the flit goes to the bank not read, which takes it
+  only while both of its parities are ready. The parity is the one whose link
+  macro differs from the word left pending (the old tail's when it becomes
+  pending, else the pending word's), or else the bank's preference.
+- In a cycle with no read, the preferred bank takes the flit if it has a
+  ready entry of either parity, else the other bank. The parity is the
+  bank's preference if that entry is ready, else the other one.
 - Pending words are written only at an enqueue of their queue, or dropped by
   the dequeue that uses them.
 - The choices above are made on the queue as it stood before the edge, and
   the head, tail and pending registers are then updated as in the other
-  scheme. The flit may also wait at any edge where it could be allocated,
-  which covers the buffer manager's rule that a bank takes a flit only while
-  it has a ready entry of both parities, and ready entries that lag the
-  bitmap by one cycle.
+  scheme.
+
+With ``PARITY_PER_BANK`` set to false the allocator is the earlier one: a
+single parity preference for both banks, which flips at every allocation
+outside a read cycle with a word to avoid, a parity that is always the
+preference unless a word must be avoided, and a bank that takes a flit only
+while both of its parities are ready, in every cycle.
 
 Checks:
 
@@ -197,6 +224,15 @@ pending word to write lies in the link macro      steered scheme: the flit would
 being read
 pending word points at the tail, or lies in the   the pending word's next is the tail, or with steered macros
 other link macro                                  it lies in the other link macro than the tail
+two words written in one link macro               single-port rule: at most one write per link macro per cycle
+word written in another link macro                a word goes to the port register of its own link macro
+flit waits while the bank it must take has an     steered scheme: a flit waits only while the bank it must take
+entry it could use                                has no ready entry of a parity it could use (with no read,
+                                                  either bank and parity; with a read, the bank not read and a
+                                                  parity outside the word to avoid), or, in a read cycle, while
+                                                  that bank lacks a ready entry of one of the two parities
+flit takes an entry that is not ready             the parity chosen is ready in the bank chosen
+a ready entry is free                             no ready register holds an allocated entry
 flit read before its write                        the data read at edge 2 was written for this allocation
 grant out of order                                the granted head is the oldest flit of its queue
 wrong successor                                   the new head is the next flit of the queue
@@ -222,8 +258,19 @@ beside the design state. The model leaves out:
 - Sizes beyond two queues and four entries. With two entries per bank a bank
   fills and a flit waits, and with two queues a claim meets another queue's
   pending word. At this size a bank holds one entry of each parity, so the
-  two-parity rule is covered only as an allowed wait, and the model does not
-  show that this rule alone never starves a flit.
+  pick among several free entries of one parity, with the ready one masked,
+  is not modelled.
+- The length of the read-cycle wait. The check on waits accepts a flit that
+  waits in a read cycle because the bank not read lacks one parity, even when
+  the parity it needs is ready (an open point of Crotone-VOQ partition,
+  Buffer manager). "Buffer drains" shows that the flit can always be taken
+  later, but not how long it waits. The check with that wait not accepted
+  fails on the RTL's rule (below).
+- The per-bank preference at full size. With one entry per parity the
+  preference only orders the two entries of a bank, so the model cannot show
+  that a bank never runs out of one parity while the other bank holds its
+  free entries. The variant of case 13 fails because of the two-parity rule
+  in cycles with no read, not because of the shared preference (below).
 
 Decisions
 ---------
@@ -275,13 +322,18 @@ each of them.
 11. The link port register (the registered write word) is a word source in
     both schemes. With steered macros it is needed even by a one-entry queue
     (case 11).
-12. With steered macros a pending word may stay unwritten for as long as its
-    queue gets no flit whose old tail lies in the link macro being read. The
-    word is then taken from the pending register. The model shows that no
-    entry is lost that way and that the buffer can always drain.
+12. With steered macros a pending word stays unwritten until its queue gets a
+    flit in a cycle with no read, or one whose old tail lies in the link macro
+    being read. Until then the word is taken from the pending register. The
+    model shows that no entry is lost that way and that the buffer can always
+    drain.
 13. The specification's bank schedule gives the per-bank scheme, while the
     buffer manager implements the steered one. Both pass the model, and the
     specification must state the one that is built.
+14. In a cycle with no read a flit must be taken whenever either bank has a
+    ready entry, on whichever parity is ready. The two writes of that cycle
+    lie in different link macros, because a pending word never shares a link
+    macro with the tail.
 
 Counterexamples
 ---------------
@@ -290,7 +342,8 @@ Each case is the trace that Rumur found with the switch named (one thread,
 breadth first, from ``make -C model variants``), followed by the directed run
 that it asks for. Each is a shortest trace except case 5, which the liveness
 pass reports with the path to the first state that cannot progress. Edges in the buffer cases count from the
-grant; "allocated at edge t" means written at t + 1.
+grant, except in case 13, which counts from reset; "allocated at edge t"
+means written at t + 1.
 
 Case 1: credit loaded with the new limit (``LIMIT_ADDS_DIFFERENCE``)
   Trace: limit 1 and window 1 written; one flit granted, the peer holds it
@@ -423,45 +476,86 @@ Case 10: word source chosen at edge 1 (``SOURCE_AT_EDGE3``)
   Testbench: ``+test=bufmgr``, first loop.
 
 Case 11: steered macros without the port register source (``STEERED``, ``WRITE_WORD_SOURCE``)
-  Trace: queue 0 holds only H (entry 0, link macro 0). H is granted at edge
-  0, and its macros are read at edge 2. Flit B for queue 0 is allocated at
-  edge 2 as entry 1; link macro 0 is not read at edge 3, so H's word {0, next
-  1} goes into the link port register at once and reaches the macro at edge
+  Trace: queue 0 holds only H (entry 0, link macro 0), and queue 1 takes
+  entries 2 and 1. H is granted at edge 0, and flit B for queue 0 reaches
+  the buffer head. At edge 1 B waits, because bank 0 is read at edge 2 and
+  bank 1 has only its odd entry ready. At edge 2 H's macros are read and B is
+  allocated as entry 3. No read follows at edge 3, so H's word {0, next 3}
+  goes into the port register of link macro 0 and reaches the macro at edge
   3. At edge 3 H is neither the tail nor pending, so without the port
   register the successor is taken from the macro output read at edge 2.
   Directed run: the one-entry sweep of case 10 (``+test=bufmgr``, first
   loop).
 
 Case 12: steered macros without the macro choice (``STEERED``, ``AVOID_PENDING_MACRO``)
-  Trace: queue 0 holds only H (entry 0, link macro 0), granted at edge 0.
-  Flit B is allocated at edge 1, when link macro 0 is read at edge 2, so H's
-  word becomes pending, and B takes entry 3, also in link macro 0. A pending
-  word then shares its link macro with the tail. In a longer trace without
-  that invariant, a flit arrives for a queue whose tail and pending word both
-  lie in the link macro being read, and neither word can be written.
-  Directed run: the buffer manager's assertion that a pending word to be
-  written never lies in the link macro being read holds in every run, with
-  full rate on four queues of one plane (``+test=bufmgr``) as the run most
-  likely to reach it.
+  Trace: queue 0 holds A (entry 0) and B (entry 2, link macro 1), with A's
+  word written. A is dequeued and B granted at edge 0, when flit C for queue
+  0 reaches the buffer head. At edge 1 link macro 1 is read at edge 2, so B's
+  word {2, next C} becomes pending. C goes to bank 0 and takes the bank's
+  preferred parity, entry 1, which also lies in link macro 1, so the pending
+  word shares its link macro with the tail. In a longer trace a flit then
+  arrives for a queue whose tail and pending word both lie in the link macro
+  being read, and neither word can be written.
+  Directed run: the buffer manager's assertions that a pending word to be
+  written never lies in the link macro being read, and that a pending word
+  and the tail never share a link macro, hold in every run, with full rate on
+  four queues of one plane (``+test=bufmgr``) as the run most likely to reach
+  them.
+
+Case 13: one parity preference for both banks (``STEERED``, ``PARITY_PER_BANK``)
+  Trace: three flits for queue 0 arrive back to back after reset. At edge 2
+  A takes entry 0 (bank 0, even), and the bank preference
+  moves to bank 1 and the shared parity preference to odd. At edge 3 B takes
+  entry 3 (bank 1, odd), and the preferences move back to bank 0 and even.
+  At edge 4 A is granted, which reads only at edge 6, so no read follows
+  the edge. Bank 0 has only entry 1 ready and bank 1 only entry 2, and
+  neither has both parities, so C waits beside two free entries. This is the 256 of 512 entries at which the earlier allocator
+  stopped, at the model's size.
+  Directed run: the buffer filled from reset with ``mac_ready`` low, which
+  must take every entry.
+  Testbench: the two fills of a full partition in ``+test=bufmgr`` push 520
+  flits (512 entries and the ingress buffer) and expect all of them; read
+  for this note, not run with it.
 
 Against the RTL
 ---------------
 
-The buffer manager, queue state and credit table were read as committed when
-the models were last run.
+The buffer manager and queue state were read as committed at 631dde8, and
+the steered scheme was written from them. The credit table was not read
+again for this note.
 
-- The buffer manager implements the steered scheme (decision 13). The
-  partition notes say that the model checks only the specification's
-  scheme, which no longer holds.
+- Bank, parity and link writes: the model follows ``buf_mgr`` for
+  ``tail_blocked``, ``pend_write``, ``avoid_valid``, the per-bank parity,
+  ``bank_ok``, the bank choice, both preferences and the ready registers, and
+  ``queue_state`` for the pending word, which is set when the old tail's word
+  is blocked and cleared by an enqueue in a cycle with no read. No check
+  fails on these rules.
 - Word sources: the RTL tests the tail, then the pending register, then the
-  link port register, then the macro output (decision 10).
-- The RTL frees an entry at edge 3, checked with ``FREE_EDGE`` set to 3
-  (decision 9).
-- The RTL takes a flit into a bank only while that bank has a ready entry of
-  both parities, and refills ready entries from the bitmap one cycle later.
-  The model covers both only as allowed waits.
-- The RTL's choice of the word to write and of the new entry's macro uses
+  port register of the entry's link macro, then the macro output (decision
+  10).
+- The RTL frees an entry at edge 3, which the steered run uses (decision 9).
+- The RTL's choice of the words to write and of the new entry's parity uses
   the queue as it stood before the edge (decision 7), as the model does.
+- The read-cycle wait. With the check on waits made strict, so that a wait in
+  a read cycle is accepted only when the bank not read has no ready entry of
+  a parity that the flit could use, the RTL's rule fails after 118 states:
+  queue 0 takes entries 0, 2 and 1, entry 0 is granted, and the next flit
+  waits at the edge before the read although entry 3 of bank 1 is ready and
+  usable, because entry 2 is not free. The same strict check passes when a
+  bank in a read cycle takes the flit on the parity that it needs (218,263
+  states, all other checks pass). The rule is kept for timing (Crotone-VOQ
+  partition, Buffer manager, open points), and the model does not bound the
+  wait.
+- Per-bank preference. A copy with one shared preference but the current
+  fallback to the other parity and the either-parity rule in cycles with no
+  read passes every check (135,403 states), and a copy with per-bank
+  preferences but both parities ready in every cycle fails case 13's check
+  after 28 states. At this size the check sees the two-parity rule in cycles
+  with no read, and the per-bank preference only matters at full size, where
+  the model does not reach.
+- The partition notes' open points still say that the model does not cover
+  the steered link word rule or the pending word written in a cycle with no
+  read. Both are now modelled.
 - The credit table keeps limit minus credit (``used``) instead of a signed
   credit. That is the same rule: a limit write leaves ``used`` unchanged, so
   credit moves by the new limit minus the old one, and a return that would
@@ -469,3 +563,7 @@ the models were last run.
 - An earlier buffer manager built the specification's scheme with a claim
   on the pending word before the edge and a round robin whose picks are one
   cycle old. The specification's scheme in the model follows it in both.
+
+The three copies of the last two points were made by hand from the steered
+model in ``build/model/try/`` in run ``model_alloc`` and are not part of
+``make model``.
