@@ -1281,6 +1281,28 @@ module crotone_voq_tb;
       cycles(200);
     end
 
+    // after a link reset a queue needs both its limit and its window written again
+    for (int order = 0; order < 2; order++) begin
+      int dest;
+      dest = 1 + 4 * order;
+      link_reset(16);
+      cycles(10);
+      if (order == 0) begin
+        for (int c = 0; c < CLASSES; c++) push_config(c, 1, ADDR_CREDIT_LIMIT + dest * CLASSES + c, 32);
+      end else begin
+        push_config(0, 1, ADDR_WINDOW_SIZE + dest, 2048);
+      end
+      wait_channels();
+      cycles(40);
+      ids.delete();
+      push_flits(order, dest, order, 4, ids);
+      cycles(60);
+      expect_seen($sformatf("only the %s written after a link reset", order ? "window" : "limits"), ids, 0, 0);
+      configure(32, 2048);
+      cycles(60);
+      expect_seen("limit and window written", ids, 4, 4);
+    end
+
     // both resets together at the minimum length
     gen_channels = 4'b1111;
     gen_mode = GEN_RANDOM;
