@@ -101,7 +101,8 @@ plusargs                    what it checks
                             returns and exactly one after a fifth.
 ``+test=config``            Plane enables changed three times under random traffic; a destination
                             without credit disabled with 10 flits queued, flush counter +10, then
-                            flits to it and beyond ``DESTS`` counted as decode discards;
+                            flits to it and beyond ``DESTS`` counted as decode discards, while a
+                            flit to every other destination is delivered;
                             ``BUFFER_SHARE`` 16 with one destination of a plane without credit: the
                             others deliver all 40 flits, 24 cap discards, 16 sent once credit is
                             given; writes to four queues from four channels in one cycle all act;
@@ -116,7 +117,9 @@ plusargs                    what it checks
                             statistics read, a write and two flits offered at the release must each
                             be taken at the first edge with ``nocI_ready`` high; queue words read 0
                             after the sweep. Link reset alone in mid-traffic twice, then
-                            reconfiguration. Both resets together at 16 link cycles. An
+                            reconfiguration. After a link reset a queue with only its limits, or only
+                            its window, written again must not send. Both resets together at 16 link
+                            cycles. An
                             acknowledgement and a credit return at each link edge 1 to 7 after a link
                             reset's release (edges 1 to 4 dropped, 5 on taken, seen in the counters),
                             and at edges 4 and 5 after a core reset alone.
@@ -130,9 +133,12 @@ plusargs                    what it checks
                             to 3 after the rise of ``macI_ready``; a queue holding A with B arriving
                             9, 7 or 5 cycles before the grant and C at each cycle from 6 before to 8
                             after it; four flits back to back into a queue whose head is granted, at
-                            11 offsets; full rate on four and then eight queues of one plane; a full
-                            buffer (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off for
-                            700 cycles, then pulsed) in which no flit may be lost.
+                            11 offsets; full rate on four and then eight queues of one plane; port 0
+                            held off and filled twice with exactly 520 flits (512 entries and the
+                            eight of the ingress buffer) with no stall discard, and one flit more
+                            stall-discarded each time; a full buffer (``BUFFER_SHARE`` 512,
+                            ``STALL_BOUND`` 65535, port 1 held off for 700 cycles, then pulsed) in
+                            which no flit may be lost.
 ``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
                             of the decode counter while reserved packets are discarded; the final
                             values exact.
@@ -162,7 +168,7 @@ variant gave 0.934.
 Results
 -------
 
-Runs on the RTL as committed at 1ae18c2, seed 1, ``+period_ns=0.8696``:
+Runs on the RTL as committed with this note, seed 1, ``+period_ns=0.8696``:
 
 ===================================  ==========  ====================
 figure                               value       run
@@ -177,8 +183,11 @@ figure                               value       run
 ===================================  ==========  ====================
 
 All eleven runs passed in both simulators, with the same figures. Verilator
-took 2.9 s for the eleven runs together and the simulator of the tools/ page
-4.2 s, both without the build, on the shared machine. The ``reset`` and
+took 2.5 s for the eleven runs together and the simulator of the tools/ page
+4.6 s, both without the build, on the shared machine. The sign-off bench
+check passed on all eleven, and its coverage check found 100% of the RTL's
+lines and 334 of 335 branches reached, the one left being the scan-mode arm
+of the reset synchronizer. The ``reset`` and
 ``workload`` runs also passed from two random start states of the design
 (the simulator's two-state random start, seeds 3 and 11).
 
@@ -186,8 +195,9 @@ Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
 the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
 ``ready``, ``credit``, ``window``, ``statistics``, ``phantom``, ``latency``),
 and each makes the workload, ``bufmgr`` or ``latency`` run fail with the check
-named. The class priority and round robin checks were seen to fail with the
-model's rule reversed in a scratch copy.
+named. The class priority, round robin and missed-grant checks were seen to
+fail with the model's rule changed in a scratch copy, and the double fill of
+port 0 fails on a scratch copy of the RTL in which one entry is never freed.
 
 Not checked
 -----------
