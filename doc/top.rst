@@ -28,12 +28,15 @@ unit                instances                       job
                                                     answers
 ``regfile_128x64``  ``u_stat.g_port[P].u_file``     wrapper of the 128x64 macro
                                                     (``u_stat.g_port[P].u_file.u_macro``)
-``reset_sync``      ``u_reset``                     core reset synchronizer of the top
+``reset_sync``      ``g_reset[I].u_sync``,          core reset synchronizers, one per channel and
+                    ``u_east_sync``                 one for the statistics answers
+``reset_bypass``    ``g_reset[I].u_bypass``,        scan bypass of each synchronizer, kept as its
+                    ``u_east_bypass``               own module
 ==================  ==============================  ===============================================
 
-Every register of the top resets synchronously from ``u_reset``. Only the
-core reset acts on the top, so a link reset keeps the top's registers and
-statistics.
+Every register of the top resets synchronously from a reset register one
+stage behind a synchronizer (see Resets at the top). Only the core reset acts
+on the top, so a link reset keeps the top's registers and statistics.
 
 Ingress pipeline
 ----------------
@@ -55,12 +58,15 @@ Crotone-VOQ partition). We add no edge of our own beyond these three.
 
 Each entry's decode (kind, plane, discard) is registered. It is loaded from
 the NoC bus as the flit arrives and recomputed from the entry's header in
-every later cycle, so a waiting flit follows the plane and destination enables
-one cycle late. To keep that cycle from using old enables, the cycle after a
-write to ``PLANE_ENABLE`` or ``DEST_ENABLE`` takes no data flit, decode
-discard or stall discard on any channel. Control packets still move in that
-cycle. A data flit that arrives at edge 1 right behind such a write therefore
-reaches the partition at edge 4.
+every later cycle. Both read a table per channel that holds each
+destination's plane and whether it may take data, registered from the plane
+and destination enables, so that the NoC header passes only a 32-way select
+before the register. A waiting flit therefore follows the enables two cycles
+late. To keep those cycles from using old enables, the two cycles after a
+write to ``PLANE_ENABLE`` or ``DEST_ENABLE`` take no data flit, decode discard
+or stall discard on any channel (``settle``). Control packets still move in
+them. A data flit that arrives at edge 1 right behind such a write therefore
+reaches the partition at edge 5.
 
 ``nocI_ready`` is registered and is high after an edge when at least one entry
 is free after that edge. A free entry loads the NoC bus in every cycle in
@@ -139,17 +145,44 @@ channels, round robin from the channel after the last one taken. A packet is
 eligible when:
 
 - it is a statistics read,
-- it is a write for partition 0 to 3 and that partition's ``cfg_ready`` is
-  high,
-- it is a top write to ``DEST_ENABLE`` and all four ``cfg_ready`` are high,
-  because the write is sent to every partition,
+- it is a write for partition 0 to 3, that partition's ``cfg_ready`` was
+  high at the last edge, and the spare register is empty,
+- it is a top write to ``DEST_ENABLE``, all four ``cfg_ready`` were high at
+  the last edge, and the spare register is empty, because the write is sent
+  to every partition,
 - it is any other top write, or a write to target 5 to 7 (taken and ignored).
 
 A packet taken at edge T has its effect at edge T. Top registers load at T,
 and a partition write leaves on ``cfg_valid``, ``cfg_addr`` and ``cfg_data``
-after T for one cycle, so the partition samples it at T + 1. A top
-``DEST_ENABLE`` write also leaves on all four partitions' ``cfg_`` ports at
-the same address and value. Writes to unlisted top addresses are ignored.
+after T, so the partition samples it at T + 1. A top ``DEST_ENABLE`` write
+also leaves on all four partitions' ``cfg_`` ports at the same address and
+value. Writes to unlisted top addresses are ignored.
+
+``cfg_ready`` comes from the far end of the north strip, so ``u_cfg`` chooses
+packets by a copy registered at every edge, one cycle behind the partition.
+When ``cfg_ready`` rises at edge R, a write is taken at R + 1 at the earliest
+and sampled at R + 2. When it falls, a write already taken may reach the
+partition while it is in reset, which takes nothing then. To keep such a
+write, ``cfg_valid`` of each partition stays high, with the address and value
+unchanged, until an edge at which that partition's ``cfg_ready`` is high. That
+is the edge at which the partition takes it, because both sample the same
+signal. The rules are:
+
+- a partition write is taken at the first edge at which its partition
+  samples ``cfg_valid`` with ``cfg_ready`` high, and never while
+  ``cfg_ready`` is low, so it never acts on a table held in reset,
+- a write that waits through a link reset is taken after the release, as a
+  write that waits in its channel would be,
+- a write taken while ``cfg_valid`` still waits goes to a spare register and
+  follows at the first edge after the held one is taken, and no further
+  partition write is taken while the spare is in use, so writes keep their
+  order,
+- a core reset clears both registers, as it clears the channels.
+
+Only this hold reads ``cfg_ready`` directly, through two gates. A reset that
+falls within the capture window of the edge can be seen differently by the
+partition and the top, so the write then counts as taken either before the
+reset or after its release.
 
 Statistics
 ----------
@@ -181,12 +214,14 @@ T + 1   the partition samples ``cfg_skip``
 T + 2   the partition makes no grant
 T + 8   the event register is empty, because ``stat_valid`` is low after T + 7
 T + 9   register file read of the queue word, in the slot that the event left
-T + 10  answer register, ``noc_rsp_valid`` high for one cycle
+T + 10  word of each port and the chosen counter in the hold registers
+T + 11  answer register (select by port), ``noc_rsp_valid`` high for one cycle
 ======  ======================================================================
 
-Every read, queue word or counter, answers at T + 10, so answers leave in the
+Every read, queue word or counter, answers at T + 11, so answers leave in the
 order the reads were taken. A read accepted from the NoC at edge H is taken
-at H + 1 at the earliest and answered at H + 11.
+at H + 1 at the earliest and answered at H + 12. The port select has a cycle
+of its own because the four register files lie some 250 um apart.
 
 The read at T + 9 can meet two write-backs of its own word: the one written
 at T + 9 (the macro's read data is then undefined) and the one pending for
@@ -204,16 +239,28 @@ Sweep
 
 After a core reset the top writes 0 to all 128 words of each register file,
 one word per cycle, while every ``nocI_ready`` stays low. With ``rst_core_n``
-rising before edge 1, the synchronizer releases after edge 3, edges 4 to 131
-write words 0 to 127, ``nocI_ready`` is high after edge 132, and the first
-transfer is taken at edge 133. Events are ignored during the sweep.
+rising before edge 1, the synchronizers release after edge 3 and the reset
+registers after edge 4, edges 5 to 132 write words 0 to 127, ``nocI_ready``
+is high after edge 133, and the first transfer is taken at edge 134. Events
+are ignored during the sweep.
 
 Resets at the top
 -----------------
 
-- ``rst_core_n`` is synchronized by ``u_reset`` (three stages). Its output
-  asserts with the raw reset, and ``nocI_ready`` and ``noc_rsp_valid`` are
-  gated by it, so both fall as soon as ``rst_core_n`` falls.
+- ``rst_core_n`` feeds five synchronizers of three stages: one per channel
+  (``g_reset[I]``), which gates ``nocI_ready``, and one at the east end
+  (``u_east_sync``), which gates ``noc_rsp_valid``. Their outputs assert with
+  the raw reset, so both ports fall as soon as ``rst_core_n`` falls.
+- The logic does not take the synchronizer outputs. Each unit resets from a
+  plain register loaded from a synchronizer output at every edge: channel I's
+  ingress from ``g_reset[I]``, the crossbar from ``g_reset[1]``, ``u_cfg``
+  and ``u_stat`` from ``u_east_sync``. So every path from ``rst_core_n`` ends
+  at a synchronizer, a reset register or a handshake port. The logic enters
+  reset at the second edge after ``rst_core_n`` falls, while the ports are
+  already low, and leaves it one edge after the synchronizers release.
+- Each synchronizer's scan bypass is the module ``reset_bypass``, which
+  synthesis keeps apart, so the case analysis on ``scan_mode`` finds it as a
+  separate cell.
 - A core reset clears both channel entries, the crossbar registers and
   credits (back to 8), the stall counts, the top registers (to their reset
   values), the counters and the pending statistics reads. The sweep follows
@@ -221,7 +268,8 @@ Resets at the top
 - ``rst_link_n`` does not act on the top. Each partition's ``cfg_ready`` is
   low during its link reset, so partition writes and ``DEST_ENABLE`` writes
   wait in their channels.
-- ``scan_mode`` passes the raw reset to the logic in shift mode. Chains 0 to
+- ``scan_mode`` passes the raw reset to the handshake gates and to the reset
+  registers in shift mode. The reset registers are on the chains. Chains 0 to
   3 of the top are stitched in layout and read 0 in the RTL.
 
 Link receiver

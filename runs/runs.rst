@@ -36,6 +36,7 @@ crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350  
 crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
 crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       56 (GR)     n/a    157,232 (49%)           26
 crotone_voq_place_r9     crotone_voq  placed     -387.7 (-168.7)      -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
+crotone_voq_place_r10    crotone_voq  placed     -241.9 (-99.2)       -23,599      +40.5       0 (GR)      n/a    157,753 (49%)           n/a
 =======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -111,9 +112,16 @@ The records of `crotone_voq_place_r4`_ (with r7), `crotone_voq_place_r6`_ and
 `crotone_voq_place_r9`_ give the floorplan and grid changes tried at the top
 since.
 
+Run crotone_voq_place_r10 changes the top's RTL (resets, configuration
+choice, header decode, statistics answer) and is placed on the partition's
+abstract of run voq_port_place_r7; `crotone_voq_place_r10`_ gives the paths.
+Its global route left no gcell edge short of tracks. The placement stage was
+not timed alone.
+
 .. _voq_port_place_r5: voq_port_place_r5.rst
 .. _crotone_voq_place_r4: crotone_voq_place_r4.rst
 .. _crotone_voq_place_r6: crotone_voq_place_r6.rst
 .. _crotone_voq_place_r9: crotone_voq_place_r9.rst
+.. _crotone_voq_place_r10: crotone_voq_place_r10.rst
 .. _crotone_voq_place_r2: crotone_voq_place_r2.rst
 
