@@ -10,7 +10,7 @@ all: place-voq_port place-crotone_voq
 
 # CHECKS
 # The list that CI runs on every landing. Each entry is KEY="COMMAND".
-FUNCTION_GROUPS ?= lock,design,bench
+FUNCTION_GROUPS ?= lock,design,bench,mutants
 LEVELS := voq_port crotone_voq
 
 CHECKS = lock="signoff lock"
