@@ -44,6 +44,7 @@
   "bench": {
     "top": "crotone_voq_tb",
     "files": [
+      "rtl/common/reset_bypass.sv",
       "rtl/common/regfile_128x64.sv",
       "rtl/top/noc_ingress.sv",
       "rtl/top/plane_xbar.sv",
