@@ -22,6 +22,9 @@ set supply_pin_layer    M6
 # ROUTING
 set max_routing_layer   M6
 set min_signal_layer    M2
+set route_time_limit    2400
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_pin_edge       bottom
@@ -31,3 +34,16 @@ set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
 
 # PLACEMENT
 set place_density       0.70
+
+# CLOCK TREE
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      30
+set clock_max_slew      60
+set clock_layers        M4-M6
+set clock_insertion_floor 235
+set clock_pad_buffer    BUFx4_ASAP7_75t_L
+
+# REPAIR
+set setup_margin        5
+set hold_margin         10

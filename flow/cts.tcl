@@ -1,0 +1,144 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+source $flow_dir/$level.settings.tcl
+source $flow_dir/read_corners.tcl
+source $flow_dir/report_procs.tcl
+source $flow_dir/clock_procs.tcl
+read_db $::env(PLACED_DB)
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
+
+# The platform prices clock wires at 51 ohm/um, worse than M4. The tree's
+# upper levels are routed on M5 and M6, so the estimate takes M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# CHANNEL BLOCKAGES
+# The legalizer takes the bank channels' partial blockages for full ones, so
+# they go here: the SRAM clock buffers and the hold buffers of the outer
+# columns' pins belong in those rows.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# SRAM CLOCK PINS
+# Left on the clock net, the SRAMs would get a tree of their own, clocked well
+# ahead of the registers around them. Their clock pins leave the net before
+# the tree is built and are hung on the register tree after it.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $level_macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      lappend pins $iterm
+      $iterm disconnect
+    }
+  }
+  lappend sram_clocks $pins $net
+}
+
+# CLOCK TREE
+# A level with a trunk of its own builds it first and has the tree built
+# below it alone.
+if {[info exists clock_trunk]} {
+  source $flow_dir/$clock_trunk
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -clk_nets $trunk_clk_nets
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+}
+
+# Each SRAM gets a buffer of its own, driven from the same net as the leaf
+# buffer nearest to its clock pins, so that it is clocked with the registers
+# of that leaf. The buffer stands in the rows that the pins face, clear of
+# the halo.
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+foreach {pins net} $sram_clocks {
+  if {[info exists strip_net]} {
+    set net $strip_net(clk_core)
+  }
+  lassign [iterm_centre [lindex $pins 0]] x y
+  set leaf [nearest_leaf_buffer $net $x $y]
+  set feed [[$leaf findITerm A] getNet]
+  set loads {}
+  foreach iterm $pins {
+    $iterm connect $feed
+    lappend loads [sta::db_to_sta_pin $iterm]
+  }
+  set side [expr {$x < $core_middle ? 1 : -1}]
+  set location [list [expr {$x + $side * ($macro_halo + 1.0)}] [expr {$y - 1.0}]]
+  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads \
+    -location $location -buffer_name sram_clock -net_name sram_clock
+}
+
+# INSERTION
+set ::clock_tree_built 1
+estimate_parasitics -placement
+if {[info exists clock_insertion_floor]} {
+  # The top balances its registers to the partition's, so every clock of the
+  # partition must come in above the floor, the short link clock tree too.
+  foreach clock [lmap object [all_clocks] {get_name $object}] {
+    set port [$block findBTerm $clock]
+    lassign [iterm_centre $port] x y
+    pad_clock_net $clock [$port getNet] $clock_insertion_floor $clock_pad_buffer \
+      [list $x [expr {$y + 3.0}]]
+  }
+} else {
+  # The top's registers are balanced to the partitions' registers: the mean
+  # arrival at the partitions' clock pins plus the partitions' own insertion
+  # from their slow timing view.
+  set partition_pins [get_pins -of_objects [get_cells -filter "ref_name == $partition_master"] \
+    -filter "name == clk_core"]
+  set partition_latency [block_clock_latency $::env(BLOCK_LIBS_SS) clk_core]
+  set target [expr {[mean_pin_arrival $partition_pins clk_core SS] + $partition_latency}]
+  puts [format "clk_core: partition pins %.1f ps, partition insertion %.1f ps, target %.1f ps" \
+    [mean_pin_arrival $partition_pins clk_core SS] $partition_latency $target]
+  set driver [[$strip_net(clk_core) getFirstOutput] getInst]
+  lassign [$driver getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  pad_clock_net clk_core $strip_net(clk_core) [expr {$target - $clock_balance_tolerance}] \
+    $clock_pad_buffer [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]]
+}
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets count from the mean arrival at the registers, which exists only
+# now, so the SDC is read again with the tree marked as built.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $report_dir/clock_before_repair.rpt
+
+# TIMING REPAIR
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -hold -skip_gate_cloning -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_tree $report_dir/clock.rpt
+report_stage_timing $report_dir
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# SUPPLIES
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $report_dir/$design.odb
+write_def $report_dir/$design.def

@@ -1,0 +1,74 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set level $::env(LEVEL)
+source $flow_dir/$level.settings.tcl
+source $flow_dir/read_corners.tcl
+source $flow_dir/report_procs.tcl
+source $flow_dir/clock_procs.tcl
+read_db $::env(CTS_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set report_dir $::env(STAGE_DIR)
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
+
+# GLOBAL ROUTE
+# Routing stops here on any overflow: a detailed route is started only on a
+# global route that fits.
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage_timing $report_dir/global
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage_timing $report_dir/repaired
+
+# ANTENNAS
+# The kit's technology LEF carries no antenna rules, so this count is zero by
+# the LEF; the router's own cure runs at the end of the detailed route.
+set antennas [check_antennas -report_file $report_dir/antenna_global.rpt]
+puts "antenna violations on global routes: $antennas"
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_signal_layer \
+  -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit -verbose 1
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+puts "antenna violations after detailed route: $antennas"
+
+# FILL
+# Every row is filled, so the wells and rails run unbroken between cells.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# CHECKS
+set violations [detailed_route -check_only -output_drc $report_dir/drc_filled.rpt]
+puts "router violations after fill: $violations"
+set faults [check_wiring]
+puts "wiring faults: $faults"
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $report_dir/$design.odb
+write_def $report_dir/$design.def
+
+# EXTRACTED TIMING
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
+write_spef $report_dir/$design.spef
+read_spef $report_dir/$design.spef
+report_stage_timing $report_dir
+report_clock_tree $report_dir/clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
