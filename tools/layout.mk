@@ -3,13 +3,15 @@ LAYOUT_TECH_DIR := build/tech
 LAYOUT_TECH := $(LAYOUT_TECH_DIR)/cells.tcl $(LAYOUT_TECH_DIR)/macros.tcl
 LAYOUT_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 LAYOUT_COMMON := flow/read_libraries.tcl flow/scan.tcl
+LAYOUT_CORNERS := flow/read_corners.tcl flow/report_procs.tcl
 
 # laypnr runs every stage script; openroad reads the DEF for the check and the pictures.
 LAYOUT_RUN = TECH_DIR=$(LAYOUT_TECH_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
-.PHONY: floorplan-voq_port place-voq_port abstract-voq_port floorplan-crotone_voq \
-  place-crotone_voq check-floorplan check-floorplan-cases picture FORCE
+.PHONY: floorplan-voq_port place-voq_port cts-voq_port route-voq_port final-voq_port \
+  abstract-voq_port floorplan-crotone_voq place-crotone_voq cts-crotone_voq route-crotone_voq \
+  final-crotone_voq views check-floorplan check-floorplan-cases picture FORCE
 FORCE:
 
 # INPUT SUMS
@@ -38,6 +40,9 @@ VOQ_PORT_SDC := constraints/voq_port.func.sdc
 
 floorplan-voq_port: $(VOQ_PORT)/floorplan/voq_port.def
 place-voq_port: $(VOQ_PORT)/place/voq_port.def
+cts-voq_port: $(VOQ_PORT)/cts/voq_port.def
+route-voq_port: $(VOQ_PORT)/route/voq_port.def
+final-voq_port: $(VOQ_PORT)/final/voq_port.def $(VOQ_PORT)/abstract/voq_port.lef
 abstract-voq_port: $(VOQ_PORT)/abstract/voq_port.lef
 
 $(VOQ_PORT)/floorplan/inputs.sha: $(VOQ_PORT_NETLIST) flow/voq_port_floorplan.tcl \
@@ -55,11 +60,38 @@ $(VOQ_PORT)/place/voq_port.def: $(VOQ_PORT)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,LEVEL=voq_port SDC=$(VOQ_PORT_SDC) \
 	  FLOORPLAN_DB=$(VOQ_PORT)/floorplan/voq_port.odb STAGE_DIR=$(@D))
 
-# Timing views are written from a copy of the SDC without its driving cells,
-# one corner a session, so that no view takes another corner's delays.
-VOQ_PORT_VIEWS := $(foreach corner,SS FF TT,$(VOQ_PORT)/abstract/voq_port_$(corner).lib)
+$(VOQ_PORT)/cts/inputs.sha: $(VOQ_PORT)/place/voq_port.def flow/cts.tcl flow/clock_procs.tcl \
+  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
 
-$(VOQ_PORT)/abstract/inputs.sha: $(VOQ_PORT)/place/voq_port.def flow/abstract.tcl \
+$(VOQ_PORT)/cts/voq_port.def: $(VOQ_PORT)/cts/inputs.sha
+	$(call layout_stage,flow/cts.tcl,LEVEL=voq_port SDC=$(VOQ_PORT_SDC) \
+	  PLACED_DB=$(VOQ_PORT)/place/voq_port.odb STAGE_DIR=$(@D))
+
+$(VOQ_PORT)/route/inputs.sha: $(VOQ_PORT)/cts/voq_port.def flow/route.tcl flow/clock_procs.tcl \
+  flow/voq_port.settings.tcl $(VOQ_PORT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(VOQ_PORT)/route/voq_port.def: $(VOQ_PORT)/route/inputs.sha
+	$(call layout_stage,flow/route.tcl,LEVEL=voq_port SDC=$(VOQ_PORT_SDC) \
+	  CTS_DB=$(VOQ_PORT)/cts/voq_port.odb STAGE_DIR=$(@D))
+
+$(VOQ_PORT)/final/inputs.sha: $(VOQ_PORT)/route/voq_port.def flow/final.tcl \
+  flow/voq_port.settings.tcl flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(VOQ_PORT)/final/voq_port.def $(VOQ_PORT)/final/voq_port.gds &: $(VOQ_PORT)/final/inputs.sha
+	$(call layout_stage,flow/final.tcl,LEVEL=voq_port ROUTED_DB=$(VOQ_PORT)/route/voq_port.odb \
+	  ROUTED_SPEF=$(VOQ_PORT)/route/voq_port.spef STAGE_DIR=$(@D))
+
+# Timing views are written from the routed database and its parasitics, from
+# a copy of the SDC without its driving cells, one corner a session, so that
+# no view takes another corner's delays.
+VOQ_PORT_VIEWS := $(foreach corner,SS FF TT,$(VOQ_PORT)/abstract/voq_port_$(corner).lib)
+VOQ_PORT_ABSTRACT = LEVEL=voq_port SDC=$< FINAL_DB=$(VOQ_PORT)/final/voq_port.odb \
+  SPEF=$(VOQ_PORT)/final/voq_port.spef STAGE_DIR=$(@D)
+
+$(VOQ_PORT)/abstract/inputs.sha: $(VOQ_PORT)/final/voq_port.def flow/abstract.tcl \
   flow/voq_port.settings.tcl $(VOQ_PORT_SDC) /opt/signoff/sdc.tcl flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
@@ -67,12 +99,9 @@ $(VOQ_PORT)/abstract/view.sdc: $(VOQ_PORT)/abstract/inputs.sha
 	grep -v '^ *set_driving_cell' $(VOQ_PORT_SDC) >$@
 
 $(VOQ_PORT)/abstract/voq_port.lef $(VOQ_PORT_VIEWS) &: $(VOQ_PORT)/abstract/view.sdc
-	$(call layout_stage,flow/abstract.tcl,LEVEL=voq_port CORNER=SS SDC=$< \
-	  PLACED_DB=$(VOQ_PORT)/place/voq_port.odb STAGE_DIR=$(@D) WRITE_LEF=1,log_SS)
-	$(call layout_stage,flow/abstract.tcl,LEVEL=voq_port CORNER=FF SDC=$< \
-	  PLACED_DB=$(VOQ_PORT)/place/voq_port.odb STAGE_DIR=$(@D),log_FF)
-	$(call layout_stage,flow/abstract.tcl,LEVEL=voq_port CORNER=TT SDC=$< \
-	  PLACED_DB=$(VOQ_PORT)/place/voq_port.odb STAGE_DIR=$(@D),log_TT)
+	$(call layout_stage,flow/abstract.tcl,$(VOQ_PORT_ABSTRACT) CORNER=SS WRITE_LEF=1,log_SS)
+	$(call layout_stage,flow/abstract.tcl,$(VOQ_PORT_ABSTRACT) CORNER=FF,log_FF)
+	$(call layout_stage,flow/abstract.tcl,$(VOQ_PORT_ABSTRACT) CORNER=TT,log_TT)
 
 # TOP
 TOP := build/crotone_voq
@@ -81,8 +110,16 @@ TOP_SDC := constraints/crotone_voq.func.sdc
 TOP_BLOCK := BLOCK_LEFS=$(VOQ_PORT)/abstract/voq_port.lef \
   BLOCK_LIBS=$(VOQ_PORT)/abstract/voq_port_SS.lib
 
+TOP_BLOCK_CORNERS := BLOCK_LEFS=$(VOQ_PORT)/abstract/voq_port.lef \
+  BLOCK_LIBS_SS=$(VOQ_PORT)/abstract/voq_port_SS.lib BLOCK_LIBS_FF=$(VOQ_PORT)/abstract/voq_port_FF.lib
+TOP_BLOCK_VIEWS := $(VOQ_PORT)/abstract/voq_port.lef $(VOQ_PORT)/abstract/voq_port_SS.lib \
+  $(VOQ_PORT)/abstract/voq_port_FF.lib
+
 floorplan-crotone_voq: $(TOP)/floorplan/crotone_voq.def
 place-crotone_voq: $(TOP)/place/crotone_voq.def
+cts-crotone_voq: $(TOP)/cts/crotone_voq.def
+route-crotone_voq: $(TOP)/route/crotone_voq.def
+final-crotone_voq: $(TOP)/final/crotone_voq.def
 
 $(TOP)/floorplan/inputs.sha: $(TOP_NETLIST) $(VOQ_PORT)/abstract/voq_port.lef \
   flow/crotone_voq_floorplan.tcl flow/crotone_voq.settings.tcl flow/floorplan_procs.tcl \
@@ -99,6 +136,65 @@ $(TOP)/place/inputs.sha: $(TOP)/floorplan/crotone_voq.def $(VOQ_PORT)/abstract/v
 $(TOP)/place/crotone_voq.def: $(TOP)/place/inputs.sha
 	$(call layout_stage,flow/place.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) \
 	  FLOORPLAN_DB=$(TOP)/floorplan/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK))
+
+$(TOP)/cts/inputs.sha: $(TOP)/place/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/cts.tcl \
+  flow/crotone_voq_trunk.tcl flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) \
+  /opt/signoff/sdc.tcl $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(TOP)/cts/crotone_voq.def: $(TOP)/cts/inputs.sha
+	$(call layout_stage,flow/cts.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) \
+	  PLACED_DB=$(TOP)/place/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
+
+$(TOP)/route/inputs.sha: $(TOP)/cts/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/route.tcl \
+  flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) /opt/signoff/sdc.tcl \
+  $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(TOP)/route/crotone_voq.def: $(TOP)/route/inputs.sha
+	$(call layout_stage,flow/route.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) \
+	  CTS_DB=$(TOP)/cts/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
+
+# The top's GDS takes the partition's GDS in as a cell, so the stage also
+# depends on it.
+$(TOP)/final/inputs.sha: $(TOP)/route/crotone_voq.def $(VOQ_PORT)/final/voq_port.gds \
+  $(VOQ_PORT)/abstract/voq_port.lef flow/final.tcl flow/crotone_voq.settings.tcl \
+  flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(TOP)/final/crotone_voq.def $(TOP)/final/crotone_voq.gds &: $(TOP)/final/inputs.sha
+	$(call layout_stage,flow/final.tcl,LEVEL=crotone_voq ROUTED_DB=$(TOP)/route/crotone_voq.odb \
+	  ROUTED_SPEF=$(TOP)/route/crotone_voq.spef STAGE_DIR=$(@D) \
+	  BLOCK_LEFS=$(VOQ_PORT)/abstract/voq_port.lef BLOCK_GDS=$(VOQ_PORT)/final/voq_port.gds)
+
+TOP_VIEWS := $(foreach corner,SS FF TT,$(TOP)/abstract/crotone_voq_$(corner).lib)
+TOP_ABSTRACT = LEVEL=crotone_voq SDC=$< FINAL_DB=$(TOP)/final/crotone_voq.odb \
+  SPEF=$(TOP)/final/crotone_voq.spef STAGE_DIR=$(@D) BLOCK_LEFS=$(VOQ_PORT)/abstract/voq_port.lef \
+  $(foreach corner,SS FF TT,BLOCK_LIBS_$(corner)=$(VOQ_PORT)/abstract/voq_port_$(corner).lib)
+
+$(TOP)/abstract/inputs.sha: $(TOP)/final/crotone_voq.def $(VOQ_PORT_VIEWS) flow/abstract.tcl \
+  flow/crotone_voq.settings.tcl $(TOP_SDC) /opt/signoff/sdc.tcl flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
+	@$(layout_sums)
+
+$(TOP)/abstract/view.sdc: $(TOP)/abstract/inputs.sha
+	grep -v '^ *set_driving_cell' $(TOP_SDC) >$@
+
+$(TOP)/abstract/crotone_voq.lef $(TOP_VIEWS) &: $(TOP)/abstract/view.sdc
+	$(call layout_stage,flow/abstract.tcl,$(TOP_ABSTRACT) CORNER=SS WRITE_LEF=1,log_SS)
+	$(call layout_stage,flow/abstract.tcl,$(TOP_ABSTRACT) CORNER=FF,log_FF)
+	$(call layout_stage,flow/abstract.tcl,$(TOP_ABSTRACT) CORNER=TT,log_TT)
+
+# HAND-OFF VIEWS
+# One folder a level: GDS, abstract, timing views, netlist, parasitics and
+# the constraints of both modes, with their sums.
+views: build/views/voq_port/MANIFEST build/views/crotone_voq/MANIFEST
+
+build/views/%/MANIFEST: build/%/final/%.def build/%/final/%.gds build/%/abstract/%.lef
+	@mkdir -p $(@D)
+	cp build/$*/final/$*.gds build/$*/final/$*.v build/$*/final/$*.spef build/$*/abstract/$*.lef \
+	  $(foreach corner,SS TT FF,build/$*/abstract/$*_$(corner).lib) \
+	  constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
+	cd $(@D) && sha256sum $$(ls | grep -v MANIFEST) >MANIFEST
 
 # FLOORPLAN CHECK
 # Each case under tests/cases/ must make the check fail with its own message
