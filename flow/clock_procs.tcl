@@ -81,6 +81,27 @@ proc report_clock_tree {file_name} {
     foreach clock [lmap object [all_clocks] {get_name $object}] {
       set mean [mean_clock_arrival $clock $corner]
       puts $file [format "%s %s mean insertion %.1f" $corner $clock $mean]
+      set early {}
+      set late {}
+      set middle {}
+      foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} {
+          continue
+        }
+        set arrival [pin_clock_arrival $pin $clock $corner]
+        if {[llength $arrival]} {
+          lappend early [lindex $arrival 0]
+          lappend late [lindex $arrival 1]
+          lappend middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+        }
+      }
+      if {[llength $middle]} {
+        set low [tcl::mathfunc::min {*}$middle]
+        set high [tcl::mathfunc::max {*}$middle]
+        puts $file [format "%s %s registers %d, early %.1f to late %.1f, midway %.1f to %.1f (spread %.1f)" \
+          $corner $clock [llength $middle] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] \
+          $low $high [expr {$high - $low}]]
+      }
       with_output_to_variable text {report_clock_latency -clocks $clock -scenes $corner -digits 1}
       puts $file $text
       with_output_to_variable text {report_clock_skew -clocks $clock -scenes $corner -digits 1}
@@ -91,7 +112,7 @@ proc report_clock_tree {file_name} {
         continue
       }
       set name [$inst getName]
-      foreach pin [get_pins -quiet $name/clk*] {
+      foreach pin [get_pins -quiet $name/*clk*] {
         foreach clock [lmap object [all_clocks] {get_name $object}] {
           set arrival [pin_clock_arrival $pin $clock $corner]
           if {[llength $arrival]} {
@@ -106,13 +127,13 @@ proc report_clock_tree {file_name} {
   close $file
 }
 
-# Buffers after the driver of a clock net until the mean insertion of the
-# clock's registers at the slow corner reaches the floor. The chain is kept
-# out of later repairs.
-proc pad_clock_net {clock net floor cell location} {
+# Buffers at a point of a clock until the mean insertion of the clock's
+# registers at the slow corner reaches the floor; place is given as
+# insert_buffer's -net or -load_pins. The chain is kept out of later repairs.
+proc pad_clock {clock floor cell location args} {
   set count 0
   while {[mean_clock_arrival $clock SS] < $floor} {
-    set buffer [insert_buffer -buffer_cell $cell -net $net -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -location $location {*}$args \
       -buffer_name ${clock}_pad -net_name ${clock}_pad]
     set_dont_touch $buffer
     incr count
@@ -120,8 +141,7 @@ proc pad_clock_net {clock net floor cell location} {
       error "$clock: no floor of $floor ps after $count buffers"
     }
   }
-  puts [format "%s: %d buffers after %s, mean insertion %.1f ps" $clock $count [$net getName] \
-    [mean_clock_arrival $clock SS]]
+  puts [format "%s: %d buffers, mean insertion %.1f ps" $clock $count [mean_clock_arrival $clock SS]]
 }
 
 # The mean of a block's early and late clock tree paths from its Liberty view.

@@ -11,6 +11,7 @@ set north_strip         85.0
 set partition_channel   10.0
 set macro_halo          2.0
 set stat_channel        14.0
+set north_pin_band      4.32
 set stat_offset         20.0
 set max_utilization     0.80
 
@@ -25,6 +26,9 @@ set supply_pin_layer    M9
 # ROUTING
 set max_routing_layer   M7
 set min_signal_layer    M2
+set route_time_limit    3600
+set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R
+                         FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # SCAN
 set scan_pin_edge       left
@@ -34,3 +38,21 @@ set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
 
 # PLACEMENT
 set place_density       0.60
+
+# CLOCK TREE
+set clock_trunk         crotone_voq_trunk.tcl
+set trunk_buffer_cell   BUFx16f_ASAP7_75t_L
+set trunk_step          90.0
+# trunk heights in the south strip, one track group for each clock
+array set trunk_y       {clk_core 4.5 clk_link 8.5}
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      30
+set clock_max_slew      60
+set clock_layers        M4-M7
+set clock_pad_buffer    BUFx4_ASAP7_75t_L
+set clock_balance_tolerance 10
+
+# REPAIR
+set setup_margin        5
+set hold_margin         10

@@ -70,6 +70,19 @@ if {$stat_x(0) < $row_end + 14.0} {
   error "statistics files reach into the partition row"
 }
 
+# NORTH PIN BAND
+# The channels' pins stand every 0.192 um along the north edge. With cells
+# right under them the router left some 450 spacing faults and shorts there,
+# and a soft blockage filled up with port and repair buffers all the same. So
+# the rows of a band under the edge are removed, which leaves the band to the
+# pins' wires.
+set band_floor [expr {round(($core_ury - $north_pin_band) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $band_floor} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \

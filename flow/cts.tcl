@@ -57,28 +57,25 @@ if {[info exists clock_trunk]} {
     -max_skew $clock_max_skew -max_slew $clock_max_slew
 }
 
-# Each SRAM gets a buffer of its own, driven from the same net as the leaf
-# buffer nearest to its clock pins, so that it is clocked with the registers
-# of that leaf. The buffer stands in the rows that the pins face, clear of
-# the halo.
+# Each SRAM clock pin gets a buffer of its own, driven from the same net as
+# the leaf buffer nearest to it, so that the SRAM is clocked with the
+# registers of that leaf. The buffer stands in the rows that the pin faces,
+# clear of the halo.
 set core_box [$block getCoreArea]
 set core_middle [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
 foreach {pins net} $sram_clocks {
   if {[info exists strip_net]} {
     set net $strip_net(clk_core)
   }
-  lassign [iterm_centre [lindex $pins 0]] x y
-  set leaf [nearest_leaf_buffer $net $x $y]
-  set feed [[$leaf findITerm A] getNet]
-  set loads {}
   foreach iterm $pins {
-    $iterm connect $feed
-    lappend loads [sta::db_to_sta_pin $iterm]
+    lassign [iterm_centre $iterm] x y
+    set leaf [nearest_leaf_buffer $net $x $y]
+    $iterm connect [[$leaf findITerm A] getNet]
+    set side [expr {$x < $core_middle ? 1 : -1}]
+    set location [list [expr {$x + $side * ($macro_halo + 1.0)}] [expr {$y - 1.0}]]
+    insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [sta::db_to_sta_pin $iterm] \
+      -location $location -buffer_name sram_clock -net_name sram_clock
   }
-  set side [expr {$x < $core_middle ? 1 : -1}]
-  set location [list [expr {$x + $side * ($macro_halo + 1.0)}] [expr {$y - 1.0}]]
-  insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins $loads \
-    -location $location -buffer_name sram_clock -net_name sram_clock
 }
 
 # INSERTION
@@ -90,8 +87,8 @@ if {[info exists clock_insertion_floor]} {
   foreach clock [lmap object [all_clocks] {get_name $object}] {
     set port [$block findBTerm $clock]
     lassign [iterm_centre $port] x y
-    pad_clock_net $clock [$port getNet] $clock_insertion_floor $clock_pad_buffer \
-      [list $x [expr {$y + 3.0}]]
+    pad_clock $clock $clock_insertion_floor $clock_pad_buffer [list $x [expr {$y + 3.0}]] \
+      -net [$port getNet]
   }
 } else {
   # The top's registers are balanced to the partitions' registers: the mean
@@ -103,13 +100,25 @@ if {[info exists clock_insertion_floor]} {
   set target [expr {[mean_pin_arrival $partition_pins clk_core SS] + $partition_latency}]
   puts [format "clk_core: partition pins %.1f ps, partition insertion %.1f ps, target %.1f ps" \
     [mean_pin_arrival $partition_pins clk_core SS] $partition_latency $target]
-  set driver [[$strip_net(clk_core) getFirstOutput] getInst]
-  lassign [$driver getLocation] x y
+  # The pad goes in front of the tree's root buffer, where each pad buffer
+  # drives the root alone. The trunk's own buffers stay as placed.
+  set root [lindex [clock_tree_buffers $strip_net(clk_core)] 0]
+  lassign [$root getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
-  pad_clock_net clk_core $strip_net(clk_core) [expr {$target - $clock_balance_tolerance}] \
-    $clock_pad_buffer [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]]
+  pad_clock clk_core [expr {$target - $clock_balance_tolerance}] $clock_pad_buffer \
+    [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]] \
+    -load_pins [sta::db_to_sta_pin [$root findITerm A]]
 }
 detailed_placement
+
+# The repairs below would resize and swap the tree's buffers along with the
+# logic, which moved the top's insertion by 40 ps, so the tree is kept as
+# built.
+foreach clock [lmap object [all_clocks] {get_name $object}] {
+  foreach {inst leaf} [clock_tree_buffers [[$block findBTerm $clock] getNet]] {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean arrival at the registers, which exists only
@@ -120,7 +129,13 @@ estimate_parasitics -placement
 report_clock_tree $report_dir/clock_before_repair.rpt
 
 # TIMING REPAIR
+# The scan ports' buffer trees are constant under the functional SDC, which
+# hides their slews from repair, while sign-off holds them to the limit in
+# both modes. Their case analysis is lifted for this repair alone.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_controls
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -7,6 +7,15 @@ proc corner_tns {side corner} {
   format %.1f [total_negative_slack -$side -scene $corner]
 }
 
+# The router's report holds one entry a violation; an empty file is a clean
+# route.
+proc count_router_violations {file_name} {
+  set file [open $file_name]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # Setup at the slow corner and hold at both, with the summary that the run
 # table takes its figures from.
 proc report_stage_timing {report_dir} {

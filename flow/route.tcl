@@ -25,7 +25,13 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage_timing $report_dir/global
 global_route -start_incremental
+# The scan ports' buffer trees are constant under the functional SDC, which
+# hides their slews from repair, while sign-off holds them to the limit in
+# both modes. Their case analysis is lifted for this repair alone.
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 $scan_controls
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -52,7 +58,8 @@ global_connect
 check_placement -verbose
 
 # CHECKS
-set violations [detailed_route -check_only -output_drc $report_dir/drc_filled.rpt]
+detailed_route -check_only -output_drc $report_dir/drc_filled.rpt
+set violations [count_router_violations $report_dir/drc_filled.rpt]
 puts "router violations after fill: $violations"
 set faults [check_wiring]
 puts "wiring faults: $faults"
@@ -65,10 +72,23 @@ write_db $report_dir/$design.odb
 write_def $report_dir/$design.def
 
 # EXTRACTED TIMING
+# Shorts that the router left would stop the extraction, so with violations
+# left it keeps the nets as they are to give the reports, and the stage fails
+# at the end.
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics
+if {$violations == 0} {
+  extract_parasitics
+} else {
+  extract_parasitics -allow_connection_faults
+}
 write_spef $report_dir/$design.spef
 read_spef $report_dir/$design.spef
 report_stage_timing $report_dir
 report_clock_tree $report_dir/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+unset_case_analysis $scan_controls
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_scan.rpt
+
+if {$violations > 0 || $faults > 0} {
+  error "routing left $violations violations and $faults wiring faults"
+}
