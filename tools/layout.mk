@@ -189,12 +189,15 @@ $(TOP)/abstract/crotone_voq.lef $(TOP_VIEWS) &: $(TOP)/abstract/view.sdc
 # the constraints of both modes, with their sums.
 views: build/views/voq_port/MANIFEST build/views/crotone_voq/MANIFEST
 
-build/views/%/MANIFEST: build/%/final/%.def build/%/final/%.gds build/%/abstract/%.lef
-	@mkdir -p $(@D)
-	cp build/$*/final/$*.gds build/$*/final/$*.v build/$*/final/$*.spef build/$*/abstract/$*.lef \
-	  $(foreach corner,SS TT FF,build/$*/abstract/$*_$(corner).lib) \
-	  constraints/$*.func.sdc constraints/$*.shift.sdc $(@D)/
-	cd $(@D) && sha256sum $$(ls | grep -v MANIFEST) >MANIFEST
+define layout_views
+build/views/$(1)/MANIFEST: build/$(1)/final/$(1).def build/$(1)/final/$(1).gds build/$(1)/abstract/$(1).lef
+	@mkdir -p $$(@D)
+	cp build/$(1)/final/$(1).gds build/$(1)/final/$(1).v build/$(1)/final/$(1).spef \
+	  build/$(1)/abstract/$(1).lef $(foreach corner,SS TT FF,build/$(1)/abstract/$(1)_$(corner).lib) \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+	cd $$(@D) && sha256sum $$$$(ls | grep -v MANIFEST) >MANIFEST
+endef
+$(foreach level,voq_port crotone_voq,$(eval $(call layout_views,$(level))))
 
 # FLOORPLAN CHECK
 # Each case under tests/cases/ must make the check fail with its own message
