@@ -1,43 +1,67 @@
 Layout runs
 ===========
 
-Every run below is a placement (floorplan, scan swap, first placement, chain
-stitching, timing-driven placement, repair, legalization) on the slow corner
-(SS, 0.63 V, 100 C) with the functional SDC of its level, which carries the 5%
-OCV derates and 26 ps of setup uncertainty. Clocks are ideal, so hold figures
-are before any clock tree and only show that no data path is short by itself.
-Wires are estimated from the placement. No run has been routed in detail, so
-the DRC column is empty. The overflow column gives the placer's final density
-overflow, or, marked GR, the gcell edges short of tracks in a global route of
-the placement (from run r8 of the top on). Area is cells, taps and macros, as
-the placer reports it, with the utilization of the core.
+The placement runs (stage placed) cover floorplan, scan swap, first
+placement, chain stitching, timing-driven placement, repair and legalization
+on the slow corner (SS, 0.63 V, 100 C) with the functional SDC of their
+level, which carries the 5% OCV derates and 26 ps of setup uncertainty.
+Clocks are ideal there, so their hold figures are before any clock tree and
+only show that no data path is short by itself. Their wires are estimated
+from the placement, and their DRC column is empty. The overflow column gives
+the placer's final density overflow, or, marked GR, the gcell edges short of
+tracks in a global route of the placement (from run r8 of the top on). Area
+is cells, taps and macros, as the placer reports it, with the utilization of
+the core.
+
+Clock tree and routing runs go on from the placed database of the same
+level. They time setup at SS and hold at SS and at the fast corner (FF,
+0.77 V, 25 C), with the SDC read again once the tree is built, so that port
+budgets count from the registers' mean clock arrival. The hold column gives
+the worse of the two corners. Runs that reach routing give the figures of the
+routed database with extracted parasitics, the global route's overflow and
+the router's violations after fill. Wall times are those of the clock tree
+and route stages, in that order.
 
 The worst setup slack is given twice where the two differ: over every path,
 and over register-to-register paths alone (the stage's ``registers.rpt`` from
 run r7 of the partition and r9 of the top on). The difference at the partition
 is the scan input path described in `voq_port_place_r5`_.
 
-=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
-run                      level        stage      WNS ps (reg.)        TNS ps       hold ps     overflow    DRC    area um2                wall s
-=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
-voq_port_place_r1        voq_port     placed     -603.4               -317,334     +3.9        0.099       n/a    28,586 (68%)            27
-voq_port_place_r2        voq_port     placed     -362.7               -56,227      +4.0        0.099       n/a    28,695 (68%)            37
-voq_port_place_r3        voq_port     placed     -229.1 (-161.8)      -1,917       +4.2        0.099       n/a    28,640 (68%)            42
-voq_port_place_r4        voq_port     placed     -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
-voq_port_place_r5        voq_port     placed     -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
-voq_port_place_r6        voq_port     placed     +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
-voq_port_place_r7        voq_port     placed     +50.1                0            +17.3       0 (GR)      n/a    23,875 (67%)            40
-crotone_voq_place_r1     crotone_voq  placed     -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
-crotone_voq_place_r2     crotone_voq  placed     -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
-crotone_voq_place_r3     crotone_voq  placed     -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
-crotone_voq_place_r4     crotone_voq  placed     -3,098.6             -4,677,107   +40.6       0.099       n/a    186,330 (51%)           n/a
-crotone_voq_place_r5     crotone_voq  placed     -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
-crotone_voq_place_r6     crotone_voq  placed     -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
-crotone_voq_place_r7     crotone_voq  placed     -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
-crotone_voq_place_r8     crotone_voq  placed     -383.1 (-144.0)      -77,796      +40.4       56 (GR)     n/a    157,232 (49%)           26
-crotone_voq_place_r9     crotone_voq  placed     -387.7 (-168.7)      -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
-crotone_voq_place_r10    crotone_voq  placed     -241.9 (-99.2)       -23,599      +40.5       0 (GR)      n/a    157,753 (49%)           n/a
-=======================  ===========  =========  ===================  ===========  ==========  ==========  =====  ======================  ======
+=======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
+run                      level        stage       WNS ps (reg.)        TNS ps       hold ps     overflow    DRC    area um2                wall s
+=======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
+voq_port_place_r1        voq_port     placed      -603.4               -317,334     +3.9        0.099       n/a    28,586 (68%)            27
+voq_port_place_r2        voq_port     placed      -362.7               -56,227      +4.0        0.099       n/a    28,695 (68%)            37
+voq_port_place_r3        voq_port     placed      -229.1 (-161.8)      -1,917       +4.2        0.099       n/a    28,640 (68%)            42
+voq_port_place_r4        voq_port     placed      -228.9 (-149.0)      -610         +4.1        0.099       n/a    28,675 (68%)            43
+voq_port_place_r5        voq_port     placed      -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
+voq_port_place_r6        voq_port     placed      +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
+voq_port_place_r7        voq_port     placed      +50.1                0            +17.3       0 (GR)      n/a    23,875 (67%)            40
+voq_port_cts_r1          voq_port     clock tree  +26.7                0            +10.0       n/a         n/a    24,207 (68%)            131
+voq_port_cts_r2          voq_port     clock tree  +28.3                0            +9.8        n/a         n/a    n/a                     n/a
+voq_port_cts_r3          voq_port     clock tree  +32.5                0            +10.0       n/a         n/a    n/a                     n/a
+voq_port_route_r1        voq_port     fill        +18.3 (GR)           0            +10.0       0 (GR)      0      24,272 (68%)            n/a
+voq_port_route_r2        voq_port     routed      +24.5                0            +5.9        0 (GR)      0      24,260 (68%)            n/a
+voq_port_route_r3        voq_port     routed      +34.3                0            +8.7        0 (GR)      0      24,272 (68%)            107, 103
+voq_port_route_r4        voq_port     routed      +25.0                0            +7.1        0 (GR)      0      24,267 (68%)            103, 73
+crotone_voq_place_r1     crotone_voq  placed      -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
+crotone_voq_place_r2     crotone_voq  placed      -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
+crotone_voq_place_r3     crotone_voq  placed      -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
+crotone_voq_place_r4     crotone_voq  placed      -3,098.6             -4,677,107   +40.6       0.099       n/a    186,330 (51%)           n/a
+crotone_voq_place_r5     crotone_voq  placed      -657.1 (-441.1)      -175,535     +39.8       0.099       n/a    184,107 (51%)           30
+crotone_voq_place_r6     crotone_voq  placed      -463.3 (-304.0)      -101,350     +40.5       0.099       n/a    184,093 (51%)           27
+crotone_voq_place_r7     crotone_voq  placed      -1,661.2             -1,569,347   +40.6       0.099       n/a    185,926 (51%)           n/a
+crotone_voq_place_r8     crotone_voq  placed      -383.1 (-144.0)      -77,796      +40.4       56 (GR)     n/a    157,232 (49%)           26
+crotone_voq_place_r9     crotone_voq  placed      -387.7 (-168.7)      -75,794      +40.5       0 (GR)      n/a    157,228 (49%)           32
+crotone_voq_place_r10    crotone_voq  placed      -241.9 (-99.2)       -23,599      +40.5       0 (GR)      n/a    157,753 (49%)           n/a
+crotone_voq_place_r11    crotone_voq  placed      -255.2 (-132.7)      -22,184      +40.5       0 (GR)      n/a    157,777 (49%)           27
+crotone_voq_cts_r1       crotone_voq  clock tree  -344.0               -27,197      +1.5        n/a         n/a    n/a                     52
+crotone_voq_route_r1     crotone_voq  detailed    -271.5 (GR)          -34,374      +10.0       0 (GR)      529    n/a                     117
+crotone_voq_route_r2     crotone_voq  detailed    n/a                  n/a          n/a         0 (GR)      456    n/a                     n/a
+crotone_voq_cts_r3       crotone_voq  clock tree  -345.8               -21,155      +2.0        n/a         n/a    n/a                     n/a
+crotone_voq_route_r3     crotone_voq  routed      -273.5               -24,235      +7.3        0 (GR)      0      n/a                     n/a
+crotone_voq_route_r4     crotone_voq  routed      -274.8 (-44.1)       -27,580      +7.6        0 (GR)      0      158,945 (49%)           60, 115
+=======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
 the top were not timed alone: floorplan and placement took 170 s and 98 s).
@@ -118,10 +142,32 @@ abstract of run voq_port_place_r7; `crotone_voq_place_r10`_ gives the paths.
 Its global route left no gcell edge short of tracks. The placement stage was
 not timed alone.
 
+Clock tree and routing
+----------------------
+
+The partition's clock tree runs are recorded in `voq_port_cts_r1`_ and its
+routing in `voq_port_route_r4`_: run voq_port_route_r4 is routed clean and
+meets setup and hold at both corners, and its views feed the top.
+Run crotone_voq_place_r11 is the top's placement on those views, with the
+rows under the north pins removed, and the top's trunk and routing runs
+follow from it (`crotone_voq_route_r4`_). The top routes clean, and its setup
+misses are those of its RTL and constraints.
+
+``signoff run signoff/voq_port.toml --only slack,clocks,electrical,routing``
+on run voq_port_route_r4 passes routing and electrical, and fails slack only
+on four shift-mode paths from ``rst_core_n`` to outputs, whose required time
+the shift SDC puts below zero (see `voq_port_route_r4`_). The same run on r3
+also failed the slew of 19 pins on the scan enable tree.
+
+The layout pictures stay those of the placed runs: a routed picture at this
+size shows only wire, and the placement density shows the floorplan better.
+
+.. _voq_port_cts_r1: voq_port_cts_r1.rst
+.. _voq_port_route_r4: voq_port_route_r4.rst
+.. _crotone_voq_route_r4: crotone_voq_route_r4.rst
 .. _voq_port_place_r5: voq_port_place_r5.rst
 .. _crotone_voq_place_r4: crotone_voq_place_r4.rst
 .. _crotone_voq_place_r6: crotone_voq_place_r6.rst
 .. _crotone_voq_place_r9: crotone_voq_place_r9.rst
 .. _crotone_voq_place_r10: crotone_voq_place_r10.rst
 .. _crotone_voq_place_r2: crotone_voq_place_r2.rst
-

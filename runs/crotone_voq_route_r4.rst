@@ -1,0 +1,100 @@
+crotone_voq clock trunk and routing, runs r1 to r4
+==================================================
+
+These runs take the top from its placement on the partition's routed views
+(`voq_port_route_r4`_) through its own clock trunk, the tree of its registers,
+global and detailed route, fill and extraction. Run r4 is the top's hand-off
+run. Its setup misses come from the constraints and the RTL, as below, and
+not from the trunk or the route.
+
+Clock trunk
+-----------
+
+Both clocks enter at the west pins next to the south-west corner. Each runs
+in the south strip (``clk_core`` at y = 4.5 um, ``clk_link`` at 8.5 um) to
+the middle of the row at x = 339.1 um, splits there to the quarter points
+between partition pins 0 and 1 and between 2 and 3, and splits again to the
+four pins, with a BUFx16f at most every 90 um. Every pin so sees the same
+buffers and the same length of wire. ``clk_core`` also climbs the centre
+channel from the middle of the row to the north strip, where the tree of the
+top's registers is built below it. The trunk is 30 buffers, placed by script
+and kept out of later repairs.
+
+The top's registers are balanced to the partitions' registers: the mean
+arrival at the partitions' clock pins at SS plus the partitions' own
+insertion from their slow view (240.6 ps), less a tolerance of 10 ps. The
+first tree fell 10 ps short of that, so one pad buffer stands in front of the
+tree's root.
+
+======================================  ==============  ==============
+figure (routed, r4)                     SS              FF
+======================================  ==============  ==============
+clk_core at the partitions' pins        259 to 300 ps   169 to 196 ps
+partitions' registers (pin + view)      about 521 ps    about 330 ps
+top registers, mean                     533.5 ps        340.8 ps
+top registers, midway spread            28.4 ps         20.2 ps
+top registers, latest late arrival      584.2 ps        377.8 ps
+clk_link at the partitions' pins        271 to 314 ps   184 to 211 ps
+======================================  ==============  ==============
+
+The pin figures are early to late at the pins. Insertion stays under the
+650 ps from the corner, the top's registers lie about 12 ps after the
+partitions' on average, and the four pins of each clock lie within 4 ps of
+one another. The specification's figure of about 600 ps assumed 270 ps in the
+partition. The statistics files' clock pins lie within -8.6 and +3.0 ps of
+the top registers' mean.
+
+What the runs decided
+---------------------
+
+- r1: the statistics files' two clock pins (``wclk``, ``rclk``) shared one
+  buffer, 50 fF, and were clocked 70 ps late. Each SRAM clock pin now gets a
+  buffer of its own. The detailed route left 529 violations, and 452 of the
+  512 in its report lay within 8 um of the north edge, and extraction stopped on 197 shorts.
+- r2: a soft placement blockage 4.32 um deep under the north edge did not
+  help (456 violations): legalization filled it with about 6,000 port, slew
+  and repair buffers. From r3 the floorplan removes the rows of that band, so
+  the channels' pins (every 0.192 um) have it for their wires alone.
+- r3: a pad buffer after the tree's root drove the root's whole load and took
+  the mean to 614 ps, and the repairs then resized and swapped the tree's
+  buffers (spread 30 to 47 ps, late arrival 700 ps). Pads now go in front of
+  the root, and the whole tree is set dont_touch before the repairs.
+
+======  ===================  ===========  ==========  ===========  ============
+run     SS setup ps          TNS ps       hold ps     router viol.  top mean ps
+======  ===================  ===========  ==========  ===========  ============
+r1      -271.5 (GR)          -34,374      +10.0 (GR)  529           557 (est.)
+r2      n/a                  n/a          n/a         456           n/a
+r3      -273.5               -24,235      +7.3        0             614 (est.)
+r4      -274.8 (-44.1)       -27,580      +7.6        0             533.5
+======  ===================  ===========  ==========  ===========  ============
+
+Timing of r4
+------------
+
+The worst path is a link input::
+
+  Startpoint: lnk1_valid (input port clocked by clk_link)
+  Endpoint: u_port1 (rising edge-triggered flip-flop clocked by clk_link)
+                            -274.8   slack (VIOLATED)
+
+At the top no register runs on ``clk_link``, so the SDC's link inputs count
+from the ideal clock edge, while the partitions capture them some 520 ps
+later. Hold at the fast corner then asks up to 485 ps of every link input
+(``u_port0/lnk_data[10]`` at -485.4 ps before repair). The clock tree
+stage's hold repair put in 6,543 buffers, its worst ends on these inputs, and
+the buffers in turn break setup at SS. It needs the link inputs' delays to count from the partitions' link
+clock and stays open here. The other failing paths start at ``rst_core_n``
+(34 of the 74 worst) and at the NoC header inputs, and the worst register
+path is in the configuration unit (``u_cfg.cfg_data[14]``, -44.1 ps). These
+belong to the top's RTL and constraints, whose timing closure goes on.
+
+The global route ends with no overflow, and the detailed route, fill,
+``check_wiring`` and the check of the filled design find nothing. M8 and M9
+carry no signal wire, and M7 carries 40,767 um of it.
+
+Not checked in these runs: sign-off on the top, flat timing across the
+levels (the cross-level figures above rest on the partition's view), DRC and
+LVS of the merged GDS, and IR drop.
+
+.. _voq_port_route_r4: voq_port_route_r4.rst

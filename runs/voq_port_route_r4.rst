@@ -1,0 +1,109 @@
+voq_port routing, runs r3 and r4
+================================
+
+Both runs take the partition from the placement of run voq_port_place_r7
+through the clock tree of `voq_port_cts_r1`_ (r3 settings), global route,
+repair on global routes, detailed route on M2 to M6 with pin access on M1,
+fill, extraction with the platform's rules, and the final database, GDS,
+netlist and views. Run r4 is the partition's hand-off run.
+
+Routing
+-------
+
+The global route closes with no overflow after four extra rounds, and the
+detailed route ends clean, in 23 s on four threads in r4::
+
+  [INFO GRT-9011] Tightest area (116.3, 54.7) (118.6, 57.0) um: 120% of what detailed routing can fill; 4.7% of the die is above 100%.
+  router violations after fill: 0
+  wiring faults: 0
+  antenna violations after detailed route: 0
+
+The kit's technology LEF has no antenna rules, so the antenna count is zero
+by the LEF and no repair was needed. Signal wire is 716,026 um, none of it
+above M6. Fill cells of all three thresholds are needed: with LVT fillers
+alone the fill stopped on rows whose neighbours are RVT (run r1).
+
+Scan enable slew (r3)
+---------------------
+
+Sign-off on run r3 (``--only slack,clocks,electrical,routing``) passed
+routing and failed two checks::
+
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 19 pins over; worst rebuffer801/A 0.3242 ns (at most 0.32)
+  FAIL  slack        39 of 42 items passed
+        fail output_setup/shift/SS: -0.53682 ns (at least 0), rst_core_n to ing_credit; 4 of 631 endpoints miss
+
+The worst of the 19 pins lies on the scan enable's buffer tree, which
+placement built from weak RVT cells (rebuffer801 is fed from ``scan_en``
+through two of them). The functional SDC holds ``scan_en`` and ``scan_mode`` at 0,
+so the flow's timer had no slew on those nets and repair passed them by,
+while sign-off still holds them to the limit. From r4 the clock tree and the
+route stages lift that case analysis for ``repair_design`` alone, and the
+route stage writes ``electrical_scan.rpt`` without it. With the case lifted
+the r3 database reads 331 ps against the 320 ps limit, and r4's reads none
+over.
+
+The shift-mode miss is not a layout fault. The shift SDC bounds every path
+from the reset ports by 869.5 ps and gives the outputs 1,000 ps of external
+delay, so a reset path that reaches an output through the handshake gating
+(``ing_credit``, ``mac_valid``, ``cfg_ready``) has a required time below
+zero. The path itself takes 406 ps. It needs a change of the constraints and
+stays open here.
+
+Timing
+------
+
+With extracted parasitics the worst setup path of r4 is in the buffer
+manager's parity ready index, and the worst hold path is a bank read into the
+MAC data register at the fast corner::
+
+  Startpoint: u_buf_mgr.g_bank[0].g_parity[0].ready_index[6]$_DFFE_PP_
+  Endpoint: u_buf_mgr.g_bank[0].g_parity[0].ready_index[4]$_DFFE_PP_
+                      265.7  265.7   clock network delay (propagated)
+                            1052.8   data arrival time
+                            1077.9   data required time
+                              25.0   slack (MET)
+
+  Startpoint: u_deq_path.bank_data[1][226]$_DFFE_PP_
+  Endpoint: u_deq_path.mac_data[189]$_DFFE_PP_ (corner FF)
+                                7.1   slack (MET)
+
+=============================  ============  ============  ============  ============
+figure                         r2            r3            r4            limit
+=============================  ============  ============  ============  ============
+SS setup WNS ps                +24.5         +34.3         +25.0         0
+SS hold ps                     +15.8         +17.2         +15.3         0
+FF hold ps                     +5.9          +8.7          +7.1          0
+global route overflow          0             0             0             0
+router violations              0             0             0             0
+scan slew over limit           n/a           19 pins       0             0
+cells                          n/a           82,252        82,150        n/a
+=============================  ============  ============  ============  ============
+
+Run r2 differs from r3 only in the place of the root pad buffers, which moved
+by half a micron, and r4 from r3 in the scan enable's repair. The 10 ps
+between them is the spread that repair gives on such a change.
+
+Clock tree
+----------
+
+==========  ==========================  ==========================
+clock       SS                          FF
+==========  ==========================  ==========================
+clk_core    244.8 ps mean, spread 21.8  146.6 ps mean, spread 24.1
+clk_link    240.9 ps mean, spread 2.3   139.9 ps mean, spread 2.6
+==========  ==========================  ==========================
+
+The mean is the registers' mean insertion from the clock pin, midway between
+early and late arrival, and the spread is that of the registers' midway
+arrivals. With the 5% derates, early at the first register against late at
+the last, ``clk_core`` spans 217.1 to 277.6 ps at SS (60.5 ps). Both clocks
+stay between 230 and 270 ps at SS, and every SRAM clock pin lies within -3.1
+and +7.1 ps of the registers' mean.
+
+Not checked in these runs: DRC and LVS of the GDS, IR drop, the shift mode in
+the flow's own timing (sign-off times it), and sign-off on r4 beyond the run
+table's note.
+
+.. _voq_port_cts_r1: voq_port_cts_r1.rst
