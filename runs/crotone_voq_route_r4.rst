@@ -60,14 +60,14 @@ What the runs decided
   buffers (spread 30 to 47 ps, late arrival 700 ps). Pads now go in front of
   the root, and the whole tree is set dont_touch before the repairs.
 
-======  ===================  ===========  ==========  ===========  ============
+======  ===================  ===========  ==========  ============  ============
 run     SS setup ps          TNS ps       hold ps     router viol.  top mean ps
-======  ===================  ===========  ==========  ===========  ============
+======  ===================  ===========  ==========  ============  ============
 r1      -271.5 (GR)          -34,374      +10.0 (GR)  529           557 (est.)
 r2      n/a                  n/a          n/a         456           n/a
 r3      -273.5               -24,235      +7.3        0             614 (est.)
 r4      -274.8 (-44.1)       -27,580      +7.6        0             533.5
-======  ===================  ===========  ==========  ===========  ============
+======  ===================  ===========  ==========  ============  ============
 
 Timing of r4
 ------------
