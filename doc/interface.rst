@@ -16,18 +16,18 @@ sampled or a registered output changes.
 Parameters
 ----------
 
-=================  =======  ===========================================================
-name               value    meaning
-=================  =======  ===========================================================
-``DESTS``          32       destinations per port (8 to 32), set in ``voq_pkg``
-``CLASSES``        4        traffic classes per destination
-queues             128      ``DESTS x CLASSES``, queue number ``q = dest * 4 + class``
-buffer             512      flit entries per partition, in two banks of 256
-``GRANT_TO_FLIT``  5        edges from a grant to the flit on ``macI_data``
-``READY_TO_GRANT`` 1        edges from ``macI_ready`` sampled high to the earliest grant
-``MAC_INFLIGHT``   7        flits that the MAC must still take after ``macI_ready`` falls
-``ING_CREDITS``    8        entries of the partition's ingress buffer
-=================  =======  ===========================================================
+==================  =======  ===========================================================
+name                value    meaning
+==================  =======  ===========================================================
+``DESTS``           18       destinations per port (8 to 32), set in ``voq_pkg``
+``CLASSES``         4        traffic classes per destination
+queues              72       ``DESTS x CLASSES``, queue number ``q = dest * 4 + class``
+buffer              512      flit entries per partition, in two banks of 256
+``GRANT_TO_FLIT``   5        edges from a grant to the flit on ``macI_data``
+``READY_TO_GRANT``  1        edges from ``macI_ready`` sampled high to the earliest grant
+``MAC_INFLIGHT``    7        flits that the MAC must still take after ``macI_ready`` falls
+``ING_CREDITS``     8        entries of the partition's ingress buffer
+==================  =======  ===========================================================
 
 Top ports
 ---------
@@ -77,14 +77,14 @@ A transfer takes place at an edge where ``nocI_valid`` and ``nocI_ready`` are
 both high. ``nocI_ready`` comes from a register and does not depend on
 ``nocI_valid``. The header's top two bits give the kind.
 
-========  ============  ==================================================================
-kind      bits 63:62    fields
-========  ============  ==================================================================
-data      ``00``        ``[4:0]`` destination, ``[6:5]`` class, ``[7]`` last, ``[31:16]`` tag
-config    ``01``        ``[58:56]`` target (0 to 3 partition, 4 top), ``[41:32]`` address, ``[31:0]`` value
-stat read ``10``        ``[57:56]`` port, ``[41:32]`` address, ``[15:0]`` tag
-reserved  ``11``        none; discarded and counted as a decode discard
-========  ============  ==================================================================
+==========  ============  ==================================================================
+kind        bits 63:62    fields
+==========  ============  ==================================================================
+data        ``00``        ``[4:0]`` destination, ``[6:5]`` class, ``[7]`` last, ``[31:16]`` tag
+config      ``01``        ``[58:56]`` target (0 to 3 partition, 4 top), ``[41:32]`` address, ``[31:0]`` value
+stat read   ``10``        ``[57:56]`` port, ``[41:32]`` address, ``[15:0]`` tag
+reserved    ``11``        none; discarded and counted as a decode discard
+==========  ============  ==================================================================
 
 A data flit goes to one plane, chosen from its destination ``d`` and the
 plane enables ``E``: with the enabled planes in ascending order and ``n`` of
@@ -144,7 +144,7 @@ kind          bits 63:62    fields
 ============  ============  ===========================================================
 credit        ``01``        ``[4:0]`` destination, ``[6:5]`` class, ``[15:8]`` count (0 to 255)
 acknowledge   ``10``        ``[4:0]`` destination, ``[27:16]`` sequence ``a``
-other         ``00``, ``11``  ignored, not counted
+other         00 or 11      ignored, not counted
 ============  ============  ===========================================================
 
 A credit return adds its count to the queue's credit. A result above the
