@@ -54,5 +54,6 @@ set clock_pad_buffer    BUFx4_ASAP7_75t_L
 set clock_balance_tolerance 10
 
 # REPAIR
+set port_buffer         BUFx4_ASAP7_75t_L
 set setup_margin        5
 set hold_margin         10

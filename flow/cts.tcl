@@ -111,6 +111,31 @@ if {[info exists clock_insertion_floor]} {
 }
 detailed_placement
 
+# PORT BUFFERS
+# Placement's repair can take out the buffer behind an input port (noc3_valid
+# of the top met its logic directly), while sign-off wants a buffer between
+# every switching port and its logic. Such ports get one again, kept out of
+# the repairs.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [iterm_centre $port] x y
+  set buffer [insert_buffer -buffer_cell $port_buffer -net $net -location [list $x $y] \
+    -buffer_name port_input -net_name port_input]
+  set_dont_touch $buffer
+  puts "port buffer on [$port getName]"
+}
+detailed_placement
+
 # The repairs below would resize and swap the tree's buffers along with the
 # logic, which moved the top's insertion by 40 ps, so the tree is kept as
 # built.

@@ -45,5 +45,6 @@ set clock_insertion_floor 235
 set clock_pad_buffer    BUFx4_ASAP7_75t_L
 
 # REPAIR
+set port_buffer         BUFx4_ASAP7_75t_L
 set setup_margin        5
 set hold_margin         10
