@@ -44,6 +44,8 @@ voq_port_route_r1        voq_port     fill        +18.3 (GR)           0        
 voq_port_route_r2        voq_port     routed      +24.5                0            +5.9        0 (GR)      0      24,260 (68%)            n/a
 voq_port_route_r3        voq_port     routed      +34.3                0            +8.7        0 (GR)      0      24,272 (68%)            107, 103
 voq_port_route_r4        voq_port     routed      +25.0                0            +7.1        0 (GR)      0      24,267 (68%)            103, 73
+voq_port_route_r5        voq_port     routed      +33.0                0            +7.8        0 (GR)      0      24,267 (68%)            123, 114
+voq_port_route_r6        voq_port     routed      +32.7                0            +8.7        0 (GR)      0      24,269 (68%)            104, 89
 crotone_voq_place_r1     crotone_voq  placed      -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed      -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed      -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -61,6 +63,9 @@ crotone_voq_route_r2     crotone_voq  detailed    n/a                  n/a      
 crotone_voq_cts_r3       crotone_voq  clock tree  -345.8               -21,155      +2.0        n/a         n/a    n/a                     n/a
 crotone_voq_route_r3     crotone_voq  routed      -273.5               -24,235      +7.3        0 (GR)      0      n/a                     n/a
 crotone_voq_route_r4     crotone_voq  routed      -274.8 (-44.1)       -27,580      +7.6        0 (GR)      0      158,945 (49%)           60, 115
+crotone_voq_route_r5     crotone_voq  routed      -295.9 (-66.5)       -23,268      +4.3        0 (GR)      0      158,881 (49%)           70, 98
+crotone_voq_place_r12    crotone_voq  placed      -267.9 (-76.3)       -20,400      +40.5       0 (GR)      n/a    157,751 (49%)           26
+crotone_voq_route_r6     crotone_voq  routed      -268.2 (-160.0)      -59,926      +7.5        0 (GR)      0      158,726 (49%)           64, 126
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -146,18 +151,23 @@ Clock tree and routing
 ----------------------
 
 The partition's clock tree runs are recorded in `voq_port_cts_r1`_ and its
-routing in `voq_port_route_r4`_: run voq_port_route_r4 is routed clean and
-meets setup and hold at both corners, and its views feed the top.
-Run crotone_voq_place_r11 is the top's placement on those views, with the
-rows under the north pins removed, and the top's trunk and routing runs
-follow from it (`crotone_voq_route_r4`_). The top routes clean, and its setup
-misses are those of its RTL and constraints.
+routing in `voq_port_route_r4`_: run voq_port_route_r6 is routed clean,
+meets setup and hold at both corners, and its views feed the top. Run
+crotone_voq_place_r11 is the top's placement on the views of
+voq_port_route_r4, with the rows under the north pins removed, and
+crotone_voq_place_r12 the one on the views of voq_port_route_r6 (the
+placement on r5's views was not kept). The top's trunk and routing runs
+follow from them (`crotone_voq_route_r4`_). The top routes clean, and its
+setup misses are those of its RTL and constraints.
 
 ``signoff run signoff/voq_port.toml --only slack,clocks,electrical,routing``
-on run voq_port_route_r4 passes routing and electrical, and fails slack only
-on four shift-mode paths from ``rst_core_n`` to outputs, whose required time
-the shift SDC puts below zero (see `voq_port_route_r4`_). The same run on r3
-also failed the slew of 19 pins on the scan enable tree.
+on run voq_port_route_r4 passes routing, electrical and clocks, and fails
+slack only on four shift-mode paths from ``rst_core_n`` to outputs, whose
+required time the shift SDC puts below zero (see `voq_port_route_r4`_). The
+same run on r3 also failed the slew of 19 pins on the scan enable tree.
+``signoff run signoff/crotone_voq.toml --only slack,electrical`` on run
+crotone_voq_route_r4 passes neither: setup misses on the link inputs and the
+reset and header paths, and one port (``noc3_valid``) had no buffer.
 
 The layout pictures stay those of the placed runs: a routed picture at this
 size shows only wire, and the placement density shows the floorplan better.

@@ -1,11 +1,11 @@
-voq_port routing, runs r3 and r4
-================================
+voq_port routing, runs r3 to r6
+===============================
 
 Both runs take the partition from the placement of run voq_port_place_r7
 through the clock tree of `voq_port_cts_r1`_ (r3 settings), global route,
 repair on global routes, detailed route on M2 to M6 with pin access on M1,
 fill, extraction with the platform's rules, and the final database, GDS,
-netlist and views. Run r4 is the partition's hand-off run.
+netlist and views. Run r6 is the partition's hand-off run.
 
 Routing
 -------
@@ -51,6 +51,17 @@ delay, so a reset path that reaches an output through the handshake gating
 zero. The path itself takes 406 ps. It needs a change of the constraints and
 stays open here.
 
+Port buffers (r5, r6)
+---------------------
+
+Sign-off on the top found an input port with no buffer before its logic,
+which placement's repair had taken out (``noc3_valid``). From r5 the clock
+tree stage puts a BUFx4, kept out of the repairs, on every input whose net
+does not end in a single buffer or inverter. In r5 that also caught 55
+unused inputs of the partition (``cfg_data`` and ``lnk_data`` bits that
+drive nothing), whose buffers would have driven nothing, so r6 leaves ports
+without loads alone. In r6 only ``scan_en`` and ``scan_mode`` get one.
+
 Timing
 ------
 
@@ -69,41 +80,47 @@ MAC data register at the fast corner::
   Endpoint: u_deq_path.mac_data[189]$_DFFE_PP_ (corner FF)
                                 7.1   slack (MET)
 
-=============================  ============  ============  ============  ============
-figure                         r2            r3            r4            limit
-=============================  ============  ============  ============  ============
-SS setup WNS ps                +24.5         +34.3         +25.0         0
-SS hold ps                     +15.8         +17.2         +15.3         0
-FF hold ps                     +5.9          +8.7          +7.1          0
-global route overflow          0             0             0             0
-router violations              0             0             0             0
-scan slew over limit           n/a           19 pins       0             0
-cells                          n/a           82,252        82,150        n/a
-=============================  ============  ============  ============  ============
+=============================  ==========  ==========  ==========  ==========  ==========
+figure                         r2          r3          r4          r6          limit
+=============================  ==========  ==========  ==========  ==========  ==========
+SS setup WNS ps                +24.5       +34.3       +25.0       +32.7       0
+SS hold ps                     +15.8       +17.2       +15.3       +17.4       0
+FF hold ps                     +5.9        +8.7        +7.1        +8.7        0
+global route overflow          0           0           0           0           0
+router violations              0           0           0           0           0
+scan slew over limit           n/a         19 pins     0           0           0
+cells                          n/a         82,252      82,150      82,163      n/a
+=============================  ==========  ==========  ==========  ==========  ==========
 
 Run r2 differs from r3 only in the place of the root pad buffers, which moved
-by half a micron, and r4 from r3 in the scan enable's repair. The 10 ps
-between them is the spread that repair gives on such a change.
+by half a micron, r4 from r3 in the scan enable's repair, and r6 from r4 in
+two port buffers. The 10 ps between them is the spread that repair gives on
+such a change. In r6 the worst setup path is again in the parity ready index
+(``ready_index[3]`` to ``ready_index[0]`` of bank 0, +32.7 ps), and the worst
+hold path runs from ``u_deq_path.mac_data[239]`` to
+``u_queue_state.head[37][1]`` at the fast corner (+8.7 ps).
 
 Clock tree
 ----------
 
 ==========  ==========================  ==========================
-clock       SS                          FF
+clock (r6)  SS                          FF
 ==========  ==========================  ==========================
-clk_core    244.8 ps mean, spread 21.8  146.6 ps mean, spread 24.1
-clk_link    240.9 ps mean, spread 2.3   139.9 ps mean, spread 2.6
+clk_core    244.2 ps mean, spread 22.2  146.3 ps mean, spread 24.2
+clk_link    242.4 ps mean, spread 2.5   141.0 ps mean, spread 2.8
 ==========  ==========================  ==========================
 
 The mean is the registers' mean insertion from the clock pin, midway between
 early and late arrival, and the spread is that of the registers' midway
 arrivals. With the 5% derates, early at the first register against late at
-the last, ``clk_core`` spans 217.1 to 277.6 ps at SS (60.5 ps). Both clocks
-stay between 230 and 270 ps at SS, and every SRAM clock pin lies within -3.1
-and +7.1 ps of the registers' mean.
+the last, ``clk_core`` spans 216.7 to 277.5 ps at SS (60.8 ps). Both clocks
+stay between 230 and 270 ps at SS, and every SRAM clock pin lies within -3.3
+and +6.1 ps of the registers' mean. Sign-off's clocks check passed all 16
+items on r4 (2,130 s).
 
-Not checked in these runs: DRC and LVS of the GDS, IR drop, the shift mode in
-the flow's own timing (sign-off times it), and sign-off on r4 beyond the run
-table's note.
+The routed netlists of r4 and r6 are proven equal to the RTL by the
+project's equivalence target. Not checked in these runs: DRC and LVS of the
+GDS, IR drop, and the shift mode in the flow's own timing (sign-off times
+it).
 
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
