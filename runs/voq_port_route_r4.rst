@@ -118,7 +118,10 @@ stay between 230 and 270 ps at SS, and every SRAM clock pin lies within -3.3
 and +6.1 ps of the registers' mean. Sign-off's clocks check passed all 16
 items on r4 (2,130 s).
 
-The routed netlists of r4 and r6 are proven equal to the RTL by the
+Sign-off on r6 (``--only slack,electrical,routing``, 504 s) passes
+electrical and routing, and fails slack on the same four shift-mode reset
+paths alone (-551 ps at SS). Its worst hold slack is +8.0 ps. The routed
+netlists of r4 and r6 are proven equal to the RTL by the
 project's equivalence target. Not checked in these runs: DRC and LVS of the
 GDS, IR drop, and the shift mode in the flow's own timing (sign-off times
 it).
