@@ -111,7 +111,14 @@ M8 and M9 carry no signal wire, and M7 carries 40,263 um of it in r6. The
 routed netlist of r6 is proven equal to the RTL by the project's
 equivalence target.
 
-Not checked in these runs: sign-off on the top, flat timing across the
+Sign-off on r6 (``--only slack,electrical``, 2,569 s) passes electrical,
+the port buffer included, and fails slack in eight items: setup in the
+functional mode at SS on the link inputs (``lnk1_valid`` to
+``u_port1/lnk_valid``, -298 ps, 678 ends), and the reset and header paths at
+SS and TT and in the shift mode (``rst_core_n`` to ``mac3_valid``, -860 ps in
+shift at SS). Its worst hold slack is +7.4 ps.
+
+Not checked in these runs: sign-off on the top beyond those two groups, flat timing across the
 levels (the cross-level figures above rest on the partition's view), DRC and
 LVS of the merged GDS, and IR drop.
 

@@ -167,7 +167,8 @@ required time the shift SDC puts below zero (see `voq_port_route_r4`_). The
 same run on r3 also failed the slew of 19 pins on the scan enable tree.
 ``signoff run signoff/crotone_voq.toml --only slack,electrical`` on run
 crotone_voq_route_r4 passes neither: setup misses on the link inputs and the
-reset and header paths, and one port (``noc3_valid``) had no buffer.
+reset and header paths, and one port (``noc3_valid``) had no buffer. On
+crotone_voq_route_r6 electrical passes, and slack fails on the same paths.
 
 The layout pictures stay those of the placed runs: a routed picture at this
 size shows only wire, and the placement density shows the floorplan better.
