@@ -43,11 +43,11 @@ module voq_port
 );
 
   // RESETS
-  // The credit table also clears on a link reset. Both synchronizer outputs assert
-  // with the raw reset and gate the port handshakes below.
+  // The credit table also clears on a link reset.
   logic core_rst_n;
   logic table_rst_n;
   logic table_rst_raw_n;
+  logic port_gate;                                // handshake gate, below
 
   assign table_rst_raw_n = rst_core_n & rst_link_n;
 
@@ -67,9 +67,9 @@ module voq_port
 
   // SCAN
   // Chains are stitched in layout.
-  logic [8:0] unused_scan;
+  logic [7:0] unused_scan;
 
-  assign unused_scan = {scan_en, scan_in};
+  assign unused_scan = scan_in;
   assign scan_out = '0;
 
   // LINK UPDATES
@@ -103,7 +103,7 @@ module voq_port
   logic [SEQ_BITS-1:0] cfg_write_data;
   logic [31:SEQ_BITS]  unused_cfg_data;
 
-  assign cfg_ready = cfg_ready_q & core_rst_n & table_rst_n;
+  assign cfg_ready = cfg_ready_q & port_gate & rst_link_n;
   assign unused_cfg_data = cfg_data[31:SEQ_BITS];
 
   always_ff @(posedge clk_core) begin
@@ -342,10 +342,14 @@ module voq_port
   );
 
   // PORT HANDSHAKES
-  // Gated by the asynchronously asserted reset so that nothing is offered between a
-  // reset's assertion and the next edge.
-  assign ing_credit = ing_credit_q & core_rst_n;
-  assign mac_valid = mac_valid_q & core_rst_n;
-  assign stat_valid = stat_valid_q & core_rst_n;
+  // Gated by the raw reset so that nothing is offered between a reset's assertion and
+  // the next edge. The registers behind the gates stay low until the synchronizer
+  // releases, so the raw reset serves as well as the synchronizer's output here, and
+  // it keeps the gate off the logic's reset tree, next to the reset pin. The gates
+  // also hold the handshakes low while the chains shift.
+  assign port_gate = rst_core_n & !scan_en;
+  assign ing_credit = ing_credit_q & port_gate;
+  assign mac_valid = mac_valid_q & port_gate;
+  assign stat_valid = stat_valid_q & port_gate;
 
 endmodule

@@ -173,11 +173,12 @@ module crotone_voq
   assign noc_data[3] = noc3_data;
 
   // Ready leaves the register through the synchronizer's asynchronous assertion,
-  // so no transfer is taken between a reset's assertion and the next edge.
-  assign noc0_ready = noc_ready[0] & channel_rst_n[0];
-  assign noc1_ready = noc_ready[1] & channel_rst_n[1];
-  assign noc2_ready = noc_ready[2] & channel_rst_n[2];
-  assign noc3_ready = noc_ready[3] & channel_rst_n[3];
+  // so no transfer is taken between a reset's assertion and the next edge. It is
+  // also held low while the chains shift.
+  assign noc0_ready = noc_ready[0] & channel_rst_n[0] & !scan_en;
+  assign noc1_ready = noc_ready[1] & channel_rst_n[1] & !scan_en;
+  assign noc2_ready = noc_ready[2] & channel_rst_n[2] & !scan_en;
+  assign noc3_ready = noc_ready[3] & channel_rst_n[3] & !scan_en;
 
   // INGRESS
   logic                  sweeping;
@@ -322,7 +323,7 @@ module crotone_voq
     .rsp_data         (noc_rsp_data)
   );
 
-  assign noc_rsp_valid = rsp_valid & east_rst_n;
+  assign noc_rsp_valid = rsp_valid & east_rst_n & !scan_en;
 
   // SCAN
   // The top's own chains 0 to 3 are stitched after placement.

@@ -257,14 +257,31 @@ module stat_unit
   logic [COUNTER_BITS-1:0]     hold_count;
   logic [COUNTER_BITS-1:0]     count;
 
+  // The partitions' counters come from the far end of the row, so each is sampled
+  // here before the select. A read sees them one cycle late, which the answer's
+  // bound allows.
+  logic [COUNTER_BITS-1:0]     flush_count [PORTS];
+  logic [COUNTER_BITS-1:0]     cap_count [PORTS];
+  logic [COUNTER_BITS-1:0]     clamp_count [PORTS];
+  logic [COUNTER_BITS-1:0]     ack_count [PORTS];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      flush_count[p] <= stat_flush_count[p];
+      cap_count[p] <= stat_cap_count[p];
+      clamp_count[p] <= stat_clamp_count[p];
+      ack_count[p] <= stat_ack_count[p];
+    end
+  end
+
   always_comb begin
     case (read_addr)
       STAT_DECODE_DISCARDS: count = decode_count[read_port];
       STAT_STALL_DISCARDS:  count = stall_count[read_port];
-      STAT_FLUSHED:         count = stat_flush_count[read_port];
-      STAT_CAP_DISCARDS:    count = stat_cap_count[read_port];
-      STAT_CLAMPED:         count = stat_clamp_count[read_port];
-      STAT_ACKS_IGNORED:    count = stat_ack_count[read_port];
+      STAT_FLUSHED:         count = flush_count[read_port];
+      STAT_CAP_DISCARDS:    count = cap_count[read_port];
+      STAT_CLAMPED:         count = clamp_count[read_port];
+      STAT_ACKS_IGNORED:    count = ack_count[read_port];
       default:              count = '0;
     endcase
   end
