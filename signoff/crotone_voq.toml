@@ -43,3 +43,11 @@ name = "voq_port"
 lef = "build/voq_port/abstract/voq_port.lef"
 gds = "build/voq_port/final/voq_port.gds"
 lib = { slow = "build/voq_port/abstract/voq_port_SS.lib", typical = "build/voq_port/abstract/voq_port_TT.lib", fast = "build/voq_port/abstract/voq_port_FF.lib" }
+
+# LOGIC
+# Scan is stitched in layout, so the synthesized netlist has none.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped, the chains stitched by location after global placement and each scan output gated by scan_en"
