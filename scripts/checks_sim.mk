@@ -1,5 +1,5 @@
 .PHONY: check-scan-shift scan-shift-voq_port scan-shift-crotone_voq scan-shift-case \
-  check-reset-x reset-x-rtl reset-x-case
+  check-reset-x reset-x-rtl reset-x-netlist reset-x-case
 
 # SCAN SHIFT
 SCAN_DIR := build/scan_shift
@@ -73,4 +73,56 @@ scan-shift-case: $(SCAN_TECH) $(SCAN_PARTITION_NETLIST) $(SCAN_PARTITION_REPORT)
 	  echo "scan-shift-case: fails on chain $(SCAN_CASE_CHAIN) alone, as it must"; \
 	else \
 	  echo "scan-shift-case: the broken chain $(SCAN_CASE_CHAIN) was not reported alone"; exit 1; \
+	fi
+
+# RESET CHECK
+XCHECK_DIR := build/xcheck
+XCHECK_BENCH := $(SCAN_TOP_MODELS) tb/xcheck/reset_x_tb.sv
+
+# The case drops the reset of the dequeue stage valids in a copy of the RTL.
+XCHECK_CASE_FILE := rtl/port/deq_path.sv
+XCHECK_CASE_STATEMENT := valid <= '0;
+
+check-reset-x: reset-x-case reset-x-rtl reset-x-netlist
+
+# Arguments: folder, name, file list already in the folder.
+define reset_x_steps
+	@start=$$(date +%s); \
+	$(call sim_run,$(1)/files.f,$(1),reset_x_tb) >$(1)/sim.log 2>&1; status=$$?; \
+	echo "wall_s $$(( $$(date +%s) - start ))" >$(1)/time.txt; \
+	python3 scripts/reset_x_check.py judge --name $(2) --log $(1)/sim.log --status $$status >$(1)/result.txt; \
+	echo $$? >$(1)/judged.txt
+endef
+
+reset-x-rtl: designs/crotone_voq.json
+	@rm -rf $(XCHECK_DIR)/rtl && mkdir -p $(XCHECK_DIR)/rtl
+	python3 scripts/reset_x_check.py files --design designs/crotone_voq.json --extra $(XCHECK_BENCH) \
+	  -o $(XCHECK_DIR)/rtl/files.f
+	$(call reset_x_steps,$(XCHECK_DIR)/rtl,rtl)
+	@cat $(XCHECK_DIR)/rtl/result.txt; exit $$(cat $(XCHECK_DIR)/rtl/judged.txt)
+
+reset-x-netlist: $(SCAN_TECH) $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST)
+	@rm -rf $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/netlist/in
+	@cp $(SCAN_PARTITION_NETLIST) $(SCAN_TOP_NETLIST) $(XCHECK_DIR)/netlist/in/
+	@cd $(XCHECK_DIR)/netlist/in && sha256sum *.v >sha256.txt && sed 's/^/  /' sha256.txt
+	python3 scripts/cell_models.py --tech $(SCAN_TECH) --netlist $(XCHECK_DIR)/netlist/in/*.v \
+	  --extern $(SCAN_TOP_MODELS) -o $(XCHECK_DIR)/netlist/cells.v
+	printf '%s\n' $(XCHECK_DIR)/netlist/cells.v $(XCHECK_DIR)/netlist/in/voq_port.v \
+	  $(XCHECK_DIR)/netlist/in/crotone_voq.v $(XCHECK_BENCH) >$(XCHECK_DIR)/netlist/files.f
+	$(call reset_x_steps,$(XCHECK_DIR)/netlist,netlist)
+	@cat $(XCHECK_DIR)/netlist/result.txt; exit $$(cat $(XCHECK_DIR)/netlist/judged.txt)
+
+# The case must fail with the dequeue valids unknown at the MAC ports.
+reset-x-case: designs/crotone_voq.json $(XCHECK_CASE_FILE)
+	@rm -rf $(XCHECK_DIR)/case && mkdir -p $(XCHECK_DIR)/case
+	python3 scripts/reset_x_check.py remove --file $(XCHECK_CASE_FILE) --statement "$(XCHECK_CASE_STATEMENT)" \
+	  -o $(XCHECK_DIR)/case/$(notdir $(XCHECK_CASE_FILE))
+	python3 scripts/reset_x_check.py files --design designs/crotone_voq.json --extra $(XCHECK_BENCH) \
+	  --replace $(XCHECK_CASE_FILE)=$(XCHECK_DIR)/case/$(notdir $(XCHECK_CASE_FILE)) -o $(XCHECK_DIR)/case/files.f
+	$(call reset_x_steps,$(XCHECK_DIR)/case,case)
+	@cat $(XCHECK_DIR)/case/result.txt; \
+	if [ $$(cat $(XCHECK_DIR)/case/judged.txt) -ne 0 ] && grep -q 'FAIL mac\*_valid unknown' $(XCHECK_DIR)/case/result.txt; then \
+	  echo "reset-x-case: fails on mac*_valid as it must"; \
+	else \
+	  echo "reset-x-case: no unknown mac*_valid reported"; exit 1; \
 	fi
