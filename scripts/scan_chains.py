@@ -190,6 +190,7 @@ class Tracer:
         self.net = Connectivity(module, cells, blocks)
         self.partitions = partitions or {}
         self.clock_roots = {}
+        self.passes = {}
 
     def through_buffers(self, bit, what):
         """Follows buffers and inverters back from a bit; returns (driver, inversions)."""
@@ -213,7 +214,37 @@ class Tracer:
                 inversions += kind == "inverter"
                 bit = pins[self.cells[cell].inputs[0]][0]
                 continue
+            passing = self.shift_pass(instance)
+            if passing:
+                inversions += passing[1]
+                bit = pins[passing[0]][0]
+                continue
             return driver, inversions
+
+    def shift_pass(self, instance):
+        """(pin, inverts) for a gate that passes one input while scan_en and scan_mode are 1."""
+        if instance in self.passes:
+            return self.passes[instance]
+        self.passes[instance] = None
+        cell, pins = self.module.instances[instance]
+        library = self.cells.get(cell)
+        if library is None or library.sequential or len(library.outputs) != 1 or len(library.inputs) < 2:
+            return None
+        held = {}
+        free = []
+        for pin in library.inputs:
+            driver, inversions = self.through_buffers(pins[pin][0], f"input {pin} of {instance}")
+            if driver[0] == "port" and driver[1] in ("scan_en", "scan_mode"):
+                held[pin] = 1 - inversions % 2
+            else:
+                free.append(pin)
+        if len(free) != 1:
+            return None
+        function = cell_models.parse_function(next(iter(library.outputs.values())))
+        values = [cell_models.evaluate(function, dict(held, **{free[0]: value})) for value in (0, 1)]
+        if values in ([0, 1], [1, 0]):
+            self.passes[instance] = (free[0], values[0])
+        return self.passes[instance]
 
     def clock_of(self, instance):
         cell, pins = self.module.instances[instance]
