@@ -25,10 +25,10 @@ check-scan-shift: scan-shift-case scan-shift-voq_port scan-shift-crotone_voq
 # Arguments: folder, partition netlist, top netlist (empty for the partition alone).
 define scan_shift_steps
 	@rm -rf $(1) && mkdir -p $(1)/in
-	@cp $(2) $(1)/in/voq_port.v
-	@cp $(SCAN_PARTITION_REPORT) $(1)/in/voq_port.place.log
-	$(if $(3),@cp $(3) $(1)/in/crotone_voq.v)
-	$(if $(3),@cp $(SCAN_TOP_REPORT) $(1)/in/crotone_voq.place.log)
+	@cp -p $(2) $(1)/in/voq_port.v
+	@cp -p $(SCAN_PARTITION_REPORT) $(1)/in/voq_port.place.log
+	$(if $(3),@cp -p $(3) $(1)/in/crotone_voq.v)
+	$(if $(3),@cp -p $(SCAN_TOP_REPORT) $(1)/in/crotone_voq.place.log)
 	@cd $(1)/in && sha256sum * >sha256.txt && sed 's/^/  /' sha256.txt
 	@start=$$(date +%s); \
 	python3 scripts/cell_models.py --tech $(SCAN_TECH) --netlist $(1)/in/*.v \

@@ -389,6 +389,10 @@ def command_trace(args):
                 errors.append(f"chain {index}: clock reaches the flops inverted")
         chains[index] = entry
 
+    # A report newer than the netlist comes from a layout run that has not reached the final stage.
+    if errors and os.path.getmtime(args.report) > os.path.getmtime(args.netlist):
+        errors.append(f"the stitching report {args.report} is newer than the netlist {args.netlist}, "
+                      "so the two come from different layout runs")
     table = {"level": module.name, "netlist": args.netlist, "chains": chains, "errors": errors}
     with open(args.output, "w") as handle:
         json.dump(table, handle, indent=1)
