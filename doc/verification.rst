@@ -221,3 +221,153 @@ Not checked
   for a decision of the specification and are not run.
 - Clock periods other than the nominal ones, and runs at other seeds, are
   not part of the bench's list.
+
+Scan shift simulation
+---------------------
+
+The scan shift check (``make check-scan-shift``) runs each level's final
+netlist in shift mode and sends a known stream through every chain. At the
+top the four ``u_portN`` instances are the partition's own final netlist, so
+the top's chains 4 to 35 run through the partitions. Standard cells are
+behavioural models that ``scripts/cell_models.py`` writes at run time from the
+function, ``ff`` and ``latch`` groups of the kit's typical Liberty, and the
+macros are the models in ``tb/models``. The simulation has no delays.
+
+Each chain is traced in the netlist from its ``scan_out`` bit back to its
+``scan_in`` bit through ``SI`` pins, buffers and inverters, and through a
+gate whose other inputs are held by ``scan_en`` or ``scan_mode``. The trace
+counts the flops, the inversions (every SDFH stage inverts, since it has only
+``QN``, and so do the inverters that the layout's repairs left on the chain)
+and the clock root of the chain's flops. The chain length that the testbench expects
+is the one that the placement stage's stitching report gives, and the trace
+must agree with it in flops and clock. The expected clocks follow the shift
+constraints:
+
+=====================  ===============  ===============================
+level                  ``clk_link``     ``clk_core``
+=====================  ===============  ===============================
+``voq_port``           chain 7          chains 0 to 6
+``crotone_voq``        11, 19, 27, 35   0 to 3 (the top's own) and the
+                                        other partition chains
+=====================  ===============  ===============================
+
+The testbench (``tb/scan/scan_shift_tb.sv``) holds ``scan_mode`` and
+``scan_en`` at 1, both resets high and every other input at 0, and runs both
+clocks at 5 ns, ``clk_link`` a quarter period behind ``clk_core``. Each chain
+is driven and sampled at the falling edges of its own clock. The stream is 8
+zeros, a walking one, a walking zero, the chain's number in Manchester code,
+and then 0011 up to the length of the longest chain plus 64 bits, followed
+by zeros. At shift cycle ``t`` from the chain's length ``L`` on, ``scan_out``
+must equal the bit driven at ``t - L``, inverted when the chain's inversion
+count is odd. A chain that differs is reported with its first mismatching
+shift cycle, and the check also fails on a trace that does not reach the
+chain's own ``scan_in``, on a count or clock that disagrees with the report,
+on a report newer than the netlist, and on a missing result line.
+
+Runs of this check:
+
+===============  ============================  ====================  =====  ======
+level            netlists (sha256, first 12)   chain lengths         wall   result
+===============  ============================  ====================  =====  ======
+``voq_port``     ``ff3a7b4ce1c7``              6 x 2336, 2337, 239   23 s   pass
+``crotone_voq``  ``defe57945abc``,             4 x 2799, then the    90 s   pass
+                 partition ``918b24da1457``    partition's, 4 times
+``crotone_voq``  ``defe57945abc``,             as above              80 s   fail
+                 partition ``ff3a7b4ce1c7``
+===============  ============================  ====================  =====  ======
+
+The partition's chains carry 76 to 164 inverters besides their flops, and
+chain 7 carries 4, so partition chains 6 and 7 invert the stream and chains 0
+to 5 do not. The top's own chains carry no inverter and invert it.
+
+The second top run failed because the top's placement had been run again
+(its report gives 2863 flops on each of chains 0 to 3) while the final
+netlist still came from the earlier layout run with 2799. The check named the four chains, their first mismatch
+at shift cycle 2865 and the newer report. It passes again only once the top
+reaches its final stage.
+
+The case (``scan-shift-case``) copies the partition's final netlist and joins
+the ``SI`` of flop 1001 of chain 3 to the net that fed flop 1000, so that one
+flop drops out of the chain. The check must fail on chain 3 and on no other
+chain. On netlist ``ff3a7b4ce1c7`` it reported 2335 flops against 2336 in
+the report, and the first mismatch at shift cycle 2336 (expected 0, got 1).
+The case took 34 s.
+
+Not checked here: shift timing (the shift-mode constraints cover it at
+sign-off), capture, and the synchronizers' first stages, which stay off the
+chains.
+
+Four-state reset check
+----------------------
+
+The reset check (``make check-reset-x``) runs the top in four states from an
+unknown start, on the RTL with the macro models (``reset-x-rtl``) and on the
+final netlists of both levels with the cell models above
+(``reset-x-netlist``). Both resets are low from time 0 with every input
+driven to a known value, both clocks run at their functional periods, and
+both resets rise together after 16 rising edges of ``clk_link``, the minimum
+length that Crotone-VOQ interface gives under Resets. After the statistics sweep
+the testbench (``tb/xcheck/reset_x_tb.sv``) enables destination ``p`` and
+writes its window and one credit limit in partition ``p``, sends six flits to
+each port, returns one credit on each link and reads two statistics words,
+so that every valid below rises at least once. It runs 600 core cycles after
+the release.
+
+At every falling edge of ``clk_core`` the outputs below are sampled:
+
+=========================================  ===========================  ===============================
+output                                     level                        checked
+=========================================  ===========================  ===============================
+``nocI_ready``, ``macI_valid``,            top ports                    0 while ``rst_core_n`` is low,
+``noc_rsp_valid``                                                       then 0 or 1
+``ing_valid``, ``cfg_valid``,              partition ports, driven by   0 or 1 after release
+``cfg_skip``                               the top
+``ing_credit``, ``cfg_ready``,             partition ports              0 or 1 after release
+``stat_valid``
+``stat_flush_count``, ``stat_cap_count``,  partition ports              0 or 1 after release
+``stat_clamp_count``, ``stat_ack_count``
+``macI_dest``, ``macI_class``,             top ports                    0 or 1 while ``macI_valid``
+``macI_last``, ``macI_tag``,                                            is 1
+``macI_seq``, ``macI_data``
+``noc_rsp_tag``, ``noc_rsp_data``          top ports                    while ``noc_rsp_valid`` is 1
+``ing_dest``, ``ing_class``,               partition ports              while ``ing_valid`` is 1
+``ing_last``
+``cfg_addr``, ``cfg_data``                 partition ports              while ``cfg_valid`` is 1
+``stat_queue``                             partition ports              while ``stat_valid`` is 1
+=========================================  ===========================  ===============================
+
+The MAC sideband is counted as control only while ``macI_valid`` is high,
+because the dequeue stage's data registers have no reset. They stay unknown
+until a port's first flit, and the run prints how often that was seen. The
+scan outputs are not counted. In a netlist they carry a chain's last flop,
+which is a data register in functional mode. The check fails on any unknown
+sample, on a port that sent no flit, on a missing answer, on no samples, and
+on any error of the simulation, assertions in the RTL included.
+
+Runs of this check:
+
+===============  ============================  ========  =====  ======================
+input            netlists (sha256, first 12)   samples   wall   result
+===============  ============================  ========  =====  ======================
+RTL              none                          20, 599   1 s    fail (assertion, below)
+final netlists   ``defe57945abc``,             20, 599   17 s   pass
+                 partition ``ff3a7b4ce1c7``
+===============  ============================  ========  =====  ======================
+
+Samples are those in reset and those after release. On both inputs no
+control output was unknown, every port sent its six flits and both answers
+came back. In both runs 816 samples of ``macI_dest``, ``macI_class`` or
+``macI_last`` were unknown while ``macI_valid`` was low.
+
+The RTL run fails on the concurrent assertion of ``stat_unit`` that no
+statistics event meets a query read. Its ``disable iff (!rst_n)`` reads the
+unit's reset register, which is unknown until the first core edge, so the
+assertion is not disabled there and fails on its unknown operands at the
+first rising edge (0.435 ns), once for each port. A scratch copy with
+``disable iff (rst_n !== 1'b1)`` passed the whole run. The RTL is left as it
+is, so the RTL run stays a listed miss until the assertion is changed.
+
+The case (``reset-x-case``) removes ``valid <= '0;`` from the reset branch of
+``deq_path`` in a copy of the RTL. The check must then report ``macI_valid``
+unknown. It did, for four samples from 20.868 ns, with ``stat_valid`` unknown
+at the same samples.
