@@ -99,12 +99,21 @@ module plane_xbar
   end
 
   // CREDITS
+  // Both sums are formed ahead of the grant, which only selects between them.
   for (genvar p = 0; p < PORTS; p++) begin : g_credit
+    logic [CREDIT_COUNT_BITS-1:0] kept;
+    logic [CREDIT_COUNT_BITS-1:0] spent;
+
+    assign kept = credit[p] + CREDIT_COUNT_BITS'(ing_credit[p]);
+    assign spent = kept - CREDIT_COUNT_BITS'(1);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[p] <= CREDIT_COUNT_BITS'(ING_CREDITS);
+      end else if (taken[p]) begin
+        credit[p] <= spent;
       end else begin
-        credit[p] <= credit[p] - CREDIT_COUNT_BITS'(taken[p]) + CREDIT_COUNT_BITS'(ing_credit[p]);
+        credit[p] <= kept;
       end
     end
   end
