@@ -51,3 +51,314 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped, the chains stitched by location after global placement and each scan output gated by scan_en"
+
+# POWER
+# The die is fed from its bump array (specification, Power and IR drop): each
+# bump is held at the M8 to M9 via of its net under its pad. The list is
+# written by scripts/power_sources.py from the routed DEF.
+[power]
+# 30 x 10 bumps at 32.4 um from (27.896, 17.66), 16 um pads, 150 VDD and 150 VSS
+sources.VDD = [
+  ["M9", 60.296, 20.36],
+  ["M9", 60.296, 52.76],
+  ["M9", 60.296, 85.16],
+  ["M9", 60.296, 117.56],
+  ["M9", 60.296, 149.96],
+  ["M9", 60.296, 182.36],
+  ["M9", 60.296, 214.76],
+  ["M9", 60.296, 247.16],
+  ["M9", 60.296, 279.56],
+  ["M9", 60.296, 311.96],
+  ["M9", 125.096, 20.36],
+  ["M9", 125.096, 52.76],
+  ["M9", 125.096, 85.16],
+  ["M9", 125.096, 117.56],
+  ["M9", 125.096, 149.96],
+  ["M9", 125.096, 182.36],
+  ["M9", 125.096, 214.76],
+  ["M9", 125.096, 247.16],
+  ["M9", 125.096, 279.56],
+  ["M9", 125.096, 311.96],
+  ["M9", 189.896, 20.36],
+  ["M9", 189.896, 52.76],
+  ["M9", 189.896, 85.16],
+  ["M9", 189.896, 117.56],
+  ["M9", 189.896, 149.96],
+  ["M9", 189.896, 182.36],
+  ["M9", 189.896, 214.76],
+  ["M9", 189.896, 247.16],
+  ["M9", 189.896, 279.56],
+  ["M9", 189.896, 311.96],
+  ["M9", 254.696, 20.36],
+  ["M9", 254.696, 52.76],
+  ["M9", 254.696, 85.16],
+  ["M9", 254.696, 117.56],
+  ["M9", 254.696, 149.96],
+  ["M9", 254.696, 182.36],
+  ["M9", 254.696, 214.76],
+  ["M9", 254.696, 247.16],
+  ["M9", 254.696, 279.56],
+  ["M9", 254.696, 311.96],
+  ["M9", 319.496, 20.36],
+  ["M9", 319.496, 52.76],
+  ["M9", 319.496, 85.16],
+  ["M9", 319.496, 117.56],
+  ["M9", 319.496, 149.96],
+  ["M9", 319.496, 182.36],
+  ["M9", 319.496, 214.76],
+  ["M9", 319.496, 247.16],
+  ["M9", 319.496, 279.56],
+  ["M9", 319.496, 311.96],
+  ["M9", 384.296, 20.36],
+  ["M9", 384.296, 52.76],
+  ["M9", 384.296, 85.16],
+  ["M9", 384.296, 117.56],
+  ["M9", 384.296, 149.96],
+  ["M9", 384.296, 182.36],
+  ["M9", 384.296, 214.76],
+  ["M9", 384.296, 247.16],
+  ["M9", 384.296, 279.56],
+  ["M9", 384.296, 311.96],
+  ["M9", 449.096, 20.36],
+  ["M9", 449.096, 52.76],
+  ["M9", 449.096, 85.16],
+  ["M9", 449.096, 117.56],
+  ["M9", 449.096, 149.96],
+  ["M9", 449.096, 182.36],
+  ["M9", 449.096, 214.76],
+  ["M9", 449.096, 247.16],
+  ["M9", 449.096, 279.56],
+  ["M9", 449.096, 311.96],
+  ["M9", 513.896, 20.36],
+  ["M9", 513.896, 52.76],
+  ["M9", 513.896, 85.16],
+  ["M9", 513.896, 117.56],
+  ["M9", 513.896, 149.96],
+  ["M9", 513.896, 182.36],
+  ["M9", 513.896, 214.76],
+  ["M9", 513.896, 247.16],
+  ["M9", 513.896, 279.56],
+  ["M9", 513.896, 311.96],
+  ["M9", 578.696, 20.36],
+  ["M9", 578.696, 52.76],
+  ["M9", 578.696, 85.16],
+  ["M9", 578.696, 117.56],
+  ["M9", 578.696, 149.96],
+  ["M9", 578.696, 182.36],
+  ["M9", 578.696, 214.76],
+  ["M9", 578.696, 247.16],
+  ["M9", 578.696, 279.56],
+  ["M9", 578.696, 311.96],
+  ["M9", 643.496, 20.36],
+  ["M9", 643.496, 52.76],
+  ["M9", 643.496, 85.16],
+  ["M9", 643.496, 117.56],
+  ["M9", 643.496, 149.96],
+  ["M9", 643.496, 182.36],
+  ["M9", 643.496, 214.76],
+  ["M9", 643.496, 247.16],
+  ["M9", 643.496, 279.56],
+  ["M9", 643.496, 311.96],
+  ["M9", 708.296, 20.36],
+  ["M9", 708.296, 52.76],
+  ["M9", 708.296, 85.16],
+  ["M9", 708.296, 117.56],
+  ["M9", 708.296, 149.96],
+  ["M9", 708.296, 182.36],
+  ["M9", 708.296, 214.76],
+  ["M9", 708.296, 247.16],
+  ["M9", 708.296, 279.56],
+  ["M9", 708.296, 311.96],
+  ["M9", 773.096, 20.36],
+  ["M9", 773.096, 52.76],
+  ["M9", 773.096, 85.16],
+  ["M9", 773.096, 117.56],
+  ["M9", 773.096, 149.96],
+  ["M9", 773.096, 182.36],
+  ["M9", 773.096, 214.76],
+  ["M9", 773.096, 247.16],
+  ["M9", 773.096, 279.56],
+  ["M9", 773.096, 311.96],
+  ["M9", 837.896, 20.36],
+  ["M9", 837.896, 52.76],
+  ["M9", 837.896, 85.16],
+  ["M9", 837.896, 117.56],
+  ["M9", 837.896, 149.96],
+  ["M9", 837.896, 182.36],
+  ["M9", 837.896, 214.76],
+  ["M9", 837.896, 247.16],
+  ["M9", 837.896, 279.56],
+  ["M9", 837.896, 311.96],
+  ["M9", 902.696, 20.36],
+  ["M9", 902.696, 52.76],
+  ["M9", 902.696, 85.16],
+  ["M9", 902.696, 117.56],
+  ["M9", 902.696, 149.96],
+  ["M9", 902.696, 182.36],
+  ["M9", 902.696, 214.76],
+  ["M9", 902.696, 247.16],
+  ["M9", 902.696, 279.56],
+  ["M9", 902.696, 311.96],
+  ["M9", 967.496, 20.36],
+  ["M9", 967.496, 52.76],
+  ["M9", 967.496, 85.16],
+  ["M9", 967.496, 117.56],
+  ["M9", 967.496, 149.96],
+  ["M9", 967.496, 182.36],
+  ["M9", 967.496, 214.76],
+  ["M9", 967.496, 247.16],
+  ["M9", 967.496, 279.56],
+  ["M9", 967.496, 311.96],
+]
+sources.VSS = [
+  ["M9", 27.896, 14.96],
+  ["M9", 27.896, 47.36],
+  ["M9", 27.896, 79.76],
+  ["M9", 27.896, 112.16],
+  ["M9", 27.896, 144.56],
+  ["M9", 27.896, 176.96],
+  ["M9", 27.896, 209.36],
+  ["M9", 27.896, 241.76],
+  ["M9", 27.896, 274.16],
+  ["M9", 27.896, 306.56],
+  ["M9", 92.696, 14.96],
+  ["M9", 92.696, 47.36],
+  ["M9", 92.696, 79.76],
+  ["M9", 92.696, 112.16],
+  ["M9", 92.696, 144.56],
+  ["M9", 92.696, 176.96],
+  ["M9", 92.696, 209.36],
+  ["M9", 92.696, 241.76],
+  ["M9", 92.696, 274.16],
+  ["M9", 92.696, 306.56],
+  ["M9", 157.496, 14.96],
+  ["M9", 157.496, 47.36],
+  ["M9", 157.496, 79.76],
+  ["M9", 157.496, 112.16],
+  ["M9", 157.496, 144.56],
+  ["M9", 157.496, 176.96],
+  ["M9", 157.496, 209.36],
+  ["M9", 157.496, 241.76],
+  ["M9", 157.496, 274.16],
+  ["M9", 157.496, 306.56],
+  ["M9", 222.296, 14.96],
+  ["M9", 222.296, 47.36],
+  ["M9", 222.296, 79.76],
+  ["M9", 222.296, 112.16],
+  ["M9", 222.296, 144.56],
+  ["M9", 222.296, 176.96],
+  ["M9", 222.296, 209.36],
+  ["M9", 222.296, 241.76],
+  ["M9", 222.296, 274.16],
+  ["M9", 222.296, 306.56],
+  ["M9", 287.096, 14.96],
+  ["M9", 287.096, 47.36],
+  ["M9", 287.096, 79.76],
+  ["M9", 287.096, 112.16],
+  ["M9", 287.096, 144.56],
+  ["M9", 287.096, 176.96],
+  ["M9", 287.096, 209.36],
+  ["M9", 287.096, 241.76],
+  ["M9", 287.096, 274.16],
+  ["M9", 287.096, 306.56],
+  ["M9", 351.896, 14.96],
+  ["M9", 351.896, 47.36],
+  ["M9", 351.896, 79.76],
+  ["M9", 351.896, 112.16],
+  ["M9", 351.896, 144.56],
+  ["M9", 351.896, 176.96],
+  ["M9", 351.896, 209.36],
+  ["M9", 351.896, 241.76],
+  ["M9", 351.896, 274.16],
+  ["M9", 351.896, 306.56],
+  ["M9", 416.696, 14.96],
+  ["M9", 416.696, 47.36],
+  ["M9", 416.696, 79.76],
+  ["M9", 416.696, 112.16],
+  ["M9", 416.696, 144.56],
+  ["M9", 416.696, 176.96],
+  ["M9", 416.696, 209.36],
+  ["M9", 416.696, 241.76],
+  ["M9", 416.696, 274.16],
+  ["M9", 416.696, 306.56],
+  ["M9", 481.496, 14.96],
+  ["M9", 481.496, 47.36],
+  ["M9", 481.496, 79.76],
+  ["M9", 481.496, 112.16],
+  ["M9", 481.496, 144.56],
+  ["M9", 481.496, 176.96],
+  ["M9", 481.496, 209.36],
+  ["M9", 481.496, 241.76],
+  ["M9", 481.496, 274.16],
+  ["M9", 481.496, 306.56],
+  ["M9", 546.296, 14.96],
+  ["M9", 546.296, 47.36],
+  ["M9", 546.296, 79.76],
+  ["M9", 546.296, 112.16],
+  ["M9", 546.296, 144.56],
+  ["M9", 546.296, 176.96],
+  ["M9", 546.296, 209.36],
+  ["M9", 546.296, 241.76],
+  ["M9", 546.296, 274.16],
+  ["M9", 546.296, 306.56],
+  ["M9", 611.096, 14.96],
+  ["M9", 611.096, 47.36],
+  ["M9", 611.096, 79.76],
+  ["M9", 611.096, 112.16],
+  ["M9", 611.096, 144.56],
+  ["M9", 611.096, 176.96],
+  ["M9", 611.096, 209.36],
+  ["M9", 611.096, 241.76],
+  ["M9", 611.096, 274.16],
+  ["M9", 611.096, 306.56],
+  ["M9", 675.896, 14.96],
+  ["M9", 675.896, 47.36],
+  ["M9", 675.896, 79.76],
+  ["M9", 675.896, 112.16],
+  ["M9", 675.896, 144.56],
+  ["M9", 675.896, 176.96],
+  ["M9", 675.896, 209.36],
+  ["M9", 675.896, 241.76],
+  ["M9", 675.896, 274.16],
+  ["M9", 675.896, 306.56],
+  ["M9", 740.696, 14.96],
+  ["M9", 740.696, 47.36],
+  ["M9", 740.696, 79.76],
+  ["M9", 740.696, 112.16],
+  ["M9", 740.696, 144.56],
+  ["M9", 740.696, 176.96],
+  ["M9", 740.696, 209.36],
+  ["M9", 740.696, 241.76],
+  ["M9", 740.696, 274.16],
+  ["M9", 740.696, 306.56],
+  ["M9", 805.496, 14.96],
+  ["M9", 805.496, 47.36],
+  ["M9", 805.496, 79.76],
+  ["M9", 805.496, 112.16],
+  ["M9", 805.496, 144.56],
+  ["M9", 805.496, 176.96],
+  ["M9", 805.496, 209.36],
+  ["M9", 805.496, 241.76],
+  ["M9", 805.496, 274.16],
+  ["M9", 805.496, 306.56],
+  ["M9", 870.296, 14.96],
+  ["M9", 870.296, 47.36],
+  ["M9", 870.296, 79.76],
+  ["M9", 870.296, 112.16],
+  ["M9", 870.296, 144.56],
+  ["M9", 870.296, 176.96],
+  ["M9", 870.296, 209.36],
+  ["M9", 870.296, 241.76],
+  ["M9", 870.296, 274.16],
+  ["M9", 870.296, 306.56],
+  ["M9", 935.096, 14.96],
+  ["M9", 935.096, 47.36],
+  ["M9", 935.096, 79.76],
+  ["M9", 935.096, 112.16],
+  ["M9", 935.096, 144.56],
+  ["M9", 935.096, 176.96],
+  ["M9", 935.096, 209.36],
+  ["M9", 935.096, 241.76],
+  ["M9", 935.096, 274.16],
+  ["M9", 935.096, 306.56],
+]
