@@ -81,3 +81,15 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 # domain, so their paths get one core period and no removal or hold check.
 set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
+
+# The top's reset reaches the far partition's reset pin, on its north edge, about
+# 300 ps after the top's own port, and must leave the top's MAC port within 519.5 ps.
+# From the reset pin to mac_valid on the south edge this partition gets 210 ps.
+set_max_delay 600 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports mac_valid]
+
+# The north handshakes feed the top's credit counters and configuration unit,
+# which lie up to 700 um away along the strip, so their gates stand beside the
+# reset pins and get 110 ps, the two port buffers and two gates.
+set far_gates [get_ports {cfg_ready stat_valid}]
+set_max_delay 610 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}] -to $far_gates
+set_max_delay 410 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports ing_credit]

@@ -59,7 +59,9 @@ with 10 um channels between them (``u_port0`` to ``u_port3``, west to east).
 NoC channel ``I`` has its pins on the north edge above partition ``I``, and
 MAC and link port ``I`` on the south edge below partition ``I``. The
 statistics answer (``noc_rsp_``) lies at the east end of the north edge.
-Clocks, resets and scan lie on the west edge near the south-west corner.
+Clocks and scan lie on the west edge near the south-west corner, and the
+resets at the north end of the west edge. Within each channel's pin row the
+handshake and header stand between the two halves of the data bus.
 Pins on the north and south edges are on M5, and those on the west edge on
 M4.
 
@@ -89,7 +91,9 @@ time, without a clock. Each is released through synchronizers inside the top
 and the partitions, so the chip's reset controller needs no synchronizer of
 its own. Each must be held low for the minimum length that the interface
 document gives in its section Resets. ``scan_mode`` must be 0 in functional
-operation, because it bypasses the reset synchronizers.
+operation, because it bypasses the reset synchronizers. While ``scan_en`` is
+high every handshake output (``nocI_ready``, ``noc_rsp_valid``,
+``macI_valid``) is low, and while it is low every ``scan_out`` bit is low.
 
 After a reset of either domain, every destination's credit, window and
 sequence numbers are cleared, and no queue is eligible until the chip's

@@ -291,10 +291,15 @@ from ``u_table_reset``, which is fed by ``rst_core_n & rst_link_n``. Each
 synchronizer has three stages, asserts with its raw input and, in scan mode,
 passes the raw reset on.
 
-- ``ing_credit``, ``mac_valid`` and ``stat_valid`` are gated by the core
-  synchronizer's output, and ``cfg_ready`` by both, so each falls with the
-  reset and not at the next edge. Send requests also wait on the table
-  reset, so no send is granted from a cleared table.
+- ``ing_credit``, ``mac_valid`` and ``stat_valid`` are gated by the raw
+  ``rst_core_n``, and ``cfg_ready`` by both raw resets, so each falls with
+  the reset and not at the next edge. The registers behind the gates stay
+  reset until the synchronizers release, so the raw reset serves here as
+  well as a synchronizer's output, and the gates stay next to the reset pins
+  at the west end of the north edge instead of at the end of the logic's
+  reset tree. The same gates hold the four outputs low while ``scan_en`` is
+  high. Send requests also wait on the table reset, so no send is granted
+  from a cleared table.
 - A core reset clears the ingress buffer, every queue and entry, the dequeue
   stages, the occupancy counts, the destination enables, ``BUFFER_SHARE``
   (128), all four counters and the credit table.

@@ -379,16 +379,19 @@ Pins are on the north and south edges only, on M5, whose pitch is 48 nm.
 =====  =====================================================  ====  ======================
 edge   ports                                                  pins  span at 96 nm a pin
 =====  =====================================================  ====  ======================
-north  ``ing_`` (538), ``cfg_`` (45), ``stat_`` (72)           655   63 um
-south  ``mac_`` (550), ``lnk_`` (65), clocks, resets, scan     637   61 um
-       (22)
+north  ``ing_`` (538), ``cfg_`` (45), ``stat_`` (72),         657   63 um
+       resets (2)
+south  ``mac_`` (550), ``lnk_`` (65), clocks, scan (20)       635   61 um
 =====  =====================================================  ====  ======================
 
 Both spans fit in the 71 um centre. The pins stand in bit order about the
 centre of each edge, with the middle of ``ing_data`` and of ``mac_data`` at the
 centre line and the clock pins between the two halves of ``mac_data``, where
-the top's clock trunk ends. The partition routes signals on M1 to M6, with power straps on M5 and M6 and its supply
-pins on M6.
+the top's clock trunk ends. The resets stand at the west end of the north
+edge, because the top brings them along its north strip, and most of the
+handshake gates that they drive (``ing_credit``, ``cfg_ready``,
+``stat_valid``) leave on that edge. The partition routes signals on M1 to M6,
+with power straps on M5 and M6 and its supply pins on M6.
 
 Top
 ~~~
@@ -419,11 +422,22 @@ the ``noc_rsp_`` pins. So no macro stands in the crossbar's span, where a
 33.6 um regfile would block M1 to M4. The area east of the row under the
 strip takes decap and fill.
 
-Channel ``I``'s pins lie on the north edge above partition ``I``, and MAC and
-link port ``I`` on the south edge below partition ``I``, straight below the
-partition pins that they feed. Clocks, resets and scan lie on the west edge
-near the south-west corner, with the clocks nearest the corner. The north and
-south pins are on M5 and the west pins on M4.
+Channel ``I``'s pins lie on the north edge above partition ``I``, with the
+handshake and header between the two halves of the data bus, next to the
+header decode. MAC and link port ``I`` lie on the south edge below partition
+``I``, straight below the partition pins that they feed. Clocks and scan lie
+on the west edge near the south-west corner, with the clocks nearest the
+corner. The resets enter at the north end of the west edge: the core reset
+must reach every channel's ready gate and every partition's reset pin within
+one period less the 390 ps port budget, and all of those lie along the north
+strip. From the south-west corner it would have to cross the partition row,
+where no buffer can stand. The north and south pins are on M5 and the west
+pins on M4.
+
+The placer drew every plane's crossbar output register to the middle of the
+strip, some 250 um from its partition. The output registers of plane ``p``,
+with the select gates in front of them, are therefore held in a region of
+70 x 16 um just above partition ``p``'s ``ing_`` pins.
 
 The top routes signals on M1 to M7. M8 and M9 carry power.
 
@@ -465,7 +479,10 @@ margin                            50 ps
 total                             650 ps
 ================================  ============
 
-The partition's insertion has a floor as well as a ceiling. The top balances
+The partition's ``clk_core`` insertion has a floor as well as a ceiling.
+``clk_link`` has no floor: it clocks only the link FIFOs' write side, no
+register of the top meets it, and a short tree keeps the hold padding on the
+top's link inputs, which count from the ideal edge, small. The top balances
 its own registers to the partitions' registers, not to their pins, at the pin
 latency plus the partition's clock latency from its timing view, about
 330 + 270 = 600 ps at the slow corner. Its branch to the north strip is
@@ -548,8 +565,14 @@ and ``scan_mode`` bypasses the reset synchronizers.
 Scan flops on ASAP7 have no asynchronous reset, so the logic resets
 synchronously from its domain's synchronizer. Every port handshake (each
 ``ready``, each ``valid`` and the link FIFO's write enable) is also gated by
-the synchronizer's asynchronously asserted output, so no port accepts or
-offers a transfer between a reset's assertion and the next edge. What a reset
+the asynchronously asserted reset, so no port accepts or offers a transfer
+between a reset's assertion and the next edge. At the top the gate takes the
+synchronizer's output, which asserts with the raw reset. In the partition the
+output handshakes take the raw reset itself, because the registers behind
+them stay reset until the synchronizer releases; that keeps the gates off the
+logic's reset tree and next to the reset pins. While the chains shift
+(``scan_en`` high) every handshake output is held low, and every scan output
+of the top is gated by ``scan_en``, so that it stays low in ``func``. What a reset
 of each domain alone clears, and each reset's minimum length, are given in the
 section Resets of the interface document. That minimum covers both
 synchronizers and the two sides of the link FIFO. The link receiver lies in

@@ -271,6 +271,13 @@ Resets at the top
 - ``scan_mode`` passes the raw reset to the handshake gates and to the reset
   registers in shift mode. The reset registers are on the chains. Chains 0 to
   3 of the top are stitched in layout and read 0 in the RTL.
+- ``scan_en`` holds ``nocI_ready`` and ``noc_rsp_valid`` low while the chains
+  shift, so that no reset path reaches an output in that mode. In layout each
+  ``scan_out`` bit leaves through an AND with ``scan_en``, so the scan
+  outputs stay low in ``func``.
+- The reset pins stand at the north end of the west edge, next to the north
+  strip along which ``rst_core_n`` reaches the channels' synchronizers and
+  the partitions' reset pins.
 
 Link receiver
 -------------

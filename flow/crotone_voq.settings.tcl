@@ -15,8 +15,21 @@ set north_pin_band      4.32
 set stat_offset         20.0
 set max_utilization     0.80
 
+# ESTIMATES
+# The platform prices signal wires between M3 and M4. The top's nets that
+# matter run hundreds of um along the strip on M4 to M7, and priced like M3
+# they drew a buffer every 30 um.
+set signal_rc_layers    {M4 M5}
+
+# PLACEMENT REGIONS
+set plane_region_width    70.0
+set plane_region_height   16.0
+# gate levels in front of the output registers that join them
+set plane_region_depth    4
+
 # PINS
 set pin_layer           M5
+set channel_pin_step    0.144
 set side_pin_layer      M4
 
 # TAPS AND GRID
@@ -33,6 +46,7 @@ set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # SCAN
 set scan_pin_edge       left
 set scan_chains         4
+set scan_out_gate      AND2x2_ASAP7_75t_R
 # first flop of each reset and bit synchronizer
 set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
 

@@ -83,6 +83,47 @@ foreach row [$block getRows] {
   }
 }
 
+# PLACEMENT REGIONS
+# The placer drew every plane's output register to the middle of the strip,
+# 250 um from its partition. The output registers of plane p, with the select
+# gates in front of them, are therefore held in a band just above partition
+# p's ingress pins. Holding each channel's entries under its pins as well
+# left cells crowding the partition channels and the global route overflowed.
+set strip_floor [expr {$row_y + $partition_height}]
+foreach inst [$block getInsts] {
+  if {[string match {u_xbar.ing_*} [$inst getName]]} {
+    lappend plane_members([reached_partition $inst $partition_master]) $inst
+  }
+}
+
+# Each plane's registered pick drives only its own output registers' select
+# gates, so it joins the plane that those registers reach.
+set plane_of [dict create]
+for {set index 0} {$index < 4} {incr index} {
+  foreach inst $plane_members($index) {
+    dict set plane_of [$inst getName] $index
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_xbar.source*} [$inst getName]]} {
+    set plane [reached_key $inst $plane_of]
+    if {$plane < 0} {
+      error "[$inst getName] reaches no output register"
+    }
+    lappend plane_members($plane) $inst
+  }
+}
+for {set index 0} {$index < 4} {incr index} {
+  set middle [expr {$port_x($index) + $partition_width / 2.0}]
+  set group [make_region $block plane$index [list \
+    [expr {$middle - $plane_region_width / 2.0}] $strip_floor \
+    [expr {$middle + $plane_region_width / 2.0}] [expr {$strip_floor + $plane_region_height}]]]
+  if {![info exists plane_members($index)]} {
+    error "no crossbar output register reaches partition $index"
+  }
+  puts "plane$index: [add_with_drivers $group $plane_members($index) $plane_region_depth] cells"
+}
+
 # TAPS
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
@@ -111,21 +152,34 @@ foreach bterm [$block getBTerms] {
   place_pin -pin_name $name -layer $pin_layer -location [list $x 0] -force_to_die_boundary
 }
 
-# Channel I's pins are centred over partition I, in bit order.
+# Channel I's pins are centred over partition I, three M5 tracks apart, so
+# that each channel's 1,154 pins span 166 um, no wider than its partition. The handshake and the header
+# stand in the middle, between the halves of the data bus, next to the header
+# decode; each bus is in bit order.
 for {set channel 0} {$channel < 4} {incr channel} {
-  set pins [bus_bits noc${channel}_valid noc${channel}_ready noc${channel}_header noc${channel}_data]
+  set data [bus_bits noc${channel}_data]
+  set pins [concat [lrange $data 0 255] \
+    [bus_bits noc${channel}_valid noc${channel}_ready noc${channel}_header] [lrange $data 256 end]]
   set middle [expr {$port_x($channel) + $partition_width / 2.0}]
-  place_pin_row $pins top $pin_layer $pin_step $middle [expr {[llength $pins] / 2}]
+  place_pin_row $pins top $pin_layer $channel_pin_step $middle [expr {[llength $pins] / 2}]
 }
 
 # Statistics answers leave above the statistics files.
 set pins [bus_bits noc_rsp_valid noc_rsp_tag noc_rsp_data]
 place_pin_row $pins top $pin_layer $pin_step [expr {$stat_x(0) - 20.0}] [expr {[llength $pins] / 2}]
 
-# Clocks, resets and scan enter on the west edge next to the south-west
-# corner, where the clock spine ends; the clocks come first.
-set pins [bus_bits clk_core clk_link rst_core_n rst_link_n scan_en scan_mode scan_in scan_out]
+# Clocks and scan enter on the west edge next to the south-west corner, where
+# the clock spine ends; the clocks come first.
+set pins [bus_bits clk_core clk_link scan_en scan_mode scan_in scan_out]
 place_pin_row $pins left $side_pin_layer $pin_step [expr {$core_lly + 2.0}] 0
+
+# The resets enter at the north end of the west edge. Every gate that the core
+# reset must reach within a period less the port budget (the channels' ready
+# gates and the partitions' reset pins) lies along the north strip, and no
+# buffer can stand on the partition row that a wire from the south-west corner
+# would cross.
+place_pin_row [list rst_core_n rst_link_n] left $side_pin_layer $pin_step \
+  [expr {$core_ury - $north_pin_band - 4.0}] 0
 
 # POWER GRID
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

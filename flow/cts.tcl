@@ -7,6 +7,9 @@ source $flow_dir/clock_procs.tcl
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
@@ -82,9 +85,9 @@ foreach {pins net} $sram_clocks {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 if {[info exists clock_insertion_floor]} {
-  # The top balances its registers to the partition's, so every clock of the
-  # partition must come in above the floor, the short link clock tree too.
-  foreach clock [lmap object [all_clocks] {get_name $object}] {
+  # The top balances its registers to the partition's, so the core clock of the
+  # partition must come in above the floor.
+  foreach clock $clock_floor_clocks {
     set port [$block findBTerm $clock]
     lassign [iterm_centre $port] x y
     pad_clock $clock $clock_insertion_floor $clock_pad_buffer [list $x [expr {$y + 3.0}]] \

@@ -119,3 +119,129 @@ proc fill_tap_gaps {block tap_name distance} {
   }
   puts "fill_tap_gaps: $added taps added to untapped row pieces"
 }
+
+# Index of the partition that an instance's outputs reach through buffers and
+# inverters, or -1.
+proc reached_partition {inst partition_master} {
+  set frontier [list $inst]
+  for {set level 0} {$level < 4} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          set master [[$load_inst getMaster] getName]
+          if {$master eq $partition_master && [regexp {u_port(\d)} [$load_inst getName] -> index]} {
+            return $index
+          }
+          if {[regexp {^(BUF|INV)} $master]} {
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return -1
+}
+
+# A placement region with one group; box in um.
+proc make_region {block name box} {
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  return [odb::dbGroup_create $region $name]
+}
+
+# Adds the instances, the cells that drive their data inputs up to the given
+# depth, and the inverters and buffers on their outputs to a group. Cells
+# already in a group stay where they are.
+proc add_with_drivers {group insts depth} {
+  set count 0
+  set frontier $insts
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [regexp {^(BUF|INV)} [[$load_inst getMaster] getName]]} {
+          lappend frontier $load_inst
+        }
+      }
+    }
+  }
+  for {set level 0} {$level <= $depth} {incr level} {
+    set next {}
+    foreach inst $frontier {
+      if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+        continue
+      }
+      if {$level > 0 && [is_register $inst]} {
+        continue
+      }
+      $group addInst $inst
+      incr count
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal]} {
+            lappend next [$driver getInst]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $count
+}
+
+proc is_register {inst} {
+  regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]
+}
+
+# The key of the first register in the dict that an instance's outputs reach
+# through combinational cells, within five levels, or -1.
+proc reached_key {inst keys} {
+  set frontier [list $inst]
+  for {set level 0} {$level < 5} {incr level} {
+    set next {}
+    foreach cell $frontier {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          set name [$load_inst getName]
+          if {[dict exists $keys $name]} {
+            return [dict get $keys $name]
+          }
+          if {![is_register $load_inst] && [[$load_inst getMaster] isCore]} {
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return -1
+}

@@ -14,6 +14,9 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_db $::env(FLOORPLAN_DB)
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
@@ -27,6 +30,9 @@ global_placement -density $place_density -skip_io
 
 # SCAN CHAINS
 stitch_scan_chains $block $scan_chains $sync_first_stage $scan_pin_edge
+if {[info exists scan_out_gate]} {
+  gate_scan_outputs $block scan_en $scan_out_gate
+}
 
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density

@@ -9,6 +9,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists signal_rc_layers]} {
+  set_wire_rc -signal -layers $signal_rc_layers
+}
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)

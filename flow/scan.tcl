@@ -188,3 +188,29 @@ proc remove_tie_net {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# SCAN OUTPUT GATES
+# Each scan output leaves through an AND with scan_en, so that it stays low in
+# functional mode. Otherwise the far partition's last flop would drive a west
+# edge port across the die within a fifth of a period, though no one samples
+# it outside shift.
+proc gate_scan_outputs {block enable_port cell_name} {
+  set master [[ord::get_db] findMaster $cell_name]
+  set enable [port_net $block $enable_port]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set net [$bterm getNet]
+    $bterm disconnect
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$bit"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $gated
+    $bterm connect $gated
+    incr count
+  }
+  puts "gate_scan_outputs: $count outputs"
+}

@@ -42,6 +42,9 @@ set clock_max_skew      30
 set clock_max_slew      60
 set clock_layers        M4-M6
 set clock_insertion_floor 235
+# Only clk_core meets the top's registers. clk_link feeds the link FIFOs alone, and
+# the top times its link inputs from the ideal edge, so a short tree is best there.
+set clock_floor_clocks  {clk_core}
 set clock_pad_buffer    BUFx4_ASAP7_75t_L
 
 # REPAIR

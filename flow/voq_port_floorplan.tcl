@@ -114,7 +114,11 @@ fill_tap_gaps $block TAPCELL_ASAP7_75t_R $tap_distance
 # PINS
 set pin_step 0.096
 set core_mid [expr {($core_llx + $core_urx) / 2.0}]
+# The resets come in on the north edge, as the top brings them along its north
+# strip. Most of the handshakes that they gate (ing_credit, cfg_ready,
+# stat_valid) leave here too.
 set north_pins [concat \
+  [bus_bits rst_core_n rst_link_n] \
   [bus_bits cfg_valid cfg_skip cfg_addr cfg_data cfg_ready] \
   [bus_bits ing_valid ing_dest ing_class ing_last ing_tag] \
   [bus_bits ing_data] \
@@ -127,7 +131,7 @@ place_pin_row $north_pins top $pin_layer $pin_step $core_mid $ing_middle
 # Clocks sit at the centre of the south edge, between the halves of the
 # MAC data bus, where the top's trunk ends.
 set south_pins [concat \
-  [bus_bits scan_in scan_mode rst_core_n rst_link_n lnk_valid lnk_data] \
+  [bus_bits scan_in scan_mode lnk_valid lnk_data] \
   [bus_bits mac_data] \
   [bus_bits mac_valid mac_ready mac_dest mac_class mac_last mac_tag mac_seq scan_en scan_out]]
 set mac_first [lsearch -exact $south_pins {mac_data[0]}]

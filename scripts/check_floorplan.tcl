@@ -10,7 +10,7 @@ source $::env(TECH_DIR)/macros.tcl
 set targets(voq_port) {
   aspect 1.4 aspect_of core utilization 0.62 chains 8 layers {M1 M6}
   edges {ing_* top cfg_* top stat_* top mac_* bottom lnk_* bottom
-         clk_* bottom rst_* bottom scan_* bottom}
+         clk_* bottom rst_* top scan_* bottom}
 }
 set targets(crotone_voq) {
   aspect 3.0 aspect_of die utilization {} chains 4 layers {M1 M7}
