@@ -34,6 +34,7 @@ class Module:
         self.ports = {}        # port name -> (direction, msb, lsb) or (direction, None, None)
         self.widths = {}       # bus name -> (msb, lsb)
         self.instances = {}    # instance name -> (cell, {pin: [bit, ...] msb first})
+        self.aliases = []      # (target bit, source bit) of each assign
         with open(path) as handle:
             text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
         modules = re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)
@@ -55,8 +56,15 @@ class Module:
                     if kind != "wire":
                         self.ports[name] = (kind, int(msb) if msb else None, int(lsb) if lsb else None)
                 continue
-            if statement.startswith("assign"):
-                raise ChainError(f"{path}: assign statements are not read: {statement[:80]}")
+            assign = re.fullmatch(r"assign\s+(.*?)\s*=\s*(.*)", statement, flags=re.S)
+            if assign:
+                targets = self.bits(assign.group(1))
+                sources = self.bits(assign.group(2))
+                if len(targets) != len(sources) or any(not re.fullmatch(r"[^\s{}()~&|^+-]+", bit)
+                                                       for bit in targets + sources):
+                    raise ChainError(f"{path}: assign statement not read: {statement[:80]}")
+                self.aliases += list(zip(targets, sources))
+                continue
             match = cell_models.INSTANCE.match(statement)
             if not match:
                 raise ChainError(f"{path}: unparsed statement: {statement[:80]}")
@@ -105,6 +113,10 @@ class Connectivity:
             if direction == "input":
                 for bit in module.port_bits(name):
                     self.driver[bit] = ("port", name, bit)
+        for target, source in module.aliases:
+            if target in self.driver:
+                raise ChainError(f"{module.path}: net {target} has two drivers")
+            self.driver[target] = ("alias", source)
         for instance, (cell, pins) in module.instances.items():
             outputs = self.outputs_of(cell, cells, blocks)
             if outputs is None:
@@ -207,6 +219,9 @@ class Tracer:
                 raise ChainError(f"{what}: net {bit} has no driver")
             if driver[0] == "port":
                 return driver, inversions
+            if driver[0] == "alias":
+                bit = driver[1]
+                continue
             _, instance, pin, index = driver
             cell, pins = self.module.instances[instance]
             kind = self.kinds.get(cell)
