@@ -274,6 +274,8 @@ level            netlists (sha256, first 12)   chain lengths         wall   resu
                  partition ``918b24da1457``    partition's, 4 times
 ``crotone_voq``  ``defe57945abc``,             as above              80 s   fail
                  partition ``ff3a7b4ce1c7``
+``crotone_voq``  placed ``95562b4381c0``,      4 x 2863, then the    78 s   pass
+                 partition ``0b6d10e7807a``    partition's, 4 times
 ===============  ============================  ====================  =====  ======
 
 The partition's chains carry 76 to 164 inverters besides their flops, and
@@ -282,9 +284,13 @@ to 5 do not. The top's own chains carry no inverter and invert it.
 
 The second top run failed because the top's placement had been run again
 (its report gives 2863 flops on each of chains 0 to 3) while the final
-netlist still came from the earlier layout run with 2799. The check named the four chains, their first mismatch
-at shift cycle 2865 and the newer report. It passes again only once the top
-reaches its final stage.
+netlist still came from the earlier layout run with 2799. The check named
+the four chains, their first mismatch at shift cycle 2865 and the newer
+report. The route stage after that placement stopped on 6 router violations, so the
+top has no final netlist of it. The last run above takes the placed netlist
+instead (``SCAN_TOP_NETLIST=build/crotone_voq/place/crotone_voq.v``). Its
+scan outputs leave through an AND with ``scan_en`` and an ``assign``, which
+the trace passes, and all 36 chains matched.
 
 The case (``scan-shift-case``) copies the partition's final netlist and joins
 the ``SI`` of flop 1001 of chain 3 to the net that fed flop 1000, so that one
