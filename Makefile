@@ -7,6 +7,7 @@ export THREADS
 all: place-voq_port place-crotone_voq
 
 -include $(sort $(wildcard tools/*.mk))
+-include $(sort $(wildcard scripts/*.mk))
 
 # CHECKS
 # The list that CI runs on every landing. Each entry is KEY="COMMAND".
@@ -20,6 +21,15 @@ CHECKS += withdrawn="$(MAKE) --no-print-directory check-withdrawn"
 CHECKS += $(foreach level,$(LEVELS),layout_$(level)="$(MAKE) --no-print-directory place-$(level)")
 CHECKS += $(foreach level,$(LEVELS),early_$(level)="signoff run signoff/$(level).toml --early build/$(level)/place/$(level).def --out build/signoff/$(level).early -j $(THREADS)")
 CHECKS += floorplan="$(MAKE) --no-print-directory check-floorplan"
+CHECKS += $(foreach level,$(LEVELS),route_$(level)="$(MAKE) --no-print-directory route-$(level)")
+CHECKS += $(foreach level,$(LEVELS),final_$(level)="$(MAKE) --no-print-directory final-$(level)")
+CHECKS += sta_cases="$(MAKE) --no-print-directory check-sta-cases"
+CHECKS += $(foreach level,$(LEVELS),routed_$(level)="$(MAKE) --no-print-directory check-route-$(level)")
+CHECKS += $(foreach level,$(LEVELS),constraints_$(level)="$(MAKE) --no-print-directory check-constraints-$(level)")
+CHECKS += $(foreach level,$(LEVELS),area_$(level)="$(MAKE) --no-print-directory check-area-$(level)")
+CHECKS += timing_flat="$(MAKE) --no-print-directory flat-timing"
+CHECKS += partition_clocks="$(MAKE) --no-print-directory clock-partition"
+CHECKS += withdrawn_flow="$(MAKE) --no-print-directory check-withdrawn-flow"
 CHECKS += $(foreach level,$(LEVELS),equivalence_$(level)="$(MAKE) --no-print-directory equiv-$(level)")
 
 check:

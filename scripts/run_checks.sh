@@ -1,6 +1,9 @@
 #!/bin/bash
 # Runs each named check, logs it under build/check/, and tallies the results.
 # A failing check whose key stands in signoff/pending counts as open, not failed.
+# A check that printed a line starting with "ERROR: " could not run, and
+# fails whether it is listed or not. A passing check may still print OPEN
+# lines for items that its own script found listed; those are shown too.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -10,6 +13,7 @@ pending=signoff/pending
 passed=0
 failed=0
 open=0
+open_items=0
 failures=()
 
 is_pending() {
@@ -26,7 +30,7 @@ for step in "$@"; do
   if bash -o pipefail -c "$command" >"$log_dir/$key.log" 2>&1; then
     result=pass
     passed=$((passed + 1))
-  elif is_pending "$key"; then
+  elif is_pending "$key" && ! grep -q '^ERROR: ' "$log_dir/$key.log"; then
     result=open
     open=$((open + 1))
   else
@@ -36,10 +40,16 @@ for step in "$@"; do
   fi
   echo "--- $key: $result ($(( $(date +%s) - start )) s)"
   tail -n 5 "$log_dir/$key.log" | sed 's/^/    /'
+  items=$(grep -c '^OPEN ' "$log_dir/$key.log")
+  if [ "$items" -gt 0 ]; then
+    open_items=$((open_items + items))
+    grep '^OPEN ' "$log_dir/$key.log" | sed 's/^/    /'
+  fi
 done
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
 [ "$open" -gt 0 ] && echo "open (listed in $pending): $open"
+[ "$open_items" -gt 0 ] && echo "open items inside passing checks (listed in $pending): $open_items"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
