@@ -71,7 +71,8 @@
       "+test=reset_crossing",
       "+test=bufmgr",
       "+test=stat",
-      "+test=arbiter"
+      "+test=arbiter",
+      "+test=queues"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,6 +12,7 @@ module crotone_voq_tb;
   logic clk_link;
   logic rst_core_n;
   logic rst_link_n;
+  logic scan_mode;
 
   // NOC CHANNELS
   logic [3:0]   noc_valid;
@@ -41,7 +42,7 @@ module crotone_voq_tb;
     .rst_core_n    (rst_core_n),
     .rst_link_n    (rst_link_n),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (36'd0),
     .scan_out      (scan_out),
     .noc0_valid    (noc_valid[0]),
@@ -148,6 +149,7 @@ module crotone_voq_tb;
   longint flit_count [4];
   longint last_flit_edge [4];
   int last_flit_id [4];
+  longint queue_flit_edge [4][QUEUES];
   logic [63:0] answers [int];
   longint answer_edges [int];
   int next_tag;
@@ -339,6 +341,16 @@ module crotone_voq_tb;
         end
         if (inject == "duplicate" && injected == 200) begin
           model.mac_flit(p, edge_count, mac_dest[p], mac_class[p], mac_last[p], mac_tag[p], seq, data, ready);
+        end
+        // a queue is granted at most once in four cycles, and every grant is GRANT_TO_FLIT edges ahead of its flit
+        if (mac_dest[p] < DESTS) begin
+          int q;
+          q = mac_dest[p] * CLASSES + mac_class[p];
+          if (edge_count - queue_flit_edge[p][q] < 4) begin
+            bench_fail($sformatf("port %0d: queue %0d flits at edges %0d and %0d, less than four cycles apart", p, q,
+                                 queue_flit_edge[p][q], edge_count));
+          end
+          queue_flit_edge[p][q] = edge_count;
         end
         flit_count[p]++;
         if (trace) $display("flit port %0d edge %0d id %0d", p, edge_count, int'(mac_data[p][31:0]));
@@ -749,6 +761,7 @@ module crotone_voq_tb;
       ready_sampled[c] = 1'b0;
       flit_count[c] = 0;
       last_flit_edge[c] = 0;
+      for (int q = 0; q < QUEUES; q++) queue_flit_edge[c][q] = -100;
       last_flit_id[c] = 0;
       gen_count[c] = 0;
       measured[c] = 0;
@@ -768,6 +781,7 @@ module crotone_voq_tb;
 
   task automatic start_run();
     mac_ready = 4'b1111;
+    scan_mode = 1'b0;
     noc_valid = 4'b0;
     lnk_valid = 4'b0;
     for (int c = 0; c < 4; c++) begin
@@ -792,6 +806,7 @@ module crotone_voq_tb;
 
   // TESTS
   localparam int WORKLOAD_WARMUP = 300;
+  localparam int ING_CREDITS = 8;
   localparam int WORKLOAD_CYCLES = 2400;
 
   function automatic int push_flit(int channel, int dest, int cls);
@@ -917,6 +932,13 @@ module crotone_voq_tb;
     count = 0;
     foreach (ids[i]) count += flit_seen(ids[i]);
     return count;
+  endfunction
+
+  function automatic int seen_slice(int ids[$], int first, int count);
+    int seen;
+    seen = 0;
+    for (int i = first; i < first + count; i++) seen += flit_seen(ids[i]);
+    return seen;
   endfunction
 
   function automatic void push_flits(int channel, int dest, int cls, int count, ref int ids[$]);
@@ -1267,6 +1289,10 @@ module crotone_voq_tb;
       configure(32, 2048);
     end
 
+    // The crossbar's lane credits come back to ING_CREDITS with the core reset, whatever was in flight
+    // when it came: every partition must then fill to exactly its entries and ingress buffer.
+    fill_partitions("after core resets in mid-traffic");
+
     // link reset alone in mid-traffic, then reconfiguration
     for (int round = 0; round < 2; round++) begin
       gen_channels = 4'b1111;
@@ -1280,6 +1306,28 @@ module crotone_voq_tb;
       configure(32, 2048);
       cycles(200);
     end
+
+    // Only partition writes and DEST_ENABLE writes wait for a partition in link reset. A top write to a
+    // destination at DESTS or above is ignored, and it and a read behind it are taken at once.
+    @(ticked);
+    assert_link_reset(0.1);
+    cycles(2);
+    for (int c = 0; c < 4; c++) begin
+      push_config(c, TARGET_TOP, ADDR_DEST_ENABLE + DESTS + c, 1);
+      void'(push_stat(c, c, STAT_DECODE));
+    end
+    cycles(12);
+    for (int c = 0; c < 4; c++) begin
+      if (channel_queue[c].size() > 0) begin
+        bench_fail($sformatf("link reset: channel %0d still holds %0d packets, a top write outside DEST_ENABLE and a read",
+                             c, channel_queue[c].size()));
+      end
+    end
+    repeat (16) @(posedge clk_link);
+    #(0.1);
+    release_link_reset();
+    wait_channels();
+    configure(32, 2048);
 
     // after a link reset a queue needs both its limit and its window written again
     for (int order = 0; order < 2; order++) begin
@@ -1359,6 +1407,16 @@ module crotone_voq_tb;
     end
     configure(32, 2048);
     peer_enable(1, 1);
+
+    // traffic with the reset synchronizers bypassed, which must change nothing while both resets are high
+    @(ticked);
+    scan_mode = 1'b1;
+    gen_channels = 4'b1111;
+    gen_mode = GEN_WORKLOAD;
+    rotate_base = edge_count;
+    cycles(300);
+    drain();
+    scan_mode = 1'b0;
   endtask
 
   // Link updates in flight across a reset, and writes around both ends of a link reset.
@@ -1467,6 +1525,43 @@ module crotone_voq_tb;
     peer_enable(1, 1);
   endtask
 
+  // FULL PARTITIONS
+  // Each partition holds exactly its 512 entries and the ING_CREDITS entries of its ingress buffer, all four
+  // at once. One flit more for each plane must then be stall-discarded, and every other flit must leave.
+  task automatic fill_partitions(string what);
+    int ids[$];
+    logic [63:0] stalled [4];
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 512);
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    for (int p = 0; p < 4; p++) read_stat(p, p, STAT_STALL, stalled[p]);
+    mac_ready = 4'b0000;
+    for (int i = 0; i < 512 + ING_CREDITS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        int dests;
+        dests = (DESTS - p + 3) / 4;
+        ids.push_back(push_flit((i + p) % 4, p + 4 * ((i / 4) % dests), (i / 16) % CLASSES));
+      end
+      if (i % 16 == 15) cycles(16);
+    end
+    wait_channels();
+    cycles(100);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
+    for (int p = 0; p < 4; p++) begin
+      model.stall_possible[p] = 1;
+      ids.push_back(push_flit(p, p, 0));
+    end
+    cycles(100);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
+    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
+    mac_ready = 4'b1111;
+    for (int waited = 0; waited < 2000 && seen_count(ids) < 4 * (512 + ING_CREDITS); waited += 10) cycles(10);
+    expect_seen($sformatf("four full partitions, %s", what), ids, 4 * (512 + ING_CREDITS), 4 * (512 + ING_CREDITS));
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
+  endtask
+
   // BUFFER MANAGER CASES
   task automatic test_bufmgr();
     configure(32, 2048);
@@ -1553,32 +1648,9 @@ module crotone_voq_tb;
       drain();
     end
 
-    // The partition holds exactly its 512 entries and the ING_CREDITS entries of its ingress buffer. It is
-    // filled twice, so that an entry that is never freed after its first use shows in the second fill.
-    for (int fill = 0; fill < 2; fill++) begin
-      int ids[$];
-      logic [63:0] stalled;
-      write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
-      write_config(0, 0, ADDR_BUFFER_SHARE, 512);
-      read_stat(0, 0, STAT_STALL, stalled);
-      mac_ready[0] = 1'b0;
-      for (int i = 0; i < 512 + 8; i++) begin
-        ids.push_back(push_flit(i % 4, 4 * ((i / 4) % ((DESTS + 3) / 4)), (i / 16) % CLASSES));
-        if (i % 64 == 63) cycles(16);
-      end
-      wait_channels();
-      cycles(100);
-      expect_counter(0, STAT_STALL, stalled);
-      model.stall_possible[0] = 1;
-      ids.push_back(push_flit(0, 0, 0));
-      cycles(100);
-      expect_counter(0, STAT_STALL, stalled + 1);
-      model.stall_possible[0] = 0;
-      mac_ready[0] = 1'b1;
-      for (int waited = 0; waited < 2000 && seen_count(ids) < 520; waited += 10) cycles(10);
-      expect_seen($sformatf("a full partition, fill %0d", fill), ids, 520, 520);
-      write_config(0, 0, ADDR_BUFFER_SHARE, 128);
-    end
+    // Every partition is filled twice, so that an entry that is never freed after its first use shows in
+    // the second fill.
+    for (int fill = 0; fill < 2; fill++) fill_partitions($sformatf("fill %0d", fill));
 
     // a full buffer: allocation waits, and no flit may be lost in the ingress buffer
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 65535);
@@ -1674,6 +1746,85 @@ module crotone_voq_tb;
     peer_enable(1, 1);
   endtask
 
+  // EVERY QUEUE OF EVERY PORT
+  // With one plane enabled every destination goes to that plane, so four phases reach all queues of all
+  // four partitions.
+  task automatic test_queues();
+    configure(32, 2048, 1);
+    peer_enable(1, 1);
+    for (int port = 0; port < 4; port++) begin
+      int ids[$];
+      int window_ids[$];
+      int short;
+      write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 1 << port);
+
+      // limit 2 on every queue, three flits each, one queue at a time: two leave at once, four cycles
+      // apart, and the third only after a return
+      peer_enable(0, 1);
+      for (int q = 0; q < QUEUES; q++) push_config(q % 4, port, ADDR_CREDIT_LIMIT + q, 2);
+      wait_channels();
+      cycles(model.cfg_settle + 2);
+      for (int q = 0; q < QUEUES; q++) begin
+        push_flits(q % 4, q / CLASSES, q % CLASSES, 3, ids);
+        cycles(9);
+      end
+      cycles(40);
+      short = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (seen_slice(ids, 3 * q, 3) != 2) begin
+          bench_fail($sformatf("port %0d queue %0d with limit 2 and no return: %0d of 3 flits left", port, q,
+                               seen_slice(ids, 3 * q, 3)));
+          short++;
+        end
+      end
+      $display("port %0d: %0d queues with limit 2 sent other than 2 of 3 flits", port, short);
+      peer_enable(1, 1);
+      for (int waited = 0; waited < 600 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
+      short = 0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (seen_slice(ids, 3 * q, 3) != 3) begin
+          bench_fail($sformatf("port %0d queue %0d after returns: %0d of 3 flits left", port, q,
+                               seen_slice(ids, 3 * q, 3)));
+          short++;
+        end
+      end
+      $display("port %0d: %0d queues short of their third flit after returns", port, short);
+
+      // Every window is written differently from its own previous value and from the write before it, all
+      // in one channel so that the order holds.
+      for (int waited = 0; waited < 400 && model.ports[port].sent != model.ports[port].acked; waited += 10) cycles(10);
+      peer_enable(1, 0);
+      cycles(20);
+      push_config(0, port, ADDR_WINDOW_SIZE + DESTS - 1, 5);
+      for (int d = 0; d < DESTS; d++) push_config(0, port, ADDR_WINDOW_SIZE + d, 2 + d % 2);
+      wait_channels();
+      cycles(model.cfg_settle + 2);
+      for (int d = 0; d < DESTS; d++) begin
+        for (int c = 0; c < CLASSES; c++) window_ids.push_back(push_flit(d % 4, d, c));
+      end
+      wait_channels();
+      cycles(60);
+      short = 0;
+      for (int d = 0; d < DESTS; d++) begin
+        if (seen_slice(window_ids, 4 * d, 4) != 2 + d % 2) begin
+          bench_fail($sformatf("port %0d dest %0d with window %0d and no acknowledgement: %0d of 4 flits left", port,
+                               d, 2 + d % 2, seen_slice(window_ids, 4 * d, 4)));
+          short++;
+        end
+      end
+      $display("port %0d: %0d destinations sent other than their window", port, short);
+      peer_enable(1, 1);
+      for (int waited = 0; waited < 600 && seen_count(window_ids) < window_ids.size(); waited += 10) cycles(10);
+      for (int d = 0; d < DESTS; d++) begin
+        if (seen_slice(window_ids, 4 * d, 4) != 4) begin
+          bench_fail($sformatf("port %0d dest %0d after acknowledgements: %0d of 4 flits left", port, d,
+                               seen_slice(window_ids, 4 * d, 4)));
+        end
+      end
+    end
+    write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 'hF);
+  endtask
+
   // MAIN
   initial begin
     clear_state();
@@ -1704,6 +1855,7 @@ module crotone_voq_tb;
       "bufmgr": test_bufmgr();
       "stat": test_stat();
       "arbiter": test_arbiter();
+      "queues": test_queues();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
