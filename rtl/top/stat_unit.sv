@@ -205,7 +205,7 @@ module stat_unit
     end
 
     // The partition skips a grant for every queue-word read, so no event meets it.
-    assert property (@(posedge clk) disable iff (!rst_n) !(event_valid && query_read));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(event_valid && query_read));
   end
 
   // DISCARD COUNTERS
