@@ -2,7 +2,7 @@ LAYOUT_THREADS := 4
 LAYOUT_TECH_DIR := build/tech
 LAYOUT_TECH := $(LAYOUT_TECH_DIR)/cells.tcl $(LAYOUT_TECH_DIR)/macros.tcl
 LAYOUT_PLATFORM := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
-LAYOUT_COMMON := flow/read_libraries.tcl flow/scan.tcl
+LAYOUT_COMMON := flow/read_libraries.tcl flow/scan.tcl flow/reset_trunk.tcl
 LAYOUT_CORNERS := flow/read_corners.tcl flow/report_procs.tcl
 
 # laypnr runs every stage script; openroad reads the DEF for the check and the pictures.
