@@ -110,8 +110,39 @@ Each group:
 - ``scan_in`` and ``scan_out`` are idle in ``func``. They are timed against
   the clock of their chain with a fifth of its period (174 ps on ``clk_core``,
   221 ps on ``clk_link``), as in ``shift``, so that every scan path stays
-  timed. Sign-off takes no port budget of 0. The top's longest scan route,
-  from partition 3 to the west edge (about 700 um), still has some 650 ps.
+  timed. Sign-off takes no port budget of 0. At the top each ``scan_out`` bit
+  leaves through an AND with ``scan_en``, so in ``func`` the outputs are
+  constant and the far chain's 700 um to the west edge is timed in ``shift``
+  only.
+- The top's link inputs count from the ``clk_link`` pin of their own
+  partition (``-reference_pin``), not from the top's mean arrival. The top has
+  no ``clk_link`` register, so that mean is the ideal edge, some 350 ps ahead
+  of the link registers inside the partitions, and the minimum input delay of
+  0 then asked for 770 ps of hold buffers at the slow corner (run r6 and the
+  first run after it), which broke setup. The partition's pin is the nearest
+  point to those registers that the top sees.
+
+Reset budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bounds every path from ``rst_core_n`` to one core period, less the
+output delay where it ends at a port. The path to ``macI_valid`` runs through
+partition ``I`` and leaves 869.5 - 350 = 519.5 ps. The partitions' handshake
+gates also feed the top's credit counters and configuration unit. So the
+partition bounds its own share, from its reset pins (at the west end of its
+north edge) to each gated output:
+
+==================================  ===============  ==========================
+output                              ``max_delay``    inside the partition
+==================================  ===============  ==========================
+``mac_valid`` (south edge)          600 ps           210 ps (390 output delay)
+``cfg_ready``, ``stat_valid``       610 ps           110 ps (500 output delay)
+``ing_credit``                      410 ps           110 ps (300 output delay)
+==================================  ===============  ==========================
+
+110 ps is the input and output port buffers and two gates. The rest belongs to
+the top, whose reset pins stand at the north end of its west edge so that the
+far partition's reset pin is some 630 um of strip away.
 
 In ``shift`` every port gets 20% of the 5 ns period (1000 ps) at both levels.
 
@@ -136,8 +167,12 @@ reason in a comment above it.
   the top has no ``clk_link`` register, so neither has an exception there.
 - Resets: ``rst_core_n`` and ``rst_link_n`` are asserted asynchronously and
   released through synchronizers in each domain. Their paths get the same
-  one-period bound and no hold or removal check. In ``shift``, ``scan_mode``
-  hands the raw reset to the logic, and the same bound covers that path.
+  one-period bound and no hold or removal check, and the partition's paths to
+  its handshake gates the tighter bounds above. In ``shift``, ``scan_mode``
+  hands the raw reset to the logic, and the same bound covers that path. The
+  handshake outputs are held low by ``scan_en`` in ``shift``, so no reset path
+  ends at an output there, where the 1000 ps output delay would exceed the
+  bound.
 - ``scan_en`` and ``scan_mode`` are static and held by case analysis in each
   mode. The resets are not held in any mode.
 

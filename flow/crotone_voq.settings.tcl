@@ -25,7 +25,7 @@ set signal_rc_layers    {M4 M5}
 set plane_region_width    70.0
 set plane_region_height   16.0
 # gate levels in front of the output registers that join them
-set plane_region_depth    4
+set plane_region_depth    2
 
 # PINS
 set pin_layer           M5
@@ -51,6 +51,11 @@ set scan_out_gate      AND2x2_ASAP7_75t_R
 set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
 
 # PLACEMENT
+# reset trunks along the north strip, buffer every step um
+set reset_trunk_ports   {rst_core_n rst_link_n}
+set reset_trunk_cell    BUFx12f_ASAP7_75t_SL
+set reset_trunk_y       282.0
+set reset_trunk_step    100.0
 set place_density       0.60
 
 # CLOCK TREE

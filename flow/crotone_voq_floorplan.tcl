@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
     if {$plane < 0} {
       error "[$inst getName] reaches no output register"
     }
-    lappend plane_members($plane) $inst
+    lappend plane_picks($plane) $inst
   }
 }
 for {set index 0} {$index < 4} {incr index} {
@@ -121,7 +121,9 @@ for {set index 0} {$index < 4} {incr index} {
   if {![info exists plane_members($index)]} {
     error "no crossbar output register reaches partition $index"
   }
-  puts "plane$index: [add_with_drivers $group $plane_members($index) $plane_region_depth] cells"
+  set count [add_with_drivers $group $plane_members($index) $plane_region_depth]
+  incr count [add_with_drivers $group $plane_picks($index) 0]
+  puts "plane$index: $count cells"
 }
 
 # TAPS

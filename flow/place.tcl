@@ -34,8 +34,23 @@ if {[info exists scan_out_gate]} {
   gate_scan_outputs $block scan_en $scan_out_gate
 }
 
+# RESET TRUNKS
+if {[info exists reset_trunk_ports]} {
+  source $flow_dir/reset_trunk.tcl
+  set ::reset_trunks [dict create]
+  set core_width [expr {[[$block getCoreArea] xMax] / double([$block getDbUnitsPerMicron])}]
+  foreach port $reset_trunk_ports {
+    build_reset_trunk $block $port $reset_trunk_cell $reset_trunk_y $reset_trunk_step $core_width
+  }
+}
+
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $place_density
+if {[info exists reset_trunk_ports]} {
+  foreach port $reset_trunk_ports {
+    restore_reset_trunk $block $port
+  }
+}
 
 # REPAIR
 estimate_parasitics -placement
