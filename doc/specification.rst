@@ -503,11 +503,13 @@ not include the insertion delay.
 Power and IR drop
 -----------------
 
-The partition grid has M1 and M2 rails, M5 and M6 straps, and macro grids on
-the SRAMs' M4 rails. The top has rails and straps in its strips, an M8 and M9
-mesh over the whole die, and M8 to M6 connections onto the partitions'
-straps. Sign-off feeds the top from a bump array on M9, whose pitch the top's
-flow states.
+The partition grid has M1 and M2 rails, M5 and M6 straps at a pitch of
+5.4 um for each net, and macro grids that join the SRAMs' M4 rails to the M5
+straps. Its supply pins are the M6 straps. The top has the same rails and
+straps in its strips, M7 straps every 21.6 um over the whole die, and an M8
+and M9 mesh (M8 every 10.8 um, M9 every 21.6 um for each net, both 1.6 um
+wide). Over the partitions the M7 straps cross the partitions' M6 pins and
+carry their supply up to the mesh.
 
 The static drop limit is 3% of the supply per rail. The drops of the two
 levels add, so the limit is shared out:
@@ -530,6 +532,84 @@ fakeregfile_128x64, and 2.0 mW per fakeram7_256x32 *(est.)*. That is
 16 x 3.0 + 2 x 2.0 = 52 mW per partition and 12 mW at the top, 220 mW of macro
 power in all *(est.)*. Cell power comes from the workload run on the final
 netlist.
+
+Bump array
+~~~~~~~~~~
+
+The chip feeds the top through microbumps that land on its M9 straps. The
+array is a square lattice of 32.4 um, 30 columns by 10 rows, whose columns
+alternate between VDD and VSS, so that each rail has a bump every 64.8 um
+along x and every 32.4 um along y.
+
+=========================  ===========================================
+item                       value
+=========================  ===========================================
+pitch                      32.4 um in x and y
+first column (VSS)         x = 27.896 um, then VDD and VSS in turn
+last column (VDD)          x = 967.496 um
+first and last row         y = 17.66 um and 309.26 um
+pad                        16 um square, on the M9 strap of its net
+bumps                      150 VDD, 150 VSS
+=========================  ===========================================
+
+The figures follow from the mesh:
+
+- The M9 straps of one net repeat every 21.6 um, and VDD and VSS alternate
+  every 10.8 um, so a column can stand on a strap of its own net only at an
+  odd multiple of 10.8 um from a column of the other net. Of 10.8, 32.4 and
+  54.0 um, 10.8 um leaves no room for a pad and 54.0 um gives each rail a bump
+  only every 108 um along x, so the columns are 32.4 um apart.
+- A pad of 16 um fits between the neighbouring straps of the other net, which
+  lie 10.8 um from its centre. Its via cut array to M9 is 1.6 um wide, so the
+  via centres under a pad span 14.4 um, and with the M8 straps of one net
+  10.8 um apart each pad covers one M8 to M9 via array of its net when its
+  centre lies 2.7 um from it. The rows therefore start at 17.66 um, midway
+  between a VSS and a VDD M8 strap, and repeat at 32.4 um, a multiple of
+  10.8 um.
+- Thirty columns and ten rows keep every pad 9 to 20 um inside the die on the
+  outline of the routed top (991.4 x 330.5 um), and also on the outline of
+  about 985 x 328 um that the floorplan script gives for the resynthesized
+  partition (computed, not yet built).
+
+Sign-off takes each bump as an ideal source at the M8 to M9 via arrays of its
+net that lie wholly under its pad. The partition is fed where the top's M7
+straps cross its M6 pins, at the alignment of ``u_port0`` (8 columns on each
+of the 42 pins of each net), not over the whole pins, because the M6 straps
+between those crossings belong to the partition. Both lists are written into
+the sign-off configurations by ``scripts/power_sources.py`` from the routed
+DEFs. A layout change that moves a strap or a pin makes the point lists
+stale, and sign-off's drop check then stops on a point that lies on no wire,
+so the lists are written again after every new floorplan.
+
+Measured drop
+~~~~~~~~~~~~~
+
+The figures below come from sign-off's power and drop checks on the routed
+databases of run r6 of both levels (partition IR run 2 and top IR run 3, in
+the run records of the partition's full sign-off and of the top's layout
+sign-off). Power is 156.1 mW per partition (104.1 mW of cells from the
+workload, 52 mW of macros *(est.)*) and 728.3 mW for the die, about
+2.2 W/mm2, so each VDD bump carries about 6.9 mA. Every drop figure rests on
+the macro power and so is an estimate.
+
+============  ====  ========================  ===========================================
+level         rail  worst drop                where
+============  ====  ========================  ===========================================
+voq_port      VDD   11.2 mV (1.60%)           top row beside bank 0's inner column
+voq_port      VSS   12.8 mV (1.82%)           the same place
+crotone_voq   VDD   65.9 mV (9.42%)           ``u_port2``, at the solver's feed of its pins
+crotone_voq   VSS   65.2 mV (9.32%)           ``u_port1``, likewise
+============  ====  ========================  ===========================================
+
+Neither level meets its share yet. In the partition the map is 2 to 4 mV over
+most of the core, and the miss comes from rails beside a macro column whose
+nearest M5 straps fall in the column's halo and take no vias. At the top the
+solver draws each partition pin's whole current at the middle of that M6
+strap, 9 to 13 um from the nearest M7 crossing, and that stretch of M6 gives
+most of the 60 mV. The top's own cells read at most 23.5 mV (VDD) and
+26.4 mV (VSS) in the strips near the north and south edges, and at most
+7.9 mV in the channels between the partitions. The proposed grid changes are
+in the run records.
 
 Timing targets
 --------------
