@@ -181,3 +181,181 @@ The views are rebuilt from a clean checkout and the installed tools.
 The integrator may rename the targets in the chip's own make files. The
 tools that run each step, and their versions, are listed with the tool
 settings in the repository's ``tools`` folder.
+
+Project checks
+--------------
+
+Besides the sign-off, we run checks of our own on the routed and final
+databases of both levels. Each one prints a line per item (``PASS``,
+``FAIL`` or ``OPEN``), and exits with status 2 when it cannot read what it
+needs. A miss is open instead of failing only when ``signoff/pending`` lists
+the item's key, and no row covers a check that could not run. Every check is
+run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
+must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
+runs them after both levels are routed and finished.
+
+The figures below come from the routed and final databases of run r6 of both
+levels, as the run records give them.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` links both final netlists flat (the partition's netlist
+under ``u_port0`` to ``u_port3``), reads the top's parasitics and the
+partition's once for each copy, and times the top's functional constraints
+with 5% OCV. Each corner has a session of its own: setup and hold at SS with
+the slow Liberty, and at FF with the fast one. The top's constraints hold no
+path between the two clocks, so the script adds the partition's own bound on
+its link FIFO crossing (Constraints, section Exceptions) to them. The run
+fails on negative slack (key ``flat_timing``), and cannot run when a
+constraint warns on read or when more than 10 drivers with loads lack full
+parasitics.
+
+- Reports: ``build/checks_sta/flat/`` (summary, worst setup and hold paths,
+  paths through the partitions' pins, annotation, clocks).
+- Time: 3 to 9 minutes and 5 to 9 GB a corner with 4 threads, by the load
+  of the machine.
+
+The check cannot run on r6. The top's clock trunk gives each net the name of
+the buffer that drives it (``clk_core_trunk_channel_3``), and the SPEF reader
+of the timer then takes the net's nodes for pins of that buffer, so the 29
+trunk nets are read without their wires. We measured on a copy of the top's
+netlist and SPEF with the trunk buffers renamed, which is not part of the
+check:
+
+=====================  ==================  ==================
+figure                 SS                  FF
+=====================  ==================  ==================
+setup WNS              -746.9 ps           -64.2 ps
+setup TNS              -790,682 ps         -42,778 ps
+hold WNS               +17.3 ps            +3.9 ps
+=====================  ==================  ==================
+
+These were read with the top's constraints of run r6. Both corners miss
+setup on ``lnk1_valid`` into the link FIFO of ``u_port1``, behind about 30
+hold buffers (985 ps) that the top's repair placed against the partition's
+timing view. The constraints committed after r6 change where the link
+inputs count from for that reason. The NoC header inputs miss by up to 278.5 ps at SS, and the
+reset to ``mac3_valid`` by 193.2 ps. The run took 8.5 minutes and 9 GB a
+corner with both corners side by side.
+
+Those later constraints count the link inputs from ``u_portN/clk_link`` as
+a reference pin, which in the flat design is a pin of a hierarchical
+instance. With them the timer crashed (status 139) at both corners of every
+flat run, and with the constraints of r6, which differ only there, it did
+not. The flat check therefore fails with the committed constraints until
+that reference names a leaf pin or the flat session is given one.
+
+Clock tree
+~~~~~~~~~~
+
+The same sessions measure every register's clock arrival, taken midway
+between its early and late arrival so that the OCV derates drop out.
+Memories and clock gates are left out of the registers. Limits are the
+specification's: a skew of 60 ps within each partition, 120 ps over all
+registers of a clock across both levels, and an insertion of 650 ps from the
+clock ports. ``make clock-partition`` measures the skew within ``voq_port``
+from its own final netlist and parasitics (key ``clock_partition``, in the
+flat sessions ``clock_flat``).
+
+The flat sessions of r6 (with the trunk buffers renamed, as above) gave:
+
+==========================================  ==============  ==============
+figure                                      SS              FF
+==========================================  ==============  ==============
+``clk_core`` skew in a partition (worst)    22.1 ps         24.2 ps
+``clk_core`` skew over both levels          41.8 ps         27.3 ps
+``clk_core`` insertion (latest register)    533.0 ps        340.6 ps
+``clk_link`` skew in a partition (worst)    2.5 ps          2.8 ps
+``clk_link`` skew over both levels          6.4 ps          6.2 ps
+``clk_link`` insertion (latest register)    531.1 ps        337.2 ps
+==========================================  ==============  ==============
+
+The top's registers lie at 491.3 to 515.0 ps at SS and the partitions' at
+508.7 to 533.0 ps, so the top stands about 18 ps ahead, as the top's routing
+record gives. With the derates, the latest late arrival is 572.0 ps.
+
+Routed databases
+~~~~~~~~~~~~~~~~
+
+``make check-route-LEVEL`` reads the router's report after fill
+(``drc_filled.rpt``, one entry per violation), the route stage's slack
+summary, and the routed DEF, and writes the routing netlist. Each item has a
+key of its own: ``route_drc_LEVEL``, ``route_slack_LEVEL``,
+``route_unrouted_LEVEL`` (a signal net of two or more pins without wires),
+``route_supply_LEVEL`` (a supply pin on no net; the partition also repeats
+the grid check on both nets) and ``route_macros_LEVEL`` (a macro not placed,
+outside the die, off the manufacturing grid or overlapping another, and the
+placement check).
+
+Constraints
+~~~~~~~~~~~
+
+``make check-constraints-LEVEL`` reads each mode's constraints on the final
+netlist at SS, the top with the partition's timing view. Any warning of the
+read fails (``constraints_sdc_LEVEL``), since an object that matches nothing
+drops its constraint, and so does any unconstrained endpoint
+(``constraints_endpoints_LEVEL``).
+
+Cells and area
+~~~~~~~~~~~~~~
+
+``make check-area-LEVEL`` counts the standard cells of the final netlist,
+taps and decaps left out, and holds the SLVT share to 25%
+(``area_slvt_LEVEL``). It counts the macros against the plan (16
+``fakeram_256x64`` and two ``fakeram7_256x32`` in the partition, four
+``fakeregfile_128x64`` and four partitions at the top), and gives the
+utilization of the final layout (cells and macros over the core, as the
+floorplan check counts it on the placed layout) against the flow's ceiling
+of 80%. The floorplan check already holds the placed partition to its start
+of 62%, and the specification gives the top no utilization of its own.
+
+Withdrawn shapes
+~~~~~~~~~~~~~~~~
+
+``make check-withdrawn-flow`` runs the withdrawn-shape check on the
+synthesis, placement, routing and final netlists of both levels, after it
+has seen the check fail on ``tests/cases/withdrawn_shape.v``. A missing
+netlist fails it. The clock tree stage writes no netlist.
+
+In CI
+~~~~~
+
+``make check`` takes both levels through detailed routing and the final
+stage (``route_LEVEL``, ``final_LEVEL``), then runs the bad inputs
+(``sta_cases``), the checks above (``routed_LEVEL``, ``constraints_LEVEL``,
+``area_LEVEL``, ``timing_flat``, ``partition_clocks``, ``withdrawn_flow``)
+and the equivalence of each level's final netlist. A step that prints a line
+starting with ``ERROR:`` fails even when ``signoff/pending`` lists its key.
+Note that the route stage itself stops on any router violation, so such a
+violation fails ``route_LEVEL`` before ``route_drc_LEVEL`` can be read as
+open.
+
+Results on r6
+~~~~~~~~~~~~~
+
+Each check was run on copies of those databases, one at a time, with 4
+threads.
+
+===================================  ==========  ====================================================
+check                                time        result
+===================================  ==========  ====================================================
+``check-route-voq_port``             71 s        0 router violations; SS setup +32.7 ps, hold +17.4
+                                                 ps; FF hold +8.7 ps; 83,875 nets routed, none
+                                                 without wires; supplies and 18 macros pass
+``check-route-crotone_voq``          154 s       0 router violations; SS setup -268.2 ps (open); FF
+                                                 hold +7.5 ps; 76,333 nets routed, none without
+                                                 wires; supplies and 8 macros pass
+``check-constraints-voq_port``       62 s        no warning in either mode; shift leaves one endpoint
+                                                 unconstrained, ``u_link_rx.link_open`` (open)
+``check-constraints-crotone_voq``    58 s        no warning in either mode; both modes leave the
+                                                 partitions' reset pins unconstrained, 8 endpoints
+                                                 (open)
+``check-area-voq_port``              8 s         82,163 cells, 5.5% SLVT; 16 and 2 macros;
+                                                 utilization 67.5% (24,096 of 35,712 um2)
+``check-area-crotone_voq``           67 s        70,982 cells, 6.2% SLVT; 4 and 4 macros; utilization
+                                                 49.2%
+``clock-partition``                  107 s       ``clk_core`` skew 22.1 ps at SS and 24.2 ps at FF;
+                                                 ``clk_link`` 2.5 and 2.8 ps
+``check-withdrawn-flow``             5 s         8 netlists, no withdrawn shape
+===================================  ==========  ====================================================

@@ -36,8 +36,10 @@ STA_FLAT = TOP_NETLIST=$(STA_TOP)/final/crotone_voq.v TOP_SPEF=$(STA_TOP)/final/
 
 flat-timing: flat-timing-SS flat-timing-FF
 
+STA_TOP_SDC ?= constraints/crotone_voq.func.sdc
+
 flat-timing-SS flat-timing-FF: flat-timing-%: $(STA_TECH)/cells.tcl
-	$(call sta_run,$(STA_FLAT) CORNER=$* SDC=constraints/crotone_voq.func.sdc REPORT_DIR=$(STA_DIR)/flat \
+	$(call sta_run,$(STA_FLAT) CORNER=$* SDC=$(STA_TOP_SDC) REPORT_DIR=$(STA_DIR)/flat \
 	  $(STA_STA) scripts/flat_timing.tcl,$(STA_DIR)/flat/log_$*.txt)
 
 # PARTITION CLOCKS
@@ -107,9 +109,6 @@ define sta_case
 endef
 
 check-sta-cases: $(STA_TECH)/cells.tcl
-	$(call sta_case,$(STA_FLAT) CORNER=SS SDC=tests/cases/flat_setup_uncertainty.sdc \
-	  REPORT_DIR=$(STA_CASES)/flat $(STA_STA) scripts/flat_timing.tcl,flat_setup_uncertainty,\
-	  "FAIL.flat_timing:.setup")
 	$(call sta_case,$(STA_PARTITION) CORNER=SS PORT_SDC=tests/cases/clock_slow_tree.sdc \
 	  REPORT_DIR=$(STA_CASES)/clock $(STA_STA) scripts/clock_check.tcl,clock_slow_tree,\
 	  "FAIL.clock_partition:")
@@ -127,4 +126,7 @@ check-sta-cases: $(STA_TECH)/cells.tcl
 	$(call sta_case,LEVEL=voq_port NETLIST=tests/cases/area_slvt.v DEF=$(STA_PORT)/final/voq_port.def \
 	  CASE=tests/cases/area_crowded.tcl $(STA_OPENROAD) scripts/area_check.tcl,area_faults,\
 	  "FAIL.area_slvt_voq_port" "FAIL.area_macros_voq_port" "FAIL.area_utilization_voq_port")
+	$(call sta_case,$(STA_FLAT) CORNER=SS SDC=tests/cases/flat_setup_uncertainty.sdc \
+	  REPORT_DIR=$(STA_CASES)/flat $(STA_STA) scripts/flat_timing.tcl,flat_setup_uncertainty,\
+	  "FAIL.flat_timing:.setup")
 	@echo "check-sta-cases: every case failed as expected"

@@ -70,8 +70,8 @@ foreach instance $partitions {
 # The top's constraints hold no path between the two clocks, so the bound
 # that the partition's own constraints put on its link FIFO (Constraints,
 # section Exceptions) is added for the flat design: the Gray write pointer
-# gets one core period and no hold check. Both go into the same read as the
-# top's file, because sta crashed when they were set after it.
+# gets one core period and no hold check. Both are read with the top's file,
+# so that the warning check covers them too.
 set ::clock_tree_built 1
 set flat_sdc $report_dir/flat_$corner.sdc
 set file [open $flat_sdc w]
