@@ -46,6 +46,10 @@ voq_port_route_r3        voq_port     routed      +34.3                0        
 voq_port_route_r4        voq_port     routed      +25.0                0            +7.1        0 (GR)      0      24,267 (68%)            103, 73
 voq_port_route_r5        voq_port     routed      +33.0                0            +7.8        0 (GR)      0      24,267 (68%)            123, 114
 voq_port_route_r6        voq_port     routed      +32.7                0            +8.7        0 (GR)      0      24,269 (68%)            104, 89
+voq_port_route_r7        voq_port     routed      -13.3 (+16.9)        -13          +8.6        0 (GR)      0      n/a                     n/a
+voq_port_route_r8        voq_port     routed      -13.0 (+19.5)        -13          +8.2        0 (GR)      0      n/a                     n/a
+voq_port_route_r9        voq_port     routed      -36.0 (+16.7)        -82          +8.7        0 (GR)      0      n/a                     n/a
+voq_port_route_r10       voq_port     routed      +11.9                0            +8.2        0 (GR)      0      23,821 (67%)            152, 81
 crotone_voq_place_r1     crotone_voq  placed      -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed      -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed      -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -66,6 +70,17 @@ crotone_voq_route_r4     crotone_voq  routed      -274.8 (-44.1)       -27,580  
 crotone_voq_route_r5     crotone_voq  routed      -295.9 (-66.5)       -23,268      +4.3        0 (GR)      0      158,881 (49%)           70, 98
 crotone_voq_place_r12    crotone_voq  placed      -267.9 (-76.3)       -20,400      +40.5       0 (GR)      n/a    157,751 (49%)           26
 crotone_voq_route_r6     crotone_voq  routed      -268.2 (-160.0)      -59,926      +7.5        0 (GR)      0      158,726 (49%)           64, 126
+crotone_voq_place_r13    crotone_voq  placed      -279.8               n/a          +40.6       573 (GR)    n/a    n/a                     n/a
+crotone_voq_place_r14    crotone_voq  placed      -340.5 (-209.2)      -47,907      +40.5       4,748 (GR)  n/a    156,473 (49%)           n/a
+crotone_voq_place_r15    crotone_voq  placed      -283.0               -42,264      +40.6       2,705 (GR)  n/a    n/a                     n/a
+crotone_voq_place_r16    crotone_voq  placed      -197.0 (-87.8)       -20,048      +40.5       0 (GR)      n/a    155,056 (49%)           n/a
+crotone_voq_place_r17    crotone_voq  placed      -179.9 (-20.6)       -4,882       +40.5       0 (GR)      n/a    n/a                     n/a
+crotone_voq_route_r7     crotone_voq  detailed    -122.2 (-113.6)      -23,393      +8.8        0 (GR)      6      158,630 (49%)           n/a
+crotone_voq_place_r18    crotone_voq  placed      -853.2               n/a          n/a         10233 (GR)  n/a    n/a                     n/a
+crotone_voq_place_r19    crotone_voq  placed      -24.3 (+4.7)         -130         +40.6       0 (GR)      n/a    156,349 (49%)           n/a
+crotone_voq_route_r8     crotone_voq  detailed    -124.3 (+7.7)        -2,245       +8.4        0 (GR)      6      n/a                     n/a
+crotone_voq_place_r20    crotone_voq  placed      -55.1                -1,516       +40.5       0 (GR)      n/a    n/a                     n/a
+crotone_voq_route_r9     crotone_voq  routed      -82.5 (-21.8)        -2,014       +8.7        0 (GR)      0      n/a                     122, 141
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -173,6 +188,13 @@ crotone_voq_route_r6 electrical passes, and slack fails on the same paths.
 The layout pictures stay those of the placed runs: a routed picture at this
 size shows only wire, and the placement density shows the floorplan better.
 
+Runs voq_port_route_r7 to r10 and crotone_voq_place_r13 to crotone_voq_route_r9
+take the top from -268.2 ps to -82.5 ps after routing; the record
+`crotone_voq_route_r9`_ gives each change and its paths. From partition run
+r7 on, a clk_link tree without floor and the partition's reset budgets; from
+top run r17 on, the partition's views of the run before it.
+
+.. _crotone_voq_route_r9: crotone_voq_route_r9.rst
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
 .. _voq_port_route_r4: voq_port_route_r4.rst
 .. _crotone_voq_route_r4: crotone_voq_route_r4.rst
