@@ -1293,6 +1293,31 @@ module crotone_voq_tb;
     // when it came: every partition must then fill to exactly its entries and ingress buffer.
     fill_partitions("after core resets in mid-traffic");
 
+    // The first flit of each partition after a core reset is held without credit while the buffer is
+    // used and freed around it for 400 cycles. It must come out unchanged once its limit is written.
+    begin
+      int held[$];
+      core_reset();
+      configure(32, 2048);
+      for (int p = 0; p < 4; p++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 0);
+      wait_channels();
+      cycles(model.cfg_settle + 2);
+      for (int p = 0; p < 4; p++) held.push_back(push_flit(p, p, 3));
+      cycles(20);
+      gen_channels = 4'b1111;
+      gen_mode = GEN_WORKLOAD;
+      rotate_base = edge_count;
+      cycles(400);
+      gen_mode = GEN_NONE;
+      wait_channels();
+      cycles(60);
+      expect_seen("first flits after a core reset, held without credit", held, 0, 0);
+      for (int p = 0; p < 4; p++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 32);
+      wait_channels();
+      drain();
+      expect_seen("first flits after a core reset, released", held, 4, 4);
+    end
+
     // link reset alone in mid-traffic, then reconfiguration
     for (int round = 0; round < 2; round++) begin
       gen_channels = 4'b1111;
@@ -1562,6 +1587,69 @@ module crotone_voq_tb;
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
   endtask
 
+  // Alternate flits of a queue without credit and of a queue of another destination with credit fill every
+  // partition. The sent
+  // half is then drained, and the entries that it frees, with the ingress buffer, must take exactly as many
+  // flits again while the held half stays. Holding the odd and then the even flits covers both halves.
+  task automatic fill_split(bit held_odd);
+    int held[$];
+    int sent[$];
+    logic [63:0] stalled [4];
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
+    for (int p = 0; p < 4; p++) begin
+      push_config(p, p, ADDR_BUFFER_SHARE, 512);
+      push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 0);
+    end
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    for (int p = 0; p < 4; p++) read_stat(p, p, STAT_STALL, stalled[p]);
+
+    // one channel per partition, so that each partition takes its flits in the order pushed
+    mac_ready = 4'b0000;
+    for (int i = 0; i < 512 + ING_CREDITS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        if ((i % 2 == 1) == held_odd) held.push_back(push_flit(p, p, 3));
+        else sent.push_back(push_flit(p, p + 4, 0));
+      end
+    end
+    wait_channels();
+    cycles(60);
+    mac_ready = 4'b1111;
+    for (int waited = 0; waited < 1500 && seen_count(sent) < sent.size(); waited += 10) cycles(10);
+    expect_seen("sent half of a split fill", sent, sent.size(), sent.size());
+    expect_seen("held half of a split fill", held, 0, 0);
+
+    // the held half keeps 260 entries, which leaves 252 and the ingress buffer
+    sent.delete();
+    mac_ready = 4'b0000;
+    cycles(10);
+    for (int i = 0; i < 512 - (512 + ING_CREDITS) / 2 + ING_CREDITS; i++) begin
+      for (int p = 0; p < 4; p++) sent.push_back(push_flit(p, p + 4, 0));
+    end
+    wait_channels();
+    cycles(100);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
+    for (int p = 0; p < 4; p++) begin
+      model.stall_possible[p] = 1;
+      sent.push_back(push_flit(p, p + 4, 0));
+    end
+    cycles(100);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
+    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
+
+    mac_ready = 4'b1111;
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 32);
+    wait_channels();
+    for (int waited = 0; waited < 2000 && seen_count(held) + seen_count(sent) < held.size() + sent.size() - 4;
+         waited += 10) begin
+      cycles(10);
+    end
+    expect_seen($sformatf("split fill holding the %s flits, after release", held_odd ? "odd" : "even"), held,
+                held.size(), held.size());
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
+  endtask
+
   // BUFFER MANAGER CASES
   task automatic test_bufmgr();
     configure(32, 2048);
@@ -1651,6 +1739,8 @@ module crotone_voq_tb;
     // Every partition is filled twice, so that an entry that is never freed after its first use shows in
     // the second fill.
     for (int fill = 0; fill < 2; fill++) fill_partitions($sformatf("fill %0d", fill));
+    fill_split(1);
+    fill_split(0);
 
     // a full buffer: allocation waits, and no flit may be lost in the ingress buffer
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 65535);
@@ -1755,6 +1845,7 @@ module crotone_voq_tb;
     for (int port = 0; port < 4; port++) begin
       int ids[$];
       int window_ids[$];
+      int single_ids[$];
       int short;
       write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 1 << port);
 
@@ -1789,6 +1880,19 @@ module crotone_voq_tb;
         end
       end
       $display("port %0d: %0d queues short of their third flit after returns", port, short);
+
+      // One flit into every empty queue, four cycles apart, in two passes with one more flit between them
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int q = 0; q < QUEUES; q++) begin
+          single_ids.push_back(push_flit(q % 4, q / CLASSES, q % CLASSES));
+          cycles(4);
+        end
+        if (pass == 0) single_ids.push_back(push_flit(0, 0, 0));
+        cycles(20);
+      end
+      for (int waited = 0; waited < 400 && seen_count(single_ids) < single_ids.size(); waited += 10) cycles(10);
+      expect_seen($sformatf("port %0d: one flit into every empty queue", port), single_ids, single_ids.size(),
+                  single_ids.size());
 
       // Every window is written differently from its own previous value and from the write before it, all
       // in one channel so that the order holds.
