@@ -335,7 +335,8 @@ Results on r6
 ~~~~~~~~~~~~~
 
 Each check was run on copies of those databases, one at a time, with 4
-threads.
+threads. The constraints checks read the constraints as committed after r6,
+with the link inputs counted from the partitions' clock pins.
 
 ===================================  ==========  ====================================================
 check                                time        result
@@ -358,4 +359,8 @@ check                                time        result
 ``clock-partition``                  107 s       ``clk_core`` skew 22.1 ps at SS and 24.2 ps at FF;
                                                  ``clk_link`` 2.5 and 2.8 ps
 ``check-withdrawn-flow``             5 s         8 netlists, no withdrawn shape
+``flat-timing-SS``                     430 s       cannot run (status 2): 29 trunk nets read without
+                                                 wires; the figures it printed regardless (SS setup
+                                                 -726.8 ps, insertion 409.6 ps) rest on those nets,
+                                                 with the constraints of r6
 ===================================  ==========  ====================================================
