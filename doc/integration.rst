@@ -359,7 +359,7 @@ check                                time        result
 ``clock-partition``                  107 s       ``clk_core`` skew 22.1 ps at SS and 24.2 ps at FF;
                                                  ``clk_link`` 2.5 and 2.8 ps
 ``check-withdrawn-flow``             5 s         8 netlists, no withdrawn shape
-``flat-timing-SS``                     430 s       cannot run (status 2): 29 trunk nets read without
+``flat-timing-SS``                   430 s       cannot run (status 2): 29 trunk nets read without
                                                  wires; the figures it printed regardless (SS setup
                                                  -726.8 ps, insertion 409.6 ps) rest on those nets,
                                                  with the constraints of r6
