@@ -7,10 +7,13 @@ proc cannot {check message} {
 
 # Misses of one item: each is printed, and the item fails unless
 # signoff/pending lists its key (a key without a colon). Returns 1 on a
-# failure.
+# failure. Output is flushed at once, because the timer has crashed late in
+# a run and taken its buffered lines with it.
 proc judge {key misses} {
+  flush stdout
   if {[llength $misses] == 0} {
     puts "PASS $key"
+    flush stdout
     return 0
   }
   set pending [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
@@ -22,8 +25,10 @@ proc judge {key misses} {
   }
   if {$listed} {
     puts "OPEN $key: [join $misses {; }] (listed in $pending)"
+    flush stdout
     return 0
   }
   puts "FAIL $key: [join $misses {; }]"
+  flush stdout
   return 1
 }
