@@ -363,4 +363,8 @@ check                                time        result
                                                  wires; the figures it printed regardless (SS setup
                                                  -726.8 ps, insertion 409.6 ps) rest on those nets,
                                                  with the constraints of r6
+``check-sta-cases``                  464 s       every case of the five other checks failed with each
+                                                 expected line; the flat case crashed the timer (with
+                                                 the constraints committed after r6), so the target
+                                                 fails
 ===================================  ==========  ====================================================
