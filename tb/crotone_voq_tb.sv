@@ -1334,21 +1334,24 @@ module crotone_voq_tb;
 
     // Only partition writes and DEST_ENABLE writes wait for a partition in link reset. A top write to a
     // destination at DESTS or above is ignored, and it and a read behind it are taken at once.
-    @(ticked);
-    assert_link_reset(0.1);
-    cycles(2);
-    for (int c = 0; c < 4; c++) begin
-      push_config(c, TARGET_TOP, ADDR_DEST_ENABLE + DESTS + c, 1);
-      void'(push_stat(c, c, STAT_DECODE));
-    end
-    cycles(12);
-    for (int c = 0; c < 4; c++) begin
-      if (channel_queue[c].size() > 0) begin
-        bench_fail($sformatf("link reset: channel %0d still holds %0d packets, a top write outside DEST_ENABLE and a read",
-                             c, channel_queue[c].size()));
+    // The reset is held for 32 link cycles so that the reads can be answered before its release.
+    begin
+      int tags[$];
+      @(ticked);
+      assert_link_reset(0.1);
+      cycles(2);
+      for (int c = 0; c < 4; c++) begin
+        push_config(c, TARGET_TOP, ADDR_DEST_ENABLE + DESTS + c, 1);
+        tags.push_back(push_stat(c, c, STAT_DECODE));
+      end
+      repeat (32) @(posedge clk_link);
+      foreach (tags[i]) begin
+        if (!answers.exists(tags[i])) begin
+          bench_fail($sformatf("link reset: the read behind a top write outside DEST_ENABLE on channel %0d unanswered",
+                               i));
+        end
       end
     end
-    repeat (16) @(posedge clk_link);
     #(0.1);
     release_link_reset();
     wait_channels();
