@@ -63,6 +63,9 @@ MAC port and each statistics answer, with the core edge at which it was seen.
 - A flit at edge e needs ``macI_ready`` sampled high at edge
   e - 1 - ``GRANT_TO_FLIT``, and no more than ``MAC_INFLIGHT`` flits may
   arrive while ``macI_ready`` is sampled low.
+- Two flits of one queue on one port are at least four edges apart, because
+  a queue is granted at most once in four cycles and every flit follows its
+  grant by exactly ``GRANT_TO_FLIT`` edges.
 - A statistics answer must match an outstanding read by tag, come at most 24
   cycles after the read's NoC handshake, keep the order of reads of one
   channel, and hold a value between the count of flits on the port at the
@@ -116,13 +119,20 @@ plusargs                    what it checks
                             after a falling edge with transfers offered, held 16 link cycles; a
                             statistics read, a write and two flits offered at the release must each
                             be taken at the first edge with ``nocI_ready`` high; queue words read 0
-                            after the sweep. Link reset alone in mid-traffic twice, then
-                            reconfiguration. After a link reset a queue with only its limits, or only
-                            its window, written again must not send. Both resets together at 16 link
-                            cycles. An
+                            after the sweep. Then all four partitions filled as in ``bufmgr``, which
+                            needs every lane's eight crossbar credits back after the resets. The
+                            first flit of each partition after a core reset held without credit for
+                            400 cycles of traffic, then released unchanged. Link reset alone in
+                            mid-traffic twice, then reconfiguration. During a link reset of 32 link
+                            cycles a top write to ``DEST_ENABLE`` at ``DESTS`` or above (ignored) on
+                            each channel, with a counter read behind it, must not wait: the reads are
+                            answered before the release. After a link reset a queue with only its
+                            limits, or only its window, written again must not send. Both resets
+                            together at 16 link cycles. An
                             acknowledgement and a credit return at each link edge 1 to 7 after a link
                             reset's release (edges 1 to 4 dropped, 5 on taken, seen in the counters),
-                            and at edges 4 and 5 after a core reset alone.
+                            and at edges 4 and 5 after a core reset alone. Last, 300 cycles of the
+                            rate workload with ``scan_mode`` high and ``scan_en`` low, drained.
 ``+test=reset_crossing``    A credit return and an acknowledgement in flight from the link side, with
                             a link reset and then a core reset asserted 0 to 7 core cycles later
                             (16 runs): after reconfiguration the queue sends exactly its new limit and
@@ -133,10 +143,14 @@ plusargs                    what it checks
                             to 3 after the rise of ``macI_ready``; a queue holding A with B arriving
                             9, 7 or 5 cycles before the grant and C at each cycle from 6 before to 8
                             after it; four flits back to back into a queue whose head is granted, at
-                            11 offsets; full rate on four and then eight queues of one plane; port 0
-                            held off and filled twice with exactly 520 flits (512 entries and the
-                            eight of the ingress buffer) with no stall discard, and one flit more
-                            stall-discarded each time; a full buffer (``BUFFER_SHARE`` 512,
+                            11 offsets; full rate on four and then eight queues of one plane; all four
+                            ports held off and filled twice at once with exactly 520 flits each (512
+                            entries and the eight of the ingress buffer) with no stall discard, and
+                            one flit more stall-discarded on each plane; two split fills, in which
+                            alternate flits of each partition go to a queue without credit and to a
+                            queue of another destination, the second queue is drained, and the freed
+                            entries and the ingress buffer must take exactly 260 flits again, once
+                            holding the odd and once the even flits; a full buffer (``BUFFER_SHARE`` 512,
                             ``STALL_BOUND`` 65535, port 1 held off for 700 cycles, then pulsed) in
                             which no flit may be lost.
 ``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
@@ -146,6 +160,15 @@ plusargs                    what it checks
                             and the peer quiet, then released: each grant must be the lowest eligible
                             class of the first eligible destination after the last one granted, and a
                             grant must follow in every cycle while a queue is eligible.
+``+test=queues``            Each plane enabled alone in turn, so that every destination reaches that
+                            partition. Limit 2 on all 72 queues and returns held: three flits into
+                            each queue, one queue at a time, must give exactly two flits per queue,
+                            four cycles apart, and the third after returns. One flit into every empty
+                            queue, four cycles apart, in two passes with one flit between them.
+                            Windows rewritten with acknowledgements held, first the last destination
+                            to 5, then every destination to 2 or 3 in turn in one channel, so that no
+                            write repeats the value before it: exactly the window leaves, one flit per
+                            class, and the rest after acknowledgements.
 ==========================  ==========================================================================
 
 Rate workload
@@ -182,14 +205,19 @@ figure                               value       run
 ``queues8_port_rate``                0.9900      ``+test=bufmgr``
 ===================================  ==========  ====================
 
-All eleven runs passed in both simulators, with the same figures. Verilator
-took 2.5 s for the eleven runs together and the simulator of the tools/ page
-4.6 s, both without the build, on the shared machine. The sign-off bench
-check passed on all eleven, and its coverage check found 100% of the RTL's
-lines and 334 of 335 branches reached, the one left being the scan-mode arm
-of the reset synchronizer. The ``reset`` and
-``workload`` runs also passed from two random start states of the design
-(the simulator's two-state random start, seeds 3 and 11).
+All twelve runs passed in both simulators, with the same figures. In the
+sign-off bench check (``signoff run --only bench``, folders ``tbmut.bench``
+and ``tbmut.bench_port``) Verilator took 6.2 s for the twelve runs together,
+without the build. The simulator of the tools/ page took 6.8 s for twelve
+calls with its build cached, on the shared machine. Every run also passed in
+Verilator from a start with every register at 1 and from one at 0, as the
+mutant check runs it. The coverage check has not been run again since the
+``queues`` run and the scan-mode traffic were added. Before them it found
+100% of the RTL's lines and 334 of 335 branches reached, the one left being
+the scan-mode arm of the reset synchronizer, which the scan-mode traffic now
+drives. The ``reset`` and ``workload`` runs passed from two random start
+states of the design (the simulator's two-state random start, seeds 3 and
+11) before these changes, and that has not been repeated.
 
 Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
 the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
@@ -199,11 +227,89 @@ named. The class priority, round robin and missed-grant checks were seen to
 fail with the model's rule changed in a scratch copy, and the double fill of
 port 0 fails on a scratch copy of the RTL in which one entry is never freed.
 
+Mutants
+-------
+
+The mutant check of sign-off (``signoff run --only mutants``) draws 30
+mutants over all modules and 20 in control logic. On the bench with eleven
+runs, folder ``tbmut.m1``, it caught 20 of 30 and 11 of 20. Every survivor
+lay in a queue, destination, bank entry or plane that no run reached in that
+partition, or in a case that no run made. The bench was extended as below,
+and each survivor was run against the new bench with the saved mutated
+netlist of ``tbmut.m1`` before the check was repeated.
+
+======  ====================================================  ==================================================
+mutant  change                                                caught by
+======  ====================================================  ==================================================
+0       bank 0 of port 1 takes the free flag of entry 202     ``bufmgr``, split fill: one flit more is taken
+        from bank 1                                           and a held flit is overwritten
+4       bit 1 of one destination's window room inverted,      ``queues``: a destination of port 2 sends other
+        port 2                                                than its window
+13      a top write above the ``DEST_ENABLE`` range waits     ``reset``: the read behind it is not answered
+        for every partition, channel 0                        within 24 cycles, during a link reset
+18      the scan-mode arm of port 2's core reset              ``reset``: scan-mode traffic is lost in port 2
+        synchronizer inverted
+20      queue 39 of port 2 re-eligible one cycle early        ``queues``: two flits three cycles apart, and a
+                                                              grant of an empty queue
+30      bank bit of queue 40's head stuck at 0 on an          ``queues``: a doubled flit on port 3
+        enqueue into the empty queue, port 3
+93      link macro of one queue's head read inverted,         ``queues``: wrong last flag and tag
+        port 3
+94      plane 3's crossbar credits not reset                  ``reset``: 520 stall discards on plane 3 in the
+                                                              fill after the core resets
+95      credit returns to queue 44 of port 2 lost             ``queues``: the third flit never leaves
+98      one entry of port 2 never free again                  ``reset``: the fill stall-discards one flit early
+99      bank full taken as ready with no read, port 3         ``reset``: the fill takes one flit too many
+100     one queue's credit count of port 3 held in reset      ``queues``: granted with credit 0
+104     every window write of port 3 also writes one          ``queues``: a destination's window is wrong
+        destination's size
+105     one entry of port 3 free again while in use           ``reset``: the fill takes one flit too many
+108     an enqueue into empty queue 53 of port 2 also         ``queues``: a flit of the wrong class on the
+        loads the completing dequeue's next entry as its      port
+        head
+======  ====================================================  ==================================================
+
+These survivors stay, and no run is planned for them:
+
+- 11, bit 28 of the data written into port 2's statistics file stuck at 0.
+  A queue word reaches 2^28 only after that many flits of one queue, some
+  0.23 s of the port at full rate, far beyond a bench run.
+- 14, the first synchronizer of port 0's link write pointer never reset. The
+  link side holds its pointer at 0 from the first link edge of a reset and
+  the core side stays in reset for the whole reset, at least 16 link cycles,
+  so with both clocks running the stage holds 0 long before the release. It
+  would show only with ``clk_core`` stopped during a reset, which the
+  interface does not allow for.
+- 16, write enable of one data macro of port 3 stuck at 1. Every read of
+  that bank then also writes the bank's write register into the entry being
+  read. The macro returns the old word on a write, and the entry is freed by
+  that read and written again at its next allocation before it is read, so
+  no port sees it.
+- 28, the address parity preference of port 3's banks never updated. Every
+  flit then prefers even addresses. The interface and the specification
+  leave the choice of free entry to the design, and the workload, random and
+  ``bufmgr`` runs gave the same flits at the same edges with and without the
+  mutant. It could show only as allocation waits with a nearly full buffer
+  under reads, where no run has a bound.
+
+The new checks were seen to fail on these mutants: the four-cycle spacing on
+mutant 20, the exact fills on 94, 98, 99 and 105, the split fill on 0, the
+per-queue counts of the ``queues`` run on 95 and 104, the per-destination
+window counts on 4, the scan-mode drain on 18, and the reads during a link
+reset on 13. The held first flit after a core reset was not seen to fail on
+any mutant.
+
 Not checked
 -----------
 
-- Scan: ``scan_en`` and ``scan_mode`` are held at 0, and ``scan_out`` is not
-  read.
+- Scan: ``scan_en`` is held at 0 and ``scan_out`` is not read. ``scan_mode``
+  is high only in the traffic at the end of the ``reset`` run, with both
+  resets high.
+- Two points are read from the interface rather than stated in it. Only a
+  write for a partition and a ``DEST_ENABLE`` write wait for a partition in
+  reset, so a top write to an ignored address and a read behind it are taken
+  at once. With ``scan_mode`` high and both resets high the design works as
+  with it low, because ``scan_mode`` only bypasses the reset synchronizers.
 - Arbitration order is checked only in the ``arbiter`` run, where the bench
   knows every queue's contents. Under traffic the model checks only that each
   grant was allowed, and work conservation shows only in the rate figures.
