@@ -5,11 +5,9 @@ EQUIV_LEVELS := voq_port crotone_voq
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 2400
 
-# The last netlist of each level: the latest layout stage's once one exists,
-# else synthesis's.
-LAYOUT_STAGES_LATEST_FIRST := final route cts place
-EQUIV_NETLIST_voq_port ?= $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES_LATEST_FIRST),build/voq_port/$(stage)/voq_port.v)) build/voq_port/synth/voq_port.v)
-EQUIV_NETLIST_crotone_voq ?= $(firstword $(wildcard $(foreach stage,$(LAYOUT_STAGES_LATEST_FIRST),build/crotone_voq/$(stage)/crotone_voq.v)) build/crotone_voq/synth/crotone_voq.v)
+# The last netlist of each level: the final stage's, built first if needed.
+EQUIV_NETLIST_voq_port ?= build/voq_port/final/voq_port.v
+EQUIV_NETLIST_crotone_voq ?= build/crotone_voq/final/crotone_voq.v
 EQUIV_BOXES_voq_port :=
 EQUIV_BOXES_crotone_voq := --blackbox voq_port
 
@@ -23,7 +21,7 @@ define equiv_level
 equiv-$(1): build/$(1)/equiv/result.txt
 	@cat build/$(1)/equiv/result.txt
 
-build/$(1)/equiv/inputs.sha: $(TECH_FILES) $(EQUIV_NETLIST_$(1)) build/$(1)/synth/$(1).v FORCE
+build/$(1)/equiv/inputs.sha: $(TECH_FILES) build/$(1)/final/$(1).def build/$(1)/synth/$(1).v FORCE
 	@{ sha256sum $(SYNTH_SOURCES_$(1)) $(EQUIV_NETLIST_$(1)) build/$(1)/synth/stages/ladder.txt \
 	     tools/equiv.mk tools/equiv.yaml.in tools/equiv_strip_ports.py $(TECH_FILES); \
 	   echo "threads $(EQUIV_THREADS) budget $(EQUIV_BUDGET_S)"; gatesyn --version; eqcheck --version; } | $$(write_if_changed)
