@@ -42,15 +42,21 @@ set_output_delay {*}$core -max 350 $mac_outputs
 set_output_delay {*}$core -min 0 $mac_outputs
 
 # Link updates
-# No register of the top runs on clk_link, so its mean arrival is the ideal edge,
-# some 350 ps ahead of the partitions' link registers. Each link port counts
-# from its partition's clock pin instead, the nearest point to those registers
-# that this level sees.
-for {set index 0} {$index < 4} {incr index} {
-  set link_ports [get_ports lnk${index}_*]
-  set link_pin [get_pins u_port${index}/clk_link]
-  set_input_delay -clock clk_link -reference_pin $link_pin -max 500 $link_ports
-  set_input_delay -clock clk_link -reference_pin $link_pin -min 0 $link_ports
+# With the partitions as blocks no register of this level runs on clk_link, so
+# its mean arrival is the ideal edge, some 350 ps ahead of the partitions' link
+# registers. Each link port then counts from its partition's clock pin, the
+# nearest point to those registers that this level sees. Timed flat with the
+# partitions' netlists, the link registers are in view and the mean serves.
+if {[lsearch -exact $link -reference_pin] >= 0} {
+  set_input_delay {*}$link -max 500 [get_ports lnk*]
+  set_input_delay {*}$link -min 0 [get_ports lnk*]
+} else {
+  for {set index 0} {$index < 4} {incr index} {
+    set link_ports [get_ports lnk${index}_*]
+    set link_pin [get_pins u_port${index}/clk_link]
+    set_input_delay -clock clk_link -reference_pin $link_pin -max 500 $link_ports
+    set_input_delay -clock clk_link -reference_pin $link_pin -min 0 $link_ports
+  }
 }
 
 # Scan ports: idle in this mode, timed against their chain's clock with a fifth of
