@@ -30,6 +30,8 @@ CHECKS += $(foreach level,$(LEVELS),area_$(level)="$(MAKE) --no-print-directory 
 CHECKS += timing_flat="$(MAKE) --no-print-directory flat-timing"
 CHECKS += partition_clocks="$(MAKE) --no-print-directory clock-partition"
 CHECKS += withdrawn_flow="$(MAKE) --no-print-directory check-withdrawn-flow"
+CHECKS += scan_shift="$(MAKE) --no-print-directory check-scan-shift"
+CHECKS += reset_x="$(MAKE) --no-print-directory check-reset-x"
 CHECKS += $(foreach level,$(LEVELS),equivalence_$(level)="$(MAKE) --no-print-directory equiv-$(level)")
 
 check:
