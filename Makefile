@@ -4,7 +4,7 @@ THREADS ?= 4
 export THREADS
 
 .PHONY: all check model clean
-all: place-voq_port place-crotone_voq
+all: final-voq_port final-crotone_voq
 
 -include $(sort $(wildcard tools/*.mk))
 -include $(sort $(wildcard scripts/*.mk))
