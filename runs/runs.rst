@@ -150,7 +150,9 @@ Pictures
 ``runs/crotone_voq_placed.png`` from the placed DEFs with
 ``scripts/picture.tcl``. They show the macros and the placement density of the
 cells, with the supply grid and the taps hidden. Both pictures in the
-repository are of runs voq_port_place_r7 and crotone_voq_place_r9.
+repository are of the placements of runs voq_port_route_r10 and
+crotone_voq_place_r20 (the top's rerun with the same result after the link
+constraints' last change).
 
 The records of `crotone_voq_place_r4`_ (with r7), `crotone_voq_place_r6`_ and
 `crotone_voq_place_r9`_ give the floorplan and grid changes tried at the top
