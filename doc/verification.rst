@@ -269,6 +269,11 @@ mutant  change                                                caught by
         head
 ======  ====================================================  ==================================================
 
+The check on the twelve runs, folder ``tbmut.m2``, caught 26 of 30 over all
+modules and 20 of 20 in control logic, against bars of 26 and 14, with the
+four survivors below. Its proof step ended early, so these four were not
+tried for equivalence and count as survivors.
+
 These survivors stay, and no run is planned for them:
 
 - 11, bit 28 of the data written into port 2's statistics file stuck at 0.
