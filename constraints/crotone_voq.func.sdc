@@ -41,24 +41,6 @@ set mac_outputs [get_ports -filter "direction == output" mac*]
 set_output_delay {*}$core -max 350 $mac_outputs
 set_output_delay {*}$core -min 0 $mac_outputs
 
-# Link updates
-# With the partitions as blocks no register of this level runs on clk_link, so
-# its mean arrival is the ideal edge, some 350 ps ahead of the partitions' link
-# registers. Each link port then counts from its partition's clock pin, the
-# nearest point to those registers that this level sees. Timed flat with the
-# partitions' netlists, the link registers are in view and the mean serves.
-if {[lsearch -exact $link -reference_pin] >= 0} {
-  set_input_delay {*}$link -max 500 [get_ports lnk*]
-  set_input_delay {*}$link -min 0 [get_ports lnk*]
-} else {
-  for {set index 0} {$index < 4} {incr index} {
-    set link_ports [get_ports lnk${index}_*]
-    set link_pin [get_pins u_port${index}/clk_link]
-    set_input_delay -clock clk_link -reference_pin $link_pin -max 500 $link_ports
-    set_input_delay -clock clk_link -reference_pin $link_pin -min 0 $link_ports
-  }
-}
-
 # Scan ports: idle in this mode, timed against their chain's clock with a fifth of
 # its period, as in shift, so that every scan path stays timed.
 # Chains 0 to 3 are the top's own, all clk_core. Partition p's chains enter at
@@ -66,11 +48,9 @@ if {[lsearch -exact $link -reference_pin] >= 0} {
 set link_bits {11 19 27 35}
 set scan_core {}
 set scan_core_out {}
-set scan_link {}
 set scan_link_out {}
 for {set bit 0} {$bit < 36} {incr bit} {
   if {$bit in $link_bits} {
-    lappend scan_link scan_in\[$bit\]
     lappend scan_link_out scan_out\[$bit\]
   } else {
     lappend scan_core scan_in\[$bit\]
@@ -79,16 +59,34 @@ for {set bit 0} {$bit < 36} {incr bit} {
 }
 set scan_core [get_ports $scan_core]
 set scan_core_out [get_ports $scan_core_out]
-set scan_link [get_ports $scan_link]
 set scan_link_out [get_ports $scan_link_out]
 set_input_delay {*}$core -max 174 $scan_core
 set_input_delay {*}$core -min 0 $scan_core
 set_output_delay {*}$core -max 174 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$link -max 221 $scan_link
-set_input_delay {*}$link -min 0 $scan_link
 set_output_delay {*}$link -max 221 $scan_link_out
 set_output_delay {*}$link -min 0 $scan_link_out
+
+# Link updates and the partitions' clk_link chains
+# With the partitions as blocks no register of this level runs on clk_link, so
+# its mean arrival is the ideal edge, some 350 ps ahead of the partitions' link
+# registers, and hold repair padded these inputs by up to 1 ns. Each of them
+# then counts from its partition's clock pin, the nearest point to those
+# registers that this level sees. Timed flat with the partitions' netlists, the
+# link registers are in view and the mean serves.
+for {set index 0} {$index < 4} {incr index} {
+  if {[lsearch -exact $link -reference_pin] >= 0} {
+    set reference $link
+  } else {
+    set reference [list -clock clk_link -reference_pin [get_pins u_port${index}/clk_link]]
+  }
+  set link_ports [get_ports lnk${index}_*]
+  set_input_delay {*}$reference -max 500 $link_ports
+  set_input_delay {*}$reference -min 0 $link_ports
+  set chain_port [get_ports "scan_in\[[expr {11 + 8 * $index}]\]"]
+  set_input_delay {*}$reference -max 221 $chain_port
+  set_input_delay {*}$reference -min 0 $chain_port
+}
 
 # RESETS
 # Both resets are asserted asynchronously and released through a synchronizer in each

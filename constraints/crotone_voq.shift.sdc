@@ -33,8 +33,6 @@ set core_outputs [get_ports -filter "direction == output" {noc* mac*}]
 set_output_delay {*}$core -max 1000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set_input_delay {*}$link -max 1000 [get_ports lnk*]
-set_input_delay {*}$link -min 0 [get_ports lnk*]
 
 # Scan ports, each against the clock of its chain
 # Chains 0 to 3 are the top's own, all clk_core. Partition p's chains enter at
@@ -42,11 +40,9 @@ set_input_delay {*}$link -min 0 [get_ports lnk*]
 set link_bits {11 19 27 35}
 set scan_core {}
 set scan_core_out {}
-set scan_link {}
 set scan_link_out {}
 for {set bit 0} {$bit < 36} {incr bit} {
   if {$bit in $link_bits} {
-    lappend scan_link scan_in\[$bit\]
     lappend scan_link_out scan_out\[$bit\]
   } else {
     lappend scan_core scan_in\[$bit\]
@@ -55,16 +51,34 @@ for {set bit 0} {$bit < 36} {incr bit} {
 }
 set scan_core [get_ports $scan_core]
 set scan_core_out [get_ports $scan_core_out]
-set scan_link [get_ports $scan_link]
 set scan_link_out [get_ports $scan_link_out]
 set_input_delay {*}$core -max 1000 $scan_core
 set_input_delay {*}$core -min 0 $scan_core
 set_output_delay {*}$core -max 1000 $scan_core_out
 set_output_delay {*}$core -min 0 $scan_core_out
-set_input_delay {*}$link -max 1000 $scan_link
-set_input_delay {*}$link -min 0 $scan_link
 set_output_delay {*}$link -max 1000 $scan_link_out
 set_output_delay {*}$link -min 0 $scan_link_out
+
+# Link updates and the partitions' clk_link chains
+# With the partitions as blocks no register of this level runs on clk_link, so
+# its mean arrival is the ideal edge, some 350 ps ahead of the partitions' link
+# registers, and hold repair padded these inputs by up to 1 ns. Each of them
+# then counts from its partition's clock pin, the nearest point to those
+# registers that this level sees. Timed flat with the partitions' netlists, the
+# link registers are in view and the mean serves.
+for {set index 0} {$index < 4} {incr index} {
+  if {[lsearch -exact $link -reference_pin] >= 0} {
+    set reference $link
+  } else {
+    set reference [list -clock clk_link -reference_pin [get_pins u_port${index}/clk_link]]
+  }
+  set link_ports [get_ports lnk${index}_*]
+  set_input_delay {*}$reference -max 1000 $link_ports
+  set_input_delay {*}$reference -min 0 $link_ports
+  set chain_port [get_ports "scan_in\[[expr {11 + 8 * $index}]\]"]
+  set_input_delay {*}$reference -max 1000 $chain_port
+  set_input_delay {*}$reference -min 0 $chain_port
+}
 
 # RESETS
 # Both resets are asserted asynchronously and, with scan_mode high, reach the logic

@@ -202,14 +202,27 @@ proc gate_scan_outputs {block enable_port cell_name} {
     if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> bit]} {
       continue
     }
+    # The port keeps its net, and the chain's end moves to a net of its own,
+    # since a net named like a port bit but off the port confused readers of
+    # the parasitics.
     set net [$bterm getNet]
-    $bterm disconnect
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "scan_out\[$bit\] has [llength $drivers] drivers"
+    }
+    set chain_end [odb::dbNet_create $block "scan_chain_end_$bit"]
+    set driver [lindex $drivers 0]
+    $driver disconnect
+    $driver connect $chain_end
     set gate [odb::dbInst_create $block $master "scan_out_gate_$bit"]
-    set gated [odb::dbNet_create $block "scan_out_gated_$bit"]
-    [$gate findITerm A] connect $net
+    [$gate findITerm A] connect $chain_end
     [$gate findITerm B] connect $enable
-    [$gate findITerm Y] connect $gated
-    $bterm connect $gated
+    [$gate findITerm Y] connect $net
     incr count
   }
   puts "gate_scan_outputs: $count outputs"
