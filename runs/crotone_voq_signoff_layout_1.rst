@@ -97,6 +97,41 @@ Placement and macros
         note: fakeram_256x64 is not placed at this level, so its views were not compared
         note: fakeram7_256x32 is not placed at this level, so its views were not compared
 
+Routing
+-------
+
+::
+
+  ERROR routing      5 of 6 items passed, 1545 s
+        error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 136 STEP 2428 ;; see .../routing/tile17-7.log
+  figures: wire_length_um=1.345e+06
+
+Opens (0 of 76,401 signal nets), shorts, wires outside the die and the layer
+limits (no signal above M7, no supply above M9) pass. The rules item ran the
+router's checker in vertical strips, and the machine's out-of-memory killer
+ended the strip from x = 806 to 868 um (13 GB), so the item failed. The seven
+strips that finished, west of x = 806 um, hold 403 markers, although the
+route stage's own check of the same database after fill had found none:
+
+=====================================  =======
+marker (seven strips)                  count
+=====================================  =======
+Lef58EolKeepOut, M2 to M6              252
+Lef58SpacingEndOfLine                  45
+Corner Spacing                         48
+Metal Spacing                          38
+Min Width                              20
+=====================================  =======
+
+All but 4 lie in the north strip, on signal nets: 187 between y = 290 and
+300 um and 104 in the pin band under the north edge (y above 320 um), most
+of them between x = 250 and 450 um, where the crossbar's wires are densest.
+246 are on M2. The die east of x = 806 um was not checked. That the route
+stage's check passes what sign-off's checker flags, with the same
+technology LEF, is the first thing to settle: the route stage should end
+with OpenROAD's checker on the written database, and the north strip's
+wiring then be repaired or given room.
+
 Not checked
 -----------
 
