@@ -11,7 +11,7 @@ all: final-voq_port final-crotone_voq
 
 # CHECKS
 # The list that CI runs on every landing. Each entry is KEY="COMMAND".
-FUNCTION_GROUPS ?= lock,design,bench,mutants
+FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 LEVELS := voq_port crotone_voq
 
 CHECKS = lock="signoff lock"
