@@ -271,9 +271,10 @@ mutant  change                                                caught by
 
 The check on the twelve runs, folder ``tbmut.m2``, caught 26 of 30 over all
 modules and 20 of 20 in control logic, against bars of 26 and 14, with the
-four survivors below. Its equivalence proof of the survivors was killed
-before it finished, while the partition's check ran beside it, so these four
-were not tried for equivalence. The same check on ``voq_port`` (folder
+four survivors below. The check repeated on the bench as committed, folder
+``tbmut.m3``, passed with the same figures and survivors. In both runs the
+equivalence proof of the survivors was killed before it finished (exit -9),
+so these four were not tried for equivalence. The same check on ``voq_port`` (folder
 ``tbmut.port_m2``) caught 29 of 30 and 19 of 20. Its survivors are a ready
 free entry refilled in every cycle (``~ready`` stuck at 1 in bank 0, parity
 1) and the pending word of queue 47 taken on an enqueue into its empty queue,
