@@ -208,11 +208,16 @@ result macro_orientation [expr {[llength $wrong] == 0}] \
   "$memories memories, [llength $wrong] wrong [lrange $wrong 0 4]"
 
 # SCAN CHAINS
-# Each chain is traced from scan_in[k] through buffers and inverters, SI to
-# QN, to scan_out[k]. It must hold flops of one clock domain, and no
+# Each chain is traced from scan_in[k] through buffers, inverters and the
+# scan output gates, SI to QN, to scan_out[k]. It must hold flops of one clock domain, and no
 # synchronizer's first stage.
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
+}
+# The layout's AND on each scan output (scan_out_gate_N, enabled by scan_en)
+# passes the chain in shift.
+proc is_scan_gate {inst} {
+  return [string match scan_out_gate_* [$inst getName]]
 }
 proc next_links {net} {
   set found {}
@@ -237,7 +242,7 @@ proc next_links {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found [list flop $inst]
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] || [is_scan_gate $inst]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
