@@ -85,8 +85,19 @@ stage yet.
 
 Routes r7 and r8 each left six router violations at two pins on the west edge
 of the statistics file ``u_stat.g_port[0]`` (M4 end-of-line spacing and a
-short to its VSS shape); r9 routed clean. The cause was not found, and a
-later run may meet it again.
+short to its VSS shape); r9 routed clean and r10 left three. The router's own
+repair of markers left all three. Moving the statistics files east by 0.4 um
+and by 1.0 um left 362 and 644 violations around their pins, so their place
+relative to the tracks matters and they stay where they are; the cause was
+not found. A higher price of area per period and more effort in the repairs
+gave -84.4 ps (TNS -8,725 ps) and were not kept. From r10 the route stage
+leaves router violations to the routed database's check and its pending
+list.
+
+Run r10 is r9's layout with the constraints that flat timing called for (the
+partitions' clk_link chain inputs and, in shift, the link inputs counted
+from the partitions' clock pins, and each scan output keeping its port's
+net): -70.5 ps on the same two paths, TNS -1,537 ps, hold +6.9 ps at FF.
 
 Not checked here: flat timing (the own check of that name), sign-off's slack,
 and the fast corner's setup beyond the figures above.

@@ -81,6 +81,7 @@ crotone_voq_place_r19    crotone_voq  placed      -24.3 (+4.7)         -130     
 crotone_voq_route_r8     crotone_voq  detailed    -124.3 (+7.7)        -2,245       +8.4        0 (GR)      6      n/a                     n/a
 crotone_voq_place_r20    crotone_voq  placed      -55.1                -1,516       +40.5       0 (GR)      n/a    n/a                     n/a
 crotone_voq_route_r9     crotone_voq  routed      -82.5 (-21.8)        -2,014       +8.7        0 (GR)      0      n/a                     122, 141
+crotone_voq_route_r10    crotone_voq  routed      -70.5                -1,537       +6.9        0 (GR)      3      n/a                     n/a
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
@@ -191,7 +192,9 @@ The layout pictures stay those of the placed runs: a routed picture at this
 size shows only wire, and the placement density shows the floorplan better.
 
 Runs voq_port_route_r7 to r10 and crotone_voq_place_r13 to crotone_voq_route_r9
-take the top from -268.2 ps to -82.5 ps after routing; the record
+take the top from -268.2 ps to -82.5 ps after routing, and route_r10 (the
+same layout with the scan and link inputs' constraints of the flat check) to
+-70.5 ps; the record
 `crotone_voq_route_r9`_ gives each change and its paths. From partition run
 r7 on, a clk_link tree without floor and the partition's reset budgets; from
 top run r17 on, the partition's views of the run before it.
