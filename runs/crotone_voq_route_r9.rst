@@ -97,7 +97,8 @@ list.
 Run r10 is r9's layout with the constraints that flat timing called for (the
 partitions' clk_link chain inputs and, in shift, the link inputs counted
 from the partitions' clock pins, and each scan output keeping its port's
-net): -70.5 ps on the same two paths, TNS -1,537 ps, hold +6.9 ps at FF.
+net): -70.5 ps on the header decode alone, TNS -1,537 ps, every register
+path met (+2.6 ps at the configuration unit), hold +6.9 ps at FF.
 
 Not checked here: flat timing (the own check of that name), sign-off's slack,
 and the fast corner's setup beyond the figures above.
