@@ -132,6 +132,20 @@ technology LEF, is the first thing to settle: the route stage should end
 with OpenROAD's checker on the written database, and the north strip's
 wiring then be repaired or given room.
 
+LVS
+---
+
+::
+
+  PASS  lvs          7 of 7 items passed, 1697 s
+        note: black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
+        note: traced to their pins, and not checked inside: voq_port
+
+The kit has no LVS deck, so this traces the GDS's metal and vias to every
+cell's and block's pins, supplies included. The partition's inside was traced
+by its own LVS, which passed on the same GDS (`voq_port_signoff_full_1`_, IR
+run 2).
+
 Not checked
 -----------
 
