@@ -85,6 +85,11 @@ what = "unread_input"
 names = ["cfg_data"]
 reason = "the partition's registers are 12 bits wide or less; the upper bits of the 32-bit configuration word are reserved"
 
+[[allow]]
+what = "unread_input"
+names = ["lnk_data"]
+reason = "a link update is 64 bits wide and its credit and acknowledgement formats leave fields reserved, which the receiver does not read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
