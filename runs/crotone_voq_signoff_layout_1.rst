@@ -152,7 +152,9 @@ Not checked
 The grid group was stopped after 19 minutes, before it gave a verdict, to
 leave time for routing and LVS. Its one-piece test was made by the IR run,
 which would have stopped on a net in pieces, and the macros group found every
-supply pin of the partitions and the statistics files on the grid. DRC was
-not run.
+supply pin of the partitions and the statistics files on the grid. Antenna
+is N/A, since the kit has no antenna rules. DRC was not run, for lack of time
+after the other groups, so the via cut pitches above M6 are not yet checked
+at this level.
 
 .. _voq_port_signoff_full_1: voq_port_signoff_full_1.rst
