@@ -136,11 +136,13 @@ level                   signal layers           power              supply pins
 ``crotone_voq``         M1 to M7                mesh on M8, M9     bump array on M9
 ======================  ======================  =================  ====================
 
-The top's M8 and M9 mesh connects down to the partitions' M6 straps. The chip
-must feed the top from a bump array on M9 at the pitch that the top's flow
-states. The static drop budget is 2.0% from the bumps to the partition pins
-and 1.0% inside a partition, 3.0% per rail in all. The top's share holds for
-a bump array of that pitch or finer. Macro power in these figures
+The top's M8 and M9 mesh connects down through M7 straps to the partitions'
+M6 straps. The chip must feed the top from a bump array on M9 with a pitch of
+32.4 um (columns alternating VDD and VSS, 16 um pads), as the specification
+gives under Power and IR drop. The static drop budget is 2.0% from the bumps
+to the partition pins and 1.0% inside a partition, 3.0% per rail in all, and
+the top's share is meant for that array or a finer one. Neither level meets
+its share yet (the pending list gives the figures). Macro power in these figures
 is an estimate (Power and IR drop in the specification).
 
 MAC ports
