@@ -241,12 +241,28 @@ inputs count from for that reason. The NoC header inputs miss by up to 278.5 ps 
 reset to ``mac3_valid`` by 193.2 ps. The run took 8.5 minutes and 9 GB a
 corner with both corners side by side.
 
-Those later constraints count the link inputs from ``u_portN/clk_link`` as
-a reference pin, which in the flat design is a pin of a hierarchical
-instance. With them the timer crashed (status 139) at both corners of every
-flat run, and with the constraints of r6, which differ only there, it did
-not. The flat check therefore fails with the committed constraints until
-that reference names a leaf pin or the flat session is given one.
+The top's constraints now count its link inputs from the mean ``clk_link``
+arrival when the partitions' registers are in view, as in this flat session,
+and from the partitions' clock pins otherwise, so the timer no longer meets a
+hierarchical reference pin. On the final netlists of run r10 of both levels
+the check ran at both corners (about 13 minutes in all):
+
+=====================  ==================  ==================
+figure (r10)           SS                  FF
+=====================  ==================  ==================
+setup WNS              -127.0 ps           +113.6 ps
+setup TNS              -1,272.7 ps         0
+hold WNS               -4.8 ps             -7.6 ps
+hold TNS               -8.8 ps             -95.1 ps
+=====================  ==================  ==================
+
+The setup miss is ``rst_core_n`` into the partitions' reset synchronizers:
+about 290 ps on the top's reset trunk and 700 ps inside the partition, whose
+own bound on those paths is the whole period. The header inputs miss by
+38.5 ps. The hold misses are NoC inputs, whose reference in the flat session
+is the mean of all registers of both levels, about 25 ps ahead of the top's
+own registers. Clock skew over both levels is 52.8 ps at SS and insertion
+526.4 ps. These stand in the pending list under ``flat_timing``.
 
 Clock tree
 ~~~~~~~~~~
