@@ -76,7 +76,7 @@ ports                                  clock  input     output
 The figures rest on these estimates at the slow corner (LVT, 0.63 V, 100 C):
 
 - A DFFHQN's clock-to-output is 76 to 84 ps (first synthesis of ``voq_port``,
-  gatesyn's estimate report).
+  the synthesis estimate report).
 - The top's port buffer and its 10 um of south strip take 40 ps. An OpenSTA run
   on the SS Liberty gave 38 ps for BUFx4_ASAP7_75t_L driving 6.7 fF (the 5 fF
   port load and 10 um of wire at 0.17 fF/um) from a BUFx4_ASAP7_75t_R driver,
