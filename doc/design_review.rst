@@ -241,3 +241,21 @@ and two-entry queues; the word source at edge 3 (pending word, word in flight
 to the macro, tail, macro); a freed entry's late word write; a core reset in
 mid-traffic; a destination flush with pending words; and the rate, 0.989 on
 four queues and 0.9998 or more on 8 to 72 queues of one partition.
+
+Changes after the second review, not yet reviewed
+-------------------------------------------------
+
+The timing closure of the top changed the design in four places that no
+review has looked at yet. Each passed the testbench, the mutant runs and the
+four-state reset check, which is all that covers it so far.
+
+- The partition's output handshakes (``mac_valid``, ``ing_credit``,
+  ``stat_valid``, ``cfg_ready``) are gated by the raw resets instead of the
+  synchronizers' outputs. The argument that this is equivalent rests on the
+  registers behind the gates staying reset until the synchronizers release.
+- Every handshake output of both levels is held low while ``scan_en`` is high,
+  and every scan output of the top is low while it is low.
+- The statistics unit samples the partitions' 16-bit counters one cycle
+  before its select, so a counter read sees them one cycle late.
+- The partitions' reset pins moved to their north edges, and the top's to the
+  north end of its west edge, with a reset trunk along the north strip.
