@@ -43,3 +43,43 @@ top's run 2 are on r11.
 .. _route_r11: route_r11.rst
 .. _voq_port_ir_1: voq_port_ir_1.rst
 .. _crotone_voq_ir_1: crotone_voq_ir_1.rst
+
+Header paths, read again
+------------------------
+
+The header misses were traced on the routed database of r12 at SS with its
+SPEF (a timing session of the route stage's inputs, not a flow stage). Worst
+slack from each channel's header to its decode registers, and from those
+registers onward:
+
+=========  ==============  ===============  =====================================
+channel    header to       decode to next   header pins to decode logic
+           decode (ps)     stage (ps)
+=========  ==============  ===============  =====================================
+0          -78.1           +73.3            335 um west (x = 77 to 86 um)
+1          -24.8           +40.9            160 um west
+2          -65.0           +102.1           beside it
+3          -10.8           +97.7            166 um east
+=========  ==============  ===============  =====================================
+
+Three causes add up:
+
+- The decode registers are clocked at 510 ps (early, with the 5% derate),
+  while the input delay counts from the reference register at 596 ps (late).
+  About 57 ps of the 86 ps is the derate on the whole tree, which no
+  reconvergence credit covers for a port path, and about 30 ps is the
+  registers' own place in the tree, below the mean.
+- All four channels' decode logic lies at x = 405 to 440 um, next to the
+  crossbar, while the plan puts channel i's pins above partition i. Channel 0's
+  header crosses 335 um in five BUFx12f (170 ps).
+- In channel 2 the decode register of the discard flag has two hold buffers
+  on its D pin (51 ps at SS), which serve the short path from the kind bits
+  (header bits 63 and 62) but sit on the long path from the destination bits
+  too. Without them it would miss like the plane bits, by about 31 ps.
+
+The decode registers' onward paths leave room to clock them later (41 ps in
+channel 1, 73 ps and more in the others). Sign-off's clocks check holds
+registers on port paths near the mean arrival, so registers clocked apart
+for this reason must be listed with their reason in the top's configuration. Moving each channel's pin row toward its logic while it stays
+above its partition would shorten channels 0, 1 and 3 by 65 to 90 um. Neither
+change has been built yet.
