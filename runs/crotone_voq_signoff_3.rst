@@ -10,8 +10,8 @@ minutes::
   signoff run signoff/crotone_voq.toml -j 2 --record
 
 Its memory peaked at 42.5 GB of 47 GB, in its first ten minutes. The run was
-still going 70 minutes in, with the slow corner's functional timing session
-and the DRC windows in progress, when the time left for it ran out. No
+still going 85 minutes in, with the timing sessions and the DRC windows in
+progress, when the time left for it ran out. No
 verdict and no report.json came of it. The groups
 that had finished::
 
@@ -28,14 +28,19 @@ that had finished::
         fail shorts: 2 shorts: VDD to net19571, VSS to _11812_ to net19552
   PASS  placement    4 of 4 items passed, 3089 s
   PASS  grid         7 of 7 items passed, 3472 s
+  PASS  crossings    4 of 4 items passed, 4599 s
+  FAIL  power        4 of 5 items passed, 5085 s
+        fail pending/*: nothing fails under the pending row crotone_voq:power: remove the row
+        note: each voq_port counts with the 156.5 mW of its own run
 
 The two shorts are the router's M4 shorts at the west pins of the statistics
 file ``u_stat.g_port[0]`` (its ``wdata_in[59]`` and ``wdata_in[19]`` wires
 touch the file's own supply shapes), which the route stage reports among its
-14 violations. They are listed in the pending list.
+14 violations. They are listed in the pending list. Power now passes on the top, so its
+pending row is removed; the run printed no power figure before it ended.
 
 Not run to the end: timing (slack, clocks, electrical, sdc, constrained,
-exceptions, corners, parasitics), crossings, macros, routing, power, IR,
+exceptions, corners, parasitics), macros, routing, IR,
 DRC, mutants, levels and record. The lvs and grid groups ended 47 and 58
 minutes into the run, so a whole run of the top needs well over an hour.
 
