@@ -550,17 +550,19 @@ Bump array
 ~~~~~~~~~~
 
 The chip feeds the top through microbumps that land on its M9 straps. The
-array is a square lattice of 32.4 um, 30 columns by 10 rows, whose columns
-alternate between VDD and VSS, so that each rail has a bump every 64.8 um
-along x and every 32.4 um along y.
+array has 30 columns and 10 rows at a pitch of 32.4 um. Within a row the
+bumps alternate between VDD and VSS, and every odd row is shifted 10.8 um
+west, onto the neighbouring strap of the other net. Each rail therefore has
+a bump every 64.8 um along a row, and the two rails take turns down each
+column line.
 
 =========================  ===========================================
 item                       value
 =========================  ===========================================
 pitch                      32.4 um in x and y
-first column (VSS)         x = 27.896 um, then VDD and VSS in turn
-last column (VDD)          x = 967.496 um
-first and last row         y = 17.66 um and 309.26 um
+even rows (0, 2, ... 8)    first bump VSS at x = 27.896 um, then VDD and VSS in turn
+odd rows (1, 3, ... 9)     first bump VDD at x = 17.096 um, then VSS and VDD in turn
+first and last row         y = 19.01 um and 310.61 um
 pad                        16 um square, on the M9 strap of its net
 bumps                      150 VDD, 150 VSS
 =========================  ===========================================
@@ -568,22 +570,28 @@ bumps                      150 VDD, 150 VSS
 The figures follow from the mesh:
 
 - The M9 straps of one net repeat every 21.6 um, and VDD and VSS alternate
-  every 10.8 um, so a column can stand on a strap of its own net only at an
-  odd multiple of 10.8 um from a column of the other net. Of 10.8, 32.4 and
-  54.0 um, 10.8 um leaves no room for a pad and 54.0 um gives each rail a bump
-  only every 108 um along x, so the columns are 32.4 um apart.
-- A pad of 16 um fits between the neighbouring straps of the other net, which
-  lie 10.8 um from its centre. The array was laid out for 1.6 um straps, with
-  via centres under a pad spanning 14.4 um; with the M8 straps of one net
-  10.8 um apart each pad covers one M8 to M9 via array of its net when its
-  centre lies 2.7 um from it. The rows therefore start at 17.66 um, midway
-  between a VSS and a VDD M8 strap, and repeat at 32.4 um, a multiple of
-  10.8 um. The wider mesh keeps the strap centres, so the same vias (now
-  4.0 by 2.0 um) lie under the pads.
-- Thirty columns and ten rows keep every pad 9 to 20 um inside the die on the
-  outline of the routed top (991.4 x 330.5 um), and also on the outline of
-  about 985 x 328 um that the floorplan script gives for the resynthesized
-  partition (computed, not yet built).
+  every 10.8 um, so a bump can stand on a strap of the other net only at an
+  odd multiple of 10.8 um from its neighbour. Of 10.8, 32.4 and 54.0 um,
+  10.8 um leaves no room for a pad and 54.0 um gives each rail a bump only
+  every 108 um along x, so the bumps are 32.4 um apart.
+- With all rows aligned, a point midway between two bumps of one rail lies
+  32.4 um of M8 from either, the only horizontal power layer that the
+  crossbar leaves free. The statistics files draw about 9 mW each
+  (Liberty power plus the 3.0 mW estimate) between two VSS columns, and read
+  2.20% on VSS in that arrangement (sign-off run 6 on r13). With every
+  other row shifted by one strap, the bumps of one rail in two neighbouring
+  rows lie 21.6 and 43.2 um apart in x, so no point is more than 21.6 um of
+  x from a bump of either rail in one of its two nearest rows.
+- A pad of 16 um fits between the neighbouring straps of the other net,
+  which lie 10.8 um from its centre. The M8 straps of each net repeat every
+  10.8 um, a 2.0 um strap and a 0.5 um strap 2.7 um apart, and VDD and VSS
+  straps alternate every 5.4 um. With the rows at 19.01 um plus multiples of
+  32.4 um, the via arrays wholly under a pad are one 2.0 um and two 0.5 um
+  arrays of VDD for a VDD bump and two 2.0 um and one 0.5 um array of VSS for
+  a VSS bump. At the earlier start of 17.66 um a VSS pad covered only two
+  arrays.
+- Thirty columns and ten rows keep every pad at least 9.1 um inside the die
+  (984.96 x 328.32 um).
 
 Sign-off takes each bump as an ideal source at the M8 to M9 via arrays of its
 net that lie wholly under its pad. The partition is fed where the top's M7

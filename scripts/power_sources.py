@@ -102,10 +102,11 @@ def bumps(args):
     units, die, _, stripes, vias, _ = read_def(args.def_file)
     pitch, pad = round(args.pitch * units), round(args.pad * units)
     x0, y0 = round(args.x0 * units), round(args.y0 * units)
+    shift = round(args.odd_row_shift * units)
     points, counts = {net: [] for net in NETS}, {net: 0 for net in NETS}
     for column in range(args.columns):
         for row in range(args.rows):
-            x, y = x0 + column * pitch, y0 + row * pitch
+            x, y = x0 + column * pitch + (row % 2) * shift, y0 + row * pitch
             if x - pad // 2 < die[0] or x + pad // 2 > die[2] or y - pad // 2 < die[1] or y + pad // 2 > die[3]:
                 sys.exit(f"bump at ({microns(x, units)}, {microns(y, units)}) reaches past the die")
             under = [net for net in NETS for layer, box in stripes[net]
@@ -121,7 +122,8 @@ def bumps(args):
                 sys.exit(f"bump at ({microns(x, units)}, {microns(y, units)}) has no M8 to M9 via of {net} under it")
             points[net] += [("M9", microns(vx, units), microns(vy, units)) for vx, vy in sorted(landing)]
             counts[net] += 1
-    comment = (f"{args.columns} x {args.rows} bumps at {args.pitch:g} um from ({args.x0:g}, {args.y0:g}), "
+    stagger = f", odd rows shifted {args.odd_row_shift:g} um" if shift else ""
+    comment = (f"{args.columns} x {args.rows} bumps at {args.pitch:g} um from ({args.x0:g}, {args.y0:g}){stagger}, "
                f"{args.pad:g} um pads, {counts['VDD']} VDD and {counts['VSS']} VSS")
     return emit(points, comment)
 
@@ -169,6 +171,7 @@ def main():
     top.add_argument("--y0", type=float, required=True)
     top.add_argument("--columns", type=int, required=True)
     top.add_argument("--rows", type=int, required=True)
+    top.add_argument("--odd-row-shift", type=float, default=0.0)
     block = commands.add_parser("partition")
     block.add_argument("def_file")
     block.add_argument("top_def")
