@@ -606,32 +606,24 @@ so the lists are written again after every new floorplan.
 Measured drop
 ~~~~~~~~~~~~~
 
-The figures below come from sign-off's power and drop checks on the routed
-databases of run r6 of both levels (partition IR run 2 and top IR run 3, in
-the run records of the partition's full sign-off and of the top's layout
-sign-off). Power is 156.1 mW per partition (104.1 mW of cells from the
-workload, 52 mW of macros *(est.)*) and 728.3 mW for the die, about
-2.2 W/mm2, so each VDD bump carries about 6.9 mA. Every drop figure rests on
-the macro power and so is an estimate.
+The figures below come from sign-off's power and drop checks: the partition's
+whole run 3 on its layout r12, and the top's run 6 on r13 with the shifted
+bump rows. Power is 156.5 mW per partition (110.9 mW of it macros
+*(est.)*), and each statistics file draws about 9.3 mW (6.3 mW of Liberty
+power and the 3.0 mW estimate). Every drop figure rests on the macro power
+and so is an estimate.
 
 ============  ====  ========================  ===========================================
 level         rail  worst drop                where
 ============  ====  ========================  ===========================================
-voq_port      VDD   11.2 mV (1.60%)           top row beside bank 0's inner column
-voq_port      VSS   12.8 mV (1.82%)           the same place
-crotone_voq   VDD   65.9 mV (9.42%)           ``u_port2``, at the solver's feed of its pins
-crotone_voq   VSS   65.2 mV (9.32%)           ``u_port1``, likewise
+voq_port      each  4.6 mV (0.66%)            the worse of the two rails
+crotone_voq   VDD   10.7 mV (1.53%)           ``u_stat.g_port[0]``, west file column
+crotone_voq   VSS   12.9 mV (1.85%)           ``u_stat.g_port[2]``, east file column
 ============  ====  ========================  ===========================================
 
-Neither level meets its share yet. In the partition the map is 2 to 4 mV over
-most of the core, and the miss comes from rails beside a macro column whose
-nearest M5 straps fall in the column's halo and take no vias. At the top the
-solver draws each partition pin's whole current at the middle of that M6
-strap, 9 to 13 um from the nearest M7 crossing, and that stretch of M6 gives
-most of the 60 mV. The top's own cells read at most 23.5 mV (VDD) and
-26.4 mV (VSS) in the strips near the north and south edges, and at most
-7.9 mV in the channels between the partitions. The proposed grid changes are
-in the run records.
+Both levels meet their shares, and the two drops add to at most 2.51% from a
+bump to a cell inside a partition, against 3%. The statistics files are the top's worst points
+on both rails, because they draw several times the north strip's density.
 
 Timing targets
 --------------
