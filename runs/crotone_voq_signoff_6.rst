@@ -104,6 +104,30 @@ most 47.3 ps (limit 60 ps), the mean arrival is 514 ps at SS and the skew
 55.5 ps. The 56 listed registers are the header decode registers, clocked
 late on purpose.
 
+Routing
+-------
+
+``--only routing -j 2`` (2,724 s)::
+
+  FAIL  routing      6 of 7 items passed, 2724 s
+        fail pending/rules: nothing fails under the pending row crotone_voq:routing:rules: remove the row
+        note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  figures: wire_length_um=1.3019e+06
+
+  inside  pass  0 signal nets have a wire or pin wholly outside the die
+  opens   pass  0 of 75635 signal nets open
+  rules   pass  0 violations
+  shorts  pass  0 shorts
+
+The checker's raw reports of the seven strips held 388 markers, 363 of them
+on a few lines (y = 290.92 to 290.95 um and 320.90 to 320.94 um, mostly M2
+end-of-line keep-out), and sign-off left them all out as markers at its
+tiles' edges. The 3 markers that run 5's stopped strip had shown were of
+that kind: run again by hand on the same box with the grid's origin moved by
+a quarter, a half and three quarters of a gcell, the checker gave 5, 8 and
+11 markers, none of them at the places of the others. The pending row is
+removed, so routing passes on r13.
+
 .. _route_r13: route_r13.rst
 .. _signoff_5: crotone_voq_signoff_5.rst
 .. _crotone_voq_ir_1: crotone_voq_ir_1.rst
