@@ -128,6 +128,16 @@ a quarter, a half and three quarters of a gcell, the checker gave 5, 8 and
 11 markers, none of them at the places of the others. The pending row is
 removed, so routing passes on r13.
 
+Goals
+-----
+
+``--only bench,goals -j 2`` (the goals read the bench's figures, so the
+bench runs with them)::
+
+  PASS  bench        16 of 16 items passed, 70 s
+  PASS  goals        3 of 3 items passed, 0 s
+  figures: bench_port_rate=0.9867 bench_grant_to_flit_cycles=5 bench_ingress_to_eligible_cycles=5
+
 .. _route_r13: route_r13.rst
 .. _signoff_5: crotone_voq_signoff_5.rst
 .. _crotone_voq_ir_1: crotone_voq_ir_1.rst
