@@ -142,12 +142,14 @@ level                   signal layers           power              supply pins
 
 The top's M8 and M9 mesh connects down through M7 straps to the partitions'
 M6 straps. The chip must feed the top from a bump array on M9 with a pitch of
-32.4 um (columns alternating VDD and VSS, 16 um pads), as the specification
-gives under Power and IR drop. The static drop budget is 2.0% from the bumps
-to the partition pins and 1.0% inside a partition, 3.0% per rail in all, and
-the top's share is meant for that array or a finer one. Neither level meets
-its share yet (the pending list gives the figures). Macro power in these figures
-is an estimate (Power and IR drop in the specification).
+32.4 um (VDD and VSS in turn along each row, every odd row shifted 10.8 um
+west, rows from y = 19.01 um, 16 um pads), as the specification gives under
+Power and IR drop. The static drop budget is 2.0% from the bumps to the
+partition pins and 1.0% inside a partition, 3.0% per rail in all, and the
+top's share holds for that array or a finer one. Sign-off reads 0.66% in the
+partition and 1.53% (VDD) and 1.85% (VSS) at the top, whose worst points
+are the statistics files. Macro power in these figures is an estimate (Power and IR
+drop in the specification).
 
 MAC ports
 ---------
