@@ -138,6 +138,22 @@ bench runs with them)::
   PASS  goals        3 of 3 items passed, 0 s
   figures: bench_port_rate=0.9867 bench_grant_to_flit_cycles=5 bench_ingress_to_eligible_cycles=5
 
+Levels
+------
+
+The partition's whole run 5 (`voq_port_signoff_full_5`_, SIGNOFF PASS) was
+made in the same build folder, and the top's ``levels`` check then passed
+(``--only levels``: 1 of 1 item, 88 s).
+
+Not judged
+----------
+
+Every group of the top has now passed on r13, in run 5 or in this run, but
+not in one whole run, so the ``record`` check has not run and the top is not
+signed off. A whole run needs about 8 h at the two jobs that fit in this
+machine's memory, mostly the DRC windows.
+
 .. _route_r13: route_r13.rst
 .. _signoff_5: crotone_voq_signoff_5.rst
 .. _crotone_voq_ir_1: crotone_voq_ir_1.rst
+.. _voq_port_signoff_full_5: voq_port_signoff_full_5.rst
