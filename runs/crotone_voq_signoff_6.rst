@@ -3,10 +3,26 @@ crotone_voq sign-off, run 6
 
 Run 6 judges, on the layout of r13 (`route_r13`_, the same build folder as
 `signoff_5`_), the groups that run 5 left unjudged. Each group or set of
-groups ran alone, with its own output folder, so that one run's memory
-fits beside the next::
+groups ran as a run of its own, with its own output folder, at most two side
+by side so that their memory fitted::
 
-  signoff run signoff/crotone_voq.toml --only GROUPS -j 2 --out build/signoff/crotone_voq.GROUPS
+  signoff run signoff/crotone_voq.toml --only GROUPS -j 2 --out build/signoff/crotone_voq.NAME
+
+The results: LVS, routing, IR drop (after a change of the bump array), the
+clocks and constraints audits, the bench and goals, and levels pass.
+
+=============================  ===========  =======================================
+groups                         wall time    result
+=============================  ===========  =======================================
+lvs                            1,728 s      pass (obsolete pending row removed)
+ir, first bump array           3,410 s      VSS 2.28%, VDD 1.69%
+ir, all via arrays             2,838 s      VSS 2.20%, VDD 1.49%
+ir, shifted rows               2,727 s      pass: VSS 1.85%, VDD 1.53%
+four timing audits, one job    7,022 s      pass
+routing                        2,724 s      pass (obsolete pending row removed)
+bench, goals                   70 s         pass
+levels                         88 s         pass
+=============================  ===========  =======================================
 
 LVS
 ---
