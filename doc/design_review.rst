@@ -486,11 +486,12 @@ below is taken from the record that it names.
        stand 30.6 to 38.1 ps after the mean at SS by the flow's measure.
        The record of r12 says that registers clocked apart for this reason
        must be listed with their reason in the top's sign-off configuration,
-       which lists none.
-     - not settled
-     - Needs the clock check of a whole sign-off run on r13. The audits of
-       sign-off run 4 had not ended when its record was written.
-     - None yet.
+       which now lists them as a timing offset with that reason.
+     - no fault found
+     - None needed.
+     - After this review, the clocks check of the top's whole sign-off run 7 on r13: 10 of 10
+       items (port skew 14.5 ps against 43.5 ps at SS), with a note of 56
+       listed registers that it does not hold to the mean arrival.
    * - ECO stage on the routed top, before the final stage.
      - The equivalence proof. The ECO's repair works on buffering and cell
        sizes. It may not use scan flops or clock gates, and the clock tree,

@@ -1,4 +1,25 @@
 name,figure,value
+crotone_voq,bench_cycles,3136
+crotone_voq,bench_grant_to_flit_cycles,5
+crotone_voq,bench_ingress_to_eligible_cycles,5
+crotone_voq,bench_port_rate,0.9867
+crotone_voq,bench_queues4_port_rate,0.95
+crotone_voq,bench_queues8_port_rate,0.99
+crotone_voq,bench_random_port_rate,0.5575
+crotone_voq,bench_stat_read_latency_max,13
+crotone_voq,cell_area_um2,9593.98
+crotone_voq,core_area_um2,314043
+crotone_voq,die_area_um2,323382
+crotone_voq,excepted_endpoints,622
+crotone_voq,exceptions,9
+crotone_voq,hold_slack_ns,0.012437
+crotone_voq,max_delays_ns,0.8695
+crotone_voq,period_ns,0.8695
+crotone_voq,power_mw,729.914
+crotone_voq,setup_slack_ns,0.002684
+crotone_voq,synth_cells,43908
+crotone_voq,timed_endpoints,55357
+crotone_voq,wire_length_um,1.30194e+06
 voq_port,bench_cycles,3136
 voq_port,bench_grant_to_flit_cycles,5
 voq_port,bench_ingress_to_eligible_cycles,5
