@@ -237,7 +237,7 @@ check-floorplan: check-floorplan-cases $(VOQ_PORT)/place/voq_port.def $(TOP)/pla
 # PICTURES
 LAYOUT_PICTURE = TECH_DIR=$(LAYOUT_TECH_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash scripts/picture.tcl
 
-picture: runs/voq_port_placed.png runs/crotone_voq_placed.png
+picture: runs/voq_port_placed.png runs/crotone_voq_placed.png runs/voq_port_routed.png runs/crotone_voq_routed.png
 
 runs/voq_port_placed.png: $(VOQ_PORT)/place/voq_port.def scripts/picture.tcl
 	@mkdir -p runs
@@ -246,3 +246,11 @@ runs/voq_port_placed.png: $(VOQ_PORT)/place/voq_port.def scripts/picture.tcl
 runs/crotone_voq_placed.png: $(TOP)/place/crotone_voq.def scripts/picture.tcl
 	@mkdir -p runs
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 $(TOP_BLOCK) $(LAYOUT_PICTURE)
+
+runs/voq_port_routed.png: $(VOQ_PORT)/final/voq_port.def scripts/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=500 PICTURE_ROUTED=1 $(LAYOUT_PICTURE)
+
+runs/crotone_voq_routed.png: $(TOP)/final/crotone_voq.def scripts/picture.tcl
+	@mkdir -p runs
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1200 PICTURE_ROUTED=1 $(TOP_BLOCK) $(LAYOUT_PICTURE)
