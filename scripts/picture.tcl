@@ -15,15 +15,22 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(PICTURE_DEF)
 
 # CELLS AND MACROS
-# Supply straps and taps are hidden so that the placement shows.
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
+# Taps, fill and instance names are hidden.
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 
-# Cells are too small to draw at this scale, so their density is shown.
-gui::set_heatmap Placement rebuild
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# Supply straps are hidden so that the placement or the signal wires show.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+if {[info exists ::env(PICTURE_ROUTED)] && $::env(PICTURE_ROUTED)} {
+  # A routed layout: macros, partitions and the signal wires as drawn.
+  gui::set_display_controls "Instances/StdCells/*" visible false
+} else {
+  # A placement: cells, too small to draw at this scale, are shown by their
+  # density.
+  gui::set_heatmap Placement rebuild
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 
 # The die fills the given width in pixels.
 set block [ord::get_db_block]
