@@ -229,8 +229,10 @@ cells). SIGNOFF PARTIAL is the best verdict of an early run. In that run the
 partitions were black boxes at the top. A second run of the top, with the
 partition's abstract timing views from its first placement, also passed. Slack,
 clock latencies and the reference pins of the port budgets are judged only by
-a whole run on a routed layout, which has not been run on these constraints
-yet.
+a whole run on a routed layout. On these constraints the partition's whole
+run 5 on r12 and the top's whole run 7 on r13 end in SIGNOFF PASS, with sdc,
+constrained, exceptions and clocks passing in both modes
+(runs/voq_port_signoff_full_5.rst, runs/crotone_voq_signoff_7.rst).
 
 The first placements (runs ``voq_port_place_r5`` and ``crotone_voq_place_r2``)
 used an earlier version of these files, in which every scan port was timed
