@@ -78,8 +78,21 @@ proved equivalent. Mutant 10, which hung in run 5, was caught by the
 statistics test. The group passed on its catch rates; survivors 14 (a
 synchronizer stage without reset) and 16 (a write enable stuck at 1 on one
 slice of a flit-buffer bank) are those of run 5, whose survivor proof had
-run to its end at two cores without proving them equivalent. A run of the
-mutants group alone at two cores, on the same build, is recorded below.
+run to its end at two cores without proving them equivalent.
+
+The mutants group was then run alone at two cores on the same build, with an
+output folder of its own
+(``--only mutants -j 2 --out build/signoff/crotone_voq.mutants7``). It took
+1,861 s and passed with the same figures, and this time without the note:
+the survivor proof ran to its end and left 14 and 16 as survivors::
+
+  PASS  mutants      2 of 2 items passed, 1861 s
+        note: survivor 14 (all): rtl/common/sync_bit.sv:13: u_port0.u_link_rx.g_sync[0].u_sync.stage is never reset
+        note: survivor 16 (all): rtl/common/sram_256x64.sv:11: u_port3.u_buf_mgr.g_bank[0].g_slice[0].u_data.we stuck at 1 at pin we_in of u_port3.u_buf_mgr.g_bank[0].g_slice[7].u_data.u_macro
+
+Over all modules 28 of 30 were caught and 2 proved equivalent; in control
+logic 20 of 20 were caught and 1 proved equivalent. The reasons that no
+legal stimulus reaches survivors 14 and 16 are in the verification notes.
 
 Memory
 ------
