@@ -326,6 +326,19 @@ read fails (``constraints_sdc_LEVEL``), since an object that matches nothing
 drops its constraint, and so does any unconstrained endpoint
 (``constraints_endpoints_LEVEL``).
 
+The timer's own check of unconstrained endpoints counts only clocked
+arrivals, so it also lists the ends of paths that start at an input without
+an input delay and that ``set_max_delay`` bounds: the D inputs of
+``cfg_ready_q`` and ``u_link_rx.link_open`` in the partition's shift mode,
+where ``scan_mode`` takes the reset ports straight to them, and the
+partitions' ``rst_core_n`` and ``rst_link_n`` pins at the top. The script
+times each endpoint that the timer lists again, and counts it as bounded when
+its paths include a ``set_max_delay`` path and no unconstrained one; only the
+others fail the item. Both counts and both lists go into the log. Its bad
+input (``constraints_reset_unbounded``) is the partition's shift SDC with the
+resets' ``set_max_delay`` taken out, which leaves those two D inputs
+unconstrained and fails the item.
+
 Cells and area
 ~~~~~~~~~~~~~~
 

@@ -96,8 +96,9 @@ check-withdrawn-flow:
 	scripts/check_withdrawn.sh $(STA_NETLISTS)
 
 # BAD INPUTS
-# Each check must fail on its case under tests/cases with the line named
-# there, against an empty pending list, before its results count.
+# Each check must fail on its case under tests/cases, or on one made here
+# from a committed file, with the line named there, against an empty pending
+# list, before its results count.
 STA_CASES := $(STA_DIR)/cases
 STA_EMPTY_PENDING := $(STA_CASES)/pending
 
@@ -127,6 +128,12 @@ check-sta-cases: $(STA_TECH)/cells.tcl
 	$(call sta_case,LEVEL=voq_port MODE=func SDC=tests/cases/constraints_clocks_only.sdc \
 	  NETLIST=$(STA_PORT)/final/voq_port.v REPORT_DIR=$(STA_CASES)/constraints \
 	  $(STA_STA) scripts/constraints_check.tcl,constraints_clocks_only,"FAIL.constraints_endpoints_voq_port")
+	@mkdir -p $(STA_CASES); sed '/^set_max_delay.*rst_core_n/d' constraints/voq_port.shift.sdc \
+	  >$(STA_CASES)/reset_unbounded.sdc; ! cmp -s constraints/voq_port.shift.sdc $(STA_CASES)/reset_unbounded.sdc \
+	  || { echo "case constraints_reset_unbounded: no reset bound to take out"; exit 1; }
+	$(call sta_case,LEVEL=voq_port MODE=shift SDC=$(STA_CASES)/reset_unbounded.sdc \
+	  NETLIST=$(STA_PORT)/final/voq_port.v REPORT_DIR=$(STA_CASES)/constraints \
+	  $(STA_STA) scripts/constraints_check.tcl,constraints_reset_unbounded,"FAIL.constraints_endpoints_voq_port")
 	$(call sta_case,LEVEL=voq_port NETLIST=tests/cases/area_slvt.v DEF=$(STA_PORT)/final/voq_port.def \
 	  CASE=tests/cases/area_crowded.tcl $(STA_OPENROAD) scripts/area_check.tcl,area_faults,\
 	  "FAIL.area_slvt_voq_port" "FAIL.area_macros_voq_port" "FAIL.area_utilization_voq_port")

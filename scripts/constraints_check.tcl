@@ -58,6 +58,12 @@ set misses [lmap warning [lrange $warnings 0 4] {string trim $warning}]
 set failed [judge constraints_sdc_$level $misses]
 
 # UNCONSTRAINED ENDPOINTS
+# The timer's check counts an endpoint as unconstrained unless a clocked
+# arrival reaches it, so it also lists the ends of paths from an input
+# without an input delay that set_max_delay bounds (the reset pins). Each
+# endpoint that it lists is timed again here: it is bounded when its paths
+# include a set_max_delay path and no unconstrained one, and unconstrained
+# otherwise.
 set log $report_dir/${level}_$mode.unconstrained.log
 log_begin $log
 check_setup -verbose -unconstrained_endpoints
@@ -66,13 +72,57 @@ set file [open $log]
 set text [read $file]
 close $file
 set count 0
-if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count] == 0 && [string trim $text] ne ""} {
-  cannot $check "unparsed check_setup report in $log"
+set names {}
+if {[string trim $text] ne ""} {
+  if {![regexp {There (?:is|are) (\d+) unconstrained endpoints?\.?\n((?:  \S+\n?)*)} $text -> count list]} {
+    cannot $check "unparsed check_setup report in $log"
+  }
+  set names [regexp -all -inline {\S+} $list]
+  if {[llength $names] != $count} {
+    cannot $check "$log names [llength $names] endpoints for a count of $count"
+  }
 }
-puts "$level $mode: $count unconstrained endpoints"
+set bounded {}
+set unconstrained {}
+foreach name $names {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports -quiet $name]
+  }
+  if {[llength $object] != 1} {
+    cannot $check "endpoint $name of $log matches no single pin or port"
+  }
+  set ends [find_timing_paths -to $object -path_delay max -unconstrained \
+    -group_path_count 10 -endpoint_path_count 10]
+  set path_delay 0
+  set open 0
+  foreach end $ends {
+    if {[$end is_unconstrained]} {
+      set open 1
+    } elseif {[$end is_path_delay]} {
+      set path_delay 1
+    }
+  }
+  if {$path_delay && !$open} {
+    lappend bounded $name
+  } else {
+    lappend unconstrained $name
+  }
+}
+set file [open $log a]
+puts $file "\nBounded by set_max_delay only ([llength $bounded]):"
+foreach name $bounded {
+  puts $file "  $name"
+}
+puts $file "Unconstrained ([llength $unconstrained]):"
+foreach name $unconstrained {
+  puts $file "  $name"
+}
+close $file
+puts "$level $mode: $count endpoints without a clocked check, [llength $bounded] of them bounded by set_max_delay, [llength $unconstrained] unconstrained"
 set misses {}
-if {$count > 0} {
-  lappend misses "$count unconstrained endpoints, listed in $log"
+if {[llength $unconstrained] > 0} {
+  lappend misses "[llength $unconstrained] unconstrained endpoints, listed in $log"
 }
 incr failed [judge constraints_endpoints_$level $misses]
 
