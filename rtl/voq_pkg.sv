@@ -39,6 +39,8 @@ package voq_pkg;
   localparam logic [9:0] ADDR_DEST_ENABLE = 10'h0A0;
   localparam logic [9:0] ADDR_BUFFER_SHARE = 10'h0C0;
   localparam int BUFFER_SHARE_RESET = 128;
+  localparam int BUFFER_RESERVE = 384 / DESTS;   // entries kept for each destination
+  localparam int BUFFER_POOL = (1 << ENTRY_BITS) - DESTS * BUFFER_RESERVE;
 
   // TOP REGISTERS
   localparam logic [9:0] ADDR_PLANE_ENABLE = 10'h000;

@@ -162,9 +162,48 @@ module buf_mgr
     end
   end
 
+  // SHARE AND RESERVE
+  // Each destination keeps BUFFER_RESERVE entries of its own. Entries that it holds
+  // above those come from a pool of BUFFER_POOL, so destinations whose peers return
+  // no credit cannot take the entries of the others, and a flit finds no room only
+  // when its destination holds its reserve and the pool is used up.
+  logic [9:0]           pool_used;
+  logic [9:0]           occupancy_done;
+  logic                 same_dest;
+  logic                 pool_take;
+  logic                 pool_give;
+
+  always_comb begin
+    occupancy_done = '0;
+    same_dest = 1'b0;
+    for (int d = 0; d < DESTS; d++) begin
+      if (done_dest == DEST_BITS'(d)) begin
+        occupancy_done = occupancy[d];
+        same_dest = arrive_dest_hit[d];
+      end
+    end
+  end
+
+  assign pool_take = enq_valid & (occupancy_selected >= 10'(BUFFER_RESERVE)) & ~(done_valid & same_dest);
+  assign pool_give = done_valid & (occupancy_done > 10'(BUFFER_RESERVE)) & ~(enq_valid & same_dest);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_used <= '0;
+    end else if (pool_take & ~pool_give) begin
+      pool_used <= pool_used + 1'b1;
+    end else if (pool_give & ~pool_take) begin
+      pool_used <= pool_used - 1'b1;
+    end
+  end
+
+  pool_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    pool_used <= 10'(BUFFER_POOL));
+
   assign write_parity = parity[write_bank];
   assign dest_ok = |arrive_hit;
-  assign over_cap = occupancy_selected >= buffer_share;
+  assign over_cap = (occupancy_selected >= buffer_share)
+                  | ((occupancy_selected >= 10'(BUFFER_RESERVE)) & (pool_used == 10'(BUFFER_POOL)));
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
   assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank];

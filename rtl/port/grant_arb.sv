@@ -4,7 +4,7 @@ module grant_arb
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  table_rst_n,         // credit table out of reset, asserted asynchronously
+  input  logic                  table_rst_n,         // credit table out of reset
   input  logic                  mac_ready,
   input  logic                  cfg_skip,
   input  logic [QUEUES-1:0]     queue_filled,

@@ -58,7 +58,7 @@ module link_rx (
     end
   end
 
-  assign write = lnk_valid & link_open & link_rst_n;
+  assign write = lnk_valid & link_open;
   assign write_next = write_ptr + PTR_BITS'(1);
 
   always_ff @(posedge clk_link) begin

@@ -43,13 +43,14 @@ module voq_port
 );
 
   // RESETS
-  // The credit table also clears on a link reset.
+  // The link reset enters the core domain through a synchronizer, so that the credit
+  // table, the grant loop and cfg_ready all see its assertion at the same edge. It
+  // needs no scan bypass: the registers behind it reset synchronously, and the
+  // synchronizer itself clears on the core reset.
   logic core_rst_n;
+  logic link_up;
   logic table_rst_n;
-  logic table_rst_raw_n;
   logic port_gate;                                // handshake gate, below
-
-  assign table_rst_raw_n = rst_core_n & rst_link_n;
 
   reset_sync u_core_reset (
     .clk        (clk_core),
@@ -58,12 +59,16 @@ module voq_port
     .rst_sync_n (core_rst_n)
   );
 
-  reset_sync u_table_reset (
-    .clk        (clk_core),
-    .rst_n      (table_rst_raw_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (table_rst_n)
+  sync_bit #(
+    .STAGES (3)
+  ) u_link_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_link_n),
+    .q     (link_up)
   );
+
+  assign table_rst_n = core_rst_n & link_up;
 
   // SCAN
   // Chains are stitched in layout.
@@ -103,7 +108,7 @@ module voq_port
   logic [SEQ_BITS-1:0] cfg_write_data;
   logic [31:SEQ_BITS]  unused_cfg_data;
 
-  assign cfg_ready = cfg_ready_q & port_gate & rst_link_n;
+  assign cfg_ready = cfg_ready_q & table_rst_n & port_gate;
   assign unused_cfg_data = cfg_data[31:SEQ_BITS];
 
   always_ff @(posedge clk_core) begin
