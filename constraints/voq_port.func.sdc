@@ -77,10 +77,11 @@ set_max_delay 869.5 -ignore_clock_latency -from [get_clocks clk_link] -to [get_c
 set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 
 # RESETS
-# Both resets are asserted asynchronously and released through a synchronizer in each
-# domain, so their paths get no removal or hold check. The top's reset trunk takes up
-# to 310 ps of the core period to reach this partition's reset pins, so the paths from
-# them get the other 560 ps.
+# The core reset is asserted asynchronously and released through a synchronizer. The
+# link reset clears the link side the same way and reaches the core side through a
+# three-stage synchronizer. Neither path gets a removal or hold check. The top's reset
+# trunk takes up to 310 ps of the core period to reach this partition's reset pins, so
+# the paths from them get the other 560 ps.
 set_max_delay 560 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
 
@@ -93,5 +94,5 @@ set_max_delay 600 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_po
 # which lie up to 700 um away along the strip, so their gates stand beside the
 # reset pins and get 110 ps, the two port buffers and two gates.
 set far_gates [get_ports {cfg_ready stat_valid}]
-set_max_delay 610 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}] -to $far_gates
+set_max_delay 610 -ignore_clock_latency -from [get_ports rst_core_n] -to $far_gates
 set_max_delay 410 -ignore_clock_latency -from [get_ports rst_core_n] -to [get_ports ing_credit]

@@ -61,6 +61,7 @@ set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
 
 # RESETS
 # Both resets are asserted asynchronously and, with scan_mode high, reach the logic
-# directly. Their paths get one core period and no removal or hold check.
+# directly, except that the link reset reaches the credit table through its
+# synchronizer. Their paths get one core period and no removal or hold check.
 set_max_delay 869.5 -ignore_clock_latency -from [get_ports {rst_core_n rst_link_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_link_n}]
