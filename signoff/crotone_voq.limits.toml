@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 70000
+cells = 35000
 
 [limits]
 ir_drop_pct = 2.0

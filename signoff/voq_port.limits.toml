@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 140000
+cells = 70000
 
 [limits]
 ir_drop_pct = 1.0
