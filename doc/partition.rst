@@ -79,9 +79,9 @@ edge after g    step
 ==============  ===============================================================================
 
 A queue granted at g is blocked at g+1 to g+3 and may be granted again at
-g+4 if the entry granted at g was not its last one. A flush (destination
-disabled) uses the same stages and leaves nothing on the MAC port, and neither
-credit nor sequence number changes.
+g+4 if the entry granted at g is not the queue's tail before edge g+3. A flush
+(destination disabled) uses the same stages and leaves nothing on the MAC
+port, and neither credit nor sequence number changes.
 
 Grant loop
 ----------
@@ -224,12 +224,14 @@ g+2 cannot be H's, because H's link macro is read then, and one written at
 g+1 or earlier is seen by the read.
 
 Enqueue and completion on one queue in one cycle. The enqueue sees the queue
-after the completion. A flit that joins a queue whose only entry H completes
-at that edge becomes its head and tail, and no pending word is made for H.
-A queue whose only entry was granted at g therefore takes a flit that joins
-at any edge up to g+3 as its next head. The flag for g+4 is computed before
-edge g+3 and shows the queue as empty, so such a flit is granted from g+5
-(from k+3 as above).
+after the completion. A flit allocated at the edge at which its queue's only
+entry H completes becomes the queue's head and tail, and no pending word is
+made for H. When H is granted at g as its queue's only entry, a flit
+allocated at g to g+2 is the queue's tail before edge g+3, so H is not the
+last entry and the flit is granted from g+4. A flit allocated at g+3 becomes
+the head at that edge and is granted from g+5 (and from k+3 as above),
+because the flag for g+4 is computed before edge g+3, while H is still the
+tail.
 
 Reuse. H returns to the free bitmap at edge g+3, after its read at g+2. Each
 bank keeps one ready free entry per address parity, picked from the bitmap
