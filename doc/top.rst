@@ -128,7 +128,8 @@ credit count is 0. Each plane counts its refused cycles. The count holds in a
 cycle without a refusal and clears, with the stall state, in a cycle in which
 the plane takes a flit. When a refused cycle finds the count at
 ``STALL_BOUND`` or above, the plane enters the stall state at the end of that
-cycle, which is after ``STALL_BOUND + 1`` refused cycles.
+cycle, which is after ``STALL_BOUND + 1`` refused cycles. The settle cycles
+after an enable write are not counted.
 
 While a plane is in the stall state and has no credit, every channel whose
 next leaving entry is a flit for that plane discards it and counts it in the
@@ -160,8 +161,8 @@ value. Writes to unlisted top addresses are ignored.
 
 ``cfg_ready`` comes from the far end of the north strip, so ``u_cfg`` chooses
 packets by a copy registered at every edge, one cycle behind the partition.
-When ``cfg_ready`` rises at edge R, a write is taken at R + 1 at the earliest
-and sampled at R + 2. When it falls, a write already taken may reach the
+When ``cfg_ready`` rises at edge R, a write is taken at R + 2 at the earliest
+and sampled at R + 3. When it falls, a write already taken may reach the
 partition while it is in reset, which takes nothing then. To keep such a
 write, ``cfg_valid`` of each partition stays high, with the address and value
 unchanged, until an edge at which that partition's ``cfg_ready`` is high. That
@@ -209,7 +210,8 @@ A statistics read taken at edge T runs as follows.
 ======  ======================================================================
 edge    step
 ======  ======================================================================
-T       read register, and ``cfg_skip`` of the read's port (queue words only)
+T       read register, and ``cfg_skip`` of the read's port (queue words below
+        ``QUEUES`` only)
 T + 1   the partition samples ``cfg_skip``
 T + 2   the partition makes no grant
 T + 8   the event register is empty, because ``stat_valid`` is low after T + 7
