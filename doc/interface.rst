@@ -99,6 +99,8 @@ stat read   ``10``        ``[57:56]`` port, ``[41:32]`` address, ``[15:0]`` tag
 reserved    ``11``        none; discarded and counted as a decode discard
 ==========  ============  ==================================================================
 
+Bits that the table does not name are ignored.
+
 A data flit goes to one plane, chosen from its destination ``d`` and the
 plane enables ``E``: with the enabled planes in ascending order and ``n`` of
 them, the plane is entry ``d mod n`` of that list. With all planes enabled the
@@ -138,11 +140,12 @@ fall.
 Within one queue flits leave in arrival order. Among the queues of one
 destination a lower class number wins (class 0 is the highest priority).
 Among destinations, grants go round robin, starting after the destination of
-the last grant. A queue is eligible when it holds a flit, its credit count is
-above zero, its destination's outstanding count is below its window size, the
-destination is enabled, its credit limit and window have been written since
-the last reset, and ``macI_ready`` was sampled high. One grant is made per
-cycle per port. A queue is granted at most once in four cycles.
+the last grant (after a core reset, from destination 0). A queue is eligible
+when it holds a flit, its credit count is above zero, its destination's
+outstanding count is below its window size, the destination is enabled, its
+credit limit and window have been written since the last reset, and
+``macI_ready`` was sampled high. One grant is made per cycle per port. A
+queue is granted at most once in four cycles.
 
 ``macI_seq`` is the destination's sent count before the grant, modulo 4096. It
 starts at 0 after either reset.
@@ -161,12 +164,16 @@ acknowledge   ``10``        ``[4:0]`` destination, ``[27:16]`` sequence ``a``
 other         00 or 11      ignored, not counted
 ============  ============  ===========================================================
 
+Bits that the table does not name are ignored.
+
 A credit return adds its count to the queue's credit. A result above the
 queue's credit limit is clamped to the limit and counted in the clamp counter.
 An acknowledgement ``a`` acknowledges every flit with a sequence number below
 ``a`` (modulo 4096). It is taken when ``(a - acked) mod 4096`` lies in
 ``1 .. (sent - acked) mod 4096``, and then ``acked = a``. Otherwise it is
-ignored and counted in the ignored-acknowledgement counter. The outstanding
+ignored and counted in the ignored-acknowledgement counter. An update for a
+destination at ``DESTS`` or above changes no queue. Such an acknowledgement is
+counted as ignored, and such a credit return is not counted. The outstanding
 count of a destination is ``(sent - acked) mod 4096``. An update takes effect
 in the core domain at most 10 core cycles after it was taken on the link side.
 
@@ -181,7 +188,8 @@ address     name            bits   reset    effect
 ==========  ==============  =====  =======  ================================================================
 0x000+q     CREDIT_LIMIT    8      0        credit += value - old limit; the queue counts as configured
 0x080+d     WINDOW_SIZE     12     0        window size of destination d; it counts as configured
-0x0A0+d     DEST_ENABLE     1      0        written by the top only (see below)
+0x0A0+d     DEST_ENABLE     1      0        written by the top to every partition (see below); a write with
+                                            target 0 to 3 sets that partition's copy alone
 0x0C0       BUFFER_SHARE    10     128      most buffer entries that one destination may hold
 ==========  ==============  =====  =======  ================================================================
 
@@ -197,6 +205,8 @@ address     name            bits   reset    effect
 0x001       STALL_BOUND     16     1024     cycles a plane may refuse the crossbar before its flits are discarded
 0x0A0+d     DEST_ENABLE     1      0        destination d may take data; the write is also sent to every partition
 ==========  ==============  =====  =======  ================================================================
+
+In both tables, bits of the value above the register's width are ignored.
 
 Writing 0 to ``DEST_ENABLE`` of a destination flushes its queues in every
 partition. Each flushed flit uses one grant slot, is counted in the flush
@@ -282,8 +292,8 @@ Resets
 
 Each reset is asserted asynchronously and released through a synchronizer in
 each domain that it clears. Each reset must be held low for at least 16
-cycles of ``clk_link`` (17.7 ns), which covers both synchronizers and the
-link FIFO's two sides.
+cycles of ``clk_link`` (17.7 ns) with both clocks running, which covers both
+synchronizers and the link FIFO's two sides.
 
 While ``rst_core_n`` is low every ``nocI_ready``, ``noc_rsp_valid`` and
 ``macI_valid`` is low. Each falls within a bounded time after ``rst_core_n``
