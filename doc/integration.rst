@@ -41,13 +41,11 @@ Note these points about the views.
 - The macros' Liberty is a typical-only view, which the slow and fast views of
   both levels use with a 10% derate. Every timing figure that passes through
   a macro is therefore an estimate until the memory views are replaced.
-- The hand-off Liberty views must be written from the routed layout, one
-  corner to a session, from constraints without a driving cell on the clock
-  ports. With several corners loaded, the fast view would get the slow
-  clock-to-output, and a driving cell on the clock port would add its delay
-  to every arc. The views that the build writes today come from the placed
-  partition with estimated wires, so that the top can start, and serve for
-  the top's early work only.
+- The build writes every Liberty view of both levels from the final routed
+  database and its extracted parasitics, one corner to a session, from
+  constraints without a driving cell on the clock ports. With several corners
+  loaded, the fast view would get the slow clock-to-output, and a driving
+  cell on the clock port would add its delay to every arc.
 - The abstract LEF and the GDS of ``voq_port`` must come from the same run,
   and the top's GDS merges that GDS.
 
@@ -207,8 +205,8 @@ run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
 must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
 runs them after both levels are routed and finished.
 
-The figures below come from the routed and final databases of run r6 of both
-levels, as the run records give them.
+The results below are those of the final databases of the top's run r13,
+after its ECO, and the partition's run r12.
 
 Flat timing
 ~~~~~~~~~~~
@@ -229,51 +227,17 @@ parasitics.
 - Time: 3 to 9 minutes and 5 to 9 GB a corner with 4 threads, by the load
   of the machine.
 
-The check cannot run on r6. The top's clock trunk gives each net the name of
-the buffer that drives it (``clk_core_trunk_channel_3``), and the SPEF reader
-of the timer then takes the net's nodes for pins of that buffer, so the 29
-trunk nets are read without their wires. We measured on a copy of the top's
-netlist and SPEF with the trunk buffers renamed, which is not part of the
-check:
+The top's constraints count its link inputs from the mean ``clk_link``
+arrival when the partitions' registers are in view, as in this session, and
+from the partitions' clock pins otherwise. On r13 and r12 the check passes at
+both corners:
 
 =====================  ==================  ==================
 figure                 SS                  FF
 =====================  ==================  ==================
-setup WNS              -746.9 ps           -64.2 ps
-setup TNS              -790,682 ps         -42,778 ps
-hold WNS               +17.3 ps            +3.9 ps
+setup WNS              +8.2 ps             +176.7 ps
+hold WNS               +25.3 ps            +9.0 ps
 =====================  ==================  ==================
-
-These were read with the top's constraints of run r6. Both corners miss
-setup on ``lnk1_valid`` into the link FIFO of ``u_port1``, behind about 30
-hold buffers (985 ps) that the top's repair placed against the partition's
-timing view. The constraints committed after r6 change where the link
-inputs count from for that reason. The NoC header inputs miss by up to 278.5 ps at SS, and the
-reset to ``mac3_valid`` by 193.2 ps. The run took 8.5 minutes and 9 GB a
-corner with both corners side by side.
-
-The top's constraints now count its link inputs from the mean ``clk_link``
-arrival when the partitions' registers are in view, as in this flat session,
-and from the partitions' clock pins otherwise, so the timer no longer meets a
-hierarchical reference pin. On the final netlists of run r10 of both levels
-the check ran at both corners (about 13 minutes in all):
-
-=====================  ==================  ==================
-figure (r10)           SS                  FF
-=====================  ==================  ==================
-setup WNS              -127.0 ps           +113.6 ps
-setup TNS              -1,272.7 ps         0
-hold WNS               -4.8 ps             -7.6 ps
-hold TNS               -8.8 ps             -95.1 ps
-=====================  ==================  ==================
-
-The setup miss is ``rst_core_n`` into the partitions' reset synchronizers:
-about 290 ps on the top's reset trunk and 700 ps inside the partition, whose
-own bound on those paths is the whole period. The header inputs miss by
-38.5 ps. The hold misses are NoC inputs, whose reference in the flat session
-is the mean of all registers of both levels, about 25 ps ahead of the top's
-own registers. Clock skew over both levels is 52.8 ps at SS and insertion
-526.4 ps. These stand in the pending list under ``flat_timing``.
 
 Clock tree
 ~~~~~~~~~~
@@ -287,22 +251,10 @@ clock ports. ``make clock-partition`` measures the skew within ``voq_port``
 from its own final netlist and parasitics (key ``clock_partition``, in the
 flat sessions ``clock_flat``).
 
-The flat sessions of r6 (with the trunk buffers renamed, as above) gave:
-
-==========================================  ==============  ==============
-figure                                      SS              FF
-==========================================  ==============  ==============
-``clk_core`` skew in a partition (worst)    22.1 ps         24.2 ps
-``clk_core`` skew over both levels          41.8 ps         27.3 ps
-``clk_core`` insertion (latest register)    533.0 ps        340.6 ps
-``clk_link`` skew in a partition (worst)    2.5 ps          2.8 ps
-``clk_link`` skew over both levels          6.4 ps          6.2 ps
-``clk_link`` insertion (latest register)    531.1 ps        337.2 ps
-==========================================  ==============  ==============
-
-The top's registers lie at 491.3 to 515.0 ps at SS and the partitions' at
-508.7 to 533.0 ps, so the top stands about 18 ps ahead, as the top's routing
-record gives. With the derates, the latest late arrival is 572.0 ps.
+On r13 and r12 the ``clk_core`` skew is 25.2 ps within a partition at SS,
+and 62.8 ps over both levels at SS and 42.1 ps at FF. The registers lie at
+488.1 to 550.9 ps at SS, the top's header decode registers at the late end,
+since they are clocked late on purpose (record of run crotone_voq_route_r13).
 
 Routed databases
 ~~~~~~~~~~~~~~~~
@@ -373,40 +325,11 @@ Note that the route stage itself stops on any router violation, so such a
 violation fails ``route_LEVEL`` before ``route_drc_LEVEL`` can be read as
 open.
 
-Results on r6
-~~~~~~~~~~~~~
+Results
+~~~~~~~
 
-Each check was run on copies of those databases, one at a time, with 4
-threads. The constraints checks read the constraints as committed after r6,
-with the link inputs counted from the partitions' clock pins.
-
-===================================  ==========  ====================================================
-check                                time        result
-===================================  ==========  ====================================================
-``check-route-voq_port``             71 s        0 router violations; SS setup +32.7 ps, hold +17.4
-                                                 ps; FF hold +8.7 ps; 83,875 nets routed, none
-                                                 without wires; supplies and 18 macros pass
-``check-route-crotone_voq``          154 s       0 router violations; SS setup -268.2 ps (open); FF
-                                                 hold +7.5 ps; 76,333 nets routed, none without
-                                                 wires; supplies and 8 macros pass
-``check-constraints-voq_port``       62 s        no warning in either mode; shift leaves one endpoint
-                                                 unconstrained, ``u_link_rx.link_open`` (open)
-``check-constraints-crotone_voq``    58 s        no warning in either mode; both modes leave the
-                                                 partitions' reset pins unconstrained, 8 endpoints
-                                                 (open)
-``check-area-voq_port``              8 s         82,163 cells, 5.5% SLVT; 16 and 2 macros;
-                                                 utilization 67.5% (24,096 of 35,712 um2)
-``check-area-crotone_voq``           67 s        70,982 cells, 6.2% SLVT; 4 and 4 macros; utilization
-                                                 49.2%
-``clock-partition``                  107 s       ``clk_core`` skew 22.1 ps at SS and 24.2 ps at FF;
-                                                 ``clk_link`` 2.5 and 2.8 ps
-``check-withdrawn-flow``             5 s         8 netlists, no withdrawn shape
-``flat-timing-SS``                   430 s       cannot run (status 2): 29 trunk nets read without
-                                                 wires; the figures it printed regardless (SS setup
-                                                 -726.8 ps, insertion 409.6 ps) rest on those nets,
-                                                 with the constraints of r6
-``check-sta-cases``                  464 s       every case of the five other checks failed with each
-                                                 expected line; the flat case crashed the timer (with
-                                                 the constraints committed after r6), so the target
-                                                 fails
-===================================  ==========  ====================================================
+On a rebuild of r13 from an empty build folder, ``make check`` passed every
+check above, with the reset endpoints of both constraints checks then listed
+as open (record of run crotone_voq_route_r13, section Rebuild from an empty
+build folder). The constraints check counts those endpoints as bounded (see
+Constraints above), and ``signoff/pending`` lists no key of these checks.
