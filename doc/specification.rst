@@ -298,8 +298,7 @@ Software and the peer
   - A configuration write issued before a reset and taken after its release
     lands in the new epoch, and the partition cannot tell it from a new write.
     Software must have no configuration write for a partition in flight when
-    a reset may come, or repeat its writes once the peer is quiet. This point
-    is open, since the models do not cover it.
+    a reset may come. This point is open, since the models do not cover it.
 
 Credit table
   The credit table takes one link update per core cycle without
