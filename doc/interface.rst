@@ -326,9 +326,13 @@ counters, and both sides of every link FIFO. The statistics words are cleared
 by the sweep that follows the release.
 
 While ``rst_link_n`` is low, both sides of every link FIFO are held empty and
-link updates are dropped. In each partition every destination's credit,
-credit limit, window, sequence numbers and configured flags are cleared, and
-``cfg_ready`` is low. Queued flits, destination enables, plane enables and
+link updates are dropped. In each partition ``cfg_ready`` falls after the
+third core edge after the fall, and at the fourth every destination's
+credit, credit limit, window, sequence numbers and configured flags are
+cleared (each one edge later with a metastable synchronizer stage).
+``cfg_ready`` stays low until the release. Until then the partition goes on granting
+with its credit and window, and those flits leave with their sequence
+numbers. Queued flits, destination enables, plane enables and
 statistics are kept. No queue is eligible until its limit and window are
 written again.
 

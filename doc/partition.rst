@@ -27,7 +27,8 @@ unit              instance                             job
 ``deq_path``      ``u_deq_path``                       dequeue stages, read registers, bank select, MAC port
 ``link_rx``       ``u_link_rx``                        link FIFO and update decode
 ``rr_pick``       ``u_grant_arb.u_dest_pick``          round-robin pick with a thermometer mask
-``reset_sync``    ``u_core_reset``, ``u_table_reset``  core reset and credit table reset synchronizers
+``reset_sync``    ``u_core_reset``                     core reset synchronizer
+``sync_bit``      ``u_link_sync``                      link reset synchronizer for the credit table
 ================  ===================================  =====================================================
 
 The macros sit in the buffer manager as ``u_buf_mgr.g_bank[B].g_slice[S].u_data.u_macro``
@@ -55,9 +56,13 @@ A flit waits at the buffer head while the bank that it must take cannot
 give it an entry (see the allocation rule below), and is allocated in a later
 cycle. The buffer holds
 ``ING_CREDITS`` = 8 flits and returns one credit per flit that leaves it,
-enqueued or discarded. A flit for a destination that holds ``BUFFER_SHARE``
-entries or more at its allocation cycle is discarded, counted in
-``stat_cap_count`` at edge k+1, and its credit returned. Occupancy counts an
+enqueued or discarded. A flit is discarded, counted in ``stat_cap_count``
+at edge k+1, and its credit returned, when at its allocation cycle its
+destination holds ``BUFFER_SHARE`` entries or more, or holds
+``BUFFER_RESERVE`` or more while the pool is used up (Crotone-VOQ
+specification, Buffer share). The pool count is the sum over destinations
+of the entries held above the reserve, updated at the allocation and release
+edges. Occupancy counts an
 entry from its allocation to its release at edge 3 of its dequeue.
 
 Dequeue pipeline
@@ -287,29 +292,40 @@ every entry is free again after the buffer drains, and add two runs with
 Resets
 ------
 
-The core logic resets synchronously from ``u_core_reset`` (``rst_core_n``).
-The credit table, the configuration input register and ``cfg_ready`` reset
-from ``u_table_reset``, which is fed by ``rst_core_n & rst_link_n``. Each
-synchronizer has three stages, asserts with its raw input and, in scan mode,
-passes the raw reset on.
+The core logic resets synchronously from ``u_core_reset`` (``rst_core_n``),
+which has three stages, asserts with its raw input and, in scan mode, passes
+the raw reset on. The credit table, the configuration input register and
+``cfg_ready`` reset from the table reset, the AND of ``u_core_reset`` and
+``u_link_sync``, a three-stage synchronizer of ``rst_link_n`` into
+``clk_core`` that the raw core reset clears. A link reset that falls between
+edges A and A+1 therefore reaches the core side at one edge: the table reset
+is low from just after A+3, so ``cfg_ready`` falls and no send is granted
+from A+4, and the credit table clears at A+4 (each one edge later with a
+metastable first stage). No register that a reset does not clear takes that
+reset's asynchronous assertion through logic (Crotone-VOQ integration notes,
+Project checks).
 
 - ``ing_credit``, ``mac_valid`` and ``stat_valid`` are gated by the raw
-  ``rst_core_n``, and ``cfg_ready`` by both raw resets, so each falls with
-  the reset and not at the next edge. The registers behind the gates stay
-  reset until the synchronizers release, so the raw reset serves here as
-  well as a synchronizer's output, and the gates stay next to the reset pins
-  at the west end of the north edge instead of at the end of the logic's
-  reset tree. The same gates hold the four outputs low while ``scan_en`` is
-  high. Send requests also wait on the table reset, so no send is granted
-  from a cleared table.
+  ``rst_core_n``, so each falls with the reset and not at the next edge. The
+  registers behind the gates stay reset until the synchronizer releases, so
+  the raw reset serves here as well as the synchronizer's output, and the
+  gates stay next to the reset pins at the west end of the north edge
+  instead of at the end of the logic's reset tree. ``cfg_ready`` is gated by
+  the raw ``rst_core_n`` and by the table reset. The same gates hold the
+  four outputs low while ``scan_en`` is high. Send requests also wait on the
+  table reset, so no send is granted from a cleared table.
 - A core reset clears the ingress buffer, every queue and entry, the dequeue
   stages, the occupancy counts, the destination enables, ``BUFFER_SHARE``
   (128), all four counters and the credit table.
 - A link reset alone clears credit, limits, windows, sequence numbers and
-  configured flags. Queued flits, destination enables, ``BUFFER_SHARE`` and
-  the counters are kept, flits already granted go on to the MAC with the
-  sequence numbers taken at their grant, and disabled destinations go on
-  flushing.
+  configured flags at A+4. Queued flits, destination enables,
+  ``BUFFER_SHARE`` and the counters are kept, flits granted up to A+3 go on
+  to the MAC with the sequence numbers taken at their grant, and disabled
+  destinations go on flushing. A configuration write taken up to A+3 is
+  applied at the next edge, where the table reset clears a ``CREDIT_LIMIT``
+  or ``WINDOW_SIZE`` value and keeps a ``DEST_ENABLE`` or ``BUFFER_SHARE``
+  value. The link receiver clears at once through its own synchronizers, so
+  it passes no update on from the edge after the fall.
 - ``cfg_ready`` rises at the fourth core edge after the later of the two
   resets is released (fifth with a metastable first stage).
 

@@ -251,18 +251,30 @@ Signed credit
   instead send 10 more flits to a peer that still holds 150.
 
 Buffer share
-  ``BUFFER_SHARE`` caps the entries that one destination may hold (128 of 512
-  after reset). Without it, flits for one peer without credit fill the shared
-  buffer, the ingress buffer stops, the crossbar lane stops, and the stall
-  bound then discards every destination's flits on that plane. With the cap,
-  flits beyond it are discarded and counted, and at least 384 entries remain
-  for the other destinations.
+  Each destination keeps ``BUFFER_RESERVE`` = 384 / ``DESTS`` entries
+  (rounded down: 21 at ``DESTS`` = 18, 12 at 32) that no other destination
+  can take. The other 512 - ``DESTS`` x ``BUFFER_RESERVE`` entries (134 at
+  18, 128 at 32) form a pool. Above its reserve a destination takes pool
+  entries while the pool has one and it holds fewer than ``BUFFER_SHARE``
+  entries (128 after reset). A flit that finds neither is discarded and
+  counted as a cap discard. Without this bound, flits for peers without
+  credit would fill the buffer, the ingress buffer would stop, and the stall
+  bound would discard every destination's flits on that plane. With it, at
+  every ``DESTS``, plane enable and ``BUFFER_SHARE``, every destination finds
+  its reserve free, which carries one flit per cycle through its four
+  classes, so a stall stays with the destinations without credit.
 
 Configuration writes during reset
   A configuration write for a partition waits in its channel while the
   partition's ``cfg_ready`` is low, that is during and after either reset
   until the credit table is released. A write taken then would be cleared by
   the reset, and the destination would stay unconfigured and never eligible.
+  The link reset reaches the credit table and ``cfg_ready`` through one
+  synchronizer, so the top and the partition see the same edge. A write
+  taken in the three edges between the link reset's assertion and that edge
+  counts as taken before the reset in both: a ``CREDIT_LIMIT`` or
+  ``WINDOW_SIZE`` value is cleared with the table, and a ``DEST_ENABLE`` or
+  ``BUFFER_SHARE`` value is kept.
 
 Statistics read forwarding
   A statistics read asks its partition to skip one grant and reads the
