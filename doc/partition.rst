@@ -311,7 +311,8 @@ Project checks).
   the raw reset serves here as well as the synchronizer's output, and the
   gates stay next to the reset pins at the west end of the north edge
   instead of at the end of the logic's reset tree. ``cfg_ready`` is gated by
-  the raw ``rst_core_n`` and by the table reset. The same gates hold the
+  the raw ``rst_core_n`` and by ``u_link_sync``'s output, which falls with
+  the table reset and lies off the reset tree. The same gates hold the
   four outputs low while ``scan_en`` is high. Send requests also wait on the
   table reset, so no send is granted from a cleared table.
 - A core reset clears the ingress buffer, every queue and entry, the dequeue

@@ -108,7 +108,7 @@ module voq_port
   logic [SEQ_BITS-1:0] cfg_write_data;
   logic [31:SEQ_BITS]  unused_cfg_data;
 
-  assign cfg_ready = cfg_ready_q & table_rst_n & port_gate;
+  assign cfg_ready = cfg_ready_q & link_up & port_gate;
   assign unused_cfg_data = cfg_data[31:SEQ_BITS];
 
   always_ff @(posedge clk_core) begin
