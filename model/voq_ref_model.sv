@@ -12,6 +12,11 @@ package voq_ref_model_pkg;
   localparam int LINK_EFFECT = 10;                 // core cycles from a taken update to its effect
   localparam int STAT_LATENCY = 24;
   localparam int STAT_SWEEP = 128;
+  localparam int BUFFER_ENTRIES = 512;
+  localparam int BUFFER_SHARE_RESET = 128;
+  localparam int BUFFER_RESERVE = 384 / DESTS;    // entries kept for each destination
+  localparam int BUFFER_POOL = BUFFER_ENTRIES - DESTS * BUFFER_RESERVE;
+  localparam int LINK_SYNC_EDGES = 3;             // core edges from a link reset's fall to the credit table
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
   // HEADER AND UPDATE FIELDS
@@ -52,6 +57,11 @@ package voq_ref_model_pkg;
   localparam int COUNTERS = 6;
 
   typedef enum int {NO = 0, MAYBE = 1, YES = 2} tristate_t;
+
+  // admission of a flit at its partition
+  localparam int ADMIT = 0;
+  localparam int ADMIT_MAYBE = 1;
+  localparam int CAP_DISCARD = 2;
 
   function automatic logic [511:0] payload_of(int unsigned id);
     logic [31:0] word;
@@ -203,6 +213,7 @@ package voq_ref_model_pkg;
     longint seen_edge;
     int epoch;
     int event_index[PORTS][4];
+    int admission[PORTS];
 
     function new();
       seen = 0;
@@ -211,6 +222,7 @@ package voq_ref_model_pkg;
       seen_edge = 0;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < 4; c++) event_index[p][c] = -1;
+        admission[p] = ADMIT;
       end
     endfunction
   endclass
@@ -356,9 +368,12 @@ package voq_ref_model_pkg;
     int inflight;
     longint link_clear_edge;
     bit link_clear_pending;
+    voq_list undated_caps[4];           // certain cap discards of each channel, by flit id, not yet dated
+    longint data_edge[4];               // last flit of each channel toward this port
 
     function new();
       for (int c = 0; c < COUNTERS; c++) counters[c] = new();
+      for (int c = 0; c < 4; c++) undated_caps[c] = new();
       for (int q = 0; q < QUEUES; q++) begin
         held[q] = new();
         sent_edges[q] = new();
@@ -411,6 +426,10 @@ package voq_ref_model_pkg;
       old_share = 128;
       share_until = -1;
       for (int c = 0; c < COUNTERS; c++) counters[c].clear();
+      for (int c = 0; c < 4; c++) begin
+        undated_caps[c].clear();
+        data_edge[c] = -1000;
+      end
       settled = 0;
       flit_edge = -1;
       inflight = 0;
@@ -425,7 +444,11 @@ package voq_ref_model_pkg;
     int cfg_settle = 32;         // bench bound on a configuration write's effect
     int decode_window = 4;       // edges from the NoC handshake to the plane choice
     int reeligible_maybe = 6;    // a queue granted 4 or 5 edges ago may or may not be eligible
-    int link_reset_slack = 0;    // grants this many edges after a link reset may still use the old state
+    // The credit table sees a link reset LINK_SYNC_EDGES edges after the edge before its fall, and one edge
+    // later with a metastable first stage, so grants up to that edge may still use the old state.
+    int link_reset_slack = LINK_SYNC_EDGES + 1;
+    int overtake_window = 32;    // edges in which a flit of another channel may pass one toward the same port
+    int overtake_margin = 12;    // flits that may pass it: two channel entries of three channels, twice
 
     int unsigned errors;
     int unsigned reported;
@@ -451,6 +474,7 @@ package voq_ref_model_pkg;
     bit core_in_reset;
     int link_edges_open;
     bit link_held;               // partitions hold configuration writes (cfg_ready low)
+    longint link_reset_edge;
 
     voq_list recent_packets[4];
     model_event_t recent_writes[$];
@@ -551,6 +575,7 @@ package voq_ref_model_pkg;
       now = cycle;
       link_in_reset = 1;
       link_held = 1;
+      link_reset_edge = cycle;
       link_edges_open = 0;
       for (int p = 0; p < PORTS; p++) begin
         ports[p].link_clear_pending = 1;
@@ -588,7 +613,15 @@ package voq_ref_model_pkg;
     function void link_cfg_open(longint cycle);
       link_held = 0;
       for (int d = 0; d < DESTS; d++) dest_writes[d].open_held(cycle + cfg_settle);
+      // A write taken from its channel within two edges of the fall can reach the partition while cfg_ready is
+      // still high and be cleared by the reset, so its limit or window may or may not hold after the release.
       foreach (held_writes[i]) begin
+        if (held_writes[i].stamp <= link_reset_edge + link_reset_slack - 1 &&
+            (held_writes[i].addr < ADDR_CREDIT_LIMIT + QUEUES ||
+             (held_writes[i].addr >= ADDR_WINDOW_SIZE && held_writes[i].addr < ADDR_WINDOW_SIZE + DESTS))) begin
+          mark_maybe(held_writes[i], held_writes[i].stamp);
+          continue;
+        end
         held_writes[i].stamp = cycle;
         queue_events.push_back(held_writes[i]);
       end
@@ -673,16 +706,12 @@ package voq_ref_model_pkg;
         for (int p = 0; p < PORTS; p++) begin
           if (!flit.planes[p]) continue;
           if (dest >= DESTS) continue;
-          ports[p].held[dest * CLASSES + cls].push(id);
           ports[p].settled = 0;
           if (stall_possible[p]) begin
             flit.reasons |= CAN_STALL;
             flit.event_index[p][1] = ports[p].counters[CNT_STALL].add(cycle, NEVER, 0);
           end
-          if (cap_possible(p, dest, id)) begin
-            flit.reasons |= CAN_CAP;
-            flit.event_index[p][3] = ports[p].counters[CNT_CAP].add(cycle, NEVER, 0);
-          end
+          admit(flit, p, cycle);
           if (flit.reasons & CAN_FLUSH) begin
             flit.event_index[p][2] = ports[p].counters[CNT_FLUSH].add(cycle, NEVER, 0);
           end
@@ -718,23 +747,109 @@ package voq_ref_model_pkg;
           end else if (!flit.planes[plane] || !flit.can_deliver) begin
             flit.planes[plane] = 1;
             flit.can_deliver = 1;
-            ports[plane].held[flit.dest * CLASSES + flit.cls].push(id);
             ports[plane].settled = 0;
+            admit(flit, plane, cycle);
           end
         end
       end
     endfunction
 
-    // The destination may already hold BUFFER_SHARE entries when the flit arrives.
-    function bit cap_possible(int p, int dest, int id);
-      int held_count;
-      int share;
-      held_count = 0;
-      for (int c = 0; c < CLASSES; c++) held_count += ports[p].held[dest * CLASSES + c].size();
-      held_count--;
-      share = ports[p].share;
-      if (ports[p].share_until >= now && ports[p].old_share < share) share = ports[p].old_share;
-      return held_count >= share;
+    // BUFFER ADMISSION
+    // The entries that a destination holds at a flit's allocation lie between two counts. The upper one is
+    // every flit of the destination sent toward the port and not yet seen. The lower one takes only flits
+    // that are surely queued ahead of it and cannot leave: admitted for sure, from the same channel (so in
+    // order through the crossbar and the ingress buffer), in a queue that can get no grant. The flit is
+    // admitted or discarded for sure when both counts give the same answer.
+    function int held_high(int p, int dest);
+      int count;
+      count = 0;
+      for (int c = 0; c < CLASSES; c++) count += ports[p].held[dest * CLASSES + c].size();
+      return count;
+    endfunction
+
+    function bit queue_stuck(voq_port_state port, int q);
+      int d;
+      d = q / CLASSES;
+      if (port.link_clear_pending) return 0;
+      if (!port.enable[d] || now <= port.enable_until[d]) return 0;
+      if ((!port.limit_set[q] && !port.maybe_limit[q]) || (!port.window_set[d] && !port.maybe_window[d])) return 1;
+      if (!port.limit_set[q] || !port.window_set[d]) return 0;
+      return credit_state(port, q, now + 1) == NO && now > port.pending_until[q];
+    endfunction
+
+    function int held_low(int p, int dest, int channel);
+      voq_port_state port = ports[p];
+      int count;
+      count = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        int q;
+        q = dest * CLASSES + c;
+        if (!queue_stuck(port, q)) continue;
+        for (int i = 0; i < port.held[q].size(); i++) begin
+          voq_flit other = flits[int'(port.held[q].get(i))];
+          if (other.channel == channel && other.reasons == 0 && other.planes == (4'b1 << p) &&
+              other.admission[p] == ADMIT && other.epoch == epoch) count++;
+        end
+      end
+      return count;
+    endfunction
+
+    function bit admitted_by_rule(int occupancy, int pool_used, int share);
+      if (occupancy >= share) return 0;
+      return occupancy < BUFFER_RESERVE || pool_used < BUFFER_POOL;
+    endfunction
+
+    function void admit(voq_flit flit, int p, longint cycle);
+      voq_port_state port = ports[p];
+      int high;
+      int low;
+      int pool_high;
+      int pool_low;
+      int share_low;
+      int share_high;
+      int overtake;
+      share_low = port.share;
+      share_high = port.share;
+      if (port.share_until >= now) begin
+        if (port.old_share < share_low) share_low = port.old_share;
+        if (port.old_share > share_high) share_high = port.old_share;
+      end
+      // Flits of other channels sent later may still reach the partition first.
+      overtake = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (c != flit.channel && cycle - port.data_edge[c] <= overtake_window) overtake = overtake_margin;
+      end
+      port.data_edge[flit.channel] = cycle;
+      high = held_high(p, flit.dest) + overtake;
+      pool_high = overtake;
+      for (int d = 0; d < DESTS; d++) pool_high += held_high(p, d) > BUFFER_RESERVE ? held_high(p, d) - BUFFER_RESERVE : 0;
+      flit.admission[p] = ADMIT_MAYBE;
+      if (admitted_by_rule(high, pool_high, share_low)) begin
+        flit.admission[p] = ADMIT;
+      end else if ($countones(flit.planes) == 1) begin
+        low = held_low(p, flit.dest, flit.channel);
+        pool_low = 0;
+        for (int d = 0; d < DESTS; d++) begin
+          int count;
+          count = d == flit.dest ? low : held_low(p, d, flit.channel);
+          pool_low += count > BUFFER_RESERVE ? count - BUFFER_RESERVE : 0;
+        end
+        if (!admitted_by_rule(low, pool_low, share_high)) flit.admission[p] = CAP_DISCARD;
+      end
+      if (flit.admission[p] == ADMIT) begin
+        port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
+        return;
+      end
+      flit.reasons |= CAN_CAP;
+      if (flit.admission[p] == ADMIT_MAYBE) begin
+        port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
+        flit.event_index[p][3] = port.counters[CNT_CAP].add(cycle, NEVER, 0);
+      end else begin
+        // dated when a later flit of the same channel leaves this port
+        flit.can_deliver = 0;
+        flit.event_index[p][3] = port.counters[CNT_CAP].add(cycle, NEVER, 1);
+        port.undated_caps[flit.channel].push(flit.id);
+      end
     endfunction
 
     function void send_reserved(int channel, longint cycle);
@@ -1053,6 +1168,7 @@ package voq_ref_model_pkg;
       flit.seen = 1;
       flit.seen_port = p;
       flit.seen_edge = cycle;
+      date_caps(p, flit.channel, id, cycle);
       for (int k = 0; k < PORTS; k++) begin
         if (flit.dest * CLASSES + flit.cls >= QUEUES) continue;
         ports[k].held[flit.dest * CLASSES + flit.cls].remove(id);
@@ -1120,6 +1236,19 @@ package voq_ref_model_pkg;
       port.last_dest = dest;
       port.last_dest_valid = 1;
       port.sent_edges[q].push(cycle);
+    endfunction
+
+    function void date_caps(int p, int channel, int id, longint cycle);
+      voq_list undated = ports[p].undated_caps[channel];
+      while (undated.size() > 0 && undated.get(0) < id) begin
+        voq_flit flit = flits[int'(undated.get(0))];
+        int index;
+        index = flit.event_index[p][3];
+        if (index >= 0 && ports[p].counters[CNT_CAP].events[index].latest > cycle) begin
+          ports[p].counters[CNT_CAP].events[index].latest = cycle;
+        end
+        undated.keep_last(undated.size() - 1);
+      end
     endfunction
 
     // Class priority within a destination and round robin across destinations.
