@@ -62,17 +62,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random,mac_hold",
       "+test=latency",
-      "+test=credit",
-      "+test=config",
-      "+test=mac_hold",
+      "+test=credit,stat",
+      "+test=config,arbiter",
       "+test=reset",
       "+test=reset_crossing",
       "+test=bufmgr",
-      "+test=stat",
-      "+test=arbiter",
-      "+test=queues"
+      "+test=queues",
+      "+test=share_stuck",
+      "+test=link_reset",
+      "+test=uniform"
     ],
     "instance": "dut.u_port0"
   },

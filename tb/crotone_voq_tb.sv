@@ -124,10 +124,12 @@ module crotone_voq_tb;
   localparam int GEN_WORKLOAD = 1;
   localparam int GEN_RANDOM = 2;
   localparam int GEN_LIST = 3;
+  localparam int GEN_UNIFORM = 4;
 
   voq_ref_model model;
   voq_random random;
   string test_name;
+  string test_list;
   int seed;
   bit started = 1'b0;
   bit stop_on_error;
@@ -179,6 +181,12 @@ module crotone_voq_tb;
   int ack_pointer [4];
   bit prefer_ack [4];
   logic [63:0] link_forced [4][$];
+  bit peer_delayed;
+  longint return_due [4][$];
+  int return_queue [4][$];
+  longint ack_due [4][$];
+  int ack_dest [4][$];
+  int ack_seq [4][$];
   longint link_edges;
   longint link_dropped;
 
@@ -464,6 +472,10 @@ module crotone_voq_tb;
             dest = random.below(DESTS);
             push_data(c, dest, random.below(CLASSES));
           end
+          GEN_UNIFORM: begin
+            dest = dest_on_plane(random.below(4));
+            push_data(c, dest, random.below(CLASSES));
+          end
           default: begin
             int q;
             q = gen_queues[random.below(gen_queues.size())];
@@ -477,8 +489,40 @@ module crotone_voq_tb;
 
   // PEER
   function automatic void peer_receive(int p, int dest, int cls, int seq);
+    if (peer_delayed) begin
+      return_due[p].push_back(edge_count + 4 + random.below(27));
+      return_queue[p].push_back(dest * CLASSES + cls);
+      ack_due[p].push_back(edge_count + 4 + random.below(57));
+      ack_dest[p].push_back(dest);
+      ack_seq[p].push_back((seq + 1) % SEQ_MOD);
+      return;
+    end
     pending_return[p][dest * CLASSES + cls]++;
     ack_next[p][dest] = (seq + 1) % SEQ_MOD;
+  endfunction
+
+  // Returns and acknowledgements that have come due; an acknowledgement never moves back.
+  function automatic void peer_mature(int p);
+    for (int i = return_due[p].size() - 1; i >= 0; i--) begin
+      if (return_due[p][i] <= edge_count) begin
+        pending_return[p][return_queue[p][i]]++;
+        return_due[p].delete(i);
+        return_queue[p].delete(i);
+      end
+    end
+    for (int i = 0; i < ack_due[p].size(); i++) begin
+      if (ack_due[p][i] <= edge_count) begin
+        int d;
+        int ahead;
+        d = ack_dest[p][i];
+        ahead = (ack_seq[p][i] - ack_next[p][d] + SEQ_MOD) % SEQ_MOD;
+        if (ahead > 0 && ahead < SEQ_MOD / 2) ack_next[p][d] = ack_seq[p][i];
+        ack_due[p].delete(i);
+        ack_dest[p].delete(i);
+        ack_seq[p].delete(i);
+        i--;
+      end
+    end
   endfunction
 
   function automatic void peer_reset(int p);
@@ -488,6 +532,11 @@ module crotone_voq_tb;
       ack_done[p][d] = 0;
     end
     link_forced[p].delete();
+    return_due[p].delete();
+    return_queue[p].delete();
+    ack_due[p].delete();
+    ack_dest[p].delete();
+    ack_seq[p].delete();
   endfunction
 
   function automatic bit peer_ack(int p);
@@ -533,6 +582,7 @@ module crotone_voq_tb;
         continue;
       end
       if (rst_core_n !== 1'b1 || rst_link_n !== 1'b1) continue;
+      if (peer_delayed) peer_mature(p);
       sent = 0;
       if (peer_acks[p] && prefer_ack[p]) sent = peer_ack(p);
       if (!sent && peer_returns[p]) sent = peer_return(p);
@@ -589,6 +639,13 @@ module crotone_voq_tb;
     wait_answer(tag, value);
   endtask
 
+  function automatic longint latest_flit_edge();
+    longint latest;
+    latest = 0;
+    for (int p = 0; p < 4; p++) if (last_flit_edge[p] > latest) latest = last_flit_edge[p];
+    return latest;
+  endfunction
+
   // Flits that may still leave are waited for, up to a limit.
   task automatic drain(int limit = 3000);
     int waited;
@@ -596,6 +653,11 @@ module crotone_voq_tb;
     wait_channels(limit);
     waited = 0;
     while (model.deliverable_left() > 0 && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    // flits that the model takes as possibly discarded may still be leaving
+    while (waited < limit && edge_count - latest_flit_edge() < 60) begin
       cycles(16);
       waited += 16;
     end
@@ -714,12 +776,38 @@ module crotone_voq_tb;
     foreach (tags[i]) wait_answer(tags[i], value);
   endtask
 
-  task automatic finish_run();
+  task automatic check_accounts();
     drain();
     model.resolve(edge_count);
     read_counters();
     cycles(30);
     model.check_discard_total();
+  endtask
+
+  // Several tests share one run, each from both resets, so that the run list stays within its bounds.
+  task automatic next_test(string name);
+    check_accounts();
+    model.summary();
+    $display("test %s ends at edge %0d; test %s follows after both resets", test_name, edge_count, name);
+    test_name = name;
+    gen_mode = GEN_NONE;
+    stat_every = 0;
+    peer_delayed = 1'b0;
+    peer_enable(0, 0);
+    mac_ready = 4'b1111;
+    scan_mode = 1'b0;
+    @(ticked);
+    assert_link_reset(0.1);
+    assert_core_reset(0.0);
+    repeat (20) @(posedge clk_link);
+    #(0.3);
+    release_link_reset();
+    release_core_reset();
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    check_accounts();
     model.summary();
     $display("FIGURE cycles %0d", edge_count);
     $display("link edges %0d, updates dropped at resets %0d", link_edges, link_dropped);
@@ -756,6 +844,7 @@ module crotone_voq_tb;
     measure_end = NEVER;
     link_edges = 0;
     link_dropped = 0;
+    peer_delayed = 1'b0;
     for (int c = 0; c < 4; c++) begin
       hs_pending[c] = 1'b0;
       last_hs_edge[c] = 0;
@@ -832,21 +921,21 @@ module crotone_voq_tb;
     if (!flit_seen(id)) bench_fail($sformatf("flit %0d not seen within %0d cycles", id, limit));
   endtask
 
-  task automatic measure_rate(string figure);
+  task automatic measure_rate(string figure, int warmup = WORKLOAD_WARMUP, int span = WORKLOAD_CYCLES);
     real lowest;
     real rate;
     for (int p = 0; p < 4; p++) begin
       measured[p] = 0;
       offered[p] = 0;
     end
-    measure_start = edge_count + WORKLOAD_WARMUP;
-    measure_end = measure_start + WORKLOAD_CYCLES;
+    measure_start = edge_count + warmup;
+    measure_end = measure_start + span;
     while (edge_count < measure_end) @(ticked);
     lowest = 1.0;
     for (int p = 0; p < 4; p++) begin
-      rate = real'(measured[p]) / real'(WORKLOAD_CYCLES);
+      rate = real'(measured[p]) / real'(span);
       $display("port %0d: %0d flits in %0d cycles, %0.4f per cycle; channel %0d took %0d packets", p, measured[p],
-               WORKLOAD_CYCLES, rate, p, offered[p]);
+               span, rate, p, offered[p]);
       if (rate < lowest) lowest = rate;
     end
     $display("FIGURE %s %0.4f", figure, lowest);
@@ -862,7 +951,7 @@ module crotone_voq_tb;
     if (!$value$plusargs("stat_every=%d", stat_every)) stat_every = 96;
     rotate_base = edge_count;
     gen_mode = GEN_WORKLOAD;
-    measure_rate("port_rate");
+    measure_rate("permutation_port_rate");
     stat_every = 0;
     gen_mode = GEN_NONE;
     $display("FIGURE stat_read_latency_max %0d", model.max_stat_latency);
@@ -930,35 +1019,47 @@ module crotone_voq_tb;
   endtask
 
   // With no read a flit takes any ready entry at once, so a single flit into a partition with one free entry
-  // must leave as early as into an empty one. Every partition is filled with 512 flits, four queues without
-  // credit in turn, and one flit of queue k is then let go, so that its entry is the free one. The first
-  // flits of the four queues lie in both banks at both address parities.
+  // must leave as early as into an empty one. Each partition in turn, with its plane alone enabled, is filled
+  // to its 512 entries by every destination without credit: its probe destination p + 4 holds exactly its
+  // reserve in classes 0 to 2, and the others the pool. Queue k of destination p holds the first four flits of
+  // the fill, which lie in both banks at both address parities, and one flit of it is let go in turn, so that
+  // its entry and a place in the pool are free for the probes of class 3.
   task automatic latency_one_free();
     int held[$];
     int reference [4];
+    int counts[DESTS];
     peer_enable(0, 1);
     for (int p = 0; p < 4; p++) begin
       int id;
-      id = push_flit(p, p + 4, 0);
+      id = push_flit(p, p + 4, 3);
       wait_flit(id);
       reference[p] = int'(model.flits[id].seen_edge - model.flits[id].send_edge);
-      push_config(p, p, ADDR_BUFFER_SHARE, 512);
-      for (int c = 0; c < CLASSES; c++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + c, 0);
+    end
+    configure(32, 2048, 1);
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (q != (p + 4) * CLASSES + 3) push_config(q % 4, p, ADDR_CREDIT_LIMIT + q, 0);
+      end
     end
     wait_channels();
     cycles(model.cfg_settle + 2);
-    for (int i = 0; i < 512; i++) begin
-      for (int p = 0; p < 4; p++) held.push_back(push_flit(p, p, i % CLASSES));
+    for (int p = 0; p < 4; p++) begin
+      plane_alone(p);
+      fill_plan(~(32'b1 << (p + 4)), counts);
+      for (int c = 0; c < CLASSES; c++) held.push_back(push_flit(0, p, c));
+      counts[p] -= CLASSES;
+      push_plan(0, counts, 3, held);
+      wait_channels();
+      cycles(20);
     end
-    wait_channels();
-    cycles(20);
+    plane_alone(-1);
     for (int k = 0; k < CLASSES; k++) begin
       for (int p = 0; p < 4; p++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + k, 1);
       wait_channels();
       cycles(model.cfg_settle + 2);
       for (int trial = 0; trial < 6; trial++) begin
         int ids [4];
-        for (int p = 0; p < 4; p++) ids[p] = push_flit(p, p + 4, 0);
+        for (int p = 0; p < 4; p++) ids[p] = push_flit(p, p + 4, 3);
         for (int p = 0; p < 4; p++) begin
           int taken;
           wait_flit(ids[p]);
@@ -975,14 +1076,9 @@ module crotone_voq_tb;
       cycles(10);
     end
     peer_enable(1, 1);
-    for (int p = 0; p < 4; p++) begin
-      for (int c = 0; c < CLASSES; c++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + c, 32);
-    end
-    wait_channels();
-    for (int waited = 0; waited < 1500 && seen_count(held) < held.size(); waited += 10) cycles(10);
+    configure(32, 2048, 1);
+    for (int waited = 0; waited < 3000 && seen_count(held) < held.size(); waited += 10) cycles(10);
     expect_seen("flits held with one free entry, after release", held, held.size(), held.size());
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
-    wait_channels();
   endtask
 
   // DIRECTED HELPERS
@@ -1250,18 +1346,22 @@ module crotone_voq_tb;
     peer_enable(1, 1);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 64);
     write_config(0, 2, ADDR_BUFFER_SHARE, 512);
-    model.stall_possible[2] = 1;
     mac_ready[2] = 1'b0;
     gen_channels = 4'b1111;
     gen_mode = GEN_RANDOM;
     cycles(1400);
 
-    // the plane-enable write queued behind the blocked traffic must get through
+    // The held plane keeps taking flits, which its destinations' reserves and the pool bound: those beyond are
+    // discarded at the cap, and none waits for the stall bound. The plane-enable write must get through.
     begin
       logic [63:0] stalled;
+      logic [63:0] capped;
       read_stat(3, 2, STAT_STALL, stalled);
-      $display("plane 2 held off: %0d flits waiting, %0d stall discards", model.unseen_left(), stalled);
-      if (stalled == 0) bench_fail("the held plane never reached its stall bound");
+      read_stat(3, 2, STAT_CAP, capped);
+      $display("plane 2 held off: %0d flits waiting, %0d stall discards, %0d cap discards", model.unseen_left(),
+               stalled, capped);
+      if (stalled != 0) bench_fail($sformatf("the held plane stall-discarded %0d flits", stalled));
+      if (capped == 0) bench_fail("the held plane discarded no flit at the cap");
     end
     push_config(1, TARGET_TOP, ADDR_PLANE_ENABLE, 'b1011);
     begin
@@ -1278,7 +1378,6 @@ module crotone_voq_tb;
     gen_mode = GEN_NONE;
     wait_channels();
     cycles(40);
-    model.stall_possible[2] = 0;
 
     // no plane enabled: flits are discarded at decode
     write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 0);
@@ -1613,102 +1712,149 @@ module crotone_voq_tb;
   endtask
 
   // FULL PARTITIONS
-  // Each partition holds exactly its 512 entries and the ING_CREDITS entries of its ingress buffer, all four
-  // at once. One flit more for each plane must then be stall-discarded, and every other flit must leave.
+  // Each partition in turn, with its plane alone enabled and every MAC held off, takes exactly its 512 entries:
+  // every destination its reserve and the pool shared out. The ingress buffer never fills, because every
+  // further flit is discarded at the cap, so no flit may be stall-discarded. Every admitted flit must leave.
   task automatic fill_partitions(string what);
     int ids[$];
+    int over[$];
+    int counts[DESTS];
     logic [63:0] stalled [4];
+    logic [63:0] capped [4];
+    configure(32, 2048, 1);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 512);
-    wait_channels();
-    cycles(model.cfg_settle + 2);
-    for (int p = 0; p < 4; p++) read_stat(p, p, STAT_STALL, stalled[p]);
-    mac_ready = 4'b0000;
-    for (int i = 0; i < 512 + ING_CREDITS; i++) begin
-      for (int p = 0; p < 4; p++) begin
-        int dests;
-        dests = (DESTS - p + 3) / 4;
-        ids.push_back(push_flit((i + p) % 4, p + 4 * ((i / 4) % dests), (i / 16) % CLASSES));
-      end
-      if (i % 16 == 15) cycles(16);
-    end
-    wait_channels();
-    cycles(100);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
     for (int p = 0; p < 4; p++) begin
-      model.stall_possible[p] = 1;
-      ids.push_back(push_flit(p, p, 0));
+      read_stat(p, p, STAT_STALL, stalled[p]);
+      read_stat(p, p, STAT_CAP, capped[p]);
     end
-    cycles(100);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
-    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
+    mac_ready = 4'b0000;
+    fill_plan('1, counts);
+    for (int p = 0; p < 4; p++) begin
+      plane_alone(p);
+      push_plan(p, counts, -1, ids);
+      wait_channels();
+      cycles(40);
+      for (int i = 0; i <= ING_CREDITS; i++) over.push_back(push_flit(p, (p + i) % DESTS, i % CLASSES));
+      wait_channels();
+      cycles(40);
+    end
+    plane_alone(-1);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_CAP, capped[p] + ING_CREDITS + 1);
     mac_ready = 4'b1111;
-    for (int waited = 0; waited < 2000 && seen_count(ids) < 4 * (512 + ING_CREDITS); waited += 10) cycles(10);
-    expect_seen($sformatf("four full partitions, %s", what), ids, 4 * (512 + ING_CREDITS), 4 * (512 + ING_CREDITS));
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
+    for (int waited = 0; waited < 3000 && seen_count(ids) < 4 * BUFFER_ENTRIES; waited += 10) cycles(10);
+    expect_seen($sformatf("four full partitions, %s", what), ids, 4 * BUFFER_ENTRIES, 4 * BUFFER_ENTRIES);
+    expect_seen($sformatf("flits beyond four full partitions, %s", what), over, 0, 0);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
   endtask
 
-  // Alternate flits of a queue without credit and of a queue of another destination with credit fill every
-  // partition. The sent
-  // half is then drained, and the entries that it frees, with the ingress buffer, must take exactly as many
-  // flits again while the held half stays. Holding the odd and then the even flits covers both halves.
+  // Alternate flits of each partition go to destinations without credit (held) and with credit (sent), from
+  // one channel with the MAC held off, so that with no read the two halves take alternate banks and the held
+  // half fills one bank. The sent half is then drained at full rate, which reads only the other bank, and flits
+  // offered meanwhile wait for an entry in the full bank until the plane passes its stall bound. The entries
+  // that the sent half frees must then take exactly as many flits again while the held half stays. Holding
+  // the odd and then the even flits covers both halves.
   task automatic fill_split(bit held_odd);
     int held[$];
     int sent[$];
+    int waiting[$];
+    int counts[DESTS];
+    logic [31:0] held_dests;
     logic [63:0] stalled [4];
-    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
+    logic [63:0] capped [4];
+    configure(32, 2048, 1);
+    held_dests = '0;
+    for (int d = 0; d < DESTS; d += 2) held_dests[d] = 1'b1;
     for (int p = 0; p < 4; p++) begin
-      push_config(p, p, ADDR_BUFFER_SHARE, 512);
-      push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 0);
-    end
-    wait_channels();
-    cycles(model.cfg_settle + 2);
-    for (int p = 0; p < 4; p++) read_stat(p, p, STAT_STALL, stalled[p]);
-
-    // one channel per partition, so that each partition takes its flits in the order pushed
-    mac_ready = 4'b0000;
-    for (int i = 0; i < 512 + ING_CREDITS; i++) begin
-      for (int p = 0; p < 4; p++) begin
-        if ((i % 2 == 1) == held_odd) held.push_back(push_flit(p, p, 3));
-        else sent.push_back(push_flit(p, p + 4, 0));
+      for (int q = 0; q < QUEUES; q++) begin
+        if (held_dests[q / CLASSES]) push_config(q % 4, p, ADDR_CREDIT_LIMIT + q, 0);
       end
     end
-    wait_channels();
-    cycles(60);
-    mac_ready = 4'b1111;
-    for (int waited = 0; waited < 1500 && seen_count(sent) < sent.size(); waited += 10) cycles(10);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
+    for (int p = 0; p < 4; p++) read_stat(p, p, STAT_STALL, stalled[p]);
+
+    // each half holds the reserves of its destinations and half of the pool
+    for (int d = 0; d < DESTS; d++) counts[d] = BUFFER_RESERVE;
+    spread_pool(held_dests, BUFFER_POOL / 2, counts);
+    spread_pool(~held_dests, BUFFER_POOL - BUFFER_POOL / 2, counts);
+
+    for (int p = 0; p < 4; p++) begin
+      int left[DESTS];
+      int pointer [2];
+      logic [63:0] stall_before;
+      left = counts;
+      pointer[0] = 1;
+      pointer[1] = 0;
+      plane_alone(p);
+      mac_ready[p] = 1'b0;
+      for (int i = 0; i < BUFFER_ENTRIES; i++) begin
+        int half;
+        int d;
+        half = ((i % 2 == 1) == held_odd) ? 1 : 0;
+        d = -1;
+        for (int step = 0; step < DESTS && d < 0; step++) begin
+          int candidate;
+          candidate = (pointer[half] + step) % DESTS;
+          if (held_dests[candidate] == half[0] && left[candidate] > 0) d = candidate;
+        end
+        if (d < 0) continue;
+        pointer[half] = d + 1;
+        if (half == 1) held.push_back(push_flit(p, d, (counts[d] - left[d]) % CLASSES));
+        else sent.push_back(push_flit(p, d, (counts[d] - left[d]) % CLASSES));
+        left[d]--;
+      end
+      wait_channels();
+      cycles(40);
+
+      // drain the sent half while flits wait for the full bank
+      stall_before = stalled[p];
+      model.stall_possible[p] = 1;
+      mac_ready[p] = 1'b1;
+      for (int i = 0; i < 64; i++) begin
+        waiting.push_back(push_flit((p + 1) % 4, 1 + 2 * (i % 4), i / 16));
+        @(ticked);
+      end
+      for (int waited = 0; waited < 1500 && seen_count(sent) < sent.size(); waited += 10) cycles(10);
+      wait_channels();
+      cycles(100);
+      model.stall_possible[p] = 0;
+      read_stat(p, p, STAT_STALL, stalled[p]);
+      read_stat(p, p, STAT_CAP, capped[p]);
+      $display("port %0d: %0d flits stall-discarded while the sent half drained", p, stalled[p] - stall_before);
+      if (stalled[p] == stall_before) begin
+        bench_fail($sformatf("port %0d: no flit waited for the full bank long enough to stall", p));
+      end
+    end
     expect_seen("sent half of a split fill", sent, sent.size(), sent.size());
     expect_seen("held half of a split fill", held, 0, 0);
 
-    // the held half keeps 260 entries, which leaves 252 and the ingress buffer
+    // the held half keeps half of the entries, and the other half is taken again exactly
     sent.delete();
     mac_ready = 4'b0000;
-    cycles(10);
-    for (int i = 0; i < 512 - (512 + ING_CREDITS) / 2 + ING_CREDITS; i++) begin
-      for (int p = 0; p < 4; p++) sent.push_back(push_flit(p, p + 4, 0));
-    end
-    wait_channels();
-    cycles(100);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
     for (int p = 0; p < 4; p++) begin
-      model.stall_possible[p] = 1;
-      sent.push_back(push_flit(p, p + 4, 0));
+      int refill[DESTS];
+      plane_alone(p);
+      for (int d = 0; d < DESTS; d++) refill[d] = held_dests[d] ? 0 : counts[d];
+      push_plan(p, refill, -1, sent);
+      wait_channels();
+      cycles(40);
+      for (int i = 0; i <= ING_CREDITS; i++) waiting.push_back(push_flit(p, 1 + 2 * (i % 4), 3));
+      wait_channels();
+      cycles(40);
+      expect_counter(p, STAT_CAP, capped[p] + ING_CREDITS + 1);
+      expect_counter(p, STAT_STALL, stalled[p]);
     end
-    cycles(100);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
-    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
+    plane_alone(-1);
 
     mac_ready = 4'b1111;
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + 3, 32);
-    wait_channels();
-    for (int waited = 0; waited < 2000 && seen_count(held) + seen_count(sent) < held.size() + sent.size() - 4;
+    configure(32, 2048, 1);
+    for (int waited = 0; waited < 3000 && seen_count(held) + seen_count(sent) < held.size() + sent.size();
          waited += 10) begin
       cycles(10);
     end
     expect_seen($sformatf("split fill holding the %s flits, after release", held_odd ? "odd" : "even"), held,
                 held.size(), held.size());
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
+    expect_seen("refill of the freed half", sent, sent.size(), sent.size());
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
   endtask
 
@@ -1798,22 +1944,28 @@ module crotone_voq_tb;
       drain();
     end
 
-    // Full rate on eight queues of each plane in turn, with 300 entries of every partition held by the four
-    // queues of one destination without credit. The held flits take both address parities of both banks, so a
-    // read cycle still finds a ready entry of each parity in the bank that is not read.
+    // Full rate on eight queues of each plane in turn, with 300 entries of every partition held without credit
+    // by the destinations that the rate phase does not use, 20 each, filled with the partition's plane alone
+    // enabled. The held flits take both address parities of both banks, so a read cycle still finds a ready
+    // entry of each parity in the bank that is not read.
     begin
       int held[$];
+      int counts[DESTS];
+      configure(32, 2048, 1);
       for (int p = 0; p < 4; p++) begin
-        push_config(p, p, ADDR_BUFFER_SHARE, 512);
-        for (int c = 0; c < CLASSES; c++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + c, 0);
+        for (int d = 0; d < DESTS; d++) begin
+          counts[d] = (d % 4 == p && d >= 4 && d <= p + 12) ? 0 : 300 / (DESTS - 3);
+          if (counts[d] == 0) continue;
+          for (int c = 0; c < CLASSES; c++) push_config(c, p, ADDR_CREDIT_LIMIT + d * CLASSES + c, 0);
+        end
+        wait_channels();
+        cycles(model.cfg_settle + 2);
+        plane_alone(p);
+        push_plan(p, counts, -1, held);
+        wait_channels();
+        cycles(20);
       end
-      wait_channels();
-      cycles(model.cfg_settle + 2);
-      for (int i = 0; i < 300; i++) begin
-        for (int p = 0; p < 4; p++) held.push_back(push_flit(p, p, i % CLASSES));
-      end
-      wait_channels();
-      cycles(20);
+      plane_alone(-1);
       for (int p = 0; p < 4; p++) begin
         longint start;
         longint count;
@@ -1833,15 +1985,9 @@ module crotone_voq_tb;
         wait_channels();
         cycles(60);
       end
-      for (int p = 0; p < 4; p++) begin
-        for (int c = 0; c < CLASSES; c++) push_config(p, p, ADDR_CREDIT_LIMIT + p * CLASSES + c, 32);
-      end
-      wait_channels();
-      for (int waited = 0; waited < 1000 && seen_count(held) < held.size(); waited += 10) cycles(10);
+      configure(32, 2048, 1);
+      for (int waited = 0; waited < 2000 && seen_count(held) < held.size(); waited += 10) cycles(10);
       expect_seen("held flits, after release", held, held.size(), held.size());
-      for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, 128);
-      wait_channels();
-      cycles(model.cfg_settle + 2);
     end
 
     // Every partition is filled twice, so that an entry that is never freed after its first use shows in
@@ -1945,6 +2091,233 @@ module crotone_voq_tb;
         end
       end
     end
+  endtask
+
+
+  // BUFFER RESERVE AND POOL
+  // Flits per destination that fill a partition's entries exactly: each destination its reserve, and the pool
+  // shared out over the destinations marked in pool_dests.
+  function automatic void fill_plan(logic [31:0] pool_dests, output int counts[DESTS]);
+    int takers;
+    int given;
+    takers = $countones(pool_dests[DESTS-1:0]);
+    given = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      counts[d] = BUFFER_RESERVE;
+      if (pool_dests[d]) begin
+        counts[d] += (BUFFER_POOL * (given + 1)) / takers - (BUFFER_POOL * given) / takers;
+        given++;
+      end
+    end
+  endfunction
+
+  function automatic void spread_pool(logic [31:0] pool_dests, int amount, ref int counts[DESTS]);
+    int takers;
+    int given;
+    takers = $countones(pool_dests[DESTS-1:0]);
+    given = 0;
+    for (int d = 0; d < DESTS; d++) begin
+      if (!pool_dests[d]) continue;
+      counts[d] += (amount * (given + 1)) / takers - (amount * given) / takers;
+      given++;
+    end
+  endfunction
+
+  // Flits of a plan, destinations in turn, classes spread, all from one channel so that the partition takes
+  // them in the order pushed.
+  function automatic void push_plan(int channel, int counts[DESTS], int skip_class, ref int ids[$]);
+    int left[DESTS];
+    int total;
+    left = counts;
+    total = 0;
+    for (int d = 0; d < DESTS; d++) total += counts[d];
+    while (total > 0) begin
+      for (int d = 0; d < DESTS; d++) begin
+        int cls;
+        if (left[d] == 0) continue;
+        cls = (counts[d] - left[d]) % CLASSES;
+        if (cls == skip_class) cls = (cls + 1) % CLASSES;
+        ids.push_back(push_flit(channel, d, cls));
+        left[d]--;
+        total--;
+      end
+    end
+  endfunction
+
+  task automatic plane_alone(int plane);
+    write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, plane < 0 ? 'hF : 1 << plane);
+  endtask
+
+  // Destinations of one plane without credit, each offered a full share from one channel, then a destination
+  // of the same plane with credit. Its flits must leave as they arrive, with no stall discard.
+  task automatic share_stuck_case(string what, int port, int stuck[$], int open_dest, int flits);
+    int held[$];
+    int open_ids[$];
+    logic [63:0] stalled;
+    logic [63:0] capped;
+    int admitted;
+    int discards;
+    int maybe;
+    longint first_hs;
+    longint last_hs;
+    longint first_out;
+    longint last_out;
+    longint worst;
+    for (int i = 0; i < stuck.size(); i++) begin
+      for (int c = 0; c < CLASSES; c++) push_config(i % 4, port, ADDR_CREDIT_LIMIT + stuck[i] * CLASSES + c, 0);
+    end
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    read_stat(0, port, STAT_STALL, stalled);
+    read_stat(0, port, STAT_CAP, capped);
+    foreach (stuck[i]) begin
+      for (int k = 0; k < BUFFER_SHARE_RESET; k++) held.push_back(push_flit(0, stuck[i], k % CLASSES));
+    end
+    for (int k = 0; k < flits; k++) open_ids.push_back(push_flit(0, open_dest, k % CLASSES));
+    wait_channels(4 * flits + 4 * BUFFER_SHARE_RESET * stuck.size());
+    for (int waited = 0; waited < 400 && seen_count(open_ids) < flits; waited += 10) cycles(10);
+    expect_seen($sformatf("%s: destination %0d with credit behind %0d without", what, open_dest, stuck.size()),
+                open_ids, flits, flits);
+    first_hs = model.flits[open_ids[0]].send_edge;
+    last_hs = model.flits[open_ids[flits - 1]].send_edge;
+    first_out = model.flits[open_ids[0]].seen_edge;
+    last_out = model.flits[open_ids[flits - 1]].seen_edge;
+    worst = 0;
+    foreach (open_ids[i]) begin
+      longint taken;
+      taken = model.flits[open_ids[i]].seen_edge - model.flits[open_ids[i]].send_edge;
+      if (taken > worst) worst = taken;
+    end
+    $display("%s: %0d flits taken from the channel in %0d cycles, sent on port %0d in %0d cycles, at most %0d edges each",
+             what, flits, last_hs - first_hs + 1, port, last_out - first_out + 1, worst);
+    $display("FIGURE %s_offered_rate %0.4f", what, real'(flits) / real'(last_hs - first_hs + 1));
+    $display("FIGURE %s_port_rate %0.4f", what, real'(flits) / real'(last_out - first_out + 1));
+    if (last_out - first_out > last_hs - first_hs + 4) begin
+      bench_fail($sformatf("%s: port %0d took %0d cycles for flits offered in %0d", what, port,
+                           last_out - first_out + 1, last_hs - first_hs + 1));
+    end
+    expect_counter(port, STAT_STALL, stalled);
+
+    // the model decided every held flit for sure, so the cap counter is checked exactly
+    admitted = 0;
+    discards = 0;
+    maybe = 0;
+    foreach (held[i]) begin
+      case (model.flits[held[i]].admission[port])
+        ADMIT: admitted++;
+        CAP_DISCARD: discards++;
+        default: maybe++;
+      endcase
+    end
+    $display("%s: model admits %0d of %0d held flits and discards %0d at the cap, %0d undecided", what, admitted,
+             held.size(), discards, maybe);
+    if (maybe > 0) bench_fail($sformatf("%s: %0d held flits left undecided by the model", what, maybe));
+    expect_counter(port, STAT_CAP, capped + discards);
+
+    // credit for the held destinations, so that every admitted flit leaves
+    for (int i = 0; i < stuck.size(); i++) begin
+      for (int c = 0; c < CLASSES; c++) push_config(i % 4, port, ADDR_CREDIT_LIMIT + stuck[i] * CLASSES + c, 255);
+    end
+    wait_channels();
+    for (int waited = 0; waited < 1500 && seen_count(held) < admitted; waited += 10) cycles(10);
+    expect_seen($sformatf("%s: held flits after credit", what), held, admitted, admitted);
+  endtask
+
+  task automatic test_share_stuck();
+    int stuck[$];
+    configure(255, 4095, 1);
+    peer_enable(1, 1);
+    stuck = '{1, 5, 9, 13};
+    share_stuck_case("share_stuck", 1, stuck, 17, 300);
+
+    // every destination on plane 0
+    plane_alone(0);
+    stuck.delete();
+    for (int d = 0; d < DESTS - 1; d++) stuck.push_back(d);
+    share_stuck_case("share_stuck_plane0", 0, stuck, DESTS - 1, 300);
+    plane_alone(-1);
+  endtask
+
+  // Link reset alone at several points of the core cycle, with every port granting in every cycle. Flits queued
+  // at the fall must leave after the release, in order and with their sequence numbers, which the model checks.
+  task automatic link_reset_at(real offset, int write_lead, int dest);
+    int queued[$];
+    int flushed[$];
+    logic [63:0] flushes;
+    int port;
+    port = plane_of(dest, 4'hF);
+    gen_channels = 4'b1111;
+    gen_mode = GEN_WORKLOAD;
+    rotate_base = edge_count;
+    cycles(150);
+    if (write_lead >= 0) begin
+      for (int c = 0; c < CLASSES; c++) push_config(c, port, ADDR_CREDIT_LIMIT + dest * CLASSES + c, 0);
+      cycles(model.cfg_settle + 2);
+      read_stat(0, port, STAT_FLUSH, flushes);
+      for (int c = 0; c < CLASSES; c++) push_flits(c, dest, c, 3, flushed);
+      cycles(write_lead);
+      push_config(1, TARGET_TOP, ADDR_DEST_ENABLE + dest, 0);
+    end
+    @(posedge clk_core);
+    #(offset);
+    gen_mode = GEN_NONE;
+    rst_link_n = 1'b0;
+    model.link_reset(edge_count);
+    for (int p = 0; p < 4; p++) peer_reset(p);
+    foreach (model.flits[id]) begin
+      if (!model.flits[id].seen && model.flits[id].reasons == 0 && model.flits[id].can_deliver &&
+          !(write_lead >= 0 && model.flits[id].dest == dest)) queued.push_back(id);
+    end
+    repeat (16) @(posedge clk_link);
+    #(0.1);
+    release_link_reset();
+    if (write_lead >= 0) begin
+      // the write is taken once, before or after the reset, and every flit of the destination is flushed
+      cycles(150);
+      expect_seen($sformatf("link reset at %0.2f ns, destination %0d disabled %0d cycles before", offset, dest,
+                            write_lead), flushed, 0, 0);
+      begin
+        logic [63:0] value;
+        read_stat(0, port, STAT_FLUSH, value);
+        if (value < flushes + flushed.size()) begin
+          bench_fail($sformatf("link reset at %0.2f ns: flush counter of port %0d moved by %0d, %0d flits held", offset,
+                               port, value - flushes, flushed.size()));
+        end
+      end
+    end
+    wait_channels();
+    configure(32, 2048);
+    for (int waited = 0; waited < 1000 && seen_count(queued) < queued.size(); waited += 10) cycles(10);
+    expect_seen($sformatf("link reset at %0.2f ns: flits queued at the fall", offset), queued, queued.size(),
+                queued.size());
+    if (write_lead >= 0) expect_seen("flushed flits, after reconfiguration", flushed, 0, 0);
+  endtask
+
+  task automatic test_link_reset();
+    configure(32, 2048);
+    peer_enable(1, 1);
+    for (int point = 0; point < 6; point++) link_reset_at(0.05 + 0.15 * point, -1, 0);
+    for (int lead = 0; lead < 4; lead++) link_reset_at(0.2, lead, 5 + lead);
+    gen_channels = 4'b1111;
+    gen_mode = GEN_WORKLOAD;
+    rotate_base = edge_count;
+    cycles(200);
+    gen_mode = GEN_NONE;
+  endtask
+
+  // Uniform traffic: every flit's plane at random, its destination at random within the plane, so that every
+  // port is offered the same load. The peer returns credit and acknowledges a few tens of cycles after each flit.
+  task automatic test_uniform();
+    configure(255, 4095);
+    peer_delayed = 1'b1;
+    peer_enable(1, 1);
+    gen_channels = 4'b1111;
+    stat_every = 0;
+    gen_mode = GEN_UNIFORM;
+    measure_rate("port_rate", 600, 5000);
+    gen_mode = GEN_NONE;
+    drain();
+    peer_delayed = 1'b0;
   endtask
 
   // CLASS PRIORITY AND ROUND ROBIN
@@ -2089,7 +2462,29 @@ module crotone_voq_tb;
     random = new(longint'(seed));
     $display("test %s, seed %0d, clk_core %0.4f ns, clk_link %0.4f ns", test_name, seed, core_period, link_period);
     start_run();
-    case (test_name)
+    test_list = test_name;
+    test_name = "";
+    while (test_list.len() > 0) begin
+      int comma;
+      string name;
+      comma = -1;
+      for (int i = 0; i < test_list.len(); i++) begin
+        if (test_list[i] == ",") begin
+          comma = i;
+          break;
+        end
+      end
+      name = comma < 0 ? test_list : test_list.substr(0, comma - 1);
+      test_list = comma < 0 ? "" : test_list.substr(comma + 1, test_list.len() - 1);
+      if (test_name == "") test_name = name;
+      else next_test(name);
+      run_test(name);
+    end
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "random": test_random();
       "latency": test_latency();
@@ -2102,10 +2497,12 @@ module crotone_voq_tb;
       "stat": test_stat();
       "arbiter": test_arbiter();
       "queues": test_queues();
-      default: bench_fail($sformatf("unknown test %s", test_name));
+      "share_stuck": test_share_stuck();
+      "link_reset": test_link_reset();
+      "uniform": test_uniform();
+      default: bench_fail($sformatf("unknown test %s", name));
     endcase
-    finish_run();
-  end
+  endtask
 
 
 endmodule
