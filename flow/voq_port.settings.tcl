@@ -38,7 +38,7 @@ set filler_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 set scan_pin_edge       bottom
 set scan_chains         8
 # first flop of each reset and bit synchronizer
-set sync_first_stage    {{(_reset|u_sync)\.stage\[0\]}}
+set sync_first_stage    {{(_reset|_sync)\.stage\[0\]}}
 
 # PLACEMENT
 set place_density       0.70

@@ -12,6 +12,7 @@ module buf_mgr
   output logic [1:0]             write_load,        // bank whose write data register takes the flit
   input  logic [FLIT_BITS-1:0]   write_data [2],
   input  logic [9:0]             buffer_share,
+  input  logic [QUEUES-1:0]      queue_sendable,    // credit, window and limits, or disabled
   output logic [COUNTER_BITS-1:0] cap_count,
 
   // enqueue into the queue state
@@ -163,11 +164,16 @@ module buf_mgr
   end
 
   // SHARE AND RESERVE
-  // Each destination keeps BUFFER_RESERVE entries of its own. Entries that it holds
-  // above those come from a pool of BUFFER_POOL, so destinations whose peers return
-  // no credit cannot take the entries of the others, and a flit finds no room only
-  // when its destination holds its reserve and the pool is used up.
+  // Each destination keeps BUFFER_RESERVE entries of its own, and the entries held
+  // above the reserves are counted against a pool of BUFFER_POOL. A flit whose queue
+  // cannot send is admitted above its reserve only while the pool has room, so
+  // destinations whose peers return no credit cannot take the entries of the others.
+  // A flit whose queue can send takes any free entry and waits when there is none,
+  // so a paused MAC fills the buffer and meets the stall bound as before. The flags
+  // are those of the last edge.
   logic [9:0]           pool_used;
+  logic [QUEUES-1:0]    sendable;
+  logic                 arrive_sendable;
   logic [9:0]           occupancy_done;
   logic                 same_dest;
   logic                 pool_take;
@@ -197,13 +203,20 @@ module buf_mgr
     end
   end
 
-  pool_bound: assert property (@(posedge clk) disable iff (!rst_n)
-    pool_used <= 10'(BUFFER_POOL));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sendable <= '0;
+    end else begin
+      sendable <= queue_sendable;
+    end
+  end
+
+  assign arrive_sendable = |(arrive_hit & sendable);
 
   assign write_parity = parity[write_bank];
   assign dest_ok = |arrive_hit;
   assign over_cap = (occupancy_selected >= buffer_share)
-                  | ((occupancy_selected >= 10'(BUFFER_RESERVE)) & (pool_used == 10'(BUFFER_POOL)));
+                  | ((occupancy_selected >= 10'(BUFFER_RESERVE)) & (pool_used >= 10'(BUFFER_POOL)) & ~arrive_sendable);
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
   assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank];

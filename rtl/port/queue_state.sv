@@ -88,9 +88,15 @@ module queue_state
     end
   end
 
+  // Cleared by the core reset, because the send gate passes its assertion to the grant.
   always_ff @(posedge clk) begin
-    read_bank <= read_bank_next;
-    read_macro <= read_macro_next;
+    if (!rst_n) begin
+      read_bank <= 1'b0;
+      read_macro <= 1'b0;
+    end else begin
+      read_bank <= read_bank_next;
+      read_macro <= read_macro_next;
+    end
   end
 
   // The completing entry is still the head, so the tail and the pending entry tell

@@ -277,6 +277,14 @@ module voq_port
 
   // BUFFER MANAGER
   logic [SIDE_BITS-1:0]  done_side;
+  logic [QUEUES-1:0]     queue_sendable;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_sendable[q] = dest_flush[q / 4] | (queue_send_ok[q] & dest_window_idle[q / 4]);
+    end
+  end
+
   logic [FLIT_BITS-1:0]  read_data [2];
 
   buf_mgr u_buf_mgr (
@@ -288,6 +296,7 @@ module voq_port
     .write_load        (write_load),
     .write_data        (write_data),
     .buffer_share      (buffer_share),
+    .queue_sendable    (queue_sendable),
     .cap_count         (stat_cap_count),
     .enq_valid         (enq_valid),
     .enq_entry         (enq_entry),
