@@ -211,9 +211,14 @@ In both tables, bits of the value above the register's width are ignored.
 Writing 0 to ``DEST_ENABLE`` of a destination flushes its queues in every
 partition. Each flushed flit uses one grant slot, is counted in the flush
 counter, and does not appear on the MAC port, and its credit and sequence
-number are untouched. A flit that arrives at a partition for a destination
-that already holds ``BUFFER_SHARE`` entries is discarded and counted in the
-cap counter.
+number are untouched. A flit that arrives at a partition is discarded and
+counted in the cap counter when its destination already holds
+``BUFFER_SHARE`` entries, or when its queue cannot send (no credit, no
+window room or a limit not written, with the destination enabled), its
+destination holds ``BUFFER_RESERVE`` = 384 / ``DESTS`` entries or more
+(rounded down), and the entries held above those reserves in the partition
+reach 512 - ``DESTS`` x ``BUFFER_RESERVE``. Flits of queues that can send
+are never discarded for that reason.
 
 Statistics
 ----------
@@ -293,7 +298,8 @@ Resets
 Each reset is asserted asynchronously and released through a synchronizer in
 each domain that it clears. Each reset must be held low for at least 16
 cycles of ``clk_link`` (17.7 ns) with both clocks running, which covers both
-synchronizers and the link FIFO's two sides.
+synchronizers and the link FIFO's two sides. A shorter link reset may clear
+the link FIFOs, dropping updates, without reaching the credit tables.
 
 While ``rst_core_n`` is low every ``nocI_ready``, ``noc_rsp_valid`` and
 ``macI_valid`` is low. Each falls within a bounded time after ``rst_core_n``

@@ -251,18 +251,25 @@ Signed credit
   instead send 10 more flits to a peer that still holds 150.
 
 Buffer share
-  Each destination keeps ``BUFFER_RESERVE`` = 384 / ``DESTS`` entries
-  (rounded down: 21 at ``DESTS`` = 18, 12 at 32) that no other destination
-  can take. The other 512 - ``DESTS`` x ``BUFFER_RESERVE`` entries (134 at
-  18, 128 at 32) form a pool. Above its reserve a destination takes pool
-  entries while the pool has one and it holds fewer than ``BUFFER_SHARE``
-  entries (128 after reset). A flit that finds neither is discarded and
-  counted as a cap discard. Without this bound, flits for peers without
+  No destination holds more than ``BUFFER_SHARE`` entries (128 after
+  reset); a flit beyond that is discarded and counted as a cap discard.
+  Within that, each destination keeps ``BUFFER_RESERVE`` = 384 / ``DESTS``
+  entries (rounded down: 21 at ``DESTS`` = 18, 12 at 32), and the entries
+  that destinations hold above their reserves are counted against a pool of
+  512 - ``DESTS`` x ``BUFFER_RESERVE`` (134 at 18, 128 at 32). A flit whose
+  queue can send (credit, window room and both limits written, or its
+  destination disabled) takes any free entry and waits at the ingress head
+  while there is none. A flit whose queue cannot send is taken above its
+  destination's reserve only while the pool is not used up, and is otherwise
+  discarded as a cap discard. Without the pool, flits for peers without
   credit would fill the buffer, the ingress buffer would stop, and the stall
-  bound would discard every destination's flits on that plane. With it, at
-  every ``DESTS``, plane enable and ``BUFFER_SHARE``, every destination finds
-  its reserve free, which carries one flit per cycle through its four
-  classes, so a stall stays with the destinations without credit.
+  bound would discard every destination's flits on that plane. With it,
+  queues that cannot send hold at most their reserves and the pool, at every
+  ``DESTS`` and plane enable, so the destinations with credit find the rest
+  of the buffer and a stall stays with the destinations without credit. A
+  paused MAC stops every queue of its plane alike: their flits fill the
+  buffer and the stall bound acts as for any stopped plane. Entries that a
+  queue took while it could send stay held if its credit then runs out.
 
 Configuration writes during reset
   A configuration write for a partition waits in its channel while the
