@@ -23,7 +23,12 @@ no multiple of the 100 fs that both periods share, so the edges of the two
 clocks never coincide. Both resets are active low, asserted from time 0 and
 released after 20 link cycles.
 
-Each run is one plusargs entry. Verilator builds the bench once with
+Each run is one plusargs entry. An entry may name several tests separated by
+commas (``+test=credit,stat``). They run in that order in one simulation, and
+each test after the first starts from both resets held for 20 link cycles,
+after the accounts of the one before have been checked as at the end of a
+run. Sign-off takes at most twelve entries, so the short tests share
+entries. Verilator builds the bench once with
 ``--binary --timing``, and the simulator of the tools/ page runs the same
 files with ``--top crotone_voq_tb``. The file order is ``rtl/voq_pkg.sv``,
 ``rtl/common``, ``rtl/port``, ``rtl/top``, the macro models in
@@ -47,7 +52,7 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   an enable write may take either plane.
 - No flit is lost or doubled. At the end of each run every flit that has not
   appeared must have had a reason to be discarded (decode, stall bound,
-  buffer share, flush, or a core reset), and the four discard counters of all
+  buffer admission, flush, or a core reset), and the four discard counters of all
   ports, read back, must add up to the flits discarded.
 - Flits of one channel and one queue leave each port in the order sent. The
   order across ports is free, because a destination reaches two ports only
@@ -60,6 +65,21 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   clamped at the limit and counted) and the outstanding count
   ``(sent - acked) mod 4096``, compared without wrap. An acknowledgement
   outside (acked, sent] is ignored and counted.
+- A flit that arrives at its partition for a destination holding ``occ``
+  entries is discarded at the cap when ``occ >= BUFFER_SHARE``, or when
+  ``occ >= BUFFER_RESERVE`` and the pool is used up. The model derives
+  ``BUFFER_RESERVE = floor(384 / DESTS)`` (21 at ``DESTS`` = 18) and
+  ``BUFFER_POOL = 512 - DESTS x BUFFER_RESERVE`` (134) from ``DESTS``, and
+  the pool's use is the sum over destinations of ``occ`` above the reserve.
+  It cannot see the occupancy, so it bounds it. The upper bound counts every
+  flit of the destination sent toward the port and not yet seen, plus 12 for
+  flits of other channels that may pass it when another channel has sent
+  toward the port within 32 edges. The lower bound counts only flits of the
+  same channel ahead of it, admitted for sure, in queues that can get no
+  grant (no credit, or not configured). A flit that both bounds admit must
+  appear, one that both discard must not, and either outcome is taken for
+  the others. A sure discard is dated by the next flit of its channel seen on
+  that port, so a counter read after it is checked exactly.
 - ``macI_seq`` is the destination's sent count before the grant, from 0 after
   either reset.
 - A flit at edge e needs ``macI_ready`` sampled high at edge
@@ -82,6 +102,15 @@ write acts within 32 cycles of its handshake, a link update within 10 core
 cycles of the link edge that takes it, and a queue granted at edge g may be
 granted again from g + 4 and must be eligible again by g + 6.
 
+A link reset that falls between core edges A and A + 1 reaches the credit
+table through a three-stage synchronizer. The model lets grants up to edge
+A + 4 use the old credit state and sequence numbers (A + 3 nominal, one more
+for a metastable first stage) and takes any later grant against the cleared
+table, which fails until the limits and windows are written again. A limit or
+window write taken from its channel up to edge A + 3 may have reached the
+partition before ``cfg_ready`` fell and been cleared, so after the release it
+counts as possibly written.
+
 Runs
 ----
 
@@ -89,18 +118,27 @@ Runs
 plusargs                    what it checks
 ==========================  ==========================================================================
 ``+test=workload``          Rate workload below, with statistics reads of random queue words and
-                            counters on about one packet in 96. Prints ``port_rate`` and
+                            counters on about one packet in 96. Prints ``permutation_port_rate`` and
                             ``stat_read_latency_max``. The activity window for power is the whole run.
+``+test=uniform``           Every channel offers a flit in every cycle, each flit's plane uniform over
+                            the four planes and its destination uniform among that plane's, limit
+                            255 and window 4095 everywhere. The peer returns each flit's credit 4 to
+                            30 cycles and acknowledges it 4 to 60 cycles after it leaves. Prints
+                            ``port_rate``, the lowest port over 5,000 cycles after 600 of warm-up.
+                            The figure is judged by sign-off against 0.95, not by the run.
 ``+test=random``            Every flit to a random destination and class. Prints ``random_port_rate``.
 ``+test=latency``           One flit per port waits with ``macI_ready`` low, and the flit's edge less
                             the edge that samples ``macI_ready`` high, less ``READY_TO_GRANT``, gives
                             ``grant_to_flit_cycles``. Eight single flits with ``macI_ready`` high give
                             ``ingress_to_eligible_cycles``, the flit's edge less the handshake edge,
-                            less 1 and ``grant_to_flit_cycles``. Fails above 6 and 8. Then every
-                            partition holds 512 flits of four queues without credit, one flit of
-                            each queue is let go in turn, and six single flits into the one free
-                            entry must each leave as many edges after their handshake as a flit
-                            into an empty buffer.
+                            less 1 and ``grant_to_flit_cycles``. Fails above 6 and 8. Then each
+                            partition in turn, with its plane alone enabled, is filled to 512 entries
+                            by every destination without credit (destination p + 4 exactly its
+                            reserve, the others the pool). The first four flits, one per queue of
+                            destination p, lie in both banks at both parities. One flit of each of
+                            these queues is let go in turn, and six single flits of destination
+                            p + 4 into the one free entry must each leave as many edges after their
+                            handshake as a flit into an empty buffer.
 ``+test=credit``            Limit 8 exhausted and returned; a return over the limit clamped and
                             counted, after which the limit is sent exactly; four acknowledgements
                             outside (acked, sent] ignored and counted and one inside taken; window 20
@@ -116,20 +154,20 @@ plusargs                    what it checks
                             others deliver all 40 flits, 24 cap discards, 16 sent once credit is
                             given; writes to four queues from four channels in one cycle all act;
                             four writes to one queue in one cycle leave one of the four limits.
-``+test=mac_hold``          ``macI_ready`` of port 2 held low under random traffic with
-                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64 until the plane stalls; a
-                            plane-enable write queued behind the blocked traffic must act within 400
-                            cycles; no plane enabled (decode discards); a queued destination disabled
-                            (flush); then the port drains.
+``+test=mac_hold``          ``macI_ready`` of port 2 held low for 1,400 cycles under random traffic with
+                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64. The plane keeps taking
+                            flits, which the reserves and pool bound: none may be stall-discarded and
+                            some must be cap discards. A plane-enable write queued behind the traffic
+                            must act within 400 cycles; no plane enabled (decode discards); a queued
+                            destination disabled (flush); then the port drains.
 ``+test=reset``             Core reset in mid-traffic three times, asserted 0.05, 0.2 and 0.35 ns
                             after a falling edge with transfers offered, held 16 link cycles; a
                             statistics read, a write and two flits offered at the release must each
                             be taken at the first edge with ``nocI_ready`` high; queue words read 0
-                            after the sweep. Then all four partitions filled as in ``bufmgr``, which
-                            needs every lane's eight crossbar credits back after the resets. The
+                            after the sweep. Then all four partitions filled as in ``bufmgr``. The
                             first flit of each partition after a core reset held without credit for
                             400 cycles of traffic, then released unchanged. Link reset alone in
-                            mid-traffic twice, then reconfiguration. During a link reset of 32 link
+                            mid-traffic twice, then reconfiguration (see ``link_reset``). During a link reset of 32 link
                             cycles a top write to ``DEST_ENABLE`` at ``DESTS`` or above (ignored) on
                             each channel, with a counter read behind it, must not wait: the reads are
                             answered before the release. After a link reset a queue with only its
@@ -151,16 +189,20 @@ plusargs                    what it checks
                             after it; four flits back to back into a queue whose head is granted, at
                             11 offsets; full rate on four and then eight queues of one plane; full
                             rate on eight queues of each plane in turn with 300 entries of every
-                            partition held by queues without credit, at least 0.95; all four
-                            ports held off and filled twice at once with exactly 520 flits each (512
-                            entries and the eight of the ingress buffer) with no stall discard, and
-                            one flit more stall-discarded on each plane; two split fills, in which
-                            alternate flits of each partition go to a queue without credit and to a
-                            queue of another destination, the second queue is drained, and the freed
-                            entries and the ingress buffer must take exactly 260 flits again, once
-                            holding the odd and once the even flits; a full buffer (``BUFFER_SHARE`` 512,
-                            ``STALL_BOUND`` 65535, port 1 held off for 700 cycles, then pulsed) in
-                            which no flit may be lost.
+                            partition held without credit by the 15 other destinations (20 each,
+                            filled with the plane alone enabled), at least 0.95; all four ports held
+                            off and filled twice, each partition in turn with its plane alone
+                            enabled, with exactly 512 flits over every destination (each its reserve,
+                            the pool shared out), no stall discard, and nine flits more per
+                            partition counted exactly as cap discards; two split fills, in which
+                            alternate flits of one channel go to destinations without credit and
+                            with credit (half of the entries each, so the held half fills one bank),
+                            the second half is drained at full rate while 64 flits are offered for
+                            the plane, which must wait for the full bank past ``STALL_BOUND`` 16 and
+                            be stall-discarded, and the freed half must take exactly 256 flits again
+                            and cap-discard nine more, once holding the odd and once the even flits;
+                            a held port (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off
+                            for 700 cycles, then pulsed) in which no flit may be lost.
 ``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
                             of the decode counter while reserved packets are discarded; the final
                             values exact. Then every queue word of every port preloaded to
@@ -180,6 +222,27 @@ plusargs                    what it checks
                             to 5, then every destination to 2 or 3 in turn in one channel, so that no
                             write repeats the value before it: exactly the window leaves, one flit per
                             class, and the rest after acknowledgements.
+``+test=share_stuck``       Registers at their reset values, limit 255 and window 4095 everywhere
+                            except limit 0 on destinations 1, 5, 9 and 13. From one channel, 128
+                            flits of each of these, then 300 of destination 17 over its four
+                            classes. The 300 must leave port 1 as fast as the channel takes them, its
+                            stall counter must stay 0, and the model must decide every held flit for
+                            sure, so that the cap counter is checked exactly (218 admitted, 294
+                            discarded). Then with ``PLANE_ENABLE`` 0x1 the same for 17 destinations
+                            without credit and destination 17 with credit on port 0 (491 admitted,
+                            1,685 discarded). Prints ``share_stuck_port_rate`` and
+                            ``share_stuck_plane0_port_rate`` with the rates at which the channel took
+                            the flits.
+``+test=link_reset``        Link reset alone, held 16 link cycles, while every port grants in every
+                            cycle (rate workload), asserted 0.05, 0.2, 0.35, 0.5, 0.65 and 0.8 ns
+                            after a core edge, one reset per point; then four more at 0.2 ns with a
+                            ``DEST_ENABLE`` write of 0 for a destination whose twelve queued flits
+                            have no credit, pushed 0 to 3 cycles before the fall, so that it waits in
+                            a channel behind data. After each release the limits and windows are
+                            written again and traffic resumes. Every flit unseen at the fall must
+                            leave after the release (order and sequence numbers by the model), the
+                            disabled destination's flits must all be flushed and counted, and none
+                            may leave after the reconfiguration, which enables it again.
 ==========================  ==========================================================================
 
 Rate workload
@@ -199,24 +262,61 @@ others, two channels then share a plane for part of every period, and the
 figure measures head-of-line blocking in the crossbar. A scratch run of that
 variant gave 0.934.
 
+The ``uniform`` run measures the specification's rate requirement as it is
+worded: every flit's plane is drawn at random, so the channels meet on one
+plane and block each other at the crossbar. The ``workload`` run keeps the
+steered permutation, gives the activity for power and prints its own figure.
+
 Results
 -------
 
-Runs on the RTL as committed with this note, seed 1, ``+period_ns=0.8696``:
+Runs on the RTL as committed with this note (the reserve and pool, and the
+link reset synchronizer), seed 1, ``+period_ns=0.8696``, in the simulator of
+the tools/ page:
 
-===================================  ==========  ====================
-figure                               value       run
-===================================  ==========  ====================
-``port_rate``                        0.9867      ``+test=workload``
-``stat_read_latency_max``            13 cycles   ``+test=workload``
-``random_port_rate``                 0.5575      ``+test=random``
-``grant_to_flit_cycles``             5           ``+test=latency``
-``ingress_to_eligible_cycles``       5           ``+test=latency``
-``queues4_port_rate``                0.9500      ``+test=bufmgr``
-``queues8_port_rate``                0.9900      ``+test=bufmgr``
-===================================  ==========  ====================
+=====================================  ==========  ===========================
+figure                                 value       run
+=====================================  ==========  ===========================
+``port_rate``                          0.6348      ``+test=uniform``
+``permutation_port_rate``              0.9867      ``+test=workload``
+``stat_read_latency_max``              13 cycles   ``+test=workload``
+``random_port_rate``                   0.5575      ``+test=random,mac_hold``
+``grant_to_flit_cycles``               5           ``+test=latency``
+``ingress_to_eligible_cycles``         5           ``+test=latency``
+``queues4_port_rate``                  0.9500      ``+test=bufmgr``
+``queues8_port_rate``                  0.9900      ``+test=bufmgr``
+``share_stuck_port_rate``              1.0000      ``+test=share_stuck``
+``share_stuck_plane0_port_rate``       1.0000      ``+test=share_stuck``
+=====================================  ==========  ===========================
 
-All twelve runs passed in both simulators, with the same figures. In the
+``port_rate`` was 0.6336 at ``+seed=2`` and 0.6412 at ``+seed=3``. It misses
+the specification's 0.95, as the head-of-line estimate of the specification's
+rate section (0.65 with one-entry channels) leads us to expect, and the
+sign-off goal on it fails. In ``share_stuck`` the channel took the 300 flits
+of the destination with credit in 300 cycles and the port sent them in 300
+cycles, each at most 11 edges after its handshake, in both cases. The
+held-entry rates of ``bufmgr`` were 0.9850, 0.9925, 0.9900 and 0.9950 on
+ports 0 to 3. All twelve entries passed. The longest is ``bufmgr`` at 34,082
+core cycles.
+
+On the RTL before this change (``a39b988^``), ``link_reset`` passed as well,
+because at zero delay a link reset that falls between edges is seen at the
+next edge by every register, and the race that the synchronizer removes
+does not occur. ``share_stuck`` failed there as the change describes: none of
+the 300 flits reached port 1, its stall counter read 292, and its cap counter
+read 0 where the model expected 294.
+
+In the sign-off bench and coverage check (``signoff run --only
+bench,coverage``) all twelve entries passed at both levels, with the same
+figures. Verilator took 27.2 s for the twelve runs together, without the
+build (11.1 s for ``bufmgr``), with both levels' checks sharing the machine.
+Coverage reached 922 of 924 lines and 340 of 342 branches at the top, and
+552 of 552 lines and 186 of 186 branches in the partition. The two lines and
+two branches left are in ``noc_ingress``: the stall discard of a channel's
+younger entry. The held MAC of ``mac_hold`` reached it before, and no run
+stalls a plane while another plane's flit heads the same channel now.
+
+Before the change, all twelve runs passed in both simulators, with the same figures. In the
 sign-off bench check (``signoff run --only bench``, folders ``tbmut.bench``
 and ``tbmut.bench_port``) Verilator took 6.2 s for the twelve runs together,
 without the build. The simulator of the tools/ page took 6.8 s for twelve
@@ -430,6 +530,28 @@ Not checked
 - Configuration writes waiting in a channel across a reset, with flits of
   that destination still at the peer (case 7 of Crotone-VOQ models), wait
   for a decision of the specification and are not run.
+- With the reserve and pool, a partition never holds a flit that it could
+  admit while its entries are all in use, so a held MAC or a full buffer no
+  longer fills the ingress buffer. The fills of ``bufmgr`` and ``reset`` therefore
+  no longer show that every lane has its eight crossbar credits back (their
+  old purpose), and a credit lost to a plane would now show only as stall
+  discards in the split fills' drain. The stall bound is reached only there,
+  by flits that wait for a full bank while the other bank is read in every
+  cycle, and ``mac_hold`` now checks that a held plane keeps taking flits.
+- A partition can hold 512 flits only when every destination reaches it, so
+  each fill enables one plane at a time and the partitions fill in turn, not
+  at once.
+- The admission check is exact only where the flits ahead of a flit come from
+  its own channel and cannot leave. Elsewhere the model takes a margin of 12
+  flits for other channels, and a flit near the bound may be admitted or
+  discarded, so a lost flit near it shows only in the discard totals at the
+  end of the run.
+- The mutant tables below were made with the fills and ``mac_hold`` as they
+  were before the reserve and pool. The mutant check has not been run on this
+  bench, so whether the new fills catch mutants 94, 98, 99 and 105 is open.
+- ``link_reset`` runs at zero delay and passes on the RTL before the
+  synchronizer as well. The model accepts the link reset's edges one edge
+  later than nominal, but no run has a metastable stage.
 - Clock periods other than the nominal ones, and runs at other seeds, are
   not part of the bench's list.
 
