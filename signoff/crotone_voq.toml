@@ -68,8 +68,13 @@ reason = "asserted asynchronously, released through the channels' and the east e
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_link_n"]
-reason = "the raw resets reach each partition's reset pins, behind which its own synchronizers stand, and lower the handshake gates of both levels at once; a register that samples a gate as it falls is itself reset by the same reset at the next edges, and the scan bypass that would hand the raw reset to the logic registers is held off by scan_mode outside test"
+from = ["rst_core_n"]
+reason = "the raw core reset reaches each partition's reset pin, behind which its own synchronizers stand, and lowers the handshake gates of both levels at once; every register that samples a gate is cleared by the core reset at the next edges, and the scan bypass that would hand the raw reset to the logic registers is held off by scan_mode outside test"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_link_n"]
+reason = "the raw link reset reaches only each partition's rst_link_n pin, behind which the link receiver's synchronizers and the credit table's three-stage synchronizer stand; no gate of either level takes it"
 
 # UNREAD INPUTS
 [[allow]]

@@ -104,13 +104,13 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
-to = ["u_core_reset.stage", "u_table_reset.stage", "u_link_rx.u_core_reset.stage", "u_link_rx.u_link_reset.stage", "u_link_rx.g_sync[*].u_sync.stage"]
-reason = "asserted asynchronously, released through each domain's synchronizer"
+to = ["u_core_reset.stage", "u_link_sync.stage", "u_link_rx.u_core_reset.stage", "u_link_rx.u_link_reset.stage", "u_link_rx.g_sync[*].u_sync.stage"]
+reason = "asserted asynchronously, released through each domain's synchronizer; on the core side the link reset also asserts through u_link_sync"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_link_n"]
-reason = "the raw resets lower the handshake gates at once; a register that samples a gate as it falls is itself reset by the same reset at the next edges"
+from = ["rst_core_n"]
+reason = "the raw core reset lowers the handshake gates at once; the one register here that samples a gate, cfg_write, is cleared by the core reset at the next edges"
 
 # POWER
 # The top feeds the partition only where its M7 straps cross the M6 supply
