@@ -270,9 +270,9 @@ steered permutation, gives the activity for power and prints its own figure.
 Results
 -------
 
-Runs on the RTL as committed with this note (the reserve and pool, and the
-link reset synchronizer), seed 1, ``+period_ns=0.8696``, in the simulator of
-the tools/ page:
+Runs on the RTL of commit ``a39b988`` (the reserve and pool, and the link
+reset synchronizer), seed 1, ``+period_ns=0.8696``, in the simulator of the
+tools/ page:
 
 =====================================  ==========  ===========================
 figure                                 value       run
@@ -307,8 +307,8 @@ the 300 flits reached port 1, its stall counter read 292, and its cap counter
 read 0 where the model expected 294.
 
 In the sign-off bench and coverage check (``signoff run --only
-bench,coverage``) all twelve entries passed at both levels, with the same
-figures. Verilator took 27.2 s for the twelve runs together, without the
+bench,coverage``) on the same RTL, all twelve entries passed at both levels,
+with the same figures. Verilator took 27.2 s for the twelve runs together, without the
 build (11.1 s for ``bufmgr``), with both levels' checks sharing the machine.
 Coverage reached 922 of 924 lines and 340 of 342 branches at the top, and
 552 of 552 lines and 186 of 186 branches in the partition. The two lines and
@@ -546,6 +546,13 @@ Not checked
   flits for other channels, and a flit near the bound may be admitted or
   discarded, so a lost flit near it shows only in the discard totals at the
   end of the run.
+- The partition change that followed (``fc1022b``) exempts from the pool a
+  flit whose queue can send, so a held MAC fills the buffer and meets the
+  stall bound again. The model and the runs above do not have that rule yet.
+  On that RTL nine of the twelve entries pass and ``reset``,
+  ``random,mac_hold`` and ``bufmgr`` fail: the fills see one stall discard on
+  each port where the model expects none, and ``mac_hold`` sees 325 stall
+  discards and no cap discard where it expects the reverse.
 - The mutant tables below were made with the fills and ``mac_hold`` as they
   were before the reserve and pool. The mutant check has not been run on this
   bench, so whether the new fills catch mutants 94, 98, 99 and 105 is open.
