@@ -212,17 +212,26 @@ out the first figure: the two-entry pick gives about 0.65, as Crotone-VOQ top
 records under Testing so far. No flit buffer in the partition can absorb the
 loss, because a plane writes its macros at one flit per cycle.
 
-The rate target is therefore measured under a workload that does not block
-at the heads of the channels, so that it judges the partitions and the
-crossbar's lanes:
+The target is measured as the requirements give it, under uniform traffic:
+each channel offers a flit every cycle, each flit's plane is uniform at
+random and its destination uniform among that plane's destinations, every
+queue has open credit and window, and the peer returns credit and
+acknowledgements a few tens of cycles after each flit. The design misses it:
+the lowest port carries about 0.64 (Crotone-VOQ verification gives the
+runs). Meeting it needs queues per plane at each channel's entry, which
+this design does not have.
+
+A second rate, with no target, judges the partitions and the crossbar's
+lanes under a workload that does not block at the heads of the channels:
 
 - each channel offers a flit every cycle;
 - the four channels are steered to four different planes, in a permutation
   that rotates every 64 flits, so that every channel uses every lane;
 - within each plane, destinations and classes are uniform, with open credits.
 
-The testbench reports the lowest of the four ports' rates. A second workload
-steers every flit at random and reports its rate, which has no target.
+The testbench reports the lowest of the four ports' rates for each. A third
+workload sends every flit to a random destination and class and reports its
+rate, which has no target either.
 
 Decisions of the second review
 ------------------------------
@@ -728,7 +737,7 @@ verification. It prints three figures that sign-off holds to the targets:
 ==================================  ========  ===============================================
 figure                              limit     measured
 ==================================  ========  ===============================================
-``port_rate``                       >= 0.95   lowest port under the rate workload
+``port_rate``                       >= 0.95   lowest port under uniform traffic
 ``grant_to_flit_cycles``            <= 6      from a rise of ``macI_ready``, less
                                               ``READY_TO_GRANT``
 ``ingress_to_eligible_cycles``      <= 8      ingress to flit, less the grant-to-flit figure
