@@ -521,3 +521,106 @@ below is taken from the record that it names.
      - no fault found
      - None needed on r13.
      - Electrical check of sign-off run 4 of the top (13 of 13 items).
+
+Review of the buffer reserve and the link reset synchronizer
+------------------------------------------------------------
+
+The buffer's reserve and pool and the link reset's synchronizer on the core
+side change the partition's plan, so they were reviewed the same way, against
+the requirements and the plan alone, on the RTL of the first version of the
+change. The review worked each case to its edges, partly on a partition bench
+of its own that is not part of this repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 30 28
+
+   * - failing case
+     - severity
+     - fix
+     - cover
+   * - The cases that led to the change. DESTS = 18 at the reset values:
+       four destinations of plane 1 without credit take 128 entries each,
+       all 512, and the 300 flits of destination 17 behind them never reach
+       ``mac1``: eight wait in the ingress buffer and 292 are stall discards.
+     - serious
+     - Reserve and pool (Crotone-VOQ specification, Buffer share).
+     - ``+test=share_stuck`` (also with every destination on plane 0).
+   * - A link reset falls late in the cycle before an edge while the
+       partition grants every cycle. The asynchronous fall of the table
+       reset ran through the grant logic into registers that the link reset
+       does not clear, so a grant could be half taken; and the raw
+       ``rst_link_n`` gated ``cfg_ready``, which the top and the partition
+       sample hundreds of picoseconds apart, so a write could be dropped.
+     - serious
+     - The link reset reaches the core side through a three-stage
+       synchronizer, which the grant loop, the credit table and
+       ``cfg_ready`` all follow.
+     - Reset assertion check (Crotone-VOQ integration notes, Project
+       checks); ``+test=link_reset`` runs resets at six points of the core
+       cycle, which zero-delay simulation cannot tell apart.
+   * - DESTS = 18, every plane on, ``macI_ready`` held low while every
+       partition fills. With the pool applied to every flit, a plane holds
+       at most its own destinations' reserves and the pool (239 or 218
+       entries), and then discards flits that have credit as cap discards
+       where they used to wait for the stall bound.
+     - serious
+     - The pool bounds only flits whose queues cannot send; a flit whose
+       queue can send takes any free entry and waits while there is none.
+     - ``+test=random,mac_hold`` (stall discards of a held MAC);
+       ``+test=bufmgr`` and ``+test=reset`` (fills of 520 flits).
+   * - DESTS = 32, 30 destinations without credit hold their reserves and
+       the pool; two destinations with credit receive 2,000 flits at full
+       rate in random class order. Their backlog outgrows the 12-entry
+       reserve and 5 to 20 of their flits are cap discards.
+     - serious
+     - As above: those flits' queues can send, so they wait instead.
+     - Follows from the rule; the project's bench runs at DESTS = 18 only,
+       so this case is not yet covered at DESTS = 32.
+   * - DESTS = 32, 31 destinations without credit hold 500 entries; one
+       destination with credit in random class order. In a read cycle a
+       bank takes a flit only with a free entry of both parities ready, so
+       the last free entries are usable only in cycles without a read, and
+       the destination carries 0.71 to 0.76 flit per cycle (0.87 at 18).
+     - minor
+     - None: no flit is lost, and the rate returns when the others drain.
+       The specification no longer claims one flit per cycle in this case.
+     - Measured on the review's bench only.
+   * - A link reset in mid-traffic. Grants go on for three edges on the old
+       credit, and a credit return registered before the fall is applied
+       and spent, so one more flit leaves than the model allowed.
+     - moderate
+     - Specified as the behaviour (Crotone-VOQ partition, Resets), and the
+       model follows it.
+     - ``+test=reset``, ``+test=reset_crossing``, ``+test=link_reset``.
+   * - The core reset's assertion runs from the table reset through the
+       send requests to ``read_bank`` and ``read_macro``, which no reset
+       cleared.
+     - moderate
+     - Both are cleared by the core reset.
+     - Reset assertion check (Crotone-VOQ integration notes, Project
+       checks).
+   * - The interface gave the cap discard by ``BUFFER_SHARE`` alone.
+     - minor
+     - The interface gives the reserve and the pool.
+     - Document.
+   * - The sign-off crossing list named the removed synchronizer, and the
+       scan swap's synchronizer pattern missed ``u_link_sync``'s first stage.
+     - minor
+     - Both renamed.
+     - Crossings check of the partition's sign-off run.
+   * - A link reset shorter than the minimum can clear the link FIFOs
+       without reaching the credit table.
+     - minor
+     - The interface states it next to the minimum length.
+     - Document.
+
+Cases worked that held: the pool count equal to the sum of the entries held
+above the reserves at every edge of six bench runs, with allocation and
+release of one destination in one cycle and flushes; a destination below its
+reserve always has a free entry; one destination in rotated class order at
+1.000 flit per cycle within five entries at DESTS = 18 and 32; the workload
+rate (0.9779, 0.9867 and 0.9871 at DESTS = 8, 18 and 32) and both latencies
+unchanged; configuration writes at the assertion and the release of a link
+reset; a link reset released under a core reset and the other way round;
+scan shift.
