@@ -214,6 +214,7 @@ package voq_ref_model_pkg;
     int epoch;
     int event_index[PORTS][4];
     int admission[PORTS];
+    bit by_send[PORTS];                 // admitted only because its queue can send
 
     function new();
       seen = 0;
@@ -223,6 +224,7 @@ package voq_ref_model_pkg;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < 4; c++) event_index[p][c] = -1;
         admission[p] = ADMIT;
+        by_send[p] = 0;
       end
     endfunction
   endclass
@@ -370,6 +372,7 @@ package voq_ref_model_pkg;
     bit link_clear_pending;
     voq_list undated_caps[4];           // certain cap discards of each channel, by flit id, not yet dated
     longint data_edge[4];               // last flit of each channel toward this port
+    int seen_from[4];                   // last flit of each channel seen here; those before it are past allocation
 
     function new();
       for (int c = 0; c < COUNTERS; c++) counters[c] = new();
@@ -429,6 +432,7 @@ package voq_ref_model_pkg;
       for (int c = 0; c < 4; c++) begin
         undated_caps[c].clear();
         data_edge[c] = -1000;
+        seen_from[c] = 0;
       end
       settled = 0;
       flit_edge = -1;
@@ -468,6 +472,14 @@ package voq_ref_model_pkg;
     voq_history dest_writes[DESTS];
     longint stall_bound;
     bit stall_possible[PORTS];
+    // The bench holds macI_ready of the port low until it clears this, so that no queue of an enabled
+    // destination there can leave.
+    bit mac_held[PORTS];
+    // writes for one port taken from their channels and not yet applied, as scan_writes finds them
+    bit written_queue[QUEUES];
+    bit written_dest[DESTS];
+    int written_share_low;
+    int written_share_high;
 
     // link side
     bit link_in_reset;
@@ -528,7 +540,10 @@ package voq_ref_model_pkg;
       for (int c = 0; c < 4; c++) recent_packets[c].clear();
       recent_writes.delete();
       stall_bound = 1024;
-      for (int p = 0; p < PORTS; p++) stall_possible[p] = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        stall_possible[p] = 0;
+        mac_held[p] = 0;
+      end
       for (int c = 0; c < 4; c++) begin
         for (int q = 0; q < QUEUES; q++) begin
           for (int p = 0; p < PORTS; p++) last_seen_id[c][q][p] = 0;
@@ -581,6 +596,7 @@ package voq_ref_model_pkg;
         ports[p].link_clear_pending = 1;
         ports[p].link_clear_edge = cycle + link_reset_slack;
         ports[p].settled = 0;
+        reopen_admission(p, -1, 0, 0);
       end
       // An update taken on the link side at this edge or later is still in the FIFO that the reset clears.
       for (int i = queue_events.size() - 1; i >= 0; i--) begin
@@ -758,8 +774,9 @@ package voq_ref_model_pkg;
     // The entries that a destination holds at a flit's allocation lie between two counts. The upper one is
     // every flit of the destination sent toward the port and not yet seen. The lower one takes only flits
     // that are surely queued ahead of it and cannot leave: admitted for sure, from the same channel (so in
-    // order through the crossbar and the ingress buffer), in a queue that can get no grant. The flit is
-    // admitted or discarded for sure when both counts give the same answer.
+    // order through the crossbar and the ingress buffer), in a queue that can get no grant (no credit or
+    // window written, or a MAC that the bench holds off). The flit is admitted or discarded for sure when
+    // both counts give the same answer.
     function int held_high(int p, int dest);
       int count;
       count = 0;
@@ -767,14 +784,92 @@ package voq_ref_model_pkg;
       return count;
     endfunction
 
-    function bit queue_stuck(voq_port_state port, int q);
+    function void note_write(model_event_t entry, int p);
+      int addr;
+      if (entry.kind != 0 || entry.port != p) return;
+      addr = entry.addr;
+      if (addr < ADDR_CREDIT_LIMIT + QUEUES) begin
+        written_queue[addr] = 1;
+      end else if (addr >= ADDR_WINDOW_SIZE && addr < ADDR_WINDOW_SIZE + DESTS) begin
+        written_dest[addr - ADDR_WINDOW_SIZE] = 1;
+      end else if (addr >= ADDR_DEST_ENABLE && addr < ADDR_DEST_ENABLE + DESTS) begin
+        written_dest[addr - ADDR_DEST_ENABLE] = 1;
+      end else if (addr == ADDR_BUFFER_SHARE) begin
+        if (int'(entry.value[9:0]) < written_share_low) written_share_low = int'(entry.value[9:0]);
+        if (int'(entry.value[9:0]) > written_share_high) written_share_high = int'(entry.value[9:0]);
+      end
+    endfunction
+
+    function void scan_writes(int p, int share_low, int share_high);
+      for (int q = 0; q < QUEUES; q++) written_queue[q] = 0;
+      for (int d = 0; d < DESTS; d++) written_dest[d] = 0;
+      written_share_low = share_low;
+      written_share_high = share_high;
+      foreach (queue_events[i]) note_write(queue_events[i], p);
+      foreach (held_writes[i]) note_write(held_writes[i], p);
+    endfunction
+
+    // The ready history must show the hold, so that grants made before it have left their entries.
+    function bit mac_stopped(int p);
+      if (!mac_held[p] || now < 8) return 0;
+      for (int k = 0; k < 8; k++) begin
+        if (ports[p].ready_hist[(now - k) % 64]) return 0;
+      end
+      return 1;
+    endfunction
+
+    // Whether a queue can send at the allocation of a flit that arrives now: credit above 0 and window room
+    // written, or its destination disabled. The partition registers the flags one edge before they are used,
+    // and the allocation edge is not known, so the credit and the room must last past every flit of the
+    // queue or destination that may be granted first, and no write, return or acknowledgement may be on its
+    // way to them.
+    function tristate_t send_state(int p, int q, int overtake);
+      voq_port_state port = ports[p];
+      int d;
+      int outstanding;
+      tristate_t enabled;
+      tristate_t credit;
+      tristate_t window;
+      d = q / CLASSES;
+      if (port.link_clear_pending || link_held || written_queue[q] || written_dest[d]) return MAYBE;
+      enabled = enable_state(port, d, now + 1);
+      if (enabled == NO) return YES;
+      if ((!port.limit_set[q] && port.maybe_limit[q]) || (!port.window_set[d] && port.maybe_window[d])) return MAYBE;
+      if (!port.limit_set[q] || !port.window_set[d]) return enabled == YES ? NO : MAYBE;
+      if (now <= port.pending_until[q]) begin
+        credit = MAYBE;
+      end else if (port.limit[q] == 0) begin
+        credit = NO;
+      end else if (port.credit[q] - port.held[q].size() - overtake > 0 &&
+                   now + 1 - port.last_return[q] > LINK_EFFECT + 1) begin
+        credit = YES;
+      end else begin
+        credit = MAYBE;
+      end
+      outstanding = (port.sent[d] - port.acked[d] + SEQ_MOD) % SEQ_MOD;
+      if (now <= port.window_until[d]) begin
+        window = MAYBE;
+      end else if (port.window[d] == 0) begin
+        window = NO;
+      end else if (port.window[d] - outstanding - held_high(p, d) - overtake > 0 &&
+                   now + 1 - port.last_ack[d] > LINK_EFFECT + 1) begin
+        window = YES;
+      end else begin
+        window = MAYBE;
+      end
+      if (enabled == YES) return both(credit, window);
+      return both(credit, window) == YES ? YES : MAYBE;
+    endfunction
+
+    // A queue whose flits stay in the buffer at least until a flit that arrives now is allocated.
+    function bit queue_stuck(int p, int q);
+      voq_port_state port = ports[p];
       int d;
       d = q / CLASSES;
-      if (port.link_clear_pending) return 0;
+      if (port.link_clear_pending || written_queue[q] || written_dest[d]) return 0;
       if (!port.enable[d] || now <= port.enable_until[d]) return 0;
-      if ((!port.limit_set[q] && !port.maybe_limit[q]) || (!port.window_set[d] && !port.maybe_window[d])) return 1;
-      if (!port.limit_set[q] || !port.window_set[d]) return 0;
-      return credit_state(port, q, now + 1) == NO && now > port.pending_until[q];
+      if (mac_stopped(p)) return 1;
+      return send_state(p, q, 0) == NO;
     endfunction
 
     function int held_low(int p, int dest, int channel);
@@ -784,7 +879,7 @@ package voq_ref_model_pkg;
       for (int c = 0; c < CLASSES; c++) begin
         int q;
         q = dest * CLASSES + c;
-        if (!queue_stuck(port, q)) continue;
+        if (!queue_stuck(p, q)) continue;
         for (int i = 0; i < port.held[q].size(); i++) begin
           voq_flit other = flits[int'(port.held[q].get(i))];
           if (other.channel == channel && other.reasons == 0 && other.planes == (4'b1 << p) &&
@@ -794,9 +889,11 @@ package voq_ref_model_pkg;
       return count;
     endfunction
 
-    function bit admitted_by_rule(int occupancy, int pool_used, int share);
+    // A flit whose queue can send is bounded by BUFFER_SHARE alone; one whose queue cannot send is also
+    // bounded by its reserve and the pool.
+    function bit admitted_by_rule(int occupancy, int pool_used, int share, bit can_send);
       if (occupancy >= share) return 0;
-      return occupancy < BUFFER_RESERVE || pool_used < BUFFER_POOL;
+      return occupancy < BUFFER_RESERVE || pool_used < BUFFER_POOL || can_send;
     endfunction
 
     function void admit(voq_flit flit, int p, longint cycle);
@@ -808,12 +905,16 @@ package voq_ref_model_pkg;
       int share_low;
       int share_high;
       int overtake;
+      tristate_t send;
       share_low = port.share;
       share_high = port.share;
       if (port.share_until >= now) begin
         if (port.old_share < share_low) share_low = port.old_share;
         if (port.old_share > share_high) share_high = port.old_share;
       end
+      scan_writes(p, share_low, share_high);
+      share_low = written_share_low;
+      share_high = written_share_high;
       // Flits of other channels sent later may still reach the partition first.
       overtake = 0;
       for (int c = 0; c < 4; c++) begin
@@ -823,9 +924,12 @@ package voq_ref_model_pkg;
       high = held_high(p, flit.dest) + overtake;
       pool_high = overtake;
       for (int d = 0; d < DESTS; d++) pool_high += held_high(p, d) > BUFFER_RESERVE ? held_high(p, d) - BUFFER_RESERVE : 0;
+      send = send_state(p, flit.dest * CLASSES + flit.cls, overtake);
       flit.admission[p] = ADMIT_MAYBE;
-      if (admitted_by_rule(high, pool_high, share_low)) begin
+      flit.by_send[p] = 0;
+      if (admitted_by_rule(high, pool_high, share_low, send == YES)) begin
         flit.admission[p] = ADMIT;
+        flit.by_send[p] = !admitted_by_rule(high, pool_high, share_low, 0);
       end else if ($countones(flit.planes) == 1) begin
         low = held_low(p, flit.dest, flit.channel);
         pool_low = 0;
@@ -834,7 +938,7 @@ package voq_ref_model_pkg;
           count = d == flit.dest ? low : held_low(p, d, flit.channel);
           pool_low += count > BUFFER_RESERVE ? count - BUFFER_RESERVE : 0;
         end
-        if (!admitted_by_rule(low, pool_low, share_high)) flit.admission[p] = CAP_DISCARD;
+        if (!admitted_by_rule(low, pool_low, share_high, send != NO)) flit.admission[p] = CAP_DISCARD;
       end
       if (flit.admission[p] == ADMIT) begin
         port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
@@ -849,6 +953,45 @@ package voq_ref_model_pkg;
         flit.can_deliver = 0;
         flit.event_index[p][3] = port.counters[CNT_CAP].add(cycle, NEVER, 1);
         port.undated_caps[flit.channel].push(flit.id);
+      end
+    endfunction
+
+    // A write or a link reset taken now can change what a flit not yet allocated finds there. Its sure
+    // cap discards are taken back to possible, and so are admissions that rest on the flit's own queue
+    // being able to send (every admission, for a BUFFER_SHARE write). A flit is past its allocation once
+    // a later flit of its channel has left the same port.
+    function void reopen_admission(int p, int dest, bit caps, bit all_admits);
+      voq_port_state port = ports[p];
+      if (caps) begin
+        for (int c = 0; c < 4; c++) begin
+          voq_list undated = port.undated_caps[c];
+          for (int i = 0; i < undated.size(); i++) begin
+            voq_flit flit = flits[int'(undated.get(i))];
+            int index;
+            flit.admission[p] = ADMIT_MAYBE;
+            flit.can_deliver = 1;
+            index = flit.event_index[p][3];
+            if (index >= 0) begin
+              port.counters[CNT_CAP].events[index].certain = 0;
+              port.counters[CNT_CAP].events[index].latest = NEVER;
+            end
+            port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
+          end
+          undated.clear();
+        end
+      end
+      for (int q = 0; q < QUEUES; q++) begin
+        if (dest >= 0 && q / CLASSES != dest) continue;
+        for (int i = 0; i < port.held[q].size(); i++) begin
+          voq_flit flit = flits[int'(port.held[q].get(i))];
+          if (flit.admission[p] != ADMIT || flit.epoch != epoch || flit.seen || flit.resolved) continue;
+          if (!flit.by_send[p] && !all_admits) continue;
+          if (flit.id < port.seen_from[flit.channel]) continue;
+          flit.admission[p] = ADMIT_MAYBE;
+          flit.by_send[p] = 0;
+          flit.reasons |= CAN_CAP;
+          flit.event_index[p][3] = port.counters[CNT_CAP].add(flit.send_edge, NEVER, 0);
+        end
       end
     endfunction
 
@@ -879,6 +1022,7 @@ package voq_ref_model_pkg;
           for (int p = 0; p < PORTS; p++) begin
             entry = '{kind: 0, port: p, addr: addr, value: value[0], stamp: cycle};
             partition_write(entry);
+            reopen_admission(p, dest, 1, 0);
           end
         end
         return;
@@ -886,6 +1030,15 @@ package voq_ref_model_pkg;
       if (target >= PORTS) return;
       entry = '{kind: 0, port: target, addr: addr, value: value, stamp: cycle};
       partition_write(entry);
+      if (addr < ADDR_CREDIT_LIMIT + QUEUES) begin
+        reopen_admission(target, addr / CLASSES, 1, 0);
+      end else if (addr >= ADDR_WINDOW_SIZE && addr < ADDR_WINDOW_SIZE + DESTS) begin
+        reopen_admission(target, addr - ADDR_WINDOW_SIZE, 1, 0);
+      end else if (addr >= ADDR_DEST_ENABLE && addr < ADDR_DEST_ENABLE + DESTS) begin
+        reopen_admission(target, addr - ADDR_DEST_ENABLE, 1, 0);
+      end else if (addr == ADDR_BUFFER_SHARE) begin
+        reopen_admission(target, -1, 1, 1);
+      end
     endfunction
 
     function void partition_write(model_event_t entry);
@@ -1028,6 +1181,7 @@ package voq_ref_model_pkg;
     // MAC SIDE
     function void mac_ready(int p, longint cycle, bit value);
       voq_port_state port = ports[p];
+      if (mac_held[p] && value) fail($sformatf("port %0d: macI_ready high while the bench holds it low", p));
       port.ready_hist[cycle % 64] = value;
       if (value) port.inflight = 0;
     endfunction
@@ -1169,6 +1323,7 @@ package voq_ref_model_pkg;
       flit.seen_port = p;
       flit.seen_edge = cycle;
       date_caps(p, flit.channel, id, cycle);
+      if (id > port.seen_from[flit.channel]) port.seen_from[flit.channel] = id;
       for (int k = 0; k < PORTS; k++) begin
         if (flit.dest * CLASSES + flit.cls >= QUEUES) continue;
         ports[k].held[flit.dest * CLASSES + flit.cls].remove(id);
