@@ -1028,6 +1028,8 @@ module crotone_voq_tb;
     int held[$];
     int reference [4];
     int counts[DESTS];
+    // the returns of the flits before must arrive, or a queue that sent one would start without credit
+    cycles(40);
     peer_enable(0, 1);
     for (int p = 0; p < 4; p++) begin
       int id;
@@ -1342,26 +1344,32 @@ module crotone_voq_tb;
   // MAC HELD OFF
   task automatic test_mac_hold();
     int ids[$];
+    logic [63:0] capped_before;
     configure(32, 2048, 1);
     peer_enable(1, 1);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 64);
     write_config(0, 2, ADDR_BUFFER_SHARE, 512);
+    read_stat(0, 2, STAT_CAP, capped_before);
+    model.stall_possible[2] = 1;
     mac_ready[2] = 1'b0;
     gen_channels = 4'b1111;
     gen_mode = GEN_RANDOM;
     cycles(1400);
 
-    // The held plane keeps taking flits, which its destinations' reserves and the pool bound: those beyond are
-    // discarded at the cap, and none waits for the stall bound. The plane-enable write must get through.
+    // Every queue of the held plane keeps its credit, so its flits fill the buffer far past the reserves and
+    // the pool and then wait for the stall bound. None may be discarded at the cap. The plane-enable write
+    // queued behind the blocked traffic must get through.
     begin
       logic [63:0] stalled;
       logic [63:0] capped;
       read_stat(3, 2, STAT_STALL, stalled);
       read_stat(3, 2, STAT_CAP, capped);
       $display("plane 2 held off: %0d flits waiting, %0d stall discards, %0d cap discards", model.unseen_left(),
-               stalled, capped);
-      if (stalled != 0) bench_fail($sformatf("the held plane stall-discarded %0d flits", stalled));
-      if (capped == 0) bench_fail("the held plane discarded no flit at the cap");
+               stalled, capped - capped_before);
+      if (stalled == 0) bench_fail("the held plane never reached its stall bound");
+      if (capped != capped_before) begin
+        bench_fail($sformatf("the held plane discarded %0d flits with credit at the cap", capped - capped_before));
+      end
     end
     push_config(1, TARGET_TOP, ADDR_PLANE_ENABLE, 'b1011);
     begin
@@ -1378,6 +1386,7 @@ module crotone_voq_tb;
     gen_mode = GEN_NONE;
     wait_channels();
     cycles(40);
+    model.stall_possible[2] = 0;
 
     // no plane enabled: flits are discarded at decode
     write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 0);
@@ -1712,22 +1721,83 @@ module crotone_voq_tb;
   endtask
 
   // FULL PARTITIONS
-  // Each partition in turn, with its plane alone enabled and every MAC held off, takes exactly its 512 entries:
-  // every destination its reserve and the pool shared out. The ingress buffer never fills, because every
-  // further flit is discarded at the cap, so no flit may be stall-discarded. Every admitted flit must leave.
+  // All four partitions at once, every MAC held off, with flits whose queues can send: each partition takes
+  // exactly its 512 entries and the ING_CREDITS entries of its ingress buffer, which its lane reaches only with
+  // all of its crossbar credits. The destinations hold far more than their reserves and the pool, and no flit
+  // may be discarded at the cap. One flit more for each plane must then be stall-discarded, and every other
+  // flit must leave.
   task automatic fill_partitions(string what);
+    int ids[$];
+    logic [63:0] stalled [4];
+    logic [63:0] capped [4];
+    configure(255, 4095, 1);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_ENTRIES);
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    for (int p = 0; p < 4; p++) begin
+      read_stat(p, p, STAT_STALL, stalled[p]);
+      read_stat(p, p, STAT_CAP, capped[p]);
+    end
+    mac_ready = 4'b0000;
+    for (int i = 0; i < BUFFER_ENTRIES + ING_CREDITS; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        int dests;
+        dests = (DESTS - p + 3) / 4;
+        ids.push_back(push_flit((i + p) % 4, p + 4 * ((i / 4) % dests), (i / 16) % CLASSES));
+      end
+      if (i % 16 == 15) cycles(16);
+    end
+    wait_channels();
+    cycles(100);
+    begin
+      int maybe;
+      maybe = 0;
+      foreach (ids[i]) maybe += model.flits[ids[i]].admission[model.flits[ids[i]].dest % 4] != ADMIT;
+      $display("four full partitions, %s: model admits %0d of %0d flits for sure", what, ids.size() - maybe,
+               ids.size());
+      if (maybe > 0) begin
+        bench_fail($sformatf("four full partitions, %s: %0d flits not admitted for sure by the model", what, maybe));
+      end
+    end
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_CAP, capped[p]);
+    for (int p = 0; p < 4; p++) begin
+      model.stall_possible[p] = 1;
+      ids.push_back(push_flit(p, p, 0));
+    end
+    cycles(100);
+    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
+    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
+    mac_ready = 4'b1111;
+    for (int waited = 0; waited < 3000 && seen_count(ids) < 4 * (BUFFER_ENTRIES + ING_CREDITS); waited += 10) begin
+      cycles(10);
+    end
+    expect_seen($sformatf("four full partitions, %s", what), ids, 4 * (BUFFER_ENTRIES + ING_CREDITS),
+                4 * (BUFFER_ENTRIES + ING_CREDITS));
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_SHARE_RESET);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
+  endtask
+
+  // Each partition in turn, with its plane alone enabled, is filled by destinations without credit: every
+  // destination its reserve and the pool shared out, exactly its 512 entries. Nine flits more must be
+  // discarded at the cap, none may wait for the stall bound, and every admitted flit must leave once the
+  // limits are written again.
+  task automatic fill_reserves();
     int ids[$];
     int over[$];
     int counts[DESTS];
     logic [63:0] stalled [4];
     logic [63:0] capped [4];
     configure(32, 2048, 1);
-    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < QUEUES; q++) push_config(q % 4, p, ADDR_CREDIT_LIMIT + q, 0);
+    end
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
     for (int p = 0; p < 4; p++) begin
       read_stat(p, p, STAT_STALL, stalled[p]);
       read_stat(p, p, STAT_CAP, capped[p]);
     end
-    mac_ready = 4'b0000;
     fill_plan('1, counts);
     for (int p = 0; p < 4; p++) begin
       plane_alone(p);
@@ -1741,10 +1811,10 @@ module crotone_voq_tb;
     plane_alone(-1);
     for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
     for (int p = 0; p < 4; p++) expect_counter(p, STAT_CAP, capped[p] + ING_CREDITS + 1);
-    mac_ready = 4'b1111;
+    configure(32, 2048, 1);
     for (int waited = 0; waited < 3000 && seen_count(ids) < 4 * BUFFER_ENTRIES; waited += 10) cycles(10);
-    expect_seen($sformatf("four full partitions, %s", what), ids, 4 * BUFFER_ENTRIES, 4 * BUFFER_ENTRIES);
-    expect_seen($sformatf("flits beyond four full partitions, %s", what), over, 0, 0);
+    expect_seen("four partitions filled to their reserves and pool", ids, 4 * BUFFER_ENTRIES, 4 * BUFFER_ENTRIES);
+    expect_seen("flits beyond the reserves and pool", over, 0, 0);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
   endtask
 
@@ -1828,17 +1898,19 @@ module crotone_voq_tb;
     expect_seen("sent half of a split fill", sent, sent.size(), sent.size());
     expect_seen("held half of a split fill", held, 0, 0);
 
-    // the held half keeps half of the entries, and the other half is taken again exactly
+    // The held half keeps half of the entries, and the other half is taken again exactly. The flits of the
+    // held destinations that follow find them at their reserves and the pool used up.
     sent.delete();
     mac_ready = 4'b0000;
     for (int p = 0; p < 4; p++) begin
       int refill[DESTS];
       plane_alone(p);
+      model.mac_held[p] = 1;
       for (int d = 0; d < DESTS; d++) refill[d] = held_dests[d] ? 0 : counts[d];
       push_plan(p, refill, -1, sent);
       wait_channels();
       cycles(40);
-      for (int i = 0; i <= ING_CREDITS; i++) waiting.push_back(push_flit(p, 1 + 2 * (i % 4), 3));
+      for (int i = 0; i <= ING_CREDITS; i++) waiting.push_back(push_flit(p, 2 * (i % 4), 3));
       wait_channels();
       cycles(40);
       expect_counter(p, STAT_CAP, capped[p] + ING_CREDITS + 1);
@@ -1846,6 +1918,7 @@ module crotone_voq_tb;
     end
     plane_alone(-1);
 
+    for (int p = 0; p < 4; p++) model.mac_held[p] = 0;
     mac_ready = 4'b1111;
     configure(32, 2048, 1);
     for (int waited = 0; waited < 3000 && seen_count(held) + seen_count(sent) < held.size() + sent.size();
@@ -1993,6 +2066,7 @@ module crotone_voq_tb;
     // Every partition is filled twice, so that an entry that is never freed after its first use shows in
     // the second fill.
     for (int fill = 0; fill < 2; fill++) fill_partitions($sformatf("fill %0d", fill));
+    fill_reserves();
     fill_split(1);
     fill_split(0);
 
@@ -2223,6 +2297,90 @@ module crotone_voq_tb;
     expect_seen($sformatf("%s: held flits after credit", what), held, admitted, admitted);
   endtask
 
+  // Port 1 alone enabled with its MAC held off. From one channel: destination 2 without credit past its
+  // reserve, destinations 0 and 1 with credit up to BUFFER_SHARE, so that the last flits of destination 1
+  // arrive with the pool used up, then destinations 3 and 4 without credit past their reserves, with flits of
+  // 2 and 0 among them. Flits whose queues can send are bounded by BUFFER_SHARE alone, and every one below it
+  // must be admitted and leave once the MAC is ready. The others get their reserves and nothing of the pool.
+  // The model decides every flit for sure, so the cap counter is checked exactly.
+  task automatic share_held_case();
+    int open_ids[$];
+    int capped_ids[$];
+    int stuck_ids[$];
+    int all_ids[$];
+    int admitted;
+    int discards;
+    int maybe;
+    int expected;
+    logic [63:0] stalled;
+    logic [63:0] capped;
+    plane_alone(1);
+    for (int d = 2; d <= 4; d++) begin
+      for (int c = 0; c < CLASSES; c++) push_config(c, 1, ADDR_CREDIT_LIMIT + d * CLASSES + c, 0);
+    end
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    read_stat(0, 1, STAT_STALL, stalled);
+    read_stat(0, 1, STAT_CAP, capped);
+    mac_ready[1] = 1'b0;
+    cycles(10);
+    model.mac_held[1] = 1;
+
+    for (int k = 0; k < BUFFER_RESERVE + 19; k++) stuck_ids.push_back(push_flit(0, 2, k % CLASSES));
+    for (int d = 0; d <= 1; d++) begin
+      for (int k = 0; k < BUFFER_SHARE_RESET; k++) open_ids.push_back(push_flit(0, d, k % CLASSES));
+    end
+    for (int k = 0; k < BUFFER_RESERVE + 19; k++) stuck_ids.push_back(push_flit(0, 3, k % CLASSES));
+    for (int k = 0; k < 5; k++) stuck_ids.push_back(push_flit(0, 2, k % CLASSES));
+    for (int k = 0; k < 4; k++) capped_ids.push_back(push_flit(0, 0, k % CLASSES));
+    for (int k = 0; k < BUFFER_RESERVE + 9; k++) stuck_ids.push_back(push_flit(0, 4, k % CLASSES));
+    expected = 19 + 5 + 4 + 9;
+    wait_channels();
+    cycles(40);
+
+    all_ids = {open_ids, capped_ids, stuck_ids};
+    admitted = 0;
+    discards = 0;
+    maybe = 0;
+    foreach (all_ids[i]) begin
+      case (model.flits[all_ids[i]].admission[1])
+        ADMIT: admitted++;
+        CAP_DISCARD: discards++;
+        default: maybe++;
+      endcase
+    end
+    $display("share_held: model admits %0d of %0d flits and discards %0d at the cap, %0d undecided", admitted,
+             all_ids.size(), discards, maybe);
+    if (maybe > 0) bench_fail($sformatf("share_held: %0d flits left undecided by the model", maybe));
+    if (discards != expected) bench_fail($sformatf("share_held: model discards %0d flits, the rule %0d", discards,
+                                                   expected));
+    foreach (open_ids[i]) begin
+      if (model.flits[open_ids[i]].admission[1] != ADMIT) begin
+        bench_fail($sformatf("share_held: flit %0d of a queue that can send not admitted by the model",
+                             open_ids[i]));
+      end
+    end
+    expect_counter(1, STAT_CAP, capped + discards);
+    expect_counter(1, STAT_STALL, stalled);
+
+    model.mac_held[1] = 0;
+    mac_ready[1] = 1'b1;
+    for (int waited = 0; waited < 1500 && seen_count(open_ids) < open_ids.size(); waited += 10) cycles(10);
+    expect_seen("share_held: flits with credit beyond the pool, after the MAC is ready", open_ids, open_ids.size(),
+                open_ids.size());
+    expect_seen("share_held: flits with credit beyond BUFFER_SHARE", capped_ids, 0, 0);
+    for (int d = 2; d <= 4; d++) begin
+      for (int c = 0; c < CLASSES; c++) push_config(c, 1, ADDR_CREDIT_LIMIT + d * CLASSES + c, 255);
+    end
+    wait_channels();
+    for (int waited = 0; waited < 1500 && seen_count(stuck_ids) < 3 * BUFFER_RESERVE + 19; waited += 10) begin
+      cycles(10);
+    end
+    expect_seen("share_held: flits without credit, after credit", stuck_ids, 3 * BUFFER_RESERVE + 19,
+                3 * BUFFER_RESERVE + 19);
+    plane_alone(-1);
+  endtask
+
   task automatic test_share_stuck();
     int stuck[$];
     configure(255, 4095, 1);
@@ -2236,6 +2394,8 @@ module crotone_voq_tb;
     for (int d = 0; d < DESTS - 1; d++) stuck.push_back(d);
     share_stuck_case("share_stuck_plane0", 0, stuck, DESTS - 1, 300);
     plane_alone(-1);
+
+    share_held_case();
   endtask
 
   // Link reset alone at several points of the core cycle, with every port granting in every cycle. Flits queued
