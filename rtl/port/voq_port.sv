@@ -50,7 +50,6 @@ module voq_port
   logic core_rst_n;
   logic link_up;
   logic table_rst_n;
-  logic port_gate;                                // handshake gate, below
 
   reset_sync u_core_reset (
     .clk        (clk_core),
@@ -108,7 +107,7 @@ module voq_port
   logic [SEQ_BITS-1:0] cfg_write_data;
   logic [31:SEQ_BITS]  unused_cfg_data;
 
-  assign cfg_ready = cfg_ready_q & link_up & port_gate;
+  assign cfg_ready = rst_core_n & (cfg_ready_q & link_up & !scan_en);
   assign unused_cfg_data = cfg_data[31:SEQ_BITS];
 
   always_ff @(posedge clk_core) begin
@@ -360,10 +359,11 @@ module voq_port
   // the next edge. The registers behind the gates stay low until the synchronizer
   // releases, so the raw reset serves as well as the synchronizer's output here, and
   // it keeps the gate off the logic's reset tree, next to the reset pin. The gates
-  // also hold the handshakes low while the chains shift.
-  assign port_gate = rst_core_n & !scan_en;
-  assign ing_credit = ing_credit_q & port_gate;
-  assign mac_valid = mac_valid_q & port_gate;
-  assign stat_valid = stat_valid_q & port_gate;
+  // also hold the handshakes low while the chains shift. Each gate takes the raw
+  // reset on its own, so that no shared gate ties the north handshakes to the wire
+  // that runs to mac_valid on the south edge.
+  assign ing_credit = rst_core_n & (ing_credit_q & !scan_en);
+  assign mac_valid = rst_core_n & (mac_valid_q & !scan_en);
+  assign stat_valid = rst_core_n & (stat_valid_q & !scan_en);
 
 endmodule
