@@ -32,6 +32,7 @@ CHECKS += partition_clocks="$(MAKE) --no-print-directory clock-partition"
 CHECKS += withdrawn_flow="$(MAKE) --no-print-directory check-withdrawn-flow"
 CHECKS += scan_shift="$(MAKE) --no-print-directory check-scan-shift"
 CHECKS += reset_x="$(MAKE) --no-print-directory check-reset-x"
+CHECKS += reset_assert="$(MAKE) --no-print-directory check-reset-assert"
 CHECKS += $(foreach level,$(LEVELS),equivalence_$(level)="$(MAKE) --no-print-directory equiv-$(level)")
 
 check:
@@ -42,7 +43,7 @@ check:
 # memory, and the project's own checks. Each step runs whatever failed before
 # it, and the target fails at the end if any did.
 SIGNOFF_THREADS ?= 2
-OWN_CHECKS := flat-timing clock-partition check-scan-shift check-reset-x check-withdrawn-flow \
+OWN_CHECKS := flat-timing clock-partition check-scan-shift check-reset-x check-reset-assert check-withdrawn-flow \
   check-sta-cases $(foreach level,$(LEVELS),check-route-$(level) check-constraints-$(level) \
   check-area-$(level) equiv-$(level))
 
