@@ -312,13 +312,67 @@ synthesis, placement, routing and final netlists of both levels, after it
 has seen the check fail on ``tests/cases/withdrawn_shape.v``. A missing
 netlist fails it. The clock tree stage writes no netlist.
 
+Reset assertion
+~~~~~~~~~~~~~~~
+
+``make check-reset-assert`` holds the RTL of each level to one rule in
+functional mode (``scan_mode`` and ``scan_en`` tied to 0): no register may
+take the asynchronous assertion of ``rst_core_n`` or ``rst_link_n`` through
+logic unless that same reset also clears it. The sign-off crossing check does
+not judge reset-domain crossings, so this check is the project's own. The RTL
+is elaborated and flattened with yosys, synchronous resets are extracted onto
+their own reset pins, and memories are mapped to registers, so that a memory
+written under a reset-derived enable counts. Each raw reset is followed
+forward through logic and through every asynchronous clear to the
+synchronizer's output. A register is cleared by a reset when holding that
+reset asserts its reset pin, or, where the reset is folded into the data or
+the register has no reset pin, when holding it settles the register's next
+value. A register with a reset pin of its own that samples another reset as
+data is not cleared by that one, and macro inputs are never cleared. The
+stages inside ``sync_bit`` and ``reset_sync`` are exempt, because they are
+the synchronizers and their first stage takes a reset or a crossing as data
+by design.
+
+The bad input is ``tests/cases/reset_assert_raw_link.patch``, applied to a
+copy of the partition RTL. It restores the credit table's reset synchronizer
+of ``rst_core_n & rst_link_n`` and the raw ``rst_link_n`` in ``cfg_ready``.
+Both levels must then fail: in the partition ``rst_link_n`` reaches the grant
+registers of ``u_grant_arb`` (and ``read_bank`` and ``read_macro`` of
+``u_queue_state``) through ``table_rst_n``, and at the top it reaches
+``ready_seen``, ``cfg_valid`` and the spare write registers of ``u_cfg``
+through each partition's ``cfg_ready``.
+
+The figures below are from ``make check-reset-assert`` on the RTL of commit
+4e123f8.
+
+===============  ==========================  ===========  ======================  ===========
+level            RTL                         register     reached by a reset's    not
+                                             bits         assertion               cleared
+===============  ==========================  ===========  ======================  ===========
+``voq_port``     as committed                16,953       3,658                   0
+``voq_port``     bad input                   16,953       3,658                   191
+``crotone_voq``  as committed                78,759       14,754                  0
+``crotone_voq``  bad input                   78,759       14,754                  860
+===============  ==========================  ===========  ======================  ===========
+
+The partition also has 18 macros and the top 76, and no reset reaches their
+inputs. The check reads the RTL only, not the netlists of synthesis or
+layout, and says nothing about the timing or glitches of the gated paths,
+which the constraints bound. It follows a reset through arithmetic and
+comparisons as if every input reached every output, and the settling test
+leaves such logic unknown, so both can only report too much. A register
+without a reset pin whose data is reset logic alone counts as cleared by the
+resets that settle it, as a reset stage does. Logic inside ``sync_bit`` and
+``reset_sync`` is not judged, and scan mode is not checked.
+
 In CI
 ~~~~~
 
 ``make check`` takes both levels through detailed routing and the final
 stage (``route_LEVEL``, ``final_LEVEL``), then runs the bad inputs
 (``sta_cases``), the checks above (``routed_LEVEL``, ``constraints_LEVEL``,
-``area_LEVEL``, ``timing_flat``, ``partition_clocks``, ``withdrawn_flow``)
+``area_LEVEL``, ``timing_flat``, ``partition_clocks``, ``withdrawn_flow``,
+``reset_assert``)
 and the equivalence of each level's final netlist. A step that prints a line
 starting with ``ERROR:`` fails even when ``signoff/pending`` lists its key.
 Note that the route stage itself stops on any router violation, so such a
