@@ -21,6 +21,22 @@ set report_dir $::env(STAGE_DIR)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching input port and its logic.
+# The repair below would take out a port's lone buffer where that speeds its
+# paths (the partition's rst_core_n met its handshake gates directly), so
+# each such buffer is kept.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+  }
+}
+
 # GLOBAL ROUTE
 # Routing stops here on any overflow: a detailed route is started only on a
 # global route that fits.
