@@ -13,6 +13,7 @@ set macro_halo          2.0
 set stat_channel        14.0
 set north_pin_band      4.32
 set stat_offset         20.0
+set stat_pin_strip      4.0
 set max_utilization     0.80
 
 # ESTIMATES

@@ -70,6 +70,16 @@ if {$stat_x(0) < $row_end + 14.0} {
   error "statistics files reach into the partition row"
 }
 
+# The files' pins all face west, and the channel between the two columns
+# carries the wires of column 1's pins. With cells placed up to the halo, the
+# router left 607 faults and 2 opens along column 1's west pins, so a strip in
+# front of each column's pins is kept free of cells.
+foreach column {0 1} {
+  set strip_x1 [expr {$stat_x($column) - $macro_halo}]
+  create_blockage -region [list [expr {$strip_x1 - $stat_pin_strip}] \
+    [expr {$stat_y(1) - $macro_halo}] $strip_x1 $core_ury]
+}
+
 # NORTH PIN BAND
 # The channels' pins stand every 0.192 um along the north edge. With cells
 # right under them the router left some 450 spacing faults and shorts there,
