@@ -72,12 +72,36 @@ if {$stat_x(0) < $row_end + 14.0} {
 
 # The files' pins all face west, and the channel between the two columns
 # carries the wires of column 1's pins. With cells placed up to the halo, the
-# router left 607 faults and 2 opens along column 1's west pins, so a strip in
-# front of each column's pins is kept free of cells.
+# router left 607 faults and 2 opens along column 1's west pins, so the rows
+# are cut in a strip in front of each column's pins, as the halo cuts them
+# around the macros, and the taps go to the new row ends.
+set pin_strip_floor [expr {round(($stat_y(1) - $macro_halo) * $dbu)}]
 foreach column {0 1} {
-  set strip_x1 [expr {$stat_x($column) - $macro_halo}]
-  create_blockage -region [list [expr {$strip_x1 - $stat_pin_strip}] \
-    [expr {$stat_y(1) - $macro_halo}] $strip_x1 $core_ury]
+  set strip_x1 [expr {round(($stat_x($column) - $macro_halo) * $dbu)}]
+  set strip_x0 [expr {$strip_x1 - round($stat_pin_strip * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $pin_strip_floor || [$box xMax] <= $strip_x0 || [$box xMin] >= $strip_x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set x_min [$box xMin]
+    set x_max [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($strip_x0 - $x_min) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $x_min $y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$x_min + int(ceil(double($strip_x1 - $x_min) / $site_width)) * $site_width}]
+    set right_sites [expr {($x_max - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_x $y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
 }
 
 # NORTH PIN BAND
