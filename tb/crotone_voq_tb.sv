@@ -2381,10 +2381,34 @@ module crotone_voq_tb;
     plane_alone(-1);
   endtask
 
+  // A destination with credit streams through its reserve: its MAC is held while `start` flits arrive, and then
+  // flits arrive in every cycle while it sends. From BUFFER_RESERVE + 1 held flits it takes and releases an entry
+  // in the same cycles while it holds exactly BUFFER_RESERVE, which must leave the pool's count as it was. The
+  // first case of share_stuck, whose held flits use up the pool exactly, then checks that count.
+  task automatic stream_at_reserve(int port, int dest);
+    for (int start = BUFFER_RESERVE; start <= BUFFER_RESERVE + 2; start++) begin
+      int ids[$];
+      mac_ready[port] = 1'b0;
+      for (int k = 0; k < start; k++) ids.push_back(push_flit(0, dest, k % CLASSES));
+      wait_channels();
+      cycles(20);
+      mac_ready[port] = 1'b1;
+      for (int k = 0; k < 24; k++) ids.push_back(push_flit(0, dest, k % CLASSES));
+      for (int waited = 0; waited < 400 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
+      expect_seen($sformatf("destination %0d streamed from %0d held flits", dest, start), ids, ids.size(),
+                  ids.size());
+    end
+  endtask
+
   task automatic test_share_stuck();
     int stuck[$];
     configure(255, 4095, 1);
     peer_enable(1, 1);
+
+    // every destination through its reserve on port 1, then a pool used up exactly
+    plane_alone(1);
+    for (int d = 0; d < DESTS; d++) stream_at_reserve(1, d);
+    plane_alone(-1);
     stuck = '{1, 5, 9, 13};
     share_stuck_case("share_stuck", 1, stuck, 17, 300);
 
@@ -2512,6 +2536,59 @@ module crotone_voq_tb;
   endtask
 
   // EVERY QUEUE OF EVERY PORT
+  // Every queue of every port takes a flit beyond its destination's reserve while the pool is used up, with
+  // credit, and must keep it. Each partition in turn has its plane alone enabled, BUFFER_SHARE 512 and its MAC
+  // held off. Destination DESTS - 1 uses up the pool, and its four flits more are the probes of its own
+  // queues; then each destination of a group takes its reserve and one flit of each class. The buffer holds
+  // the pool and only some reserves, so the destinations come in groups, with the MAC released in between.
+  // No flit may be discarded at the cap or wait for the stall bound.
+  task automatic probe_sendable();
+    int group;
+    group = (BUFFER_ENTRIES - BUFFER_RESERVE - BUFFER_POOL - CLASSES) / (BUFFER_RESERVE + CLASSES);
+    configure(255, 4095, 1);
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_ENTRIES);
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    for (int p = 0; p < 4; p++) begin
+      logic [63:0] stalled;
+      logic [63:0] capped;
+      int maybe;
+      int count;
+      read_stat(0, p, STAT_STALL, stalled);
+      read_stat(0, p, STAT_CAP, capped);
+      plane_alone(p);
+      maybe = 0;
+      count = 0;
+      for (int first = 0; first < DESTS - 1; first += group) begin
+        int ids[$];
+        mac_ready[p] = 1'b0;
+        cycles(10);
+        for (int k = 0; k < BUFFER_RESERVE + BUFFER_POOL + CLASSES; k++) begin
+          ids.push_back(push_flit(0, DESTS - 1, k % CLASSES));
+        end
+        for (int d = first; d < first + group && d < DESTS - 1; d++) begin
+          for (int k = 0; k < BUFFER_RESERVE + CLASSES; k++) ids.push_back(push_flit(0, d, k % CLASSES));
+        end
+        wait_channels();
+        cycles(20);
+        foreach (ids[i]) maybe += model.flits[ids[i]].admission[p] != ADMIT;
+        count += ids.size();
+        mac_ready[p] = 1'b1;
+        for (int waited = 0; waited < 1500 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
+        expect_seen($sformatf("port %0d: destinations from %0d past their reserves and the pool", p, first), ids,
+                    ids.size(), ids.size());
+      end
+      $display("port %0d: model admits %0d of %0d flits for sure", p, count - maybe, count);
+      if (maybe > 0) bench_fail($sformatf("port %0d: %0d flits not admitted for sure by the model", p, maybe));
+      expect_counter(p, STAT_CAP, capped);
+      expect_counter(p, STAT_STALL, stalled);
+    end
+    plane_alone(-1);
+    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_SHARE_RESET);
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+  endtask
+
   // With one plane enabled every destination goes to that plane, so four phases reach all queues of all
   // four partitions.
   task automatic test_queues();
@@ -2602,6 +2679,7 @@ module crotone_voq_tb;
       end
     end
     write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, 'hF);
+    probe_sendable();
   endtask
 
   // MAIN
