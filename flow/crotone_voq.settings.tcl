@@ -14,6 +14,7 @@ set stat_channel        14.0
 set north_pin_band      4.32
 set stat_offset         20.0
 set stat_pin_strip      4.0
+set stat_pair_inset     2.5
 set max_utilization     0.80
 
 # ESTIMATES

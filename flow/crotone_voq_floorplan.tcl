@@ -58,6 +58,19 @@ set stat_width 8.36
 set stat_height 33.6
 set stat_x(0) [expr {$row_end + $stat_offset}]
 set stat_x(1) [expr {$stat_x(0) + $stat_width + $stat_channel}]
+
+# The grid's M5 pairs cross each column every 5.4 um, with vias down to the
+# files' M4 supply bars. A pair 0.2 um inside the pin edge of column 1 left
+# its pins no room and the router 607 faults there, so each column moves east
+# until the first pair lies 2.5 um inside its edge, as far from the pins as
+# the pitch allows with the pair before it outside the halo.
+set strap_pitch 5.4
+set pair_first [expr {$core_llx + 0.3}]
+foreach column {0 1} {
+  set lead [expr {$strap_pitch - $stat_pair_inset}]
+  set stat_x($column) [expr {$pair_first + $lead \
+    + ceil(($stat_x($column) - $pair_first - $lead) / $strap_pitch) * $strap_pitch}]
+}
 set stat_y(0) [expr {floor(($core_ury - $stat_height) / 0.048) * 0.048}]
 set stat_y(1) [expr {floor(($stat_y(0) - 1.2 - $stat_height) / 0.048) * 0.048}]
 foreach {inst index} $stat_macros {
@@ -241,7 +254,6 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # overlap and leave the top no vertical M7 track over the partitions. At a
 # 10.8 um pitch they meet the pin pieces of every partition in 15 columns,
 # and no cell in the strips is more than 5.4 um of M6 away from one.
-set strap_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
