@@ -10,11 +10,9 @@ set south_strip         10.0
 set north_strip         85.0
 set partition_channel   10.0
 set macro_halo          2.0
-set stat_channel        14.0
+set stat_column_pitch   21.6
 set north_pin_band      4.32
 set stat_offset         20.0
-set stat_pin_strip      4.0
-set stat_pair_inset     2.5
 set max_utilization     0.80
 
 # ESTIMATES

@@ -57,20 +57,11 @@ set stat_macros [find_macros $block fakeregfile_128x64 {g_port\[(\d)\]}]
 set stat_width 8.36
 set stat_height 33.6
 set stat_x(0) [expr {$row_end + $stat_offset}]
-set stat_x(1) [expr {$stat_x(0) + $stat_width + $stat_channel}]
-
-# The grid's M5 pairs cross each column every 5.4 um, with vias down to the
-# files' M4 supply bars. A pair 0.2 um inside the pin edge of column 1 left
-# its pins no room and the router 607 faults there, so each column moves east
-# until the first pair lies 2.5 um inside its edge, as far from the pins as
-# the pitch allows with the pair before it outside the halo.
-set strap_pitch 5.4
-set pair_first [expr {$core_llx + 0.3}]
-foreach column {0 1} {
-  set lead [expr {$strap_pitch - $stat_pair_inset}]
-  set stat_x($column) [expr {$pair_first + $lead \
-    + ceil(($stat_x($column) - $pair_first - $lead) / $strap_pitch) * $strap_pitch}]
-}
+# Column 1 stands four strap pitches east of column 0, which keeps its pins
+# in the same place on every track grid and against the supply straps as
+# column 0's. At 22.36 um it met the tracks otherwise, and the router left
+# 607 faults along its pins.
+set stat_x(1) [expr {$stat_x(0) + $stat_column_pitch}]
 set stat_y(0) [expr {floor(($core_ury - $stat_height) / 0.048) * 0.048}]
 set stat_y(1) [expr {floor(($stat_y(0) - 1.2 - $stat_height) / 0.048) * 0.048}]
 foreach {inst index} $stat_macros {
@@ -81,40 +72,6 @@ foreach {inst index} $stat_macros {
 }
 if {$stat_x(0) < $row_end + 14.0} {
   error "statistics files reach into the partition row"
-}
-
-# The files' pins all face west, and the channel between the two columns
-# carries the wires of column 1's pins. With cells placed up to the halo, the
-# router left 607 faults and 2 opens along column 1's west pins, so the rows
-# are cut in a strip in front of each column's pins, as the halo cuts them
-# around the macros, and the taps go to the new row ends.
-set pin_strip_floor [expr {round(($stat_y(1) - $macro_halo) * $dbu)}]
-foreach column {0 1} {
-  set strip_x1 [expr {round(($stat_x($column) - $macro_halo) * $dbu)}]
-  set strip_x0 [expr {$strip_x1 - round($stat_pin_strip * $dbu)}]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $pin_strip_floor || [$box xMax] <= $strip_x0 || [$box xMin] >= $strip_x1} {
-      continue
-    }
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set y [$box yMin]
-    set x_min [$box xMin]
-    set x_max [$box xMax]
-    odb::dbRow_destroy $row
-    set left_sites [expr {($strip_x0 - $x_min) / $site_width}]
-    if {$left_sites > 0} {
-      odb::dbRow_create $block ${name}_w $site $x_min $y $orient HORIZONTAL $left_sites $site_width
-    }
-    set right_x [expr {$x_min + int(ceil(double($strip_x1 - $x_min) / $site_width)) * $site_width}]
-    set right_sites [expr {($x_max - $right_x) / $site_width}]
-    if {$right_sites > 0} {
-      odb::dbRow_create $block ${name}_e $site $right_x $y $orient HORIZONTAL $right_sites $site_width
-    }
-  }
 }
 
 # NORTH PIN BAND
@@ -254,6 +211,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # overlap and leave the top no vertical M7 track over the partitions. At a
 # 10.8 um pitch they meet the pin pieces of every partition in 15 columns,
 # and no cell in the strips is more than 5.4 um of M6 away from one.
+set strap_pitch 5.4
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
