@@ -66,20 +66,44 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   ``(sent - acked) mod 4096``, compared without wrap. An acknowledgement
   outside (acked, sent] is ignored and counted.
 - A flit that arrives at its partition for a destination holding ``occ``
-  entries is discarded at the cap when ``occ >= BUFFER_SHARE``, or when
-  ``occ >= BUFFER_RESERVE`` and the pool is used up. The model derives
+  entries is discarded at the cap when ``occ >= BUFFER_SHARE``, or when its
+  queue cannot send, ``occ >= BUFFER_RESERVE`` and the pool is used up. A
+  queue can send when its destination is disabled, or when its limit and its
+  destination's window have been written and it has credit above 0 and
+  window room above 0. A flit whose queue can send takes any free entry and
+  waits at the ingress head while there is none. The model derives
   ``BUFFER_RESERVE = floor(384 / DESTS)`` (21 at ``DESTS`` = 18) and
   ``BUFFER_POOL = 512 - DESTS x BUFFER_RESERVE`` (134) from ``DESTS``, and
-  the pool's use is the sum over destinations of ``occ`` above the reserve.
-  It cannot see the occupancy, so it bounds it. The upper bound counts every
-  flit of the destination sent toward the port and not yet seen, plus 12 for
-  flits of other channels that may pass it when another channel has sent
-  toward the port within 32 edges. The lower bound counts only flits of the
-  same channel ahead of it, admitted for sure, in queues that can get no
-  grant (no credit, or not configured). A flit that both bounds admit must
-  appear, one that both discard must not, and either outcome is taken for
-  the others. A sure discard is dated by the next flit of its channel seen on
-  that port, so a counter read after it is checked exactly.
+  the pool's use is the sum over all destinations of ``occ`` above the
+  reserve, whether their queues can send or not, so it may pass
+  ``BUFFER_POOL``.
+- The model cannot see the occupancy, so it bounds it. The upper bound counts
+  every flit of the destination sent toward the port and not yet seen, plus
+  12 for flits of other channels that may pass it when another channel has
+  sent toward the port within 32 edges. The lower bound counts only flits of
+  the same channel ahead of it, admitted for sure, in queues that can get no
+  grant: a limit or window of 0 or not written, or a MAC that the bench has
+  declared held off (``model.mac_held``) and whose ``macI_ready`` has been
+  low for 8 edges.
+- The partition registers the queues' flags at every edge and uses those of
+  edge k for a flit allocated at k + 1, and the model does not know k. So it
+  takes a queue as able to send for sure only when its credit less every
+  unseen flit of the queue, and its window room less every unseen flit of
+  the destination, both less the 12 of other channels, stay above 0, with no
+  return, acknowledgement or write to it within the edges that they take to
+  act, or when its destination is surely disabled. It takes a queue as unable
+  to send for sure only when its destination is surely enabled and its limit
+  or window is 0 or not written. A flit that both bounds admit must appear,
+  one that both discard must not, and either outcome is taken for the
+  others.
+- A sure discard is dated by the next flit of its channel seen on that port,
+  so a counter read after it is checked exactly. A flit is past its
+  allocation once a later flit of its channel has left the same port. A
+  partition write (limit, window, enable, ``BUFFER_SHARE``) or a link reset
+  taken before that point returns its sure decision to a possible one where
+  the write could change it: every sure discard at that port, and the
+  admissions that rest on the flit's queue being able to send (every
+  admission, for a ``BUFFER_SHARE`` write).
 - ``macI_seq`` is the destination's sent count before the grant, from 0 after
   either reset.
 - A flit at edge e needs ``macI_ready`` sampled high at edge
@@ -131,10 +155,11 @@ plusargs                    what it checks
                             the edge that samples ``macI_ready`` high, less ``READY_TO_GRANT``, gives
                             ``grant_to_flit_cycles``. Eight single flits with ``macI_ready`` high give
                             ``ingress_to_eligible_cycles``, the flit's edge less the handshake edge,
-                            less 1 and ``grant_to_flit_cycles``. Fails above 6 and 8. Then each
-                            partition in turn, with its plane alone enabled, is filled to 512 entries
-                            by every destination without credit (destination p + 4 exactly its
-                            reserve, the others the pool). The first four flits, one per queue of
+                            less 1 and ``grant_to_flit_cycles``. Fails above 6 and 8. Then, once the
+                            returns of these flits have arrived, each partition in turn, with its
+                            plane alone enabled, is filled to 512 entries by every destination
+                            without credit (destination p + 4 exactly its reserve, the others the
+                            pool). The first four flits, one per queue of
                             destination p, lie in both banks at both parities. One flit of each of
                             these queues is let go in turn, and six single flits of destination
                             p + 4 into the one free entry must each leave as many edges after their
@@ -155,16 +180,19 @@ plusargs                    what it checks
                             given; writes to four queues from four channels in one cycle all act;
                             four writes to one queue in one cycle leave one of the four limits.
 ``+test=mac_hold``          ``macI_ready`` of port 2 held low for 1,400 cycles under random traffic with
-                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64. The plane keeps taking
-                            flits, which the reserves and pool bound: none may be stall-discarded and
-                            some must be cap discards. A plane-enable write queued behind the traffic
-                            must act within 400 cycles; no plane enabled (decode discards); a queued
-                            destination disabled (flush); then the port drains.
+                            limit 32, ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64. Every queue of the
+                            plane keeps its credit, so its flits fill the buffer far past the
+                            reserves and the pool: some must be stall-discarded and none discarded at
+                            the cap. A plane-enable write queued behind the traffic must act within
+                            400 cycles; no plane enabled (decode discards); a queued destination
+                            disabled (flush); then the port drains.
 ``+test=reset``             Core reset in mid-traffic three times, asserted 0.05, 0.2 and 0.35 ns
                             after a falling edge with transfers offered, held 16 link cycles; a
                             statistics read, a write and two flits offered at the release must each
                             be taken at the first edge with ``nocI_ready`` high; queue words read 0
-                            after the sweep. Then all four partitions filled as in ``bufmgr``. The
+                            after the sweep. Then all four partitions filled at once as in
+                            ``bufmgr``, which each lane reaches only with its eight crossbar credits
+                            back. The
                             first flit of each partition after a core reset held without credit for
                             400 cycles of traffic, then released unchanged. Link reset alone in
                             mid-traffic twice, then reconfiguration (see ``link_reset``). During a link reset of 32 link
@@ -191,18 +219,24 @@ plusargs                    what it checks
                             rate on eight queues of each plane in turn with 300 entries of every
                             partition held without credit by the 15 other destinations (20 each,
                             filled with the plane alone enabled), at least 0.95; all four ports held
-                            off and filled twice, each partition in turn with its plane alone
-                            enabled, with exactly 512 flits over every destination (each its reserve,
-                            the pool shared out), no stall discard, and nine flits more per
-                            partition counted exactly as cap discards; two split fills, in which
-                            alternate flits of one channel go to destinations without credit and
-                            with credit (half of the entries each, so the held half fills one bank),
-                            the second half is drained at full rate while 64 flits are offered for
-                            the plane, which must wait for the full bank past ``STALL_BOUND`` 16 and
-                            be stall-discarded, and the freed half must take exactly 256 flits again
-                            and cap-discard nine more, once holding the odd and once the even flits;
-                            a held port (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off
-                            for 700 cycles, then pulsed) in which no flit may be lost.
+                            off and all four partitions filled at once, twice, with limit 255,
+                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 16: exactly 520 flits each (512
+                            entries and the ingress buffer) over the plane's destinations, all
+                            admitted for sure by the model, with no stall or cap discard, then one
+                            flit more stall-discarded on each plane, and every other flit must leave;
+                            each partition in turn with its plane alone enabled filled by
+                            destinations without credit, exactly 512 flits over every destination
+                            (each its reserve, the pool shared out), no stall discard, and nine flits
+                            more per partition counted exactly as cap discards; two split fills, in
+                            which alternate flits of one channel go to destinations without credit
+                            and with credit (half of the entries each, so the held half fills one
+                            bank), the second half is drained at full rate while 64 flits are offered
+                            for the plane, which must wait for the full bank past ``STALL_BOUND`` 16
+                            and be stall-discarded, and the freed half must take exactly 256 flits
+                            again, after which nine flits of the held destinations are cap-discarded,
+                            once holding the odd and once the even flits; a held port
+                            (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off for 700
+                            cycles, then pulsed) in which no flit may be lost.
 ``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
                             of the decode counter while reserved packets are discarded; the final
                             values exact. Then every queue word of every port preloaded to
@@ -221,18 +255,36 @@ plusargs                    what it checks
                             Windows rewritten with acknowledgements held, first the last destination
                             to 5, then every destination to 2 or 3 in turn in one channel, so that no
                             write repeats the value before it: exactly the window leaves, one flit per
-                            class, and the rest after acknowledgements.
-``+test=share_stuck``       Registers at their reset values, limit 255 and window 4095 everywhere
-                            except limit 0 on destinations 1, 5, 9 and 13. From one channel, 128
-                            flits of each of these, then 300 of destination 17 over its four
-                            classes. The 300 must leave port 1 as fast as the channel takes them, its
+                            class, and the rest after acknowledgements. Last, every queue of every port
+                            takes a flit with credit beyond its destination's reserve while the pool
+                            is used up: with ``BUFFER_SHARE`` 512 and the MAC held off, destination
+                            17 takes its reserve, the pool and one flit of each class, then each
+                            destination of a group of 14 its reserve and one flit of each class, in
+                            two groups. All 743 flits of each port must be admitted for sure by the
+                            model and leave, with no cap or stall discard.
+``+test=share_stuck``       Registers at their reset values, limit 255 and window 4095 everywhere.
+                            First, with port 1 alone enabled, each destination streams through its
+                            reserve: ``macI_ready`` low while 21, 22 or 23 flits arrive, then 24 more
+                            in every cycle while the port sends, so that from 22 the destination
+                            takes and releases an entry in the same cycles at exactly its reserve,
+                            which must leave the pool's count unchanged. Then limit 0 on destinations
+                            1, 5, 9 and 13, and from one channel 128 flits of each of these, which use
+                            up the pool exactly, then 300 of destination 17 over its four classes.
+                            The 300 must leave port 1 as fast as the channel takes them, its
                             stall counter must stay 0, and the model must decide every held flit for
                             sure, so that the cap counter is checked exactly (218 admitted, 294
                             discarded). Then with ``PLANE_ENABLE`` 0x1 the same for 17 destinations
                             without credit and destination 17 with credit on port 0 (491 admitted,
                             1,685 discarded). Prints ``share_stuck_port_rate`` and
                             ``share_stuck_plane0_port_rate`` with the rates at which the channel took
-                            the flits.
+                            the flits. Last, port 1 alone enabled with ``macI_ready`` held low, and
+                            from one channel: 40 flits of destination 2 without credit, 128 each of
+                            destinations 0 and 1 with credit (of destination 1, 99 arrive with the
+                            pool used up), 40 of destination 3 without credit, 5 more of 2, 4 more of
+                            0 and 30 of destination 4 without credit. The model must decide all 375
+                            for sure and discard exactly 37 (19, 5, 4 at ``BUFFER_SHARE`` and 9), the
+                            cap counter must match, and every flit with credit below
+                            ``BUFFER_SHARE`` must leave once ``macI_ready`` rises.
 ``+test=link_reset``        Link reset alone, held 16 link cycles, while every port grants in every
                             cycle (rate workload), asserted 0.05, 0.2, 0.35, 0.5, 0.65 and 0.8 ns
                             after a core edge, one reset per point; then four more at 0.2 ns with a
@@ -270,9 +322,9 @@ steered permutation, gives the activity for power and prints its own figure.
 Results
 -------
 
-Runs on the RTL of commit ``a39b988`` (the reserve and pool, and the link
-reset synchronizer), seed 1, ``+period_ns=0.8696``, in the simulator of the
-tools/ page:
+Runs on the RTL of commit ``fc1022b`` (a flit whose queue can send is not
+bounded by the pool) with the bench and model of commit ``f4c635f``, seed 1,
+``+period_ns=0.8696``, in the simulator of the tools/ page:
 
 =====================================  ==========  ===========================
 figure                                 value       run
@@ -292,43 +344,53 @@ figure                                 value       run
 ``port_rate`` was 0.6336 at ``+seed=2`` and 0.6412 at ``+seed=3``. It misses
 the specification's 0.95, as the head-of-line estimate of the specification's
 rate section (0.65 with one-entry channels) leads us to expect, and the
-sign-off goal on it fails. In ``share_stuck`` the channel took the 300 flits
-of the destination with credit in 300 cycles and the port sent them in 300
-cycles, each at most 11 edges after its handshake, in both cases. The
-held-entry rates of ``bufmgr`` were 0.9850, 0.9925, 0.9900 and 0.9950 on
-ports 0 to 3. All twelve entries passed. The longest is ``bufmgr`` at 34,082
-core cycles.
+sign-off goal on it fails. All twelve entries passed, and so did every entry
+at seeds 2 to 6. The longest is ``bufmgr`` at 35,011 core cycles.
 
-On the RTL before this change (``a39b988^``), ``link_reset`` passed as well,
-because at zero delay a link reset that falls between edges is seen at the
-next edge by every register, and the race that the synchronizer removes
-does not occur. ``share_stuck`` failed there as the change describes: none of
-the 300 flits reached port 1, its stall counter read 292, and its cap counter
-read 0 where the model expected 294.
+The buffer figures of these runs:
+
+- Fills at once (``bufmgr`` twice, ``reset`` once after the core resets):
+  every partition took exactly 520 flits with no stall or cap discard, the
+  model admitted all 2,080 for sure, each stall counter then moved by exactly
+  1 for the flit more, and all 2,080 left.
+- ``mac_hold``: port 2 stall-discarded 325 flits in the 1,400 held cycles and
+  discarded none at the cap, with 889 flits unseen when the counters were
+  read (227 to 288 stall discards at seeds 2 to 6).
+- ``share_stuck``: the channel took the 300 flits of the destination with
+  credit in 300 cycles and the port sent them in 300 cycles, each at most 11
+  edges after its handshake, with the stall counter at 0, in both cases. The
+  held flits were decided as before the change (218 admitted and 294
+  discarded, 491 and 1,685), because the destination with credit comes last
+  and its flits leave as they arrive. In the held case the model admitted 338
+  of 375 flits and discarded 37, the cap counter read 37 more, all 256 flits
+  with credit below ``BUFFER_SHARE`` left after the hold, and all 82 admitted
+  flits without credit left after their limits were written.
+- ``queues``: on every port the 743 flits beyond the reserves with the pool
+  used up were all admitted for sure by the model and left, with no cap or
+  stall discard. ``share_stuck``: all 18 destinations streamed through their
+  reserves at the three starting levels, and the pool was then used up as
+  the counts above give.
+- Fills by destinations without credit: 512 flits per partition and exactly
+  9 cap discards each. Split fills: 56 stall discards on each port while the
+  sent half drained, in both fills, and the refill took 256 flits per
+  partition with exactly 9 cap discards. Held-entry rates 0.9850, 0.9925,
+  0.9900 and 0.9950 on ports 0 to 3.
+
+At seed 2 ``latency`` failed on the bench of ``eacf259``, on the present RTL
+and on the RTL before ``fc1022b`` alike. Its last latency flit left port 0 just
+before the peer's returns were turned off, so its queue (destination 0, class
+1) started the one-free-entry step with one credit used, and limit 1 let none
+of its flits go. The step now waits 40 cycles for the returns first.
 
 In the sign-off bench and coverage check (``signoff run --only
-bench,coverage``) on the same RTL, all twelve entries passed at both levels,
-with the same figures. Verilator took 27.2 s for the twelve runs together, without the
-build (11.1 s for ``bufmgr``), with both levels' checks sharing the machine.
-Coverage reached 922 of 924 lines and 340 of 342 branches at the top, and
-552 of 552 lines and 186 of 186 branches in the partition. The two lines and
-two branches left are in ``noc_ingress``: the stall discard of a channel's
-younger entry. The held MAC of ``mac_hold`` reached it before, and no run
-stalls a plane while another plane's flit heads the same channel now.
-
-Before the change, all twelve runs passed in both simulators, with the same figures. In the
-sign-off bench check (``signoff run --only bench``, folders ``tbmut.bench``
-and ``tbmut.bench_port``) Verilator took 6.2 s for the twelve runs together,
-without the build. The simulator of the tools/ page took 6.8 s for twelve
-calls with its build cached, on the shared machine. Every run also passed in
-Verilator from a start with every register at 1 and from one at 0, as the
-mutant check runs it. The coverage check has not been run again since the
-``queues`` run and the scan-mode traffic were added. Before them it found
-100% of the RTL's lines and 334 of 335 branches reached, the one left being
-the scan-mode arm of the reset synchronizer, which the scan-mode traffic now
-drives. The ``reset`` and ``workload`` runs passed from two random start
-states of the design (the simulator's two-state random start, seeds 3 and
-11) before these changes, and that has not been repeated.
+bench,coverage``, folders ``so_top`` and ``so_port``) on the same commits, all
+twelve entries passed at both levels with the same figures. Verilator took
+21.7 s for the twelve runs together, without the build, on the shared
+machine (``bufmgr`` 5.4 to 8.6 s in repeats). Coverage reached 936 of 936
+lines and 346 of 346 branches at the top, and 564 of 564 lines and 190 of
+190 branches in the partition. The stall discard of a channel's younger entry
+in ``noc_ingress``, which the bench of ``eacf259`` left unreached, is reached
+again.
 
 Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
 the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
@@ -338,16 +400,121 @@ named. The class priority, round robin and missed-grant checks were seen to
 fail with the model's rule changed in a scratch copy, and the double fill of
 port 0 fails on a scratch copy of the RTL in which one entry is never freed.
 
+The admission checks were run on two scratch copies of the partition's RTL,
+changed in the discard condition of ``buf_mgr``:
+
+- With the pool applied to every flit (the rule before ``fc1022b``),
+  ``reset``, ``random,mac_hold``, ``bufmgr``, ``queues`` and ``share_stuck``
+  failed. The fills at once saw 281 to 302 cap discards on each port against
+  the model's 0 to 0 and no stall discard for the flit more. ``mac_hold`` saw
+  662 cap discards and no stall discard. In ``queues`` 60 of the 509 flits
+  of the first group on port 0 never left, and its cap counter read 76. In
+  the held case of ``share_stuck`` the cap counter read 430 against the
+  model's 294 to 331, 99 flits of destination 1 never left, and the model
+  reported them lost.
+- With no pool at all, ``share_stuck`` and ``bufmgr`` failed: none of the 300
+  flits of destination 17 left port 1, whose stall counter read 292, and the
+  fills by destinations without credit counted no cap discard and let 32 of
+  the 36 flits more through. ``random,mac_hold``, ``reset`` and ``queues``
+  passed, as they should.
+
 Mutants
 -------
 
 The mutant check of sign-off (``signoff run --only mutants``) draws 30
-mutants over all modules and 20 in control logic. On the bench with eleven
-runs, folder ``tbmut.m1``, it caught 20 of 30 and 11 of 20. Every survivor
-lay in a queue, destination, bank entry or plane that no run reached in that
-partition, or in a case that no run made. The bench was extended as below,
-and each survivor was run against the new bench with the saved mutated
-netlist of ``tbmut.m1`` before the check was repeated.
+mutants over all modules and 20 in control logic, and its bars are 85% and
+70% of them (26 and 14). On the RTL of ``fc1022b`` with the bench and model
+of ``f4c635f``:
+
+=========  ============  ===========  =============  ==============================
+level      folder        all modules  control logic  survivors
+=========  ============  ===========  =============  ==============================
+top        ``mut_top``   26 of 30     19 of 20       15, 17, 19, 27 and 103
+partition  ``mut_port``  30 of 30     19 of 20       98
+=========  ============  ===========  =============  ==============================
+
+Both levels pass. Top mutant 10 hangs the ``credit,stat`` run, which counts
+as caught. A first run on the bench of ``28b3882`` caught 25 of 30 and 19 of
+20 at the top, under the bar, and 30 of 30 and 18 of 20 in the partition.
+Two of its survivors led to new checks, and both now fail a run:
+
+=========  ======  ==================================  ==========================  ==============================
+level      mutant  change                              new check                   result on the mutant
+=========  ======  ==================================  ==========================  ==============================
+top        14      queue 1 of port 1 never able to     ``queues``, every queue     port 1: 508 of 509 flits
+                   send, its credit and window term    past its reserve with the   left, the probe of queue 1
+                   stuck at 0                          pool used up                discarded at the cap
+partition  93      the same-destination term of the    ``share_stuck``, every      cap counter 342 against the
+                   pool count lost for destination 17  destination streamed        model's 294 to 294: the pool
+                                                       through its reserve         counted 48 entries too many
+=========  ======  ==================================  ==========================  ==============================
+
+- Mutant 14 shows only when a flit of queue 1 reaches port 1 with its
+  destination at its reserve and the pool used up. The fills at once take
+  only port 1's own destinations there, and destination 0 is on plane 0.
+- With mutant 93 an entry taken and one released by destination 17 in the
+  same cycle, while it holds exactly its reserve, adds one to the pool count.
+  No run streamed a destination at its reserve before. In these runs a
+  destination held at 22 entries and then fed in every cycle stays at 21
+  with both events in every cycle.
+
+To work on one mutant we built the check's mutated netlist with the bench,
+by the command in ``mutants/bench0/build.log.cmd`` with the output folder
+moved to one of our own, and ran single runs with ``+signoff_mutant=N``
+(``N`` = 150 is the design without a mutant). A build took about 5 minutes
+and a run under 10 s.
+
+The survivors left are listed weaknesses. Each was a survivor of the earlier
+draws as well, under the number given in brackets:
+
+- Top 15 (14), the first stage of port 0's link write pointer synchronizer
+  never reset. The link side clears its pointer at the first link edge of a
+  reset, and the stage follows it at the next core edge, long before the
+  release. The core reset synchronizer then holds the read side for three
+  edges after the release, longer than the pointer takes through its two
+  stages. It shows with ``scan_mode`` high, so that the core side leaves
+  reset at the release, and ``clk_core`` stopped after the first core edge
+  of a reset, before the first ``clk_link`` edge, until after the release.
+  The old pointer then passes the synchronizer and the stale update in the
+  FIFO's first entry is taken again. A scratch copy of the bench with that
+  stimulus (one credit return on port 0 before the reset, then the clamp
+  counter read) read 1 on the mutant and 0 without it, and 0 on both with
+  ``scan_mode`` low. Both clocks run in ``func``, so that stimulus lies
+  outside the interface, and no run of the bench has it.
+- Top 17 (16), the write enable of one data macro of port 3 stuck at 1.
+  Every read of bank 0 then also writes the bank's write data register into
+  the entry being read. Each read is the dequeue or flush of that entry, the
+  macro returns the old word, and the entry is written at its next
+  allocation before it is read again, so no stimulus shows it at the ports.
+  It would show only with a macro that returns the new word on a write, or
+  with the macro's contents read. No test was written.
+- Top 19 (19), ``!scan_mode`` stuck at 1 in channel 0's reset bypass. The
+  synchronizer's output falls with the raw reset, so the changed term equals
+  the design's for every input.
+- Top 27 (26), bit 42 of the data of one write to port 1's free bitmap
+  inverted, in the write of entry 92 of bank 0, whose enable does not cover
+  bit 42.
+- Top 103 (102), the crossbar's source register not reset. It drives only
+  the lane's data registers, which load only while the reset
+  ``source_valid`` is high.
+- Partition 98 (96), the pending word of queue 47 loaded on an enqueue into
+  its empty queue. Its valid flag stays low, so the word reaches only the
+  address register of a link macro while that macro is idle.
+
+The last four change no output by our reading of the RTL. The check's proof
+of each survivor ended undecided. Its search for differences that no output
+uses did not run at the top: its Yosys process and the proof's had reached
+14 GB each with 12 GB left on the machine, which a layout run and another
+sign-off run shared, and we ended it. The top's sign-off run 5
+(runs/crotone_voq_signoff_5.rst), on an earlier bench, found mutants 19, 26
+and 102 of its draw (19, 27 and 103 here) equivalent.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+The runs grew from the survivors of earlier draws on earlier RTL, whose
+numbers differ from the ones above. Each of these mutants failed its run
+once the check was added:
 
 ======  ====================================================  ==================================================
 mutant  change                                                caught by
@@ -380,37 +547,12 @@ mutant  change                                                caught by
         head
 ======  ====================================================  ==================================================
 
-The new checks were seen to fail on these mutants: the four-cycle spacing on
-mutant 20, the exact fills on 94, 98, 99 and 105, the split fill on 0, the
-per-queue counts of the ``queues`` run on 95 and 104, the per-destination
-window counts on 4, the scan-mode drain on 18, and the reads during a link
-reset on 13. The held first flit after a core reset was not seen to fail on
-any mutant.
-
-The check on the twelve runs, folder ``tbmut.m2``, caught 26 of 30 over all
-modules and 20 of 20 in control logic, against bars of 26 and 14, with four
-survivors (11, 14, 16 and 28). The check repeated on the bench as committed, folder
-``tbmut.m3``, passed with the same figures and survivors. In both runs the
-equivalence proof of the survivors was killed before it finished (exit -9),
-so these four were not tried for equivalence. The same check on ``voq_port`` (folder
-``tbmut.port_m2``) caught 29 of 30 and 19 of 20. Its survivors are a ready
-free entry refilled in every cycle (``~ready`` stuck at 1 in bank 0, parity
-1) and the pending word of queue 47 taken on an enqueue into its empty queue.
-
-Survivors of the current draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Later RTL changes moved the top's draw. On the bench before the changes
-below, the check on the top (folder ``mut.top0``, mutants only) caught 24 of
-30 and 19 of 20, under the bar of 26, with survivors 11, 14, 16, 19, 26 and
-28 over all modules and 102 in control logic. The partition's survivors were
-still the two above, numbers 26 and 96 in its draw.
-
-To work on one mutant we built the check's mutated netlist with the bench,
-by the command in ``mutants/bench0/build.log.cmd`` with the output folder
-moved to one of our own, and ran single runs with ``+signoff_mutant=N``
-(``N`` = 150 is the design without a mutant). A build took about 5 minutes
-and a run under 7 s. Three runs were extended:
+The held first flit after a core reset was not seen to fail on any mutant.
+These mutants were not run again on the present bench. The fills that caught
+94, 98, 99 and 105 are again those of their time, now with limit 255. In the
+present draw, top mutant 101 (the reset condition of the lanes' crossbar
+credits inverted) fails ``reset``, and partition mutant 99 (an entry never
+returned to the free bitmap) fails ``bufmgr``.
 
 =========  ======  ==================================  ==========================  ==============================
 level      mutant  change                              new check                   result on the mutant
@@ -437,73 +579,6 @@ partition  26      ``~ready`` stuck at 1 in bank 0,    ``latency``, one free    
   ready only in every other cycle, and a flit that can take only that entry
   waits one edge.
 
-Without a mutant all twelve runs passed in Verilator (the bench check of
-``mut.top1``, 10.6 s together) and in the simulator of the tools/ page
-(11.3 s for twelve calls with its build cached), both on the shared machine
-and with the same figures. The new checks gave held-entry rates of 0.9850,
-0.9925, 0.9900 and 0.9950 on ports 0 to 3, and 11 edges with one free
-entry. They add 3,040, 1,780 and 144 core cycles to the ``bufmgr``,
-``latency`` and ``stat`` runs.
-
-The whole check, ``--only bench,coverage,mutants``, on the bench with these
-runs:
-
-=========  =============  ===========  =============  =================================
-level      folder         all modules  control logic  survivors
-=========  =============  ===========  =============  =================================
-top        ``mut.top1``   26 of 30     19 of 20       14, 16, 19, 26 and 102
-partition  ``mut.port1``  30 of 30     19 of 20       96
-=========  =============  ===========  =============  =================================
-
-The bars are 26 and 14, and the bench and coverage checks passed at both
-levels. The survivors left are listed weaknesses:
-
-- Top 14, the first stage of port 0's link write pointer synchronizer never
-  reset. The link side clears its pointer at the first link edge of a reset,
-  and the stage follows it at the next core edge, long before the release.
-  The core reset synchronizer then holds the read side for three edges
-  after the release, longer than the pointer takes through its two stages.
-  It shows with ``scan_mode`` high, so that the core side leaves reset at
-  the release, and ``clk_core`` stopped after the first core edge of a
-  reset, before the first ``clk_link`` edge, until after the release. The
-  old pointer then passes the synchronizer and the stale update in the
-  FIFO's first entry is taken again. A scratch copy of the bench with that
-  stimulus (one credit return on port 0 before the reset, then the clamp
-  counter read) read 1 on the mutant and 0 without it, and 0 on both with
-  ``scan_mode`` low. Both clocks run in ``func``, so that stimulus lies
-  outside the interface, and no run of the bench has it.
-- Top 16, the write enable of one data macro of port 3 stuck at 1. Every
-  read of bank 0 then also writes the bank's write data register into the
-  entry being read. Each read is the dequeue or flush of that entry, the
-  macro returns the old word, and the entry is written at its next
-  allocation before it is read again, so no stimulus shows it at the ports.
-  It would show only with a macro that returns the new word on a write, or
-  with the macro's contents read. No test was written.
-- Top 19, ``!scan_mode`` stuck at 1 in channel 0's reset bypass. The
-  synchronizer's output falls with the raw reset, so the changed term equals
-  the design's for every input.
-- Top 26, bit 42 of the data of one write to port 1's free bitmap inverted,
-  in the write of entry 92 of bank 0, whose enable does not cover bit 42.
-- Top 102, the crossbar's source register not reset. It drives only the
-  lane's data registers, which load only while the reset ``source_valid`` is
-  high.
-- Partition 96, the pending word of queue 47 loaded on an enqueue into its
-  empty queue. Its valid flag stays low, so the word reaches only the
-  address register of a link macro while that macro is idle.
-
-The last four change no output by our reading of the RTL. The check's
-proofs, which replace such mutants, did not run: every process of these runs
-was held to 4.5 GB of memory to keep within this machine's share for
-verification, and Yosys stopped on ``bad_alloc``. A first top run without
-that limit had reached about 19 GB in each of its two proofs when we stopped
-it. The four therefore count as survivors there.
-
-The top's sign-off run 5 (runs/crotone_voq_signoff_5.rst), on the same bench
-with no memory limit, finished those proofs. They found mutants 19, 26 and
-102 equivalent and replaced them with new draws. The check passed: over all
-modules 27 of 30 were caught, mutant 10 hung in the ``stat`` run, and 14 and
-16 survived; in control logic 20 of 20 were caught.
-
 Not checked
 -----------
 
@@ -521,7 +596,8 @@ Not checked
 - A reset released inside a synchronizer's capture window, which moves the
   first taken link update to edge 6, does not occur in RTL simulation.
 - ``STALL_BOUND`` is checked only in that stall discards happen and are
-  counted, not in the exact number of refused cycles before them.
+  counted (exactly one for each plane in the fills with credit), not in the
+  exact number of refused cycles before them.
 - Counter wrap at 16 bits, statistics reads of unlisted addresses, writes to
   targets 5 to 7, partition writes to ``DEST_ENABLE``, and link updates for
   destinations at ``DESTS`` or above are not sent.
@@ -530,32 +606,26 @@ Not checked
 - Configuration writes waiting in a channel across a reset, with flits of
   that destination still at the peer (case 7 of Crotone-VOQ models), wait
   for a decision of the specification and are not run.
-- With the reserve and pool, a partition never holds a flit that it could
-  admit while its entries are all in use, so a held MAC or a full buffer no
-  longer fills the ingress buffer. The fills of ``bufmgr`` and ``reset`` therefore
-  no longer show that every lane has its eight crossbar credits back (their
-  old purpose), and a credit lost to a plane would now show only as stall
-  discards in the split fills' drain. The stall bound is reached only there,
-  by flits that wait for a full bank while the other bank is read in every
-  cycle, and ``mac_hold`` now checks that a held plane keeps taking flits.
-- A partition can hold 512 flits only when every destination reaches it, so
-  each fill enables one plane at a time and the partitions fill in turn, not
-  at once.
+- The fills by destinations without credit need every destination to reach
+  the partition, so each enables one plane at a time and the partitions fill
+  in turn. The fills with credit run at once with every plane enabled.
 - The admission check is exact only where the flits ahead of a flit come from
-  its own channel and cannot leave. Elsewhere the model takes a margin of 12
-  flits for other channels, and a flit near the bound may be admitted or
-  discarded, so a lost flit near it shows only in the discard totals at the
-  end of the run.
-- The partition change that followed (``fc1022b``) exempts from the pool a
-  flit whose queue can send, so a held MAC fills the buffer and meets the
-  stall bound again. The model and the runs above do not have that rule yet.
-  On that RTL nine of the twelve entries pass and ``reset``,
-  ``random,mac_hold`` and ``bufmgr`` fail: the fills see one stall discard on
-  each port where the model expects none, and ``mac_hold`` sees 325 stall
-  discards and no cap discard where it expects the reverse.
-- The mutant tables below were made with the fills and ``mac_hold`` as they
-  were before the reserve and pool. The mutant check has not been run on this
-  bench, so whether the new fills catch mutants 94, 98, 99 and 105 is open.
+  its own channel and cannot leave, and where its queue's ability to send is
+  sure by the conditions above. Elsewhere the model takes a margin of 12
+  flits for other channels and takes either outcome near the bounds. Under
+  random traffic most flits near them stay undecided, so a flit with credit
+  wrongly discarded there shows only in the discard totals at the end of the
+  run. ``mac_hold`` reads the held plane's cap counter itself for that reason.
+- A partition write or a link reset returns the sure decisions of flits not
+  known to be past their allocation to possible ones, and that includes flits
+  that have long been admitted but wait behind a held MAC. After such a write
+  a wrong outcome for them shows only in the bench's own counts.
+- No run aims a flit at the edges where its queue's credit or window room
+  runs out or comes back, so that the flags' one-edge lag decides its
+  admission. The model takes either outcome there.
+- ``model.mac_held`` is the bench's word that it holds ``macI_ready`` of a
+  port low. The model fails a run in which the ready rises while it is set,
+  and uses it only after 8 edges with the ready low.
 - ``link_reset`` runs at zero delay and passes on the RTL before the
   synchronizer as well. The model accepts the link reset's edges one edge
   later than nominal, but no run has a metastable stage.
