@@ -24,9 +24,12 @@ set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $cloc
 # (by up to 25 ps at SS) on extracted parasitics. The routed design is
 # repaired on its own extraction, a few rounds of changed nets routed again,
 # and the router's markers left at the end are mended. The fillers leave
-# first, so that new and larger cells find room, and come back after.
+# first, so that new and larger cells find room, and come back after. The
+# repair takes any gain and may move the clocks of late registers: the header
+# decode registers, clocked after the mean by the tree stage's estimate, came
+# out of the route 49 ps ahead of it on extracted wires.
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
   -route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer]
 set markers [finish_route]
 puts "router markers after the ECO: $markers"
