@@ -52,6 +52,9 @@ voq_port_route_r9        voq_port     routed      -36.0 (+16.7)        -82      
 voq_port_route_r10       voq_port     routed      +11.9                0            +8.2        0 (GR)      0      23,821 (67%)            152, 81
 voq_port_route_r11       voq_port     routed      +9.9 (+26.9)         0            +8.2        0 (GR)      0      24,325 (69%)            412, 209
 voq_port_route_r12       voq_port     routed      +11.8 (+34.3)        0            +9.0        0 (GR)      0      24,337 (69%)            258, 226
+voq_port_route_r13       voq_port     routed      -30.7 (+17.4)        -54          +8.6        0 (GR)      0      n/a                     n/a
+voq_port_route_r14       voq_port     routed      +13.1 (+23.5)        0            +6.6        0 (GR)      0      n/a                     767, n/a
+voq_port_route_r15       voq_port     routed      +11.4 (+24.4)        0            +7.3        0 (GR)      0      24,403 (68%)            767, 412
 crotone_voq_place_r1     crotone_voq  placed      -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed      -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed      -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -88,11 +91,19 @@ crotone_voq_route_r11    crotone_voq  routed      -76.4 (-26.7)        -1,472   
 crotone_voq_route_r12    crotone_voq  routed      -78.1 (-4.7)         -3,349       -1.2        0 (GR)      14     157,782 (50%)           129, 242
 crotone_voq_route_r13    crotone_voq  routed      +6.5 (+13.8)         0            +2.2        0 (GR)      3      157,338 (49%)           203, 246
 crotone_voq_eco_r13      crotone_voq  ECO         +6.5 (+9.1)          0            +12.9       n/a         0      157,430 (49%)           188
+crotone_voq_route_r14    crotone_voq  routed      +4.3                 0            +3.7        0 (GR)      607    n/a                     n/a
+crotone_voq_route_r15    crotone_voq  routed      -27.3                -3,286       +6.6        0 (GR)      640    n/a                     n/a
+crotone_voq_route_r16    crotone_voq  routed      -39.5                -676         +1.9        0 (GR)      1,311  n/a                     n/a
+crotone_voq_route_r17    crotone_voq  routed      -34.6 (-27.1)        -580         +2.7        0 (GR)      0      159,266 (49%)           916, 487
+crotone_voq_eco_r17      crotone_voq  ECO         -31.6 (+7.5)         -288         +11.4       n/a         0      n/a                     387
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 The route runs r11 of both levels, and the seven trial builds before them,
 are described in `route_r11`_, the runs r12, with the new power
 grids, in `route_r12`_, and the top's run r13 and its ECO in `route_r13`_.
+The layouts of the buffer's reserve and pool and the link reset's
+synchronizer, partition runs r13 to r15 and top runs r14 to r17, are
+described in `route_r17`_.
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
 the top were not timed alone: floorplan and placement took 170 s and 98 s).
@@ -213,6 +224,7 @@ top run r17 on, the partition's views of the run before it.
 .. _route_r11: route_r11.rst
 .. _route_r12: route_r12.rst
 .. _route_r13: route_r13.rst
+.. _route_r17: route_r17.rst
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
 .. _voq_port_route_r4: voq_port_route_r4.rst
 .. _crotone_voq_route_r4: crotone_voq_route_r4.rst
