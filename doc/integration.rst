@@ -205,8 +205,8 @@ run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
 must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
 runs them after both levels are routed and finished.
 
-The results below are those of the final databases of the top's run r13,
-after its ECO, and the partition's run r12.
+The results below are those of the final databases of the top's run r17,
+after its ECO, and the partition's run r15 (record of runs route_r17).
 
 Flat timing
 ~~~~~~~~~~~
@@ -229,14 +229,16 @@ parasitics.
 
 The top's constraints count its link inputs from the mean ``clk_link``
 arrival when the partitions' registers are in view, as in this session, and
-from the partitions' clock pins otherwise. On r13 and r12 the check passes at
-both corners:
+from the partitions' clock pins otherwise. On r17 and r15 the check fails
+on setup at SS, on the top's NoC header inputs, which ``signoff/pending``
+lists under ``flat_timing``:
 
 =====================  ==================  ==================
 figure                 SS                  FF
 =====================  ==================  ==================
-setup WNS              +8.2 ps             +176.7 ps
-hold WNS               +25.3 ps            +9.0 ps
+setup WNS              -60.2 ps            +135.1 ps
+setup TNS              -3,831 ps           0
+hold WNS               +18.9 ps            +7.3 ps
 =====================  ==================  ==================
 
 Clock tree
@@ -251,10 +253,12 @@ clock ports. ``make clock-partition`` measures the skew within ``voq_port``
 from its own final netlist and parasitics (key ``clock_partition``, in the
 flat sessions ``clock_flat``).
 
-On r13 and r12 the ``clk_core`` skew is 25.2 ps within a partition at SS,
-and 62.8 ps over both levels at SS and 42.1 ps at FF. The registers lie at
-488.1 to 550.9 ps at SS, the top's header decode registers at the late end,
-since they are clocked late on purpose (record of run crotone_voq_route_r13).
+On r17 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
+SS, and 53.0 ps over both levels at SS (29.5 ps at FF). The top's registers
+lie at 529.8 to 578.6 ps at SS and the partitions' at 559.1 to 582.8 ps, so
+the insertion is 582.8 ps. The top's header decode registers, which the tree
+stage clocks late on purpose, come out at the early end (533.8 ps), which is
+the cause of the setup miss above.
 
 Routed databases
 ~~~~~~~~~~~~~~~~
@@ -382,8 +386,9 @@ open.
 Results
 ~~~~~~~
 
-On a rebuild of r13 from an empty build folder, ``make check`` passed every
-check above, with the reset endpoints of both constraints checks then listed
-as open (record of run crotone_voq_route_r13, section Rebuild from an empty
-build folder). The constraints check counts those endpoints as bounded (see
-Constraints above), and ``signoff/pending`` lists no key of these checks.
+On r17 and r15 the checks above were run one by one on the build of these
+layouts, not as one ``make check`` from an empty build folder. Every item
+passes but ``route_slack_crotone_voq`` and ``flat_timing``, the top's setup
+miss on its header inputs, which ``signoff/pending`` lists; the scan shift
+check, the four-state reset check, the reset assertion check and the
+equivalence of both final netlists pass.
