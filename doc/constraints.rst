@@ -173,7 +173,9 @@ reason in a comment above it.
   crosses from ``clk_core`` to ``clk_link`` (the FIFO has no back-pressure), and
   the top has no ``clk_link`` register, so neither has an exception there.
 - Resets: ``rst_core_n`` and ``rst_link_n`` are asserted asynchronously and
-  released through synchronizers in each domain. Their paths get no hold or
+  released through synchronizers in each domain; on the partition's core side
+  ``rst_link_n`` is also asserted through its synchronizer, and it gates no
+  handshake. Their paths get no hold or
   removal check. At the top they get one period, in the partition 560 ps and
   the tighter bounds above to its handshake gates. In ``shift``, ``scan_mode``
   hands the raw reset to the logic, and a one-period bound covers that path
