@@ -95,6 +95,16 @@ ps short, where r13 had 25.8 and 48 ps. The ECO's repair (now with
 crossbar's send registers, which moved with the partition's new views, is
 the next work; ``signoff/pending`` lists the miss.
 
+The sign-off command's timing groups alone on r17 (``--only
+slack,electrical,parasitics,corners``, 4,881 s) agree: setup at SS in
+``func`` misses by 48.7 ps on the same header paths (30 of 25,367
+endpoints), every other mode and corner meets setup and hold (hold +10.8 ps
+at FF). Their electrical check fails twice: one pin over the slew limit in
+every mode and corner (``rebuffer17438/A``, 0.434 ns at SS against
+0.32 ns), which the ECO's repair had reported and left, and ``scan_out[4]``,
+whose port buffer the repairs took out; the route stage keeps the buffers
+of input ports only. Both stand in ``signoff/pending``.
+
 Flat timing and the project's checks on r17 and r15 are given in
 Crotone-VOQ integration notes, Project checks.
 
