@@ -160,13 +160,13 @@ $(TOP)/route/crotone_voq.def: $(TOP)/route/inputs.sha
 
 # The top's routed design is repaired on its own extraction (ECO).
 $(TOP)/eco/inputs.sha: $(TOP)/route/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/eco.tcl \
-  flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) /opt/signoff/sdc.tcl \
+  flow/eco_procs.tcl tools/layout_hooks.tcl flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) /opt/signoff/sdc.tcl \
   $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
 $(TOP)/eco/crotone_voq.def: $(TOP)/eco/inputs.sha
 	$(call layout_stage,flow/eco.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	  ROUTED_DB=$(TOP)/route/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
+	  LAYOUT_HOOKS=tools/layout_hooks.tcl ROUTED_DB=$(TOP)/route/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
 
 # The top's GDS takes the partition's GDS in as a cell, so the stage also
 # depends on it.
