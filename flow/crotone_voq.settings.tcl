@@ -90,3 +90,5 @@ set port_buffer         BUFx4_ASAP7_75t_L
 set port_buffer_large   BUFx12f_ASAP7_75t_SL
 set setup_margin        5
 set hold_margin         10
+# setup slack under which the ECO looks for spare hold buffers
+set late_path_limit     40

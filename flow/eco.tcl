@@ -5,6 +5,8 @@ source $flow_dir/read_corners.tcl
 source $flow_dir/report_procs.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/repair_procs.tcl
+source $flow_dir/eco_procs.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -19,20 +21,48 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
 
 # ECO ON THE ROUTED DESIGN
-# Repair on global routes cannot see every long wire as the detailed route
-# lays it: three nets of 88 to 130 um in the routed top broke the slew limit
-# (by up to 25 ps at SS) on extracted parasitics. The routed design is
-# repaired on its own extraction, a few rounds of changed nets routed again,
-# and the router's markers left at the end are mended. The fillers leave
-# first, so that new and larger cells find room, and come back after. The
-# repair takes any gain and may move the clocks of late registers: the header
-# decode registers, clocked after the mean by the tree stage's estimate, came
-# out of the route 49 ps ahead of it on extracted wires.
+# Repair ahead of routing times the top's clock tree on estimated wires, about
+# a tenth slower than it routes (r17: registers 605 ps estimated, 548 ps
+# extracted), so the partitions' pad buffers, the hold buffers and the late
+# clocks were all sized against that tree. On the routed design's own
+# extraction the pads are set again, hold buffers on late paths whose delay is
+# spare go, the late clocks are set again, and repair rounds follow. The
+# fillers leave first, so that new and larger cells find room.
 remove_fillers
-repair_routed_timing -rounds $eco_rounds -setup_margin $setup_margin -hold_margin $hold_margin -all_gains \
-  -route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer]
-set markers [finish_route]
-puts "router markers after the ECO: $markers"
+set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_routing_layer]
+extract_parasitics
+write_spef $report_dir/routed.spef
+read_spef $report_dir/routed.spef
+report_header_paths $report_dir/header_routed.rpt
+
+# CLOCK BALANCE
+global_route -start_incremental
+balance_partition_pads clk_core $partition_master [block_clock_latency $::env(BLOCK_LIBS_SS) clk_core]
+route_edits $report_dir/balanced.spef {*}$route_args
+
+# HOLD BUFFERS, SLEWS AND PORTS
+# The slew limit gets a margin of 30% here because sign-off's extraction gave
+# a 234 um scan output wire 0.434 ns where this one gave 0.232 ns.
+global_route -start_incremental
+remove_spare_hold_buffers $late_path_limit [expr {$hold_margin + 5}]
+set scan_controls [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_controls
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 $scan_controls
+buffer_output_ports $port_buffer
+route_edits $report_dir/cleaned.spef {*}$route_args
+report_header_paths $report_dir/header_cleaned.rpt
+
+# LATE CLOCKS
+global_route -start_incremental
+foreach {pattern lateness} $late_clock_registers {
+  adjust_late_clocks $pattern $clock_pad_buffer
+}
+route_edits $report_dir/late.spef {*}$route_args
+report_header_paths $report_dir/header_late.rpt
+
+# REPAIR ROUNDS
+repair_routed_design $eco_rounds $setup_margin $hold_margin $route_args
 
 # FILL
 filler_placement $filler_cells
@@ -43,7 +73,7 @@ check_placement -verbose
 detailed_route -check_only -output_drc $report_dir/drc_filled.rpt
 set violations [count_router_violations $report_dir/drc_filled.rpt]
 puts "router violations after fill: $violations"
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "wiring faults: $faults"
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -62,9 +92,9 @@ if {$violations == 0} {
 write_spef $report_dir/$design.spef
 read_spef $report_dir/$design.spef
 report_stage_timing $report_dir
+report_header_paths $report_dir/header.rpt
 report_clock_tree $report_dir/clock.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
-set scan_controls [get_ports {scan_en scan_mode}]
 unset_case_analysis $scan_controls
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical_scan.rpt
 report_checks -path_delay max -scenes SS_shift -group_path_count 5 -endpoint_path_count 1 \
