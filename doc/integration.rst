@@ -205,8 +205,9 @@ run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
 must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
 runs them after both levels are routed and finished.
 
-The results below are those of the final databases of the top's run r17,
-after its ECO, and the partition's run r15 (record of runs route_r17).
+The results below are those of the final databases of the top's run r18,
+after its ECO, and the partition's run r15 (records of runs route_r17 and
+route_r18).
 
 Flat timing
 ~~~~~~~~~~~
@@ -229,17 +230,19 @@ parasitics.
 
 The top's constraints count its link inputs from the mean ``clk_link``
 arrival when the partitions' registers are in view, as in this session, and
-from the partitions' clock pins otherwise. On r17 and r15 the check fails
-on setup at SS, on the top's NoC header inputs, which ``signoff/pending``
-lists under ``flat_timing``:
+from the partitions' clock pins otherwise. On r18 and r15 the check passes:
 
 =====================  ==================  ==================
 figure                 SS                  FF
 =====================  ==================  ==================
-setup WNS              -60.2 ps            +135.1 ps
-setup TNS              -3,831 ps           0
+setup WNS              +8.4 ps             +135.1 ps
+setup TNS              0                   0
 hold WNS               +18.9 ps            +7.3 ps
 =====================  ==================  ==================
+
+The worst setup path at SS is a NoC header input into its channel's decode
+registers (``noc3_header[3]``), and the worst hold path at FF lies inside a
+partition.
 
 Clock tree
 ~~~~~~~~~~
@@ -253,12 +256,11 @@ clock ports. ``make clock-partition`` measures the skew within ``voq_port``
 from its own final netlist and parasitics (key ``clock_partition``, in the
 flat sessions ``clock_flat``).
 
-On r17 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
-SS, and 53.0 ps over both levels at SS (29.5 ps at FF). The top's registers
-lie at 529.8 to 578.6 ps at SS and the partitions' at 559.1 to 582.8 ps, so
-the insertion is 582.8 ps. The top's header decode registers, which the tree
-stage clocks late on purpose, come out at the early end (533.8 ps), which is
-the cause of the setup miss above.
+On r18 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
+SS, and 94.8 ps over both levels at SS (29.5 ps at FF). The partitions'
+registers lie at 535.0 to 558.6 ps at SS and the top's at 529.7 to 624.6
+ps, so the insertion is 624.6 ps. The top's end of that span is its header
+decode registers, which the tree stage and the ECO clock late on purpose.
 
 Routed databases
 ~~~~~~~~~~~~~~~~

@@ -84,16 +84,17 @@ the NoC header inputs of channels 0 and 2 to their decode registers::
   noc0_header[0] -> g_channel[0].u_ingress.decoded[0][4]   -31.6 ps
   noc2_header[3] -> g_channel[2].u_ingress.decoded[0][3]   -19.7 ps
 
-The decode registers take their clock 533.8 ps after the edge, 48.9 ps
-ahead of the reference register at the mean (582.7 ps), although the tree
-stage had put their groups 33 to 39 ps after the mean (640 against 605 ps)
-by its estimate. Clock skew alone cannot mend the path: the decode
-registers' next stage has 9.4 ps (``decoded[0][6]`` of channel 3 to
-``send_class[1]`` of channel 1), so header and next stage together are 22
-ps short, where r13 had 25.8 and 48 ps. The ECO's repair (now with
-``-all_gains``) gained 3 ps. The placement of the header decode and the
-crossbar's send registers, which moved with the partition's new views, is
-the next work; ``signoff/pending`` lists the miss.
+The report gives the decode registers' clock as 533.8 ps, 48.9 ps ahead of
+the reference register (582.7 ps). That figure is their early arrival, with
+the 5% early derate on the whole tree, against the reference register's late
+arrival: the input path's launch and capture share no clock path that the
+timer can credit back. At equal derates the decode registers stand 33.5 ps
+after the reference register, as the tree stage set them. The next stage of
+the decode registers has 9.4 ps (``decoded[0][6]`` of channel 3 to
+``send_class[1]`` of channel 1, through four hold buffers of 100 ps at the
+D pin), so clock skew alone could not mend the header paths on this
+database. The ECO's repair (now with ``-all_gains``) gained 3 ps. The causes
+and the ECO that followed are in `route_r18`_.
 
 The sign-off command's timing groups alone on r17 (``--only
 slack,electrical,parasitics,corners``, 4,881 s) agree: setup at SS in
@@ -109,3 +110,4 @@ Flat timing and the project's checks on r17 and r15 are given in
 Crotone-VOQ integration notes, Project checks.
 
 .. _voq_port_signoff_full_6: voq_port_signoff_full_6.rst
+.. _route_r18: route_r18.rst

@@ -96,6 +96,7 @@ crotone_voq_route_r15    crotone_voq  routed      -27.3                -3,286   
 crotone_voq_route_r16    crotone_voq  routed      -39.5                -676         +1.9        0 (GR)      1,311  n/a                     n/a
 crotone_voq_route_r17    crotone_voq  routed      -34.6 (-27.1)        -580         +2.7        0 (GR)      0      159,266 (49%)           916, 487
 crotone_voq_eco_r17      crotone_voq  ECO         -31.6 (+7.5)         -288         +11.4       n/a         0      n/a                     387
+crotone_voq_eco_r18      crotone_voq  ECO         +6.6 (+6.9)          0            +3.8        n/a         0      159,300 (49%)           444
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 The route runs r11 of both levels, and the seven trial builds before them,
@@ -103,7 +104,9 @@ are described in `route_r11`_, the runs r12, with the new power
 grids, in `route_r12`_, and the top's run r13 and its ECO in `route_r13`_.
 The layouts of the buffer's reserve and pool and the link reset's
 synchronizer, partition runs r13 to r15 and top runs r14 to r17, are
-described in `route_r17`_.
+described in `route_r17`_. The top's run r18, whose stages up to the route
+give r17's databases again and whose ECO works on extracted wires, is
+described in `route_r18`_.
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
 the top were not timed alone: floorplan and placement took 170 s and 98 s).
@@ -225,6 +228,7 @@ top run r17 on, the partition's views of the run before it.
 .. _route_r12: route_r12.rst
 .. _route_r13: route_r13.rst
 .. _route_r17: route_r17.rst
+.. _route_r18: route_r18.rst
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
 .. _voq_port_route_r4: voq_port_route_r4.rst
 .. _crotone_voq_route_r4: crotone_voq_route_r4.rst
