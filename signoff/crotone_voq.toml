@@ -89,10 +89,10 @@ reason = "header bits 55:42 and 61:59 carry no field in any kind of packet (Crot
 #   scripts/power_sources.py bumps DEF --pitch 32.4 --pad 16 --via 2.0
 #     --x0 27.896 --y0 19.01 --odd-row-shift -10.8 --columns 30 --rows 10
 [power]
-# Each partition draws the power of its own sign-off run (156.51 mW, the
+# Each partition draws the power of its own sign-off run (156.48 mW, the
 # workload on its final netlist), whether or not that run's report lies in
 # this build folder.
-macro_mw.voq_port = 156.51
+macro_mw.voq_port = 156.48
 # 30 x 10 bumps at 32.4 um from (27.896, 19.01), odd rows shifted -10.8 um, 16 um pads, 150 VDD and 150 VSS
 sources.VDD = [
   ["M9", 17.096, 44.66],
