@@ -20,24 +20,29 @@ crotone_voq,setup_slack_ns,0.002684
 crotone_voq,synth_cells,43908
 crotone_voq,timed_endpoints,55357
 crotone_voq,wire_length_um,1.30194e+06
-voq_port,bench_cycles,3136
+voq_port,bench_cycles,3200
 voq_port,bench_grant_to_flit_cycles,5
 voq_port,bench_ingress_to_eligible_cycles,5
-voq_port,bench_port_rate,0.9867
+voq_port,bench_permutation_port_rate,0.9867
+voq_port,bench_port_rate,0.6348
 voq_port,bench_queues4_port_rate,0.95
 voq_port,bench_queues8_port_rate,0.99
 voq_port,bench_random_port_rate,0.5575
+voq_port,bench_share_stuck_offered_rate,1
+voq_port,bench_share_stuck_plane0_offered_rate,1
+voq_port,bench_share_stuck_plane0_port_rate,1
+voq_port,bench_share_stuck_port_rate,1
 voq_port,bench_stat_read_latency_max,13
-voq_port,cell_area_um2,12227.1
-voq_port,core_area_um2,35357
-voq_port,die_area_um2,36533.4
-voq_port,excepted_endpoints,7868
+voq_port,cell_area_um2,12291.3
+voq_port,core_area_um2,35773
+voq_port,die_area_um2,36955.5
+voq_port,excepted_endpoints,7570
 voq_port,exceptions,15
-voq_port,hold_slack_ns,0.007999
+voq_port,hold_slack_ns,0.004915
 voq_port,max_delays_ns,3.0495
 voq_port,period_ns,0.8695
-voq_port,power_mw,156.505
-voq_port,setup_slack_ns,0.011726
-voq_port,synth_cells,69976
-voq_port,timed_endpoints,70234
-voq_port,wire_length_um,702859
+voq_port,power_mw,156.478
+voq_port,setup_slack_ns,0.011339
+voq_port,synth_cells,70514
+voq_port,timed_endpoints,70563
+voq_port,wire_length_um,719864
