@@ -6,7 +6,8 @@ LAYOUT_COMMON := flow/read_libraries.tcl flow/scan.tcl flow/reset_trunk.tcl
 LAYOUT_CORNERS := flow/read_corners.tcl flow/report_procs.tcl flow/repair_procs.tcl
 
 # laypnr runs every stage script; openroad reads the DEF for the check and the pictures.
-LAYOUT_RUN = TECH_DIR=$(LAYOUT_TECH_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT_RUN = TECH_DIR=$(LAYOUT_TECH_DIR) PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 .PHONY: floorplan-voq_port place-voq_port cts-voq_port route-voq_port final-voq_port \
@@ -69,7 +70,7 @@ $(VOQ_PORT)/cts/voq_port.def: $(VOQ_PORT)/cts/inputs.sha
 	$(call layout_stage,flow/cts.tcl,LEVEL=voq_port SDC=$(VOQ_PORT_SDC) SHIFT_SDC=$(VOQ_PORT_SHIFT_SDC) \
 	  PLACED_DB=$(VOQ_PORT)/place/voq_port.odb STAGE_DIR=$(@D))
 
-$(VOQ_PORT)/route/inputs.sha: $(VOQ_PORT)/cts/voq_port.def flow/route.tcl flow/clock_procs.tcl \
+$(VOQ_PORT)/route/inputs.sha: $(VOQ_PORT)/cts/voq_port.def flow/route.tcl $(LAYOUT_HOOKS) flow/clock_procs.tcl \
   flow/voq_port.settings.tcl $(VOQ_PORT_SDC) $(VOQ_PORT_SHIFT_SDC) /opt/signoff/sdc.tcl $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
@@ -77,7 +78,7 @@ $(VOQ_PORT)/route/voq_port.def: $(VOQ_PORT)/route/inputs.sha
 	$(call layout_stage,flow/route.tcl,LEVEL=voq_port SDC=$(VOQ_PORT_SDC) SHIFT_SDC=$(VOQ_PORT_SHIFT_SDC) \
 	  CTS_DB=$(VOQ_PORT)/cts/voq_port.odb STAGE_DIR=$(@D))
 
-$(VOQ_PORT)/final/inputs.sha: $(VOQ_PORT)/route/voq_port.def flow/final.tcl \
+$(VOQ_PORT)/final/inputs.sha: $(VOQ_PORT)/route/voq_port.def flow/final.tcl $(LAYOUT_HOOKS) \
   flow/voq_port.settings.tcl flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
@@ -149,7 +150,7 @@ $(TOP)/cts/crotone_voq.def: $(TOP)/cts/inputs.sha
 	$(call layout_stage,flow/cts.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
 	  PLACED_DB=$(TOP)/place/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
 
-$(TOP)/route/inputs.sha: $(TOP)/cts/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/route.tcl \
+$(TOP)/route/inputs.sha: $(TOP)/cts/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/route.tcl $(LAYOUT_HOOKS) \
   flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) /opt/signoff/sdc.tcl \
   $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
@@ -160,18 +161,18 @@ $(TOP)/route/crotone_voq.def: $(TOP)/route/inputs.sha
 
 # The top's routed design is repaired on its own extraction (ECO).
 $(TOP)/eco/inputs.sha: $(TOP)/route/crotone_voq.def $(TOP_BLOCK_VIEWS) flow/eco.tcl \
-  flow/eco_procs.tcl tools/layout_hooks.tcl flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) /opt/signoff/sdc.tcl \
+  flow/eco_procs.tcl $(LAYOUT_HOOKS) flow/clock_procs.tcl flow/crotone_voq.settings.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) /opt/signoff/sdc.tcl \
   $(LAYOUT_CORNERS) $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 
 $(TOP)/eco/crotone_voq.def: $(TOP)/eco/inputs.sha
 	$(call layout_stage,flow/eco.tcl,LEVEL=crotone_voq SDC=$(TOP_SDC) SHIFT_SDC=$(TOP_SHIFT_SDC) \
-	  LAYOUT_HOOKS=tools/layout_hooks.tcl ROUTED_DB=$(TOP)/route/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
+	  ROUTED_DB=$(TOP)/route/crotone_voq.odb STAGE_DIR=$(@D) $(TOP_BLOCK_CORNERS))
 
 # The top's GDS takes the partition's GDS in as a cell, so the stage also
 # depends on it.
 $(TOP)/final/inputs.sha: $(TOP)/eco/crotone_voq.def $(VOQ_PORT)/final/voq_port.gds \
-  $(VOQ_PORT)/abstract/voq_port.lef flow/final.tcl flow/crotone_voq.settings.tcl \
+  $(VOQ_PORT)/abstract/voq_port.lef flow/final.tcl $(LAYOUT_HOOKS) flow/crotone_voq.settings.tcl \
   flow/read_libraries.tcl $(LAYOUT_TECH) FORCE
 	@$(layout_sums)
 

@@ -15,3 +15,9 @@ proc repair_routed_design {rounds setup_margin hold_margin route_args} {
 proc count_wiring_faults {} {
   check_wiring
 }
+
+# The GDS, with the cells' and blocks' layouts copied in as cells of their
+# own; cells whose names match the pattern may stay empty.
+proc write_layout_gds {tech_file layouts empty file_name} {
+  write_gds -tech $tech_file -cells $layouts -allow_empty $empty $file_name
+}
