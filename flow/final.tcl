@@ -2,6 +2,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 set level $::env(LEVEL)
 source $flow_dir/$level.settings.tcl
 source $flow_dir/read_libraries.tcl
+source $::env(LAYOUT_HOOKS)
 if {[info exists ::env(BLOCK_LEFS)]} {
   foreach lef $::env(BLOCK_LEFS) {
     read_lef $lef
@@ -25,5 +26,4 @@ set layouts $cell_gds
 if {[info exists ::env(BLOCK_GDS)]} {
   lappend layouts {*}$::env(BLOCK_GDS)
 }
-write_gds -tech $platform_dir/KLayout/asap7.lyt -cells $layouts -allow_empty {fake.*} \
-  $report_dir/$design.gds
+write_layout_gds $platform_dir/KLayout/asap7.lyt $layouts {fake.*} $report_dir/$design.gds

@@ -5,6 +5,7 @@ source $flow_dir/read_corners.tcl
 source $flow_dir/report_procs.tcl
 source $flow_dir/clock_procs.tcl
 source $flow_dir/repair_procs.tcl
+source $::env(LAYOUT_HOOKS)
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -83,7 +84,7 @@ check_placement -verbose
 detailed_route -check_only -output_drc $report_dir/drc_filled.rpt
 set violations [count_router_violations $report_dir/drc_filled.rpt]
 puts "router violations after fill: $violations"
-set faults [check_wiring]
+set faults [count_wiring_faults]
 puts "wiring faults: $faults"
 check_power_grid -net VDD
 check_power_grid -net VSS
