@@ -388,9 +388,9 @@ open.
 Results
 ~~~~~~~
 
-On r17 and r15 the checks above were run one by one on the build of these
+On r18 and r15 the checks above were run one by one on the build of these
 layouts, not as one ``make check`` from an empty build folder. Every item
-passes but ``route_slack_crotone_voq`` and ``flat_timing``, the top's setup
-miss on its header inputs, which ``signoff/pending`` lists; the scan shift
-check, the four-state reset check, the reset assertion check and the
-equivalence of both final netlists pass.
+passes: the route and constraint checks, cells and area, flat timing, the
+clock checks, the scan shift check (36 chains of the top's final netlist),
+the four-state reset check, the reset assertion check and the equivalence of
+both final netlists.

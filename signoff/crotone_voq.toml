@@ -29,7 +29,7 @@ output_pct = [0, 20]
 # from the channels' pin rows time; their onward paths keep 45 ps or more.
 [[timing.offset]]
 name = ["g_channel[*].u_ingress.decoded*"]
-reason = "the NoC header decode registers are clocked one buffer after the tree's mean so that the header inputs, which cross up to 270 um from the pin rows to the decode, meet setup"
+reason = "the NoC header decode registers are clocked one to three buffers after the tree's mean, set on the routed extraction, so that the header inputs, which cross up to 270 um from the pin rows to the decode, meet setup"
 
 # MACROS
 [[macro]]
