@@ -15,7 +15,9 @@ FUNCTION_GROUPS ?= lock,design,bench,coverage,mutants
 LEVELS := voq_port crotone_voq
 
 CHECKS = lock="signoff lock"
-CHECKS += $(foreach level,$(LEVELS),function_$(level)="signoff run signoff/$(level).toml --only $(FUNCTION_GROUPS) --out build/signoff/$(level).function -j $(THREADS)")
+# The function runs read the RTL alone, so they run in the background, one
+# level at a time, while the layout builds.
+CHECKS += $(foreach level,$(LEVELS),function_$(level)="& flock build/check/function.lock signoff run signoff/$(level).toml --only $(FUNCTION_GROUPS) --out build/signoff/$(level).function -j $(THREADS)")
 CHECKS += $(foreach level,$(LEVELS),synthesis_$(level)="$(MAKE) --no-print-directory synth-$(level)")
 CHECKS += withdrawn="$(MAKE) --no-print-directory check-withdrawn"
 CHECKS += $(foreach level,$(LEVELS),layout_$(level)="$(MAKE) --no-print-directory place-$(level)")

@@ -20,14 +20,10 @@ is_pending() {
   [ -f "$pending" ] && grep -Eq "^$1([[:space:]]|$)" "$pending"
 }
 
-# STEPS
-# Each argument is KEY=COMMAND; the command runs in bash from the project root.
-for step in "$@"; do
-  key=${step%%=*}
-  command=${step#*=}
-  echo "=== $key: $command"
-  start=$(date +%s)
-  if bash -o pipefail -c "$command" >"$log_dir/$key.log" 2>&1; then
+# Tallies one step that has ended with the given status.
+tally() {
+  local key=$1 status=$2 start=$3
+  if [ "$status" -eq 0 ]; then
     result=pass
     passed=$((passed + 1))
   elif is_pending "$key" && ! grep -q '^ERROR: ' "$log_dir/$key.log"; then
@@ -45,6 +41,36 @@ for step in "$@"; do
     open_items=$((open_items + items))
     grep '^OPEN ' "$log_dir/$key.log" | sed 's/^/    /'
   fi
+}
+
+# STEPS
+# Each argument is KEY=COMMAND; the command runs in bash from the project root.
+# A command that begins with "& " starts in the background and is tallied
+# after the last step.
+background_keys=()
+background_pids=()
+background_starts=()
+for step in "$@"; do
+  key=${step%%=*}
+  command=${step#*=}
+  start=$(date +%s)
+  if [ "${command:0:2}" = "& " ]; then
+    command=${command:2}
+    echo "=== $key (background): $command"
+    bash -o pipefail -c "$command" >"$log_dir/$key.log" 2>&1 &
+    background_keys+=("$key")
+    background_pids+=("$!")
+    background_starts+=("$start")
+    continue
+  fi
+  echo "=== $key: $command"
+  bash -o pipefail -c "$command" >"$log_dir/$key.log" 2>&1
+  tally "$key" $? "$start"
+done
+
+for index in "${!background_pids[@]}"; do
+  wait "${background_pids[$index]}"
+  tally "${background_keys[$index]}" $? "${background_starts[$index]}"
 done
 
 echo
