@@ -94,3 +94,9 @@ Hold at FF is +3.8 ps, under the 10 ps that the repair aims for, on
 setup slack to give, and the repair does not buffer their inputs upstream.
 
 .. _route_r17: route_r17.rst
+
+The sign-off command's timing of r18 reads setup at SS 17 ps worse than the
+flow's extraction (-10.6 ps), and one pin over the slew limit that the flow
+reads at 0.232 ns (`crotone_voq_signoff_8`_).
+
+.. _crotone_voq_signoff_8: crotone_voq_signoff_8.rst
