@@ -17,6 +17,17 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
 set report_dir $::env(STAGE_DIR)
 
+# DECODE MARGINS
+# The decode registers get more clock uncertainty in this stage than the
+# constraints give them (26 ps setup, 8 ps hold), and lose it again before the
+# stage's own timing reports. On r18, sign-off's extraction read the header
+# paths into them 17 ps slower than this flow's, and flat timing counts the
+# header inputs from the whole design's mean clock, which stood 16 ps ahead of
+# this level's at FF and left hold 4 ps short there.
+set decode_clock_pins [register_clock_pins [lindex $late_clock_registers 0]]
+set_clock_uncertainty -setup 43 $decode_clock_pins
+set_clock_uncertainty -hold 24 $decode_clock_pins
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
 
@@ -33,6 +44,7 @@ set route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer 
 extract_parasitics
 write_spef $report_dir/routed.spef
 read_spef $report_dir/routed.spef
+read_constraints_again
 report_header_paths $report_dir/header_routed.rpt
 
 # CLOCK BALANCE
@@ -62,7 +74,17 @@ route_edits $report_dir/late.spef {*}$route_args
 report_header_paths $report_dir/header_late.rpt
 
 # REPAIR ROUNDS
+# The rounds pad hold against the clocks as the late clock step left them, and
+# later setup moves leave some of those buffers spare on late paths (on r18,
+# 444 hold buffers on paths within 40 ps of setup, one of 30 ps on channel 0's
+# worst header path with 20 ps of hold to spare). They go, and two rounds more
+# follow.
 repair_routed_design $eco_rounds $setup_margin $hold_margin $route_args
+global_route -start_incremental
+remove_spare_hold_buffers $late_path_limit [expr {$hold_margin + 5}]
+route_edits $report_dir/spared.spef {*}$route_args
+report_header_paths $report_dir/header_spared.rpt
+repair_routed_design 2 $setup_margin $hold_margin $route_args
 
 # FILL
 filler_placement $filler_cells
@@ -84,6 +106,7 @@ write_db $report_dir/$design.odb
 write_def $report_dir/$design.def
 
 # EXTRACTED TIMING
+unset_clock_uncertainty -setup -hold $decode_clock_pins
 if {$violations == 0} {
   extract_parasitics
 } else {
@@ -91,6 +114,7 @@ if {$violations == 0} {
 }
 write_spef $report_dir/$design.spef
 read_spef $report_dir/$design.spef
+read_constraints_again
 report_stage_timing $report_dir
 report_header_paths $report_dir/header.rpt
 report_clock_tree $report_dir/clock.rpt

@@ -153,6 +153,23 @@ proc route_edits {spef args} {
   extract_parasitics
   write_spef $spef
   read_spef $spef
+  read_constraints_again
+}
+
+# PORT BUDGETS ON EXTRACTED WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read ahead of extraction, they
+# picked one that stood off the extracted mean: on r18 the header paths read
+# 6 ps better in setup and 10 ps worse in hold at FF than with the register
+# that sign-off picks. Each mode's constraints are read again once the clocks
+# have changed and been extracted.
+proc read_constraints_again {} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 # LATE CLOCKS ON EXTRACTED WIRES
@@ -162,14 +179,9 @@ proc route_edits {spef args} {
 # buffer on its clock pins while that raises the lesser of its worst setup
 # slacks in and out; a buffer that does not is taken out again.
 proc adjust_late_clocks {pattern cell} {
-  set block [ord::get_db_block]
   set groups [dict create]
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp $pattern $name] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      set iterm [$inst findITerm CLK]
-      dict lappend groups [[$iterm getNet] getName] $iterm
-    }
+  foreach iterm [register_clock_iterms $pattern] {
+    dict lappend groups [[$iterm getNet] getName] $iterm
   }
   set added 0
   dict for {net iterms} $groups {
@@ -201,4 +213,20 @@ proc late_group_slack {registers} {
   set into [lindex [find_timing_paths -path_delay max -scenes SS -to $registers] 0]
   set onward [lindex [find_timing_paths -path_delay max -scenes SS -from $registers] 0]
   expr {min([get_property $into slack], [get_property $onward slack])}
+}
+
+# Clock pins of the registers whose names match the pattern.
+proc register_clock_iterms {pattern} {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp $pattern $name] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend iterms [$inst findITerm CLK]
+    }
+  }
+  return $iterms
+}
+
+proc register_clock_pins {pattern} {
+  lmap iterm [register_clock_iterms $pattern] {sta::db_to_sta_pin $iterm}
 }
