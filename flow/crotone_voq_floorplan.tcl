@@ -189,8 +189,24 @@ place_pin_row $pins top $pin_layer $pin_step [expr {$stat_x(0) - 20.0}] [expr {[
 
 # Clocks and scan enter on the west edge next to the south-west corner, where
 # the clock spine ends; the clocks come first.
-set pins [bus_bits clk_core clk_link scan_en scan_mode scan_in scan_out]
+set pins {}
+foreach pin [bus_bits clk_core clk_link scan_en scan_mode scan_in scan_out] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} $pin -> direction bit] || $bit >= $scan_chains} {
+    lappend pins $pin
+  }
+}
 place_pin_row $pins left $side_pin_layer $pin_step [expr {$core_lly + 2.0}] 0
+
+# The top's own chains run in stripes across the north strip, chain 0 the
+# lowest, so each chain's pins stand on the west edge at its stripe's height.
+# From the corner its wires would run 240 um along partition 0, where no
+# repeater can stand.
+set strip_floor [expr {$row_y + $partition_height}]
+set stripe_height [expr {($core_ury - $north_pin_band - $strip_floor) / $scan_chains}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  place_pin_row [list "scan_in\[$chain\]" "scan_out\[$chain\]"] left $side_pin_layer $pin_step \
+    [expr {$strip_floor + ($chain + 0.5) * $stripe_height}] 0
+}
 
 # The resets enter at the north end of the west edge. Every gate that the core
 # reset must reach within a period less the port budget (the channels' ready
