@@ -57,8 +57,9 @@ with 10 um channels between them (``u_port0`` to ``u_port3``, west to east).
 NoC channel ``I`` has its pins on the north edge above partition ``I``, and
 MAC and link port ``I`` on the south edge below partition ``I``. The
 statistics answer (``noc_rsp_``) lies at the east end of the north edge.
-Clocks and scan lie on the west edge near the south-west corner, and the
-resets at the north end of the west edge. Within each channel's pin row the
+Clocks, the scan controls and the partitions' scan chains lie on the west
+edge near the south-west corner, the top's own four chains on the west edge
+beside the north strip, and the resets at the north end of the west edge. Within each channel's pin row the
 handshake and header stand at the end nearest the header decode beside the
 crossbar: the east end for channels 0 and 1, the west end for channel 3,
 and between the two halves of the data bus for channel 2.
@@ -205,9 +206,9 @@ run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
 must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
 runs them after both levels are routed and finished.
 
-The results below are those of the final databases of the top's run r18,
+The results below are those of the final databases of the top's run r20,
 after its ECO, and the partition's run r15 (records of runs route_r17 and
-route_r18).
+route_r20).
 
 Flat timing
 ~~~~~~~~~~~
@@ -230,19 +231,19 @@ parasitics.
 
 The top's constraints count its link inputs from the mean ``clk_link``
 arrival when the partitions' registers are in view, as in this session, and
-from the partitions' clock pins otherwise. On r18 and r15 the check passes:
+from the partitions' clock pins otherwise. On r20 and r15 the check passes:
 
 =====================  ==================  ==================
 figure                 SS                  FF
 =====================  ==================  ==================
-setup WNS              +8.4 ps             +135.1 ps
+setup WNS              +1.4 ps             +184.6 ps
 setup TNS              0                   0
 hold WNS               +18.9 ps            +7.3 ps
 =====================  ==================  ==================
 
-The worst setup path at SS is a NoC header input into its channel's decode
-registers (``noc3_header[3]``), and the worst hold path at FF lies inside a
-partition.
+The worst setup path at SS is a NoC data input into its channel's ingress
+registers (``noc3_data[30]``), and the worst hold path at FF lies inside a
+partition, into a buffer macro's write data.
 
 Clock tree
 ~~~~~~~~~~
@@ -256,11 +257,11 @@ clock ports. ``make clock-partition`` measures the skew within ``voq_port``
 from its own final netlist and parasitics (key ``clock_partition``, in the
 flat sessions ``clock_flat``).
 
-On r18 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
-SS, and 94.8 ps over both levels at SS (29.5 ps at FF). The partitions'
-registers lie at 535.0 to 558.6 ps at SS and the top's at 529.7 to 624.6
-ps, so the insertion is 624.6 ps. The top's end of that span is its header
-decode registers, which the tree stage and the ECO clock late on purpose.
+On r20 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
+SS, and 111.1 ps over both levels at SS (64.9 ps at FF). The partitions'
+registers lie at 535.0 to 558.6 ps at SS and the top's at 499.4 to 610.5
+ps, so the insertion is 610.5 ps. The top's late end is its header decode
+registers, which the tree stage and the ECO clock late on purpose.
 
 Routed databases
 ~~~~~~~~~~~~~~~~
@@ -388,9 +389,9 @@ open.
 Results
 ~~~~~~~
 
-On r18 and r15 the checks above were run one by one on the build of these
-layouts, not as one ``make check`` from an empty build folder. Every item
-passes: the route and constraint checks, cells and area, flat timing, the
+On r20 and r15 the checks above were run one by one on the build of these
+layouts, not as one ``make check`` from an empty build folder, those of the
+partition alone on r15 before r20 was built. Every item passes: the route and constraint checks, cells and area, flat timing, the
 clock checks, the scan shift check (36 chains of the top's final netlist),
 the four-state reset check, the reset assertion check and the equivalence of
 both final netlists.

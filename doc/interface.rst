@@ -32,9 +32,11 @@ buffer              512      flit entries per partition, in two banks of 256
 Top ports
 ---------
 
-Clocks and scan enter on the west edge near the south-west corner, with the
-clocks nearest the corner. The resets enter at the north end of the west edge,
-beside the north strip. Channel ``I`` has its pins on the north edge above
+Clocks, the scan controls and the partitions' scan chains enter on the west
+edge near the south-west corner, with the clocks nearest the corner. The
+top's own scan chains (``scan_in[3:0]``, ``scan_out[3:0]``) have their pins
+on the west edge beside the north strip, one pair at the height of each
+chain's stripe. The resets enter at the north end of the west edge. Channel ``I`` has its pins on the north edge above
 partition ``I``, and MAC and link port ``I`` on the south edge below partition
 ``I``.
 

@@ -97,6 +97,9 @@ crotone_voq_route_r16    crotone_voq  routed      -39.5                -676     
 crotone_voq_route_r17    crotone_voq  routed      -34.6 (-27.1)        -580         +2.7        0 (GR)      0      159,266 (49%)           916, 487
 crotone_voq_eco_r17      crotone_voq  ECO         -31.6 (+7.5)         -288         +11.4       n/a         0      n/a                     387
 crotone_voq_eco_r18      crotone_voq  ECO         +6.6 (+6.9)          0            +3.8        n/a         0      159,300 (49%)           444
+crotone_voq_place_r20    crotone_voq  placed      -88.2 (-38.2)        -2,257       +40.2       0 (GR)      n/a    157,981 (49%)           91
+crotone_voq_route_r20    crotone_voq  routed      +5.2 (+34.2)         0            +5.2        0 (GR)      0      159,459 (49%)           343, 529
+crotone_voq_eco_r20      crotone_voq  ECO         +6.4 (+8.0)          0            +10.8       n/a         0      159,382 (49%)           789
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 The route runs r11 of both levels, and the seven trial builds before them,
@@ -106,7 +109,9 @@ The layouts of the buffer's reserve and pool and the link reset's
 synchronizer, partition runs r13 to r15 and top runs r14 to r17, are
 described in `route_r17`_. The top's run r18, whose stages up to the route
 give r17's databases again and whose ECO works on extracted wires, is
-described in `route_r18`_.
+described in `route_r18`_. The top's run r20, with the top's scan pins in
+the north strip and an ECO that reads its constraints again on each
+extraction, is described in `route_r20`_.
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
 the top were not timed alone: floorplan and placement took 170 s and 98 s).
@@ -229,6 +234,7 @@ top run r17 on, the partition's views of the run before it.
 .. _route_r13: route_r13.rst
 .. _route_r17: route_r17.rst
 .. _route_r18: route_r18.rst
+.. _route_r20: route_r20.rst
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
 .. _voq_port_route_r4: voq_port_route_r4.rst
 .. _crotone_voq_route_r4: crotone_voq_route_r4.rst
