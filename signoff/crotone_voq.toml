@@ -24,9 +24,8 @@ modes = ["func"]
 input_pct = [0, 20]
 output_pct = [0, 20]
 
-# Clocked late on purpose: one buffer on each leaf net of these registers puts
-# them 31 to 38 ps after the tree's mean at SS, to give the NoC header inputs
-# from the channels' pin rows time; their onward paths keep 45 ps or more.
+# Clocked late on purpose, by one to three buffers on each leaf net of these
+# registers, to give the NoC header inputs from the channels' pin rows time.
 [[timing.offset]]
 name = ["g_channel[*].u_ingress.decoded*"]
 reason = "the NoC header decode registers are clocked one to three buffers after the tree's mean, set on the routed extraction, so that the header inputs, which cross up to 270 um from the pin rows to the decode, meet setup"
