@@ -1,16 +1,33 @@
 crotone_voq sign-off, run 9
 ===========================
 
-Run 9 is the sign-off command's timing groups on the top's layout r20
+Run 9 judges groups of the sign-off command on the top's layout r20
 (`route_r20`_), with the partition's r15 in the build folder, from the
-content of commit 087f496 and the pending list of run 8::
+content of commit 087f496 and the pending list of run 8. Each group or set
+of groups ran as a run of its own, with its own output folder::
 
-  signoff run signoff/crotone_voq.toml --only slack,electrical,parasitics,corners -j 3 --out build/signoff/crotone_voq.timing20
+  signoff run signoff/crotone_voq.toml --only GROUPS -j N --out build/signoff/crotone_voq.NAME
 
-It took 4,658 s. Parasitics (3 of 3) and corners (11 of 11) pass. Slack and
-electrical pass every item of the layout and fail only on the two pending
-rows of r18, under which nothing fails any more, so both rows leave
-``signoff/pending``.
+==============================================  ====  =========  =============================================
+groups                                          -j    wall time  result
+==============================================  ====  =========  =============================================
+slack, electrical, parasitics, corners          3     4,658 s    pass but for two obsolete pending rows
+placement, grid, macros                         2     2,195 s    pass (4, 7 and 11 items)
+drc                                             6     stopped    90 of 680 windows in 81 minutes, not judged
+lvs, routing, antenna, placement, grid, macros  3     stopped    ended at 27 minutes for memory, beside DRC
+==============================================  ====  =========  =============================================
+
+The DRC run would have needed about four and a half hours at that rate, past
+the end of this session, so it was stopped. The second run was ended by a
+memory watchdog of the session when the machine had 5 GB left.
+
+Timing
+------
+
+The timing groups' slack and electrical items pass on the layout, and fail
+only on the two pending rows of r18, under which nothing fails any more, so
+both rows leave ``signoff/pending``. Parasitics (3 of 3) and corners (11 of
+11) pass.
 
 ==========  ======  ======================  ======================
 mode        corner  setup WNS               hold WNS
@@ -34,7 +51,14 @@ shift       FF      +397.4 ps               +10.7 ps
   through the statistics files are estimates, since those have a typical
   view only.
 
-Not judged on r20 in this run: everything but these four groups. The
-layout groups run next, each on its own.
+Placement
+---------
+
+Placement (4 items), grid (7) and macros (11) pass. Sign-off counts 72,172
+placed cells and a utilization of 50.1%.
+
+Not judged on r20: DRC, LVS, routing, IR drop, power, the four audits, the
+function and netlist groups, levels and goals. No whole run of the top has
+ended on r20.
 
 .. _route_r20: route_r20.rst
