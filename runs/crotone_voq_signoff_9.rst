@@ -15,11 +15,15 @@ slack, electrical, parasitics, corners          3     4,658 s    pass but for tw
 placement, grid, macros                         2     2,195 s    pass (4, 7 and 11 items)
 drc                                             6     stopped    90 of 680 windows in 81 minutes, not judged
 lvs, routing, antenna, placement, grid, macros  3     stopped    ended at 27 minutes for memory, beside DRC
+routing, antenna                                2     stopped    14 router check tiles in 70 minutes, not judged
+lvs                                             2     stopped    ended at 39 minutes for memory, beside routing
 ==============================================  ====  =========  =============================================
 
 The DRC run would have needed about four and a half hours at that rate, past
-the end of this session, so it was stopped. The second run was ended by a
-memory watchdog of the session when the machine had 5 GB left.
+the end of this session, so it was stopped. The runs with LVS were ended by
+a memory watchdog of the session when the machine had 4 to 5 GB left (LVS
+alone peaked at 32 GB on r13), and the routing run was stopped unfinished
+with the session.
 
 Timing
 ------
