@@ -297,7 +297,8 @@ sampled high at edge ``t`` means that no grant is made at edge ``t+1``, so
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a synchronizer in
+Each reset is asserted asynchronously, except the link reset on the
+partitions' core side (see below), and released through a synchronizer in
 each domain that it clears. Each reset must be held low for at least 16
 cycles of ``clk_link`` (17.7 ns) with both clocks running, which covers both
 synchronizers and the link FIFO's two sides. A shorter link reset may clear
