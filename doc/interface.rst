@@ -215,12 +215,13 @@ partition. Each flushed flit uses one grant slot, is counted in the flush
 counter, and does not appear on the MAC port, and its credit and sequence
 number are untouched. A flit that arrives at a partition is discarded and
 counted in the cap counter when its destination already holds
-``BUFFER_SHARE`` entries, or when its queue cannot send (no credit, no
-window room or a limit not written, with the destination enabled), its
-destination holds ``BUFFER_RESERVE`` = 384 / ``DESTS`` entries or more
-(rounded down), and the entries held above those reserves in the partition
-reach 512 - ``DESTS`` x ``BUFFER_RESERVE``. Flits of queues that can send
-are never discarded for that reason.
+``BUFFER_SHARE`` entries, or when its destination holds ``BUFFER_RESERVE`` =
+384 / ``DESTS`` entries or more (rounded down), the entries held above those
+reserves in the partition reach 512 - ``DESTS`` x ``BUFFER_RESERVE``, and
+either its queue cannot send (no credit, no window room or a limit not
+written, with the destination enabled) or no queue of its destination can
+send and holds flits. Where its queue and such a queue can send, the flit
+waits at the partition's ingress head instead.
 
 Statistics
 ----------

@@ -58,11 +58,14 @@ cycle. The buffer holds
 ``ING_CREDITS`` = 8 flits and returns one credit per flit that leaves it,
 enqueued or discarded. A flit is discarded, counted in ``stat_cap_count``
 at edge k+1, and its credit returned, when at its allocation cycle its
-destination holds ``BUFFER_SHARE`` entries or more, or when its queue could
-not send at edge k and its destination holds ``BUFFER_RESERVE`` or more
-while the pool is used up (Crotone-VOQ specification, Buffer share). A queue
-can send when it has credit, window room and both limits written, or when
-its destination is disabled; the buffer manager registers these flags at
+destination holds ``BUFFER_SHARE`` entries or more, or when its destination
+holds ``BUFFER_RESERVE`` or more while the pool is used up and, at edge k,
+its queue could not send or no queue of its destination could send and held
+flits (Crotone-VOQ specification, Buffer share). Where both could, the flit
+waits at the head until an entry of the pool or of its reserve is freed. A
+queue can send when it has credit, window room and both limits written, or
+when its destination is disabled; the buffer manager registers these flags,
+and each destination's flag of a queue that can send and holds flits, at
 each edge. The pool count is the sum over destinations of the entries held
 above the reserve, updated at the allocation and release edges. Occupancy counts an
 entry from its allocation to its release at edge 3 of its dequeue.

@@ -263,22 +263,26 @@ Buffer share
   No destination holds more than ``BUFFER_SHARE`` entries (128 after
   reset); a flit beyond that is discarded and counted as a cap discard.
   Within that, each destination keeps ``BUFFER_RESERVE`` = 384 / ``DESTS``
-  entries (rounded down: 21 at ``DESTS`` = 18, 12 at 32), and the entries
-  that destinations hold above their reserves are counted against a pool of
-  512 - ``DESTS`` x ``BUFFER_RESERVE`` (134 at 18, 128 at 32). A flit whose
-  queue can send (credit, window room and both limits written, or its
-  destination disabled) takes any free entry and waits at the ingress head
-  while there is none. A flit whose queue cannot send is taken above its
-  destination's reserve only while the pool is not used up, and is otherwise
-  discarded as a cap discard. Without the pool, flits for peers without
-  credit would fill the buffer, the ingress buffer would stop, and the stall
-  bound would discard every destination's flits on that plane. With it,
-  queues that cannot send hold at most their reserves and the pool, at every
-  ``DESTS`` and plane enable, so the destinations with credit find the rest
-  of the buffer and a stall stays with the destinations without credit. A
-  paused MAC stops every queue of its plane alike: their flits fill the
-  buffer and the stall bound acts as for any stopped plane. Entries that a
-  queue took while it could send stay held if its credit then runs out.
+  entries (rounded down: 21 at ``DESTS`` = 18, 12 at 32), and every entry
+  that a destination holds above its reserve is counted against a pool of
+  512 - ``DESTS`` x ``BUFFER_RESERVE`` (134 at 18, 128 at 32), whether or
+  not its queue could send when the entry was taken. A flit below its
+  destination's reserve, or above it while the pool has room, takes a free
+  entry. A flit above its reserve with the pool used up waits at the
+  ingress head while its queue can send (credit, window room and both
+  limits written, or its destination disabled) and one of its
+  destination's queues can send and holds flits, because that queue's
+  grants free an entry; otherwise it is discarded as a cap discard. Queues
+  therefore hold at most their reserves and the pool, at every ``DESTS``
+  and plane enable and whatever their credit does after they take the
+  entries, so a destination below its reserve always finds a free entry
+  and a stall stays with the destinations without credit. Without the
+  pool, flits for peers without credit would fill the buffer, the ingress
+  buffer would stop, and the stall bound would discard every destination's
+  flits on that plane. A paused MAC stops every queue of its plane alike:
+  their flits fill their reserves and the pool and then wait at the ingress
+  head, and the stall bound acts as for any stopped plane. With one plane
+  enabled, the reserves and the pool make up the whole buffer.
 
 Configuration writes during reset
   A configuration write for a partition waits in its channel while the

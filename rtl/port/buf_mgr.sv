@@ -13,6 +13,7 @@ module buf_mgr
   input  logic [FLIT_BITS-1:0]   write_data [2],
   input  logic [9:0]             buffer_share,
   input  logic [QUEUES-1:0]      queue_sendable,    // credit, window and limits, or disabled
+  input  logic [QUEUES-1:0]      queue_filled,
   output logic [COUNTER_BITS-1:0] cap_count,
 
   // enqueue into the queue state
@@ -164,16 +165,18 @@ module buf_mgr
   end
 
   // SHARE AND RESERVE
-  // Each destination keeps BUFFER_RESERVE entries of its own, and the entries held
-  // above the reserves are counted against a pool of BUFFER_POOL. A flit whose queue
-  // cannot send is admitted above its reserve only while the pool has room, so
-  // destinations whose peers return no credit cannot take the entries of the others.
-  // A flit whose queue can send takes any free entry and waits when there is none,
-  // so a paused MAC fills the buffer and meets the stall bound as before. The flags
-  // are those of the last edge.
+  // Every entry held above a destination's reserve counts against the pool, whatever its
+  // queue could do when it was taken, so the reserves stay free. A flit above its reserve
+  // with the pool used up waits while its queue can send and a queue of its destination
+  // can send and holds flits, whose grants will free an entry. Otherwise it is a cap
+  // discard. The flags are those of the last edge.
   logic [9:0]           pool_used;
   logic [QUEUES-1:0]    sendable;
+  logic [DESTS-1:0]     draining;
   logic                 arrive_sendable;
+  logic                 arrive_draining;
+  logic                 over_pool;
+  logic                 pool_wait;
   logic [9:0]           occupancy_done;
   logic                 same_dest;
   logic                 pool_take;
@@ -206,20 +209,26 @@ module buf_mgr
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sendable <= '0;
+      draining <= '0;
     end else begin
       sendable <= queue_sendable;
+      for (int d = 0; d < DESTS; d++) begin
+        draining[d] <= |(queue_filled[4*d +: 4] & queue_sendable[4*d +: 4]);
+      end
     end
   end
 
   assign arrive_sendable = |(arrive_hit & sendable);
+  assign arrive_draining = |(arrive_dest_hit & draining);
 
   assign write_parity = parity[write_bank];
   assign dest_ok = |arrive_hit;
-  assign over_cap = (occupancy_selected >= buffer_share)
-                  | ((occupancy_selected >= 10'(BUFFER_RESERVE)) & (pool_used >= 10'(BUFFER_POOL)) & ~arrive_sendable);
+  assign over_pool = (occupancy_selected >= 10'(BUFFER_RESERVE)) & (pool_used >= 10'(BUFFER_POOL));
+  assign pool_wait = over_pool & arrive_sendable & arrive_draining;
+  assign over_cap = (occupancy_selected >= buffer_share) | (over_pool & ~pool_wait);
   assign discard = arrive_valid & (~dest_ok | over_cap);
 
-  assign enq_valid = arrive_valid & ~discard & bank_ok[write_bank];
+  assign enq_valid = arrive_valid & ~discard & ~pool_wait & bank_ok[write_bank];
   assign enq_entry = {write_bank, spare[write_bank][write_parity], write_parity};
   assign enq_direct = arrive_filled & ~tail_blocked;
   assign arrive_pop = discard | enq_valid;
@@ -257,13 +266,16 @@ module buf_mgr
   pending_write_free: assert property (@(posedge clk) disable iff (!rst_n)
     (enq_valid & arrive_filled & tail_blocked & arrive_pend_valid) |-> (pend_macro != read_macro));
 
+  // The entries held above the reserves never exceed the pool.
+  pool_bound: assert property (@(posedge clk) disable iff (!rst_n) pool_used <= 10'(BUFFER_POOL));
+
   // A queue's pending word and its tail never share a link macro, so both can be written.
   pending_tail_apart: assert property (@(posedge clk) disable iff (!rst_n)
     (arrive_valid & arrive_filled & arrive_pend_valid) |-> (pend_macro != tail_macro));
 
-  // With no read a flit waits only while neither bank has a ready entry.
+  // With no read a flit outside the pool wait waits only while neither bank has a ready entry.
   no_read_fill: assert property (@(posedge clk) disable iff (!rst_n)
-    (arrive_valid & ~discard & ~read_valid & (|{spare_valid[0], spare_valid[1]})) |-> enq_valid);
+    (arrive_valid & ~discard & ~pool_wait & ~read_valid & (|{spare_valid[0], spare_valid[1]})) |-> enq_valid);
 
   // WORD SOURCE AT EDGE 3
   // The entry's word is taken from the pending register while it is pending, from the

@@ -296,6 +296,7 @@ module voq_port
     .write_data        (write_data),
     .buffer_share      (buffer_share),
     .queue_sendable    (queue_sendable),
+    .queue_filled      (queue_filled),
     .cap_count         (stat_cap_count),
     .enq_valid         (enq_valid),
     .enq_entry         (enq_entry),
