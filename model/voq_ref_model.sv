@@ -214,7 +214,7 @@ package voq_ref_model_pkg;
     int epoch;
     int event_index[PORTS][4];
     int admission[PORTS];
-    bit by_send[PORTS];                 // admitted only because its queue can send
+    bit by_wait[PORTS];                 // admitted only by a wait at the pool
 
     function new();
       seen = 0;
@@ -224,7 +224,7 @@ package voq_ref_model_pkg;
       for (int p = 0; p < PORTS; p++) begin
         for (int c = 0; c < 4; c++) event_index[p][c] = -1;
         admission[p] = ADMIT;
-        by_send[p] = 0;
+        by_wait[p] = 0;
       end
     endfunction
   endclass
@@ -371,12 +371,14 @@ package voq_ref_model_pkg;
     longint link_clear_edge;
     bit link_clear_pending;
     voq_list undated_caps[4];           // certain cap discards of each channel, by flit id, not yet dated
+    voq_list waiters;                   // flits that may wait at the pool, by flit id
     longint data_edge[4];               // last flit of each channel toward this port
     int seen_from[4];                   // last flit of each channel seen here; those before it are past allocation
 
     function new();
       for (int c = 0; c < COUNTERS; c++) counters[c] = new();
       for (int c = 0; c < 4; c++) undated_caps[c] = new();
+      waiters = new();
       for (int q = 0; q < QUEUES; q++) begin
         held[q] = new();
         sent_edges[q] = new();
@@ -434,6 +436,7 @@ package voq_ref_model_pkg;
         data_edge[c] = -1000;
         seen_from[c] = 0;
       end
+      waiters.clear();
       settled = 0;
       flit_edge = -1;
       inflight = 0;
@@ -775,8 +778,8 @@ package voq_ref_model_pkg;
     // every flit of the destination sent toward the port and not yet seen. The lower one takes only flits
     // that are surely queued ahead of it and cannot leave: admitted for sure, from the same channel (so in
     // order through the crossbar and the ingress buffer), in a queue that can get no grant (no credit or
-    // window written, or a MAC that the bench holds off). The flit is admitted or discarded for sure when
-    // both counts give the same answer.
+    // window written, or a MAC that the bench holds off while no flit ahead may wait at the pool). The flit
+    // is admitted or discarded for sure when both counts give the same answer.
     function int held_high(int p, int dest);
       int count;
       count = 0;
@@ -861,6 +864,43 @@ package voq_ref_model_pkg;
       return both(credit, window) == YES ? YES : MAYBE;
     endfunction
 
+    // A flit that may still wait at the pool ahead of one that arrives now: neither seen nor passed by a
+    // later flit of its channel on this port.
+    function bit may_wait(int p, int id);
+      voq_flit flit;
+      if (!flits.exists(id)) return 0;
+      flit = flits[id];
+      if (flit.seen || flit.resolved || flit.epoch != epoch || flit.admission[p] == CAP_DISCARD) return 0;
+      return id > ports[p].seen_from[flit.channel];
+    endfunction
+
+    function void prune_waiters(int p);
+      voq_list waiters = ports[p].waiters;
+      for (int i = waiters.size() - 1; i >= 0; i--) begin
+        if (!may_wait(p, int'(waiters.get(i)))) waiters.remove(waiters.get(i));
+      end
+    endfunction
+
+    // A flit that may reach the partition after one of the waiters: later in the same channel, or in another
+    // channel within the overtaking window.
+    function bit behind_waiter(int p, voq_flit other);
+      voq_list waiters = ports[p].waiters;
+      for (int i = 0; i < waiters.size(); i++) begin
+        voq_flit waiter = flits[int'(waiters.get(i))];
+        if (other.channel == waiter.channel ? other.id >= waiter.id :
+            other.send_edge >= waiter.send_edge - overtake_window) return 1;
+      end
+      return 0;
+    endfunction
+
+    // While the MAC is held, a flit waiting at the pool keeps the flits behind it out of the buffer until
+    // the MAC is let go, and by then flits of queues that can send may have left.
+    function bit held_by_mac(int p);
+      if (!mac_stopped(p)) return 0;
+      prune_waiters(p);
+      return ports[p].waiters.size() == 0;
+    endfunction
+
     // A queue whose flits stay in the buffer at least until a flit that arrives now is allocated.
     function bit queue_stuck(int p, int q);
       voq_port_state port = ports[p];
@@ -868,7 +908,7 @@ package voq_ref_model_pkg;
       d = q / CLASSES;
       if (port.link_clear_pending || written_queue[q] || written_dest[d]) return 0;
       if (!port.enable[d] || now <= port.enable_until[d]) return 0;
-      if (mac_stopped(p)) return 1;
+      if (held_by_mac(p)) return 1;
       return send_state(p, q, 0) == NO;
     endfunction
 
@@ -889,13 +929,54 @@ package voq_ref_model_pkg;
       return count;
     endfunction
 
-    // A flit whose queue can send is bounded by BUFFER_SHARE alone; one whose queue cannot send is also
-    // bounded by its reserve and the pool.
-    function bit admitted_by_rule(int occupancy, int pool_used, int share, bit can_send);
-      if (occupancy >= share) return 0;
-      return occupancy < BUFFER_RESERVE || pool_used < BUFFER_POOL || can_send;
+    // Whether a queue of the flit's destination can send and holds flits in the flags that its allocation
+    // reads, and for YES also until an entry is freed for it, so that a wait at the pool ends in admission.
+    // YES counts the flits of the destination that are surely queued ahead of every possible waiter, in
+    // queues that surely keep their credit and window past them, while the MAC is held. Each entry that
+    // their grants free after the MAC is let go goes to the flit or to one of the flits that may reach the
+    // partition between the first waiter and it, so two more than those must be queued. The flags lag the
+    // enqueue by one edge, so the flit just ahead does not count.
+    function tristate_t drain_state(voq_flit flit, int p, int overtake);
+      voq_port_state port = ports[p];
+      bit possible;
+      int ahead;
+      int staying;
+      possible = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        int q;
+        q = flit.dest * CLASSES + c;
+        if (send_state(p, q, overtake) != NO && (port.held[q].size() > 0 || overtake > 0)) possible = 1;
+      end
+      if (!possible) return NO;
+      if (!mac_stopped(p) || enable_state(port, flit.dest, now + 1) != YES) return MAYBE;
+      prune_waiters(p);
+      ahead = 0;
+      if (port.waiters.size() > 0) begin
+        ahead = overtake;
+        for (int q = 0; q < QUEUES; q++) begin
+          for (int i = 0; i < port.held[q].size(); i++) begin
+            if (behind_waiter(p, flits[int'(port.held[q].get(i))])) ahead++;
+          end
+        end
+      end
+      staying = 0;
+      for (int c = 0; c < CLASSES; c++) begin
+        int q;
+        q = flit.dest * CLASSES + c;
+        if (send_state(p, q, overtake) != YES) continue;
+        for (int i = 0; i < port.held[q].size(); i++) begin
+          voq_flit other = flits[int'(port.held[q].get(i))];
+          if (other.channel == flit.channel && other.reasons == 0 && other.planes == (4'b1 << p) &&
+              other.admission[p] == ADMIT && other.epoch == epoch && !behind_waiter(p, other)) staying++;
+        end
+      end
+      return staying >= ahead + 2 ? YES : MAYBE;
     endfunction
 
+    // A flit takes an entry below its reserve or while the pool has room. Otherwise it waits while its queue
+    // can send and its destination drains, and is discarded at the cap if either fails, before or during the
+    // wait. The occupancy and the pool only fall during a wait, so the upper counts decide an admission and
+    // the lower counts a discard; a wait ends in admission for sure only where both flags surely hold.
     function void admit(voq_flit flit, int p, longint cycle);
       voq_port_state port = ports[p];
       int high;
@@ -905,7 +986,9 @@ package voq_ref_model_pkg;
       int share_low;
       int share_high;
       int overtake;
+      bit over_pool;                    // possibly, by the upper counts
       tristate_t send;
+      tristate_t drain;
       share_low = port.share;
       share_high = port.share;
       if (port.share_until >= now) begin
@@ -924,12 +1007,14 @@ package voq_ref_model_pkg;
       high = held_high(p, flit.dest) + overtake;
       pool_high = overtake;
       for (int d = 0; d < DESTS; d++) pool_high += held_high(p, d) > BUFFER_RESERVE ? held_high(p, d) - BUFFER_RESERVE : 0;
+      over_pool = high >= BUFFER_RESERVE && pool_high >= BUFFER_POOL;
       send = send_state(p, flit.dest * CLASSES + flit.cls, overtake);
+      drain = over_pool && send != NO ? drain_state(flit, p, overtake) : NO;
       flit.admission[p] = ADMIT_MAYBE;
-      flit.by_send[p] = 0;
-      if (admitted_by_rule(high, pool_high, share_low, send == YES)) begin
+      flit.by_wait[p] = 0;
+      if (high < share_low && (!over_pool || (send == YES && drain == YES))) begin
         flit.admission[p] = ADMIT;
-        flit.by_send[p] = !admitted_by_rule(high, pool_high, share_low, 0);
+        flit.by_wait[p] = over_pool;
       end else if ($countones(flit.planes) == 1) begin
         low = held_low(p, flit.dest, flit.channel);
         pool_low = 0;
@@ -938,7 +1023,14 @@ package voq_ref_model_pkg;
           count = d == flit.dest ? low : held_low(p, d, flit.channel);
           pool_low += count > BUFFER_RESERVE ? count - BUFFER_RESERVE : 0;
         end
-        if (!admitted_by_rule(low, pool_low, share_high, send != NO)) flit.admission[p] = CAP_DISCARD;
+        if (low >= share_high ||
+            (low >= BUFFER_RESERVE && pool_low >= BUFFER_POOL && (send == NO || drain == NO))) begin
+          flit.admission[p] = CAP_DISCARD;
+        end
+      end
+      if (over_pool && send != NO && drain != NO && flit.admission[p] != CAP_DISCARD) begin
+        prune_waiters(p);
+        port.waiters.push(flit.id);
       end
       if (flit.admission[p] == ADMIT) begin
         port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
@@ -957,9 +1049,10 @@ package voq_ref_model_pkg;
     endfunction
 
     // A write or a link reset taken now can change what a flit not yet allocated finds there. Its sure
-    // cap discards are taken back to possible, and so are admissions that rest on the flit's own queue
-    // being able to send (every admission, for a BUFFER_SHARE write). A flit is past its allocation once
-    // a later flit of its channel has left the same port.
+    // cap discards are taken back to possible, and may now wait at the pool, and so are admissions that rest
+    // on a wait, which needs the queues of the flit's destination able to send (every admission, for a
+    // BUFFER_SHARE write). A flit is past its allocation once a later flit of its channel has left the same
+    // port.
     function void reopen_admission(int p, int dest, bit caps, bit all_admits);
       voq_port_state port = ports[p];
       if (caps) begin
@@ -968,6 +1061,7 @@ package voq_ref_model_pkg;
           for (int i = 0; i < undated.size(); i++) begin
             voq_flit flit = flits[int'(undated.get(i))];
             int index;
+            if (flit.resolved) continue;
             flit.admission[p] = ADMIT_MAYBE;
             flit.can_deliver = 1;
             index = flit.event_index[p][3];
@@ -976,6 +1070,7 @@ package voq_ref_model_pkg;
               port.counters[CNT_CAP].events[index].latest = NEVER;
             end
             port.held[flit.dest * CLASSES + flit.cls].push(flit.id);
+            port.waiters.push(flit.id);
           end
           undated.clear();
         end
@@ -985,10 +1080,10 @@ package voq_ref_model_pkg;
         for (int i = 0; i < port.held[q].size(); i++) begin
           voq_flit flit = flits[int'(port.held[q].get(i))];
           if (flit.admission[p] != ADMIT || flit.epoch != epoch || flit.seen || flit.resolved) continue;
-          if (!flit.by_send[p] && !all_admits) continue;
+          if (!flit.by_wait[p] && !all_admits) continue;
           if (flit.id < port.seen_from[flit.channel]) continue;
           flit.admission[p] = ADMIT_MAYBE;
-          flit.by_send[p] = 0;
+          flit.by_wait[p] = 0;
           flit.reasons |= CAN_CAP;
           flit.event_index[p][3] = port.counters[CNT_CAP].add(flit.send_edge, NEVER, 0);
         end
@@ -1454,6 +1549,30 @@ package voq_ref_model_pkg;
       end
     endfunction
 
+    // A counter read at its upper bound shows that every possible event up to the answer has happened, so their
+    // flits are taken as discarded and leave the held counts.
+    function void take_events(int p, int c, longint cycle);
+      voq_counter counter = ports[p].counters[c];
+      foreach (flits[id]) begin
+        voq_flit flit = flits[id];
+        int index;
+        index = flit.event_index[p][c];
+        if (index < 0 || index >= counter.events.size() || flit.seen || flit.resolved || flit.epoch != epoch) begin
+          continue;
+        end
+        if (!counter.events[index].alive || counter.events[index].certain || counter.events[index].first > cycle) begin
+          continue;
+        end
+        counter.events[index].certain = 1;
+        counter.events[index].latest = cycle;
+        flit.resolved = 1;
+        flit.can_deliver = 0;
+        for (int k = 0; k < PORTS; k++) begin
+          if (flit.dest * CLASSES + flit.cls < QUEUES) ports[k].held[flit.dest * CLASSES + flit.cls].remove(id);
+        end
+      end
+    endfunction
+
     function void stat_answer(logic [15:0] tag, logic [63:0] data, longint cycle);
       int index;
       stat_read_t entry;
@@ -1503,6 +1622,8 @@ package voq_ref_model_pkg;
         if (high - low < 65536 && ((data[15:0] - low) & 16'hFFFF) > high - low || data[63:16] != 0) begin
           fail($sformatf("statistics port %0d counter %h: %0d, expected %0d to %0d", entry.port, entry.addr,
                          data, low, high));
+        end else if (high > low && high - low < 65536 && data[15:0] == high[15:0]) begin
+          take_events(entry.port, entry.addr - STAT_DECODE, cycle);
         end
         counter.answered_value = data[15:0];
         counter.answered = 1;

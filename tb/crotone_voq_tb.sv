@@ -174,6 +174,7 @@ module crotone_voq_tb;
   // peer
   bit peer_returns [4];
   bit peer_acks [4];
+  bit peer_quiet [4][DESTS];          // no return or acknowledgement for the destination until cleared
   int pending_return [4][QUEUES];
   int ack_next [4][DESTS];
   int ack_done [4][DESTS];
@@ -530,6 +531,7 @@ module crotone_voq_tb;
     for (int d = 0; d < DESTS; d++) begin
       ack_next[p][d] = 0;
       ack_done[p][d] = 0;
+      peer_quiet[p][d] = 1'b0;
     end
     link_forced[p].delete();
     return_due[p].delete();
@@ -543,7 +545,7 @@ module crotone_voq_tb;
     for (int i = 0; i < DESTS; i++) begin
       int d;
       d = (ack_pointer[p] + i) % DESTS;
-      if (ack_next[p][d] != ack_done[p][d]) begin
+      if (ack_next[p][d] != ack_done[p][d] && !peer_quiet[p][d]) begin
         lnk_valid[p] = 1'b1;
         lnk_data[p] = ack_update(d, ack_next[p][d]);
         ack_done[p][d] = ack_next[p][d];
@@ -559,7 +561,7 @@ module crotone_voq_tb;
       int q;
       int count;
       q = (return_pointer[p] + i) % QUEUES;
-      if (pending_return[p][q] > 0) begin
+      if (pending_return[p][q] > 0 && !peer_quiet[p][q / CLASSES]) begin
         count = pending_return[p][q] > 255 ? 255 : pending_return[p][q];
         lnk_valid[p] = 1'b1;
         lnk_data[p] = credit_update(q / CLASSES, q % CLASSES, count);
@@ -1112,6 +1114,16 @@ module crotone_voq_tb;
     end
   endtask
 
+  task automatic expect_slice(string what, int ids[$], int first, int count, int expected);
+    int seen;
+    seen = seen_slice(ids, first, count);
+    if (seen != expected) begin
+      bench_fail($sformatf("%s: %0d of %0d flits left, expected %0d", what, seen, count, expected));
+    end else begin
+      $display("%s: %0d of %0d flits left", what, seen, count);
+    end
+  endtask
+
   task automatic expect_counter(int port, int addr, longint expected);
     logic [63:0] value;
     read_stat(port, port, addr, value);
@@ -1356,9 +1368,9 @@ module crotone_voq_tb;
     gen_mode = GEN_RANDOM;
     cycles(1400);
 
-    // Every queue of the held plane keeps its credit, so its flits fill the buffer far past the reserves and
-    // the pool and then wait for the stall bound. None may be discarded at the cap. The plane-enable write
-    // queued behind the blocked traffic must get through.
+    // Every queue of the held plane keeps its credit, so its flits fill the reserves and the pool and then wait
+    // at the pool until the stall bound discards the flits behind them. None may be discarded at the cap. The
+    // plane-enable write queued behind the blocked traffic must get through.
     begin
       logic [63:0] stalled;
       logic [63:0] capped;
@@ -1721,61 +1733,56 @@ module crotone_voq_tb;
   endtask
 
   // FULL PARTITIONS
-  // All four partitions at once, every MAC held off, with flits whose queues can send: each partition takes
-  // exactly its 512 entries and the ING_CREDITS entries of its ingress buffer, which its lane reaches only with
-  // all of its crossbar credits. The destinations hold far more than their reserves and the pool, and no flit
-  // may be discarded at the cap. One flit more for each plane must then be stall-discarded, and every other
-  // flit must leave.
+  // Each partition in turn, with its plane alone enabled and its MAC held off, takes from its own channel the
+  // reserves of every destination and the pool, which make up exactly its 512 entries, and then ING_CREDITS
+  // flits with credit, which wait at the pool in its ingress buffer, which its lane reaches only with all of its
+  // crossbar credits. No flit may be discarded at the cap. One flit more must then be stall-discarded. Each
+  // partition is let go while the next one fills, and every other flit must leave.
   task automatic fill_partitions(string what);
     int ids[$];
+    int counts[DESTS];
     logic [63:0] stalled [4];
     logic [63:0] capped [4];
     configure(255, 4095, 1);
-    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16, 0);
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_ENTRIES);
-    wait_channels();
-    cycles(model.cfg_settle + 2);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
     for (int p = 0; p < 4; p++) begin
       read_stat(p, p, STAT_STALL, stalled[p]);
       read_stat(p, p, STAT_CAP, capped[p]);
     end
     mac_ready = 4'b0000;
-    for (int i = 0; i < BUFFER_ENTRIES + ING_CREDITS; i++) begin
-      for (int p = 0; p < 4; p++) begin
-        int dests;
-        dests = (DESTS - p + 3) / 4;
-        ids.push_back(push_flit((i + p) % 4, p + 4 * ((i / 4) % dests), (i / 16) % CLASSES));
-      end
-      if (i % 16 == 15) cycles(16);
-    end
-    wait_channels();
-    cycles(100);
-    begin
-      int maybe;
-      maybe = 0;
-      foreach (ids[i]) maybe += model.flits[ids[i]].admission[model.flits[ids[i]].dest % 4] != ADMIT;
-      $display("four full partitions, %s: model admits %0d of %0d flits for sure", what, ids.size() - maybe,
-               ids.size());
-      if (maybe > 0) begin
-        bench_fail($sformatf("four full partitions, %s: %0d flits not admitted for sure by the model", what, maybe));
-      end
-    end
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p]);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_CAP, capped[p]);
+    cycles(10);
+    for (int p = 0; p < 4; p++) model.mac_held[p] = 1;
+    fill_plan('1, counts);
     for (int p = 0; p < 4; p++) begin
+      int taken[$];
+      int maybe;
+      plane_alone(p);
+      push_plan(p, counts, -1, taken);
+      for (int i = 0; i < ING_CREDITS; i++) taken.push_back(push_flit(p, (p + 2 * i) % DESTS, i % CLASSES));
+      wait_channels();
+      cycles(40);
+      maybe = 0;
+      foreach (taken[i]) maybe += model.flits[taken[i]].admission[p] != ADMIT;
+      $display("partition %0d full, %s: model admits %0d of %0d flits for sure", p, what, taken.size() - maybe,
+               taken.size());
+      if (maybe > 0) begin
+        bench_fail($sformatf("partition %0d full, %s: %0d flits not admitted for sure by the model", p, what, maybe));
+      end
+      expect_counter(p, STAT_STALL, stalled[p]);
       model.stall_possible[p] = 1;
-      ids.push_back(push_flit(p, p, 0));
+      void'(push_flit(p, p, 0));
+      cycles(100);
+      expect_counter(p, STAT_STALL, stalled[p] + 1);
+      expect_counter(p, STAT_CAP, capped[p]);
+      model.stall_possible[p] = 0;
+      model.mac_held[p] = 0;
+      mac_ready[p] = 1'b1;
+      ids = {ids, taken};
     end
-    cycles(100);
-    for (int p = 0; p < 4; p++) expect_counter(p, STAT_STALL, stalled[p] + 1);
-    for (int p = 0; p < 4; p++) model.stall_possible[p] = 0;
-    mac_ready = 4'b1111;
-    for (int waited = 0; waited < 3000 && seen_count(ids) < 4 * (BUFFER_ENTRIES + ING_CREDITS); waited += 10) begin
-      cycles(10);
-    end
+    plane_alone(-1);
+    for (int waited = 0; waited < 3000 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
     expect_seen($sformatf("four full partitions, %s", what), ids, 4 * (BUFFER_ENTRIES + ING_CREDITS),
                 4 * (BUFFER_ENTRIES + ING_CREDITS));
-    for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_SHARE_RESET);
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
   endtask
 
@@ -2070,7 +2077,8 @@ module crotone_voq_tb;
     fill_split(1);
     fill_split(0);
 
-    // a full buffer: allocation waits, and no flit may be lost in the ingress buffer
+    // reserves and pool used up with the MAC held: flits wait at the pool, and none may be lost in the ingress
+    // buffer
     write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 65535);
     write_config(0, 1, ADDR_BUFFER_SHARE, 512);
     mac_ready[1] = 1'b0;
@@ -2298,13 +2306,16 @@ module crotone_voq_tb;
   endtask
 
   // Port 1 alone enabled with its MAC held off. From one channel: destination 2 without credit past its
-  // reserve, destinations 0 and 1 with credit up to BUFFER_SHARE, so that the last flits of destination 1
-  // arrive with the pool used up, then destinations 3 and 4 without credit past their reserves, with flits of
-  // 2 and 0 among them. Flits whose queues can send are bounded by BUFFER_SHARE alone, and every one below it
-  // must be admitted and leave once the MAC is ready. The others get their reserves and nothing of the pool.
-  // The model decides every flit for sure, so the cap counter is checked exactly.
+  // reserve, destination 0 with credit up to BUFFER_SHARE, and destination 3 without credit past its reserve, so
+  // that its flits take the rest of the pool and are then discarded at the cap. With the pool used up, further
+  // flits of 2 are discarded, 0 stops at BUFFER_SHARE, 4 without credit gets its reserve alone, class 3 of 3 is
+  // discarded with credit because no queue of 3 can send, and class 3 of 1 because its own queue cannot. Flits
+  // of 1 with credit past its reserve then wait at the pool, filling the ingress buffer, for as long as the MAC
+  // is held, and must leave once it is ready, with no cap or stall discard. The model decides every flit for
+  // sure, so the cap counter is checked exactly.
   task automatic share_held_case();
     int open_ids[$];
+    int waiting_ids[$];
     int capped_ids[$];
     int stuck_ids[$];
     int all_ids[$];
@@ -2312,12 +2323,17 @@ module crotone_voq_tb;
     int discards;
     int maybe;
     int expected;
+    int pool_left;
     logic [63:0] stalled;
     logic [63:0] capped;
+    pool_left = BUFFER_POOL - 19 - (BUFFER_SHARE_RESET - BUFFER_RESERVE);
     plane_alone(1);
     for (int d = 2; d <= 4; d++) begin
-      for (int c = 0; c < CLASSES; c++) push_config(c, 1, ADDR_CREDIT_LIMIT + d * CLASSES + c, 0);
+      for (int c = 0; c < CLASSES; c++) begin
+        if (d != 3 || c != 3) push_config(c, 1, ADDR_CREDIT_LIMIT + d * CLASSES + c, 0);
+      end
     end
+    push_config(0, 1, ADDR_CREDIT_LIMIT + 1 * CLASSES + 3, 0);
     wait_channels();
     cycles(model.cfg_settle + 2);
     read_stat(0, 1, STAT_STALL, stalled);
@@ -2327,18 +2343,20 @@ module crotone_voq_tb;
     model.mac_held[1] = 1;
 
     for (int k = 0; k < BUFFER_RESERVE + 19; k++) stuck_ids.push_back(push_flit(0, 2, k % CLASSES));
-    for (int d = 0; d <= 1; d++) begin
-      for (int k = 0; k < BUFFER_SHARE_RESET; k++) open_ids.push_back(push_flit(0, d, k % CLASSES));
-    end
-    for (int k = 0; k < BUFFER_RESERVE + 19; k++) stuck_ids.push_back(push_flit(0, 3, k % CLASSES));
+    for (int k = 0; k < BUFFER_SHARE_RESET; k++) open_ids.push_back(push_flit(0, 0, k % CLASSES));
+    for (int k = 0; k < BUFFER_RESERVE + 19; k++) stuck_ids.push_back(push_flit(0, 3, k % 3));
     for (int k = 0; k < 5; k++) stuck_ids.push_back(push_flit(0, 2, k % CLASSES));
     for (int k = 0; k < 4; k++) capped_ids.push_back(push_flit(0, 0, k % CLASSES));
     for (int k = 0; k < BUFFER_RESERVE + 9; k++) stuck_ids.push_back(push_flit(0, 4, k % CLASSES));
-    expected = 19 + 5 + 4 + 9;
+    for (int k = 0; k < 2; k++) capped_ids.push_back(push_flit(0, 3, 3));
+    for (int k = 0; k < BUFFER_RESERVE; k++) open_ids.push_back(push_flit(0, 1, k % 3));
+    capped_ids.push_back(push_flit(0, 1, 3));
+    for (int k = 0; k < ING_CREDITS; k++) waiting_ids.push_back(push_flit(0, 1, k % 3));
+    expected = 19 - pool_left + 5 + 4 + 9 + 2 + 1;
     wait_channels();
-    cycles(40);
+    cycles(300);
 
-    all_ids = {open_ids, capped_ids, stuck_ids};
+    all_ids = {open_ids, waiting_ids, capped_ids, stuck_ids};
     admitted = 0;
     discards = 0;
     maybe = 0;
@@ -2354,10 +2372,9 @@ module crotone_voq_tb;
     if (maybe > 0) bench_fail($sformatf("share_held: %0d flits left undecided by the model", maybe));
     if (discards != expected) bench_fail($sformatf("share_held: model discards %0d flits, the rule %0d", discards,
                                                    expected));
-    foreach (open_ids[i]) begin
-      if (model.flits[open_ids[i]].admission[1] != ADMIT) begin
-        bench_fail($sformatf("share_held: flit %0d of a queue that can send not admitted by the model",
-                             open_ids[i]));
+    foreach (waiting_ids[i]) begin
+      if (model.flits[waiting_ids[i]].admission[1] != ADMIT) begin
+        bench_fail($sformatf("share_held: flit %0d waiting at the pool not admitted by the model", waiting_ids[i]));
       end
     end
     expect_counter(1, STAT_CAP, capped + discards);
@@ -2365,19 +2382,28 @@ module crotone_voq_tb;
 
     model.mac_held[1] = 0;
     mac_ready[1] = 1'b1;
-    for (int waited = 0; waited < 1500 && seen_count(open_ids) < open_ids.size(); waited += 10) cycles(10);
-    expect_seen("share_held: flits with credit beyond the pool, after the MAC is ready", open_ids, open_ids.size(),
+    for (int waited = 0; waited < 1500 && seen_count(open_ids) + seen_count(waiting_ids) <
+         open_ids.size() + waiting_ids.size(); waited += 10) begin
+      cycles(10);
+    end
+    expect_seen("share_held: flits with credit within the reserves and the pool", open_ids, open_ids.size(),
                 open_ids.size());
-    expect_seen("share_held: flits with credit beyond BUFFER_SHARE", capped_ids, 0, 0);
-    for (int d = 2; d <= 4; d++) begin
+    expect_seen("share_held: flits with credit that waited at the pool, after the MAC is ready", waiting_ids,
+                waiting_ids.size(), waiting_ids.size());
+    expect_seen("share_held: flits beyond BUFFER_SHARE or with a queue or destination that cannot send",
+                capped_ids, 0, 0);
+    expect_counter(1, STAT_CAP, capped + discards);
+    expect_counter(1, STAT_STALL, stalled);
+    for (int d = 1; d <= 4; d++) begin
       for (int c = 0; c < CLASSES; c++) push_config(c, 1, ADDR_CREDIT_LIMIT + d * CLASSES + c, 255);
     end
     wait_channels();
-    for (int waited = 0; waited < 1500 && seen_count(stuck_ids) < 3 * BUFFER_RESERVE + 19; waited += 10) begin
+    for (int waited = 0; waited < 1500 && seen_count(stuck_ids) < 3 * BUFFER_RESERVE + 19 + pool_left;
+         waited += 10) begin
       cycles(10);
     end
-    expect_seen("share_held: flits without credit, after credit", stuck_ids, 3 * BUFFER_RESERVE + 19,
-                3 * BUFFER_RESERVE + 19);
+    expect_seen("share_held: flits without credit, after credit", stuck_ids, 3 * BUFFER_RESERVE + 19 + pool_left,
+                3 * BUFFER_RESERVE + 19 + pool_left);
     plane_alone(-1);
   endtask
 
@@ -2397,6 +2423,136 @@ module crotone_voq_tb;
       for (int waited = 0; waited < 400 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
       expect_seen($sformatf("destination %0d streamed from %0d held flits", dest, start), ids, ids.size(),
                   ids.size());
+    end
+  endtask
+
+  function automatic string list_text(int items[$]);
+    string text;
+    text = "";
+    foreach (items[i]) text = {text, i > 0 ? " " : "", $sformatf("%0d", items[i])};
+    return text;
+  endfunction
+
+  // Flits of a list of queues from one channel, all of which must leave; the spans in which the channel took them
+  // and the port sent them.
+  task automatic stream_queues(string what, int channel, int port, int queues[$], output longint offered_span,
+                               output longint port_span);
+    int ids[$];
+    longint first_out;
+    longint last_out;
+    foreach (queues[i]) ids.push_back(push_flit(channel, queues[i] / CLASSES, queues[i] % CLASSES));
+    wait_channels();
+    for (int waited = 0; waited < 600 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
+    expect_seen(what, ids, ids.size(), ids.size());
+    first_out = NEVER;
+    last_out = 0;
+    foreach (ids[i]) begin
+      if (!flit_seen(ids[i])) continue;
+      if (model.flits[ids[i]].seen_edge < first_out) first_out = model.flits[ids[i]].seen_edge;
+      if (model.flits[ids[i]].seen_edge > last_out) last_out = model.flits[ids[i]].seen_edge;
+    end
+    offered_span = model.flits[ids[ids.size() - 1]].send_edge - model.flits[ids[0]].send_edge + 1;
+    port_span = last_out >= first_out ? last_out - first_out + 1 : NEVER;
+    $display("%s: %0d flits taken from channel %0d in %0d cycles, %0d sent on port %0d in %0d cycles", what,
+             ids.size(), channel, offered_span, seen_count(ids), port, last_out >= first_out ? port_span : 0);
+  endtask
+
+  // After both resets, plane enables as given and every other register at reset but the destinations' enables,
+  // limits and windows, which are all open. Destinations of plane 1 with a limit of 60 on class 0, whose peer
+  // returns neither credit nor acknowledgements, are offered 400 flits of class 0 each from one channel, one
+  // destination after the other. Each sends 60 and keeps its reserve and what it takes of the pool within
+  // BUFFER_SHARE; their other flits are discarded at the cap. Then 300 flits of random classes for other
+  // destinations of the plane, from another channel, must all leave with no stall discard, and within a few
+  // cycles and the given share of the span that the same flits take on the empty buffer, where they are
+  // offered first.
+  task automatic share_spent_case(string what, logic [3:0] planes, int spent_count, int open_count,
+                                  int slack_percent);
+    int plane_dests[$];
+    int spent[$];
+    int open[$];
+    int open_queues[$];
+    int spent_ids[$];
+    int kept[$];
+    int pool_left;
+    int discards;
+    logic [63:0] stalled;
+    logic [63:0] capped;
+    longint empty_offered;
+    longint empty_span;
+    longint offered_span;
+    longint port_span;
+    longint allowed;
+    core_reset();
+    link_reset();
+    write_config(0, TARGET_TOP, ADDR_PLANE_ENABLE, planes, 0);
+    configure(255, 4095, 1);
+    peer_enable(1, 1);
+    for (int d = 0; d < DESTS; d++) if (plane_of(d, planes) == 1) plane_dests.push_back(d);
+    for (int i = 0; i < spent_count + open_count; i++) begin
+      if (i < spent_count) spent.push_back(plane_dests[i]);
+      else open.push_back(plane_dests[i]);
+    end
+    for (int k = 0; k < 300; k++) begin
+      open_queues.push_back(open[random.below(open.size())] * CLASSES + random.below(CLASSES));
+    end
+    stream_queues($sformatf("%s: destinations %s on the empty buffer", what, list_text(open)), 1, 1, open_queues,
+                  empty_offered, empty_span);
+    $display("FIGURE %s_empty_port_rate %0.4f", what, real'(open_queues.size()) / real'(empty_span));
+    cycles(40);
+
+    foreach (spent[i]) begin
+      push_config(i % 4, 1, ADDR_CREDIT_LIMIT + spent[i] * CLASSES, 60);
+      peer_quiet[1][spent[i]] = 1'b1;
+    end
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    read_stat(2, 1, STAT_STALL, stalled);
+    read_stat(2, 1, STAT_CAP, capped);
+
+    // each keeps its reserve and what it can take of the pool within BUFFER_SHARE
+    discards = 0;
+    pool_left = BUFFER_POOL;
+    foreach (spent[i]) begin
+      for (int k = 0; k < 400; k++) spent_ids.push_back(push_flit(0, spent[i], 0));
+      wait_channels();
+      kept.push_back(BUFFER_RESERVE + (pool_left < BUFFER_SHARE_RESET - BUFFER_RESERVE ? pool_left :
+                                       BUFFER_SHARE_RESET - BUFFER_RESERVE));
+      pool_left -= kept[i] - BUFFER_RESERVE;
+      discards += 400 - 60 - kept[i];
+    end
+    cycles(40);
+    stream_queues($sformatf("%s: destinations %s with credit behind %s spent", what, list_text(open),
+                            list_text(spent)), 1, 1, open_queues, offered_span, port_span);
+    $display("FIGURE %s_offered_rate %0.4f", what, real'(open_queues.size()) / real'(offered_span));
+    $display("FIGURE %s_port_rate %0.4f", what, real'(open_queues.size()) / real'(port_span));
+    allowed = empty_span + 4 + empty_span * slack_percent / 100;
+    if (port_span != NEVER && port_span > allowed) begin
+      bench_fail($sformatf("%s: port 1 took %0d cycles for flits that it sent in %0d on the empty buffer, %0d allowed",
+                           what, port_span, empty_span, allowed));
+    end
+    expect_counter(1, STAT_STALL, stalled);
+    expect_counter(1, STAT_CAP, capped + discards);
+    foreach (spent[i]) begin
+      expect_slice($sformatf("%s: destination %0d with its credit spent", what, spent[i]), spent_ids, 400 * i, 400,
+                   60);
+    end
+
+    // credit and the peer back, so that the flits kept leave
+    foreach (spent[i]) begin
+      push_config(i % 4, 1, ADDR_CREDIT_LIMIT + spent[i] * CLASSES, 255);
+      peer_quiet[1][spent[i]] = 1'b0;
+    end
+    wait_channels();
+    for (int waited = 0; waited < 1500; waited += 10) begin
+      int left;
+      left = 0;
+      foreach (spent[i]) left += 60 + kept[i] - seen_slice(spent_ids, 400 * i, 400);
+      if (left <= 0) break;
+      cycles(10);
+    end
+    foreach (spent[i]) begin
+      expect_slice($sformatf("%s: destination %0d kept past its credit", what, spent[i]), spent_ids, 400 * i, 400,
+                   60 + kept[i]);
     end
   endtask
 
@@ -2420,6 +2576,13 @@ module crotone_voq_tb;
     plane_alone(-1);
 
     share_held_case();
+
+    // Credit spent on destinations of plane 1, with planes 0 and 1 enabled and then all four. The three
+    // destinations with credit stay below their reserves, so their timing must not change. With four planes
+    // the one destination with credit streams through its reserve alone, whose four queues run empty more
+    // often than with the pool open to it: seeds 1 to 14 took up to 4% longer, so 10% is allowed.
+    share_spent_case("share_spent", 4'b0011, 5, 3, 0);
+    share_spent_case("share_spent_planes4", 4'b1111, 4, 1, 10);
   endtask
 
   // Link reset alone at several points of the core cycle, with every port granting in every cycle. Flits queued
@@ -2536,15 +2699,44 @@ module crotone_voq_tb;
   endtask
 
   // EVERY QUEUE OF EVERY PORT
-  // Every queue of every port takes a flit beyond its destination's reserve while the pool is used up, with
-  // credit, and must keep it. Each partition in turn has its plane alone enabled, BUFFER_SHARE 512 and its MAC
-  // held off. Destination DESTS - 1 uses up the pool, and its four flits more are the probes of its own
-  // queues; then each destination of a group takes its reserve and one flit of each class. The buffer holds
-  // the pool and only some reserves, so the destinations come in groups, with the MAC released in between.
-  // No flit may be discarded at the cap or wait for the stall bound.
+  // Every queue of every port offers a flit beyond its destination's reserve while the pool is used up, with
+  // credit, and must wait at the pool instead of being discarded. Each partition in turn has its plane alone
+  // enabled and BUFFER_SHARE 512, and one destination without credit holds its reserve and the whole pool.
+  // Each other destination then takes its reserve and one flit of each class with the MAC held off. The MAC is
+  // let go for one cycle four times, so that each probe waits until the single grant that follows frees an
+  // entry of its destination. Destination DESTS - 1 holds the pool for the others, and 0 for DESTS - 1. No flit
+  // may be discarded at the cap or wait for the stall bound.
+  task automatic probe_destination(int p, int dest, ref int maybe, ref int count);
+    int ids[$];
+    longint sent;
+    mac_ready[p] = 1'b0;
+    cycles(10);
+    model.mac_held[p] = 1;
+    for (int k = 0; k < BUFFER_RESERVE; k++) ids.push_back(push_flit(0, dest, k % CLASSES));
+    for (int c = 0; c < CLASSES; c++) ids.push_back(push_flit(0, dest, (dest + c) % CLASSES));
+    wait_channels();
+    cycles(20);
+    foreach (ids[i]) maybe += model.flits[ids[i]].admission[p] != ADMIT;
+    count += ids.size();
+    model.mac_held[p] = 0;
+    sent = flit_count[p];
+    for (int c = 0; c < CLASSES; c++) begin
+      mac_ready[p] = 1'b1;
+      @(ticked);
+      mac_ready[p] = 1'b0;
+      cycles(15);
+    end
+    if (flit_count[p] - sent != CLASSES) begin
+      bench_fail($sformatf("port %0d: %0d flits for %0d single cycles of macI_ready", p, flit_count[p] - sent,
+                           CLASSES));
+    end
+    mac_ready[p] = 1'b1;
+    for (int waited = 0; waited < 400 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
+    expect_seen($sformatf("port %0d: destination %0d past its reserve with the pool used up", p, dest), ids,
+                ids.size(), ids.size());
+  endtask
+
   task automatic probe_sendable();
-    int group;
-    group = (BUFFER_ENTRIES - BUFFER_RESERVE - BUFFER_POOL - CLASSES) / (BUFFER_RESERVE + CLASSES);
     configure(255, 4095, 1);
     for (int p = 0; p < 4; p++) push_config(p, p, ADDR_BUFFER_SHARE, BUFFER_ENTRIES);
     wait_channels();
@@ -2559,24 +2751,30 @@ module crotone_voq_tb;
       plane_alone(p);
       maybe = 0;
       count = 0;
-      for (int first = 0; first < DESTS - 1; first += group) begin
-        int ids[$];
-        mac_ready[p] = 1'b0;
-        cycles(10);
-        for (int k = 0; k < BUFFER_RESERVE + BUFFER_POOL + CLASSES; k++) begin
-          ids.push_back(push_flit(0, DESTS - 1, k % CLASSES));
-        end
-        for (int d = first; d < first + group && d < DESTS - 1; d++) begin
-          for (int k = 0; k < BUFFER_RESERVE + CLASSES; k++) ids.push_back(push_flit(0, d, k % CLASSES));
+      for (int round = 0; round < 2; round++) begin
+        int pool_dest;
+        int pool_ids[$];
+        pool_dest = round == 0 ? DESTS - 1 : 0;
+        for (int c = 0; c < CLASSES; c++) push_config(c, p, ADDR_CREDIT_LIMIT + pool_dest * CLASSES + c, 0);
+        wait_channels();
+        cycles(model.cfg_settle + 2);
+        for (int k = 0; k < BUFFER_RESERVE + BUFFER_POOL; k++) begin
+          pool_ids.push_back(push_flit(0, pool_dest, k % CLASSES));
         end
         wait_channels();
         cycles(20);
-        foreach (ids[i]) maybe += model.flits[ids[i]].admission[p] != ADMIT;
-        count += ids.size();
-        mac_ready[p] = 1'b1;
-        for (int waited = 0; waited < 1500 && seen_count(ids) < ids.size(); waited += 10) cycles(10);
-        expect_seen($sformatf("port %0d: destinations from %0d past their reserves and the pool", p, first), ids,
-                    ids.size(), ids.size());
+        foreach (pool_ids[i]) maybe += model.flits[pool_ids[i]].admission[p] != ADMIT;
+        count += pool_ids.size();
+        if (round == 0) begin
+          for (int d = 0; d < DESTS - 1; d++) probe_destination(p, d, maybe, count);
+        end else begin
+          probe_destination(p, DESTS - 1, maybe, count);
+        end
+        for (int c = 0; c < CLASSES; c++) push_config(c, p, ADDR_CREDIT_LIMIT + pool_dest * CLASSES + c, 255);
+        wait_channels();
+        for (int waited = 0; waited < 600 && seen_count(pool_ids) < pool_ids.size(); waited += 10) cycles(10);
+        expect_seen($sformatf("port %0d: destination %0d holding the pool, after credit", p, pool_dest), pool_ids,
+                    pool_ids.size(), pool_ids.size());
       end
       $display("port %0d: model admits %0d of %0d flits for sure", p, count - maybe, count);
       if (maybe > 0) bench_fail($sformatf("port %0d: %0d flits not admitted for sure by the model", p, maybe));
