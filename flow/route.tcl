@@ -27,6 +27,7 @@ set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $cloc
 # The repair below would take out a port's lone buffer where that speeds its
 # paths (the partition's rst_core_n met its handshake gates directly), so
 # each such buffer is kept.
+set port_buffers {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {[$port getIoType] ne "INPUT" || $net eq "NULL"} {
@@ -34,9 +35,11 @@ foreach port [$block getBTerms] {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [regexp {^(BUF|INV)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+    lappend port_buffers [[[lindex $loads 0] getInst] getName]
   }
 }
+set port_buffers [get_cells $port_buffers]
+set_dont_touch $port_buffers
 
 # GLOBAL ROUTE
 # Routing stops here on any overflow: a detailed route is started only on a
@@ -55,6 +58,14 @@ unset_case_analysis $scan_controls
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 $scan_controls
 repair_timing -setup -skip_gate_cloning -setup_margin $setup_margin
+
+# A kept port buffer can still be sized. The partition's rst_core_n buffer
+# drives 55 um of wire to the handshake gates, and at LVT its paths to
+# stat_valid and ing_credit missed their 110 ps by 22 ps. Sizing alone, so no
+# buffer is taken out, on the paths that still miss.
+unset_dont_touch $port_buffers
+repair_timing -setup -sequence {size vt_swap} -setup_margin 0
+set_dont_touch $port_buffers
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
