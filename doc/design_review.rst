@@ -565,16 +565,20 @@ of its own that is not part of this repository.
        entries), and then discards flits that have credit as cap discards
        where they used to wait for the stall bound.
      - serious
-     - The pool bounds only flits whose queues cannot send; a flit whose
-       queue can send takes any free entry and waits while there is none.
+     - A flit above its reserve with the pool used up waits while its queue
+       and a filled queue of its destination can send, so a held MAC's
+       flits wait for the stall bound.
      - ``+test=random,mac_hold`` (stall discards of a held MAC);
-       ``+test=bufmgr`` and ``+test=reset`` (fills of 520 flits).
+       ``+test=bufmgr`` and ``+test=reset`` (each partition filled with its
+       plane alone, 512 entries and 8 flits waiting at the pool);
+       ``+test=share_stuck`` (flits with credit waiting at the pool).
    * - DESTS = 32, 30 destinations without credit hold their reserves and
        the pool; two destinations with credit receive 2,000 flits at full
        rate in random class order. Their backlog outgrows the 12-entry
        reserve and 5 to 20 of their flits are cap discards.
      - serious
-     - As above: those flits' queues can send, so they wait instead.
+     - As above: those flits' queues can send and their destinations hold
+       flits that can leave, so they wait instead.
      - Follows from the rule; the project's bench runs at DESTS = 18 only,
        so this case is not yet covered at DESTS = 32.
    * - DESTS = 32, 31 destinations without credit hold 500 entries; one
@@ -614,6 +618,16 @@ of its own that is not part of this repository.
      - minor
      - The interface states it next to the minimum length.
      - Document.
+
+The pool first bounded only flits whose queues could not send, and a flit
+whose queue could send took any free entry. Entries taken that way stayed
+held when the queue's credit ran out: at ``DESTS`` = 18 with planes 0 and 1
+enabled, five destinations of plane 1 with a credit limit of 60 and 400
+flits each took every entry, and the plane's stall bound then discarded all
+300 flits of three destinations with credit. Every entry above a reserve
+now counts against the pool (Crotone-VOQ specification, Buffer share), and
+``+test=share_stuck`` runs that case with planes 0 and 1 and with every
+plane enabled.
 
 Cases worked that held: the pool count equal to the sum of the entries held
 above the reserves at every edge of six bench runs, with allocation and
