@@ -66,17 +66,18 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   ``(sent - acked) mod 4096``, compared without wrap. An acknowledgement
   outside (acked, sent] is ignored and counted.
 - A flit that arrives at its partition for a destination holding ``occ``
-  entries is discarded at the cap when ``occ >= BUFFER_SHARE``, or when its
-  queue cannot send, ``occ >= BUFFER_RESERVE`` and the pool is used up. A
-  queue can send when its destination is disabled, or when its limit and its
-  destination's window have been written and it has credit above 0 and
-  window room above 0. A flit whose queue can send takes any free entry and
-  waits at the ingress head while there is none. The model derives
-  ``BUFFER_RESERVE = floor(384 / DESTS)`` (21 at ``DESTS`` = 18) and
-  ``BUFFER_POOL = 512 - DESTS x BUFFER_RESERVE`` (134) from ``DESTS``, and
-  the pool's use is the sum over all destinations of ``occ`` above the
-  reserve, whether their queues can send or not, so it may pass
-  ``BUFFER_POOL``.
+  entries is discarded at the cap when ``occ >= BUFFER_SHARE``. Below that
+  it takes an entry when ``occ < BUFFER_RESERVE`` or the pool has room.
+  Otherwise it waits at the ingress head while its own queue can send and a
+  queue of its destination can send and holds flits, and it is discarded at
+  the cap when either fails, before or during the wait. A queue can send
+  when its destination is disabled, or when its limit and its destination's
+  window have been written and it has credit above 0 and window room above
+  0. The model derives ``BUFFER_RESERVE = floor(384 / DESTS)`` (21 at
+  ``DESTS`` = 18) and ``BUFFER_POOL = 512 - DESTS x BUFFER_RESERVE`` (134)
+  from ``DESTS``, and the pool's use is the sum over all destinations of
+  ``occ`` above the reserve, whether their queues could send or not when
+  they took the entries.
 - The model cannot see the occupancy, so it bounds it. The upper bound counts
   every flit of the destination sent toward the port and not yet seen, plus
   12 for flits of other channels that may pass it when another channel has
@@ -84,7 +85,9 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   the same channel ahead of it, admitted for sure, in queues that can get no
   grant: a limit or window of 0 or not written, or a MAC that the bench has
   declared held off (``model.mac_held``) and whose ``macI_ready`` has been
-  low for 8 edges.
+  low for 8 edges, while no flit ahead may still wait at the pool. A waiting
+  flit keeps those behind it out of the buffer until the MAC is let go, and
+  by then flits of queues that can send may have left.
 - The partition registers the queues' flags at every edge and uses those of
   edge k for a flit allocated at k + 1, and the model does not know k. So it
   takes a queue as able to send for sure only when its credit less every
@@ -96,14 +99,28 @@ MAC port and each statistics answer, with the core edge at which it was seen.
   or window is 0 or not written. A flit that both bounds admit must appear,
   one that both discard must not, and either outcome is taken for the
   others.
+- The occupancy and the pool only fall while a flit waits, so the upper
+  counts decide an admission and the lower counts a discard. A flit at or
+  above its reserve with the pool used up is admitted for sure only while
+  the bench holds the MAC off, with its destination surely enabled and its
+  own queue surely able to send. Flits of its destination from its channel,
+  in queues that surely keep their credit and window, must also be queued
+  ahead of every flit that may still wait, at least two more of them than
+  the flits that may reach the partition behind the first such waiter. Each
+  grant after the MAC is let go frees an entry for the flit or one of those,
+  and the flags lag the enqueue by one edge. The flit is discarded for sure
+  when its own queue surely cannot send or no queue of its destination can
+  send and holds flits. Any other flit that may wait is left undecided.
 - A sure discard is dated by the next flit of its channel seen on that port,
-  so a counter read after it is checked exactly. A flit is past its
-  allocation once a later flit of its channel has left the same port. A
-  partition write (limit, window, enable, ``BUFFER_SHARE``) or a link reset
-  taken before that point returns its sure decision to a possible one where
-  the write could change it: every sure discard at that port, and the
-  admissions that rest on the flit's queue being able to send (every
-  admission, for a ``BUFFER_SHARE`` write).
+  so a counter read after it is checked exactly. A counter read that gives
+  the upper end of its possible count shows that every possible event up to
+  the answer has happened, and their flits are taken as discarded. A flit is
+  past its allocation once a later flit of its channel has left the same
+  port. A partition write (limit, window, enable, ``BUFFER_SHARE``) or a
+  link reset taken before that point returns its sure decision to a possible
+  one where the write could change it: every sure discard at that port,
+  which may then wait at the pool, and the admissions that rest on a wait at
+  the pool (every admission, for a ``BUFFER_SHARE`` write).
 - ``macI_seq`` is the destination's sent count before the grant, from 0 after
   either reset.
 - A flit at edge e needs ``macI_ready`` sampled high at edge
@@ -181,30 +198,30 @@ plusargs                    what it checks
                             four writes to one queue in one cycle leave one of the four limits.
 ``+test=mac_hold``          ``macI_ready`` of port 2 held low for 1,400 cycles under random traffic with
                             limit 32, ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 64. Every queue of the
-                            plane keeps its credit, so its flits fill the buffer far past the
-                            reserves and the pool: some must be stall-discarded and none discarded at
-                            the cap. A plane-enable write queued behind the traffic must act within
-                            400 cycles; no plane enabled (decode discards); a queued destination
+                            plane keeps its credit, so its flits fill the reserves and the pool and
+                            then wait at the pool until the flits behind them meet the stall bound:
+                            some must be stall-discarded and none discarded at the cap. A
+                            plane-enable write queued behind the traffic must act within 400
+                            cycles; no plane enabled (decode discards); a queued destination
                             disabled (flush); then the port drains.
 ``+test=reset``             Core reset in mid-traffic three times, asserted 0.05, 0.2 and 0.35 ns
                             after a falling edge with transfers offered, held 16 link cycles; a
-                            statistics read, a write and two flits offered at the release must each
-                            be taken at the first edge with ``nocI_ready`` high; queue words read 0
-                            after the sweep. Then all four partitions filled at once as in
+                            statistics read, a write and two flits offered at the release must each be
+                            taken at the first edge with ``nocI_ready`` high; queue words read 0 after
+                            the sweep. Then every partition filled in turn to 520 flits as in
                             ``bufmgr``, which each lane reaches only with its eight crossbar credits
-                            back. The
-                            first flit of each partition after a core reset held without credit for
-                            400 cycles of traffic, then released unchanged. Link reset alone in
-                            mid-traffic twice, then reconfiguration (see ``link_reset``). During a link reset of 32 link
-                            cycles a top write to ``DEST_ENABLE`` at ``DESTS`` or above (ignored) on
-                            each channel, with a counter read behind it, must not wait: the reads are
-                            answered before the release. After a link reset a queue with only its
-                            limits, or only its window, written again must not send. Both resets
-                            together at 16 link cycles. An
-                            acknowledgement and a credit return at each link edge 1 to 7 after a link
-                            reset's release (edges 1 to 4 dropped, 5 on taken, seen in the counters),
-                            and at edges 4 and 5 after a core reset alone. Last, 300 cycles of the
-                            rate workload with ``scan_mode`` high and ``scan_en`` low, drained.
+                            back. The first flit of each partition after a core reset held without
+                            credit for 400 cycles of traffic, then released unchanged. Link reset
+                            alone in mid-traffic twice, then reconfiguration (see ``link_reset``).
+                            During a link reset of 32 link cycles a top write to ``DEST_ENABLE`` at
+                            ``DESTS`` or above (ignored) on each channel, with a counter read behind
+                            it, must not wait: the reads are answered before the release. After a link
+                            reset a queue with only its limits, or only its window, written again must
+                            not send. Both resets together at 16 link cycles. An acknowledgement and a
+                            credit return at each link edge 1 to 7 after a link reset's release (edges
+                            1 to 4 dropped, 5 on taken, seen in the counters), and at edges 4 and 5
+                            after a core reset alone. Last, 300 cycles of the rate workload with
+                            ``scan_mode`` high and ``scan_en`` low, drained.
 ``+test=reset_crossing``    A credit return and an acknowledgement in flight from the link side, with
                             a link reset and then a core reset asserted 0 to 7 core cycles later
                             (16 runs): after reconfiguration the queue sends exactly its new limit and
@@ -218,12 +235,13 @@ plusargs                    what it checks
                             11 offsets; full rate on four and then eight queues of one plane; full
                             rate on eight queues of each plane in turn with 300 entries of every
                             partition held without credit by the 15 other destinations (20 each,
-                            filled with the plane alone enabled), at least 0.95; all four ports held
-                            off and all four partitions filled at once, twice, with limit 255,
-                            ``BUFFER_SHARE`` 512 and ``STALL_BOUND`` 16: exactly 520 flits each (512
-                            entries and the ingress buffer) over the plane's destinations, all
-                            admitted for sure by the model, with no stall or cap discard, then one
-                            flit more stall-discarded on each plane, and every other flit must leave;
+                            filled with the plane alone enabled), at least 0.95; every partition
+                            filled twice, in turn, with its plane alone enabled, its MAC held off,
+                            limit 255 and ``STALL_BOUND`` 16: from its own channel the reserves of
+                            every destination and the pool shared out (its 512 entries), then eight
+                            flits with credit that wait at the pool in the ingress buffer, all 520
+                            admitted for sure by the model with no stall or cap discard, then one
+                            flit more stall-discarded, and every other flit must leave;
                             each partition in turn with its plane alone enabled filled by
                             destinations without credit, exactly 512 flits over every destination
                             (each its reserve, the pool shared out), no stall discard, and nine flits
@@ -236,7 +254,9 @@ plusargs                    what it checks
                             again, after which nine flits of the held destinations are cap-discarded,
                             once holding the odd and once the even flits; a held port
                             (``BUFFER_SHARE`` 512, ``STALL_BOUND`` 65535, port 1 held off for 700
-                            cycles, then pulsed) in which no flit may be lost.
+                            cycles under traffic to destinations 1, 5, 9, 13 and 17, then pulsed),
+                            whose flits fill the reserves and the pool and wait at the pool, in
+                            which no flit may be lost.
 ``+test=stat``              Reads of one queue word every cycle while its queue sends 40 flits; reads
                             of the decode counter while reserved packets are discarded; the final
                             values exact. Then every queue word of every port preloaded to
@@ -256,12 +276,15 @@ plusargs                    what it checks
                             to 5, then every destination to 2 or 3 in turn in one channel, so that no
                             write repeats the value before it: exactly the window leaves, one flit per
                             class, and the rest after acknowledgements. Last, every queue of every port
-                            takes a flit with credit beyond its destination's reserve while the pool
-                            is used up: with ``BUFFER_SHARE`` 512 and the MAC held off, destination
-                            17 takes its reserve, the pool and one flit of each class, then each
-                            destination of a group of 14 its reserve and one flit of each class, in
-                            two groups. All 743 flits of each port must be admitted for sure by the
-                            model and leave, with no cap or stall discard.
+                            offers a flit with credit past its destination's reserve while the pool
+                            is used up, which must wait at the pool: with ``BUFFER_SHARE`` 512,
+                            destination 17 without credit takes its reserve and the pool (155
+                            flits), then each other destination in turn, with the MAC held off, its
+                            reserve and one flit of each class (25 flits). Four single cycles of
+                            ``macI_ready`` must give exactly four flits, so that each of these flits
+                            waits for a grant of its destination. Destination 0 then holds the pool
+                            for destination 17 in the same way. All 760 flits of each port must be
+                            admitted for sure by the model and leave, with no cap or stall discard.
 ``+test=share_stuck``       Registers at their reset values, limit 255 and window 4095 everywhere.
                             First, with port 1 alone enabled, each destination streams through its
                             reserve: ``macI_ready`` low while 21, 22 or 23 flits arrive, then 24 more
@@ -277,14 +300,32 @@ plusargs                    what it checks
                             without credit and destination 17 with credit on port 0 (491 admitted,
                             1,685 discarded). Prints ``share_stuck_port_rate`` and
                             ``share_stuck_plane0_port_rate`` with the rates at which the channel took
-                            the flits. Last, port 1 alone enabled with ``macI_ready`` held low, and
-                            from one channel: 40 flits of destination 2 without credit, 128 each of
-                            destinations 0 and 1 with credit (of destination 1, 99 arrive with the
-                            pool used up), 40 of destination 3 without credit, 5 more of 2, 4 more of
-                            0 and 30 of destination 4 without credit. The model must decide all 375
-                            for sure and discard exactly 37 (19, 5, 4 at ``BUFFER_SHARE`` and 9), the
-                            cap counter must match, and every flit with credit below
-                            ``BUFFER_SHARE`` must leave once ``macI_ready`` rises.
+                            the flits. Next, port 1 alone enabled with ``macI_ready`` held low, limit
+                            0 on destinations 2 and 4, on classes 0 to 2 of 3 and on class 3 of 1,
+                            and from one channel: 40 flits of destination 2, 128 of 0, 40 of 3 in
+                            classes 0 to 2, which take the last 8 entries of the pool, 5 more of 2,
+                            4 more of 0, 30 of 4, 2 of class 3 of 3, 21 of 1 in classes 0 to 2, 1 of
+                            class 3 of 1 and 8 more of 1. The model must decide all 279 for sure and
+                            discard exactly 32 (11 of 3, 5 of 2, 4 of 0 at ``BUFFER_SHARE``, 9 of 4,
+                            and the 3 of class 3, whose queue or destination cannot send), and the
+                            cap counter must match. The last 8 wait at the pool in the ingress
+                            buffer and must leave with the other 149 flits with credit once
+                            ``macI_ready`` rises, with no further cap or stall discard, and the 90
+                            admitted flits without credit once their limits are written. Last, after
+                            both resets, with planes 0 and 1 enabled: 300 flits of destinations 11,
+                            13 and 15 in random classes from channel 1 on the empty buffer, then
+                            limit 60 on class 0 of destinations 1, 3, 5, 7 and 9, for which the peer
+                            returns neither credit nor acknowledgements, 400 flits of class 0 of each
+                            in turn from channel 0, and the same 300 flits again. These must leave
+                            port 1 in at most 4 cycles more than on the empty buffer, with no stall
+                            discard. Each of the five must send exactly 60 flits and keep its reserve
+                            and what it can take of the pool within ``BUFFER_SHARE`` (128, 48, 21, 21
+                            and 21 entries), which leave after credit, and the cap counter must read
+                            the rest (1,461). The same with every plane enabled, destinations 1, 5,
+                            9 and 13 spent and 300 flits of 17, allows 10% more on top of that.
+                            Prints ``share_spent_port_rate`` and ``share_spent_planes4_port_rate``,
+                            and the rates on the empty buffer as ``share_spent_empty_port_rate`` and
+                            ``share_spent_planes4_empty_port_rate``.
 ``+test=link_reset``        Link reset alone, held 16 link cycles, while every port grants in every
                             cycle (rate workload), asserted 0.05, 0.2, 0.35, 0.5, 0.65 and 0.8 ns
                             after a core edge, one reset per point; then four more at 0.2 ns with a
@@ -322,101 +363,122 @@ steered permutation, gives the activity for power and prints its own figure.
 Results
 -------
 
-Runs on the RTL of commit ``fc1022b`` (a flit whose queue can send is not
-bounded by the pool) with the bench and model of commit ``f4c635f``, seed 1,
+Runs on the RTL, bench and model of commit ``044ad45``, seed 1,
 ``+period_ns=0.8696``, in the simulator of the tools/ page:
 
-=====================================  ==========  ===========================
-figure                                 value       run
-=====================================  ==========  ===========================
-``port_rate``                          0.6348      ``+test=uniform``
-``permutation_port_rate``              0.9867      ``+test=workload``
-``stat_read_latency_max``              13 cycles   ``+test=workload``
-``random_port_rate``                   0.5575      ``+test=random,mac_hold``
-``grant_to_flit_cycles``               5           ``+test=latency``
-``ingress_to_eligible_cycles``         5           ``+test=latency``
-``queues4_port_rate``                  0.9500      ``+test=bufmgr``
-``queues8_port_rate``                  0.9900      ``+test=bufmgr``
-``share_stuck_port_rate``              1.0000      ``+test=share_stuck``
-``share_stuck_plane0_port_rate``       1.0000      ``+test=share_stuck``
-=====================================  ==========  ===========================
+=========================================  ==========  ===========================
+figure                                     value       run
+=========================================  ==========  ===========================
+``port_rate``                              0.6348      ``+test=uniform``
+``permutation_port_rate``                  0.9867      ``+test=workload``
+``stat_read_latency_max``                  13 cycles   ``+test=workload``
+``random_port_rate``                       0.5575      ``+test=random,mac_hold``
+``grant_to_flit_cycles``                   5           ``+test=latency``
+``ingress_to_eligible_cycles``             5           ``+test=latency``
+``queues4_port_rate``                      0.9500      ``+test=bufmgr``
+``queues8_port_rate``                      0.9900      ``+test=bufmgr``
+``share_stuck_port_rate``                  1.0000      ``+test=share_stuck``
+``share_stuck_plane0_port_rate``           1.0000      ``+test=share_stuck``
+``share_spent_empty_port_rate``            0.9868      ``+test=share_stuck``
+``share_spent_port_rate``                  0.9868      ``+test=share_stuck``
+``share_spent_planes4_empty_port_rate``    0.8523      ``+test=share_stuck``
+``share_spent_planes4_port_rate``          0.8427      ``+test=share_stuck``
+=========================================  ==========  ===========================
 
 ``port_rate`` was 0.6336 at ``+seed=2`` and 0.6412 at ``+seed=3``. It misses
 the specification's 0.95, as the head-of-line estimate of the specification's
 rate section (0.65 with one-entry channels) leads us to expect, and the
 sign-off goal on it fails. All twelve entries passed, and so did every entry
-at seeds 2 to 6. The longest is ``bufmgr`` at 35,011 core cycles.
+at seeds 2 to 6. The longest is ``bufmgr`` at 38,842 core cycles (seed 4),
+against about 46,000 in the watchdog's 40 us.
 
 The buffer figures of these runs:
 
-- Fills at once (``bufmgr`` twice, ``reset`` once after the core resets):
-  every partition took exactly 520 flits with no stall or cap discard, the
-  model admitted all 2,080 for sure, each stall counter then moved by exactly
-  1 for the flit more, and all 2,080 left.
-- ``mac_hold``: port 2 stall-discarded 325 flits in the 1,400 held cycles and
-  discarded none at the cap, with 889 flits unseen when the counters were
-  read (227 to 288 stall discards at seeds 2 to 6).
+- Fills with credit (``bufmgr`` twice, ``reset`` once after the core
+  resets): every partition took exactly 520 flits, its 512 entries and eight
+  waiting at the pool, with no stall or cap discard. The model admitted all
+  520 for sure, each stall counter then moved by exactly 1 for the flit
+  more, and all 2,080 of each fill left.
+- ``mac_hold``: port 2 stall-discarded 643 flits in the 1,400 held cycles and
+  discarded none at the cap, with 917 flits unseen when the counters were
+  read (539 to 594 stall discards at seeds 2 to 6).
 - ``share_stuck``: the channel took the 300 flits of the destination with
   credit in 300 cycles and the port sent them in 300 cycles, each at most 11
   edges after its handshake, with the stall counter at 0, in both cases. The
-  held flits were decided as before the change (218 admitted and 294
-  discarded, 491 and 1,685), because the destination with credit comes last
-  and its flits leave as they arrive. In the held case the model admitted 338
-  of 375 flits and discarded 37, the cap counter read 37 more, all 256 flits
-  with credit below ``BUFFER_SHARE`` left after the hold, and all 82 admitted
-  flits without credit left after their limits were written.
-- ``queues``: on every port the 743 flits beyond the reserves with the pool
-  used up were all admitted for sure by the model and left, with no cap or
-  stall discard. ``share_stuck``: all 18 destinations streamed through their
-  reserves at the three starting levels, and the pool was then used up as
-  the counts above give.
+  model admitted 218 of the held flits and discarded 294, and 491 and 1,685
+  on port 0. In the held case it admitted 247 of 279 and discarded 32, the
+  cap counter read 32 more, the 149 flits with credit and the 8 that waited
+  at the pool left after the hold, none of the other 7 left, and the 90
+  admitted flits without credit left after their limits were written.
+- ``share_spent``: with planes 0 and 1 the 300 flits left port 1 in 304
+  cycles both on the empty buffer and behind the spent destinations, and in
+  equal spans at seeds 2 to 6 as well. With four planes they took 356 cycles
+  against 352, and at most 5 cycles more at seeds 2 to 6. In both cases each
+  spent destination sent 60 flits, and then its reserve and its part of the
+  pool once credit was given (188, 108, 81, 81 and 81 flits in all, and 188,
+  108, 81 and 81 with four planes).
+- ``queues``: on every port the 760 flits were all admitted for sure by the
+  model and left, four single cycles of ``macI_ready`` gave exactly four
+  flits each time, and there was no cap or stall discard. ``share_stuck``:
+  all 18 destinations streamed through their reserves at the three starting
+  levels, and the pool was then used up as the counts above give.
 - Fills by destinations without credit: 512 flits per partition and exactly
   9 cap discards each. Split fills: 56 stall discards on each port while the
   sent half drained, in both fills, and the refill took 256 flits per
   partition with exactly 9 cap discards. Held-entry rates 0.9850, 0.9925,
   0.9900 and 0.9950 on ports 0 to 3.
 
-At seed 2 ``latency`` failed on the bench of ``eacf259``, on the present RTL
-and on the RTL before ``fc1022b`` alike. Its last latency flit left port 0 just
-before the peer's returns were turned off, so its queue (destination 0, class
-1) started the one-free-entry step with one credit used, and limit 1 let none
-of its flits go. The step now waits 40 cycles for the returns first.
+At seed 2 ``latency`` failed on the bench of ``eacf259``, on the RTL of
+``fc1022b`` and on the RTL before it alike. Its last latency flit left port 0
+just before the peer's returns were turned off, so its queue (destination 0,
+class 1) started the one-free-entry step with one credit used, and limit 1
+let none of its flits go. The step now waits 40 cycles for the returns first.
 
-In the sign-off bench and coverage check (``signoff run --only
-bench,coverage``, folders ``so_top`` and ``so_port``) on the same commits, all
-twelve entries passed at both levels with the same figures. Verilator took
-21.7 s for the twelve runs together, without the build, on the shared
-machine (``bufmgr`` 5.4 to 8.6 s in repeats). Coverage reached 936 of 936
-lines and 346 of 346 branches at the top, and 564 of 564 lines and 190 of
-190 branches in the partition. The stall discard of a channel's younger entry
-in ``noc_ingress``, which the bench of ``eacf259`` left unreached, is reached
-again.
+The sign-off bench and coverage check (``signoff run --only bench,coverage``,
+folders ``so_top`` and ``so_port``) has not been run on ``044ad45``. On the
+RTL of ``fc1022b`` with the bench and model of ``f4c635f``, all twelve
+entries passed at both levels with the simulator's figures of those commits.
+Verilator took 21.7 s for the twelve runs together, without the build, on
+the shared machine (``bufmgr`` 5.4 to 8.6 s in repeats). Coverage reached 936
+of 936 lines and 346 of 346 branches at the top, and 564 of 564 lines and 190
+of 190 branches in the partition. The stall discard of a channel's younger
+entry in ``noc_ingress``, which the bench of ``eacf259`` left unreached, is
+reached again.
 
 Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
 the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
 ``ready``, ``credit``, ``window``, ``statistics``, ``phantom``, ``latency``),
 and each makes the workload, ``bufmgr`` or ``latency`` run fail with the check
-named. The class priority, round robin and missed-grant checks were seen to
-fail with the model's rule changed in a scratch copy, and the double fill of
-port 0 fails on a scratch copy of the RTL in which one entry is never freed.
+named (seed 1, ``044ad45``). The class priority, round robin and missed-grant
+checks were seen to fail with the model's rule changed in a scratch copy. On
+a scratch copy of the RTL in which entry 100 of bank 0 is never freed, the
+first fill with credit of ``bufmgr`` stall-discards a flit before the flit
+more on every port.
 
-The admission checks were run on two scratch copies of the partition's RTL,
-changed in the discard condition of ``buf_mgr``:
+The admission checks were run on three scratch copies of the partition's
+RTL, with the bench and model of ``044ad45``, all twelve entries at seed 1:
 
-- With the pool applied to every flit (the rule before ``fc1022b``),
-  ``reset``, ``random,mac_hold``, ``bufmgr``, ``queues`` and ``share_stuck``
-  failed. The fills at once saw 281 to 302 cap discards on each port against
-  the model's 0 to 0 and no stall discard for the flit more. ``mac_hold`` saw
-  662 cap discards and no stall discard. In ``queues`` 60 of the 509 flits
-  of the first group on port 0 never left, and its cap counter read 76. In
-  the held case of ``share_stuck`` the cap counter read 430 against the
-  model's 294 to 331, 99 flits of destination 1 never left, and the model
-  reported them lost.
-- With no pool at all, ``share_stuck`` and ``bufmgr`` failed: none of the 300
-  flits of destination 17 left port 1, whose stall counter read 292, and the
-  fills by destinations without credit counted no cap discard and let 32 of
-  the 36 flits more through. ``random,mac_hold``, ``reset`` and ``queues``
-  passed, as they should.
+- With the ``buf_mgr`` and ``voq_port`` of ``15f2d0d``, in which a flit
+  whose queue can send takes any free entry and only the others are bounded
+  by the pool, only ``share_stuck`` failed. In the held case the two flits
+  of class 3 of destination 3 were admitted and left, and the cap counter
+  read 2 less than the model. With planes 0 and 1 none of the 300 flits left
+  port 1, whose stall counter read 629, and the spent destinations kept 11
+  to 58 entries each. With four planes the 300 took 842 cycles against 391
+  allowed (0.3563 flit per cycle).
+- With no wait at the pool, so that every flit at or above its reserve with
+  the pool used up is a cap discard, ``random,mac_hold``, ``reset``,
+  ``bufmgr``, ``queues`` and ``share_stuck`` failed. ``mac_hold`` saw 662
+  cap discards and no stall discard. Each fill with credit counted 9 cap
+  discards and no stall discard, and 2,048 of its 2,080 flits left. Each
+  queue probe lost its four flits past the reserve. In the held case none of
+  the 8 waiting flits left.
+- With the wait on the flit's own queue alone, not on a queue of its
+  destination that can send and holds flits, only ``share_stuck`` failed.
+  In the held case the two flits of class 3 of destination 3 waited at the
+  ingress head with nothing of their destination to drain, and 24 flits
+  behind them were stall-discarded, the 8 that should have waited at the
+  pool among them. The two flits left after the hold.
 
 Mutants
 -------
@@ -549,8 +611,8 @@ mutant  change                                                caught by
 
 The held first flit after a core reset was not seen to fail on any mutant.
 These mutants were not run again on the present bench. The fills that caught
-94, 98, 99 and 105 are again those of their time, now with limit 255. In the
-present draw, top mutant 101 (the reset condition of the lanes' crossbar
+94, 98, 99 and 105 now fill the partitions in turn, with limit 255 and eight
+flits waiting at the pool. In the draw above, top mutant 101 (the reset condition of the lanes' crossbar
 credits inverted) fails ``reset``, and partition mutant 99 (an entry never
 returned to the free bitmap) fails ``bufmgr``.
 
@@ -606,13 +668,20 @@ Not checked
 - Configuration writes waiting in a channel across a reset, with flits of
   that destination still at the peer (case 7 of Crotone-VOQ models), wait
   for a decision of the specification and are not run.
-- The fills by destinations without credit need every destination to reach
-  the partition, so each enables one plane at a time and the partitions fill
-  in turn. The fills with credit run at once with every plane enabled.
+- The fills need every destination to reach the partition, so each enables
+  one plane at a time and the partitions fill in turn. No run fills all four
+  partitions at once.
+- The fills with credit, ``mac_hold`` and the queue probes give the same
+  results at the ports whether a flit past its reserve waits at the pool or
+  takes a free entry, so only ``share_stuck`` tells the pool rule from one
+  that leaves flits whose queues can send outside the pool. Only its held
+  case needs a queue of the flit's destination that can send and holds
+  flits for the wait.
 - The admission check is exact only where the flits ahead of a flit come from
   its own channel and cannot leave, and where its queue's ability to send is
   sure by the conditions above. Elsewhere the model takes a margin of 12
-  flits for other channels and takes either outcome near the bounds. Under
+  flits for other channels and takes either outcome near the bounds, and it
+  decides a wait at the pool only while the bench holds the MAC off. Under
   random traffic most flits near them stay undecided, so a flit with credit
   wrongly discarded there shows only in the discard totals at the end of the
   run. ``mac_hold`` reads the held plane's cap counter itself for that reason.
