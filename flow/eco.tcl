@@ -86,6 +86,13 @@ route_edits $report_dir/spared.spef {*}$route_args
 report_header_paths $report_dir/header_spared.rpt
 repair_routed_design 2 $setup_margin $hold_margin $route_args
 
+# HOLD ON BRANCHES
+set hold_branch_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+global_route -start_incremental
+repair_hold_branches $hold_branch_cells $setup_margin $hold_margin
+route_edits $report_dir/branched.spef {*}$route_args
+report_header_paths $report_dir/header_branched.rpt
+
 # FILL
 filler_placement $filler_cells
 global_connect

@@ -230,3 +230,73 @@ proc register_clock_iterms {pattern} {
 proc register_clock_pins {pattern} {
   lmap iterm [register_clock_iterms $pattern] {sta::db_to_sta_pin $iterm}
 }
+
+# HOLD ON BRANCHES
+# Hold repair pads a path where all the paths through the point share its
+# setup slack, and leaves an end that misses where no such point has room
+# (r21: the kind bits of channel 2's header, 11 ps short at FF, into decode
+# registers whose other header bits leave 26 ps of setup). On each such path
+# a delay cell goes on the load pin with the most setup slack, the slowest of
+# the cells that leaves that pin its setup margin, one cell at a time. A pin
+# that takes none of them is passed over for the next.
+proc repair_hold_branches {cells setup_margin hold_margin} {
+  set paths [find_timing_paths -path_delay min -scenes FF -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  set ends [lmap path $paths {get_full_name [get_property $path endpoint]}]
+  set added 0
+  set full [dict create]
+  foreach end $ends {
+    for {set step 0} {$step < 20} {incr step} {
+      set path [lindex [find_timing_paths -path_delay min -scenes FF -to [get_pins $end]] 0]
+      if {[get_property $path slack] >= $hold_margin} {
+        break
+      }
+      set best ""
+      set best_slack $setup_margin
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input" || [llength [get_cells -quiet -of_objects $pin]] == 0
+            || [dict exists $full [get_full_name $pin]]} {
+          continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack > $best_slack} {
+          set best $pin
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      set name [get_full_name $best]
+      set iterm [sta::sta_to_db_pin $best]
+      if {$iterm eq "NULL"} {
+        dict set full $name 1
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      set placed 0
+      foreach cell $cells {
+        # a kept cell, such as a port buffer, takes no buffer ahead of it
+        if {[catch {insert_buffer -buffer_cell $cell -load_pins [list [get_pins $name]] -location [list $x $y] \
+              -buffer_name hold_branch -net_name hold_branch} buffer]} {
+          break
+        }
+        if {[get_property [get_pins $name] slack_max] >= $setup_margin} {
+          set placed 1
+          break
+        }
+        remove_buffers [list $buffer]
+      }
+      if {$placed} {
+        incr added
+      } else {
+        dict set full $name 1
+      }
+    }
+    set slack [get_property [lindex [find_timing_paths -path_delay min -scenes FF -to [get_pins $end]] 0] slack]
+    puts [format "hold on branches: %s %.1f ps" $end $slack]
+  }
+  puts "hold on branches: [llength $ends] ends, $added delay cells"
+  return $added
+}
