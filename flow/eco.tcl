@@ -28,6 +28,14 @@ set decode_clock_pins [register_clock_pins [lindex $late_clock_registers 0]]
 set_clock_uncertainty -setup 43 $decode_clock_pins
 set_clock_uncertainty -hold 24 $decode_clock_pins
 
+# INGRESS MARGINS
+# Flat timing counts the NoC inputs from the mean clock of both levels, which
+# read channel 0's data inputs of r21 16 ps worse at SS than this level's
+# constraints do (+10.7 ps here, -5.1 ps flat). The ingress registers get
+# 16 ps more setup uncertainty in this stage alone.
+set ingress_clock_pins [register_clock_pins {^g_channel\[\d\]\.u_ingress\.(data|header)\[}]
+set_clock_uncertainty -setup 42 $ingress_clock_pins
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal ${min_signal_layer}-${max_routing_layer} -clock $clock_layers
 
@@ -66,9 +74,13 @@ route_edits $report_dir/cleaned.spef {*}$route_args
 report_header_paths $report_dir/header_cleaned.rpt
 
 # LATE CLOCKS
+# Flat timing allows 650 ps of insertion and 120 ps of skew across both
+# levels, and the top's earliest registers stood at 527 ps at SS in r21, when
+# late clocks of 661 ps broke both. No group's clock goes past 640 ps.
+set late_clock_latest 640
 global_route -start_incremental
 foreach {pattern lateness} $late_clock_registers {
-  adjust_late_clocks $pattern $clock_pad_buffer
+  adjust_late_clocks $pattern $clock_pad_buffer clk_core $late_clock_latest
 }
 route_edits $report_dir/late.spef {*}$route_args
 report_header_paths $report_dir/header_late.rpt
@@ -114,6 +126,7 @@ write_def $report_dir/$design.def
 
 # EXTRACTED TIMING
 unset_clock_uncertainty -setup -hold $decode_clock_pins
+unset_clock_uncertainty -setup $ingress_clock_pins
 if {$violations == 0} {
   extract_parasitics
 } else {

@@ -177,8 +177,9 @@ proc read_constraints_again {} {
 # wires, before routing and the removal of spare hold buffers moved the slack
 # around them. Each group of such registers on one clock net gets one more
 # buffer on its clock pins while that raises the lesser of its worst setup
-# slacks in and out; a buffer that does not is taken out again.
-proc adjust_late_clocks {pattern cell} {
+# slacks in and out and leaves the group's clock no later than the given
+# arrival at SS; a buffer that does not is taken out again.
+proc adjust_late_clocks {pattern cell clock latest} {
   set groups [dict create]
   foreach iterm [register_clock_iterms $pattern] {
     dict lappend groups [[$iterm getNet] getName] $iterm
@@ -194,18 +195,28 @@ proc adjust_late_clocks {pattern cell} {
       set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
         -buffer_name late_clock -net_name late_clock]
       set after [late_group_slack $registers]
-      if {$after <= $before} {
+      if {$after <= $before || [latest_pin_arrival $pins $clock SS] > $latest} {
         remove_buffers [list $buffer]
         break
       }
       set_dont_touch $buffer
       incr count
     }
-    puts [format "late clock: %d registers on %s, %d more buffers, slack %.1f ps" [llength $pins] $net \
-      $count [late_group_slack $registers]]
+    puts [format "late clock: %d registers on %s, %d more buffers, slack %.1f ps, clock %.1f ps" \
+      [llength $pins] $net $count [late_group_slack $registers] [latest_pin_arrival $pins $clock SS]]
     incr added $count
   }
   return $added
+}
+
+# Latest arrival of a clock at the given pins, midway between early and late.
+proc latest_pin_arrival {pins clock corner} {
+  set latest -1e9
+  foreach pin $pins {
+    lassign [pin_clock_arrival $pin $clock $corner] early late
+    set latest [expr {max($latest, ($early + $late) / 2.0)}]
+  }
+  return $latest
 }
 
 # The lesser of the worst setup slacks into and out of a group of registers.
