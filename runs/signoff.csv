@@ -28,21 +28,27 @@ voq_port,bench_port_rate,0.6348
 voq_port,bench_queues4_port_rate,0.95
 voq_port,bench_queues8_port_rate,0.99
 voq_port,bench_random_port_rate,0.5575
+voq_port,bench_share_spent_empty_port_rate,0.9772
+voq_port,bench_share_spent_offered_rate,1
+voq_port,bench_share_spent_planes4_empty_port_rate,0.9063
+voq_port,bench_share_spent_planes4_offered_rate,0.9709
+voq_port,bench_share_spent_planes4_port_rate,0.9009
+voq_port,bench_share_spent_port_rate,0.9772
 voq_port,bench_share_stuck_offered_rate,1
 voq_port,bench_share_stuck_plane0_offered_rate,1
 voq_port,bench_share_stuck_plane0_port_rate,1
 voq_port,bench_share_stuck_port_rate,1
 voq_port,bench_stat_read_latency_max,13
-voq_port,cell_area_um2,12291.3
-voq_port,core_area_um2,35773
-voq_port,die_area_um2,36955.5
-voq_port,excepted_endpoints,7570
+voq_port,cell_area_um2,12353.3
+voq_port,core_area_um2,35785.2
+voq_port,die_area_um2,36967.9
+voq_port,excepted_endpoints,7606
 voq_port,exceptions,15
-voq_port,hold_slack_ns,0.004915
+voq_port,hold_slack_ns,0.008123
 voq_port,max_delays_ns,3.0495
 voq_port,period_ns,0.8695
-voq_port,power_mw,156.478
-voq_port,setup_slack_ns,0.011339
-voq_port,synth_cells,70514
-voq_port,timed_endpoints,70563
-voq_port,wire_length_um,719864
+voq_port,power_mw,156.489
+voq_port,setup_slack_ns,0.009624
+voq_port,synth_cells,70301
+voq_port,timed_endpoints,70635
+voq_port,wire_length_um,708307
