@@ -206,9 +206,8 @@ run once on a bad input from ``tests/cases`` (``make check-sta-cases``) and
 must fail there. The make targets are in ``scripts/checks_sta.mk``, and CI
 runs them after both levels are routed and finished.
 
-The results below are those of the final databases of the top's run r20,
-after its ECO, and the partition's run r15 (records of runs route_r17 and
-route_r20).
+The results below are those of the final databases of the top's run r21,
+after its ECO, and the partition's run r16 (record of runs route_r21).
 
 Flat timing
 ~~~~~~~~~~~
@@ -226,24 +225,28 @@ parasitics.
 
 - Reports: ``build/checks_sta/flat/`` (summary, worst setup and hold paths,
   paths through the partitions' pins, annotation, clocks).
-- Time: 3 to 9 minutes and 5 to 9 GB a corner with 4 threads, by the load
+- Time: 3 to 24 minutes and 5 to 11 GB a corner with 4 threads, by the load
   of the machine.
 
 The top's constraints count its link inputs from the mean ``clk_link``
 arrival when the partitions' registers are in view, as in this session, and
-from the partitions' clock pins otherwise. On r20 and r15 the check passes:
+from the partitions' clock pins otherwise. On r21 and r16 the check passes:
 
 =====================  ==================  ==================
 figure                 SS                  FF
 =====================  ==================  ==================
-setup WNS              +1.4 ps             +184.6 ps
+setup WNS              +4.1 ps             +163.8 ps
 setup TNS              0                   0
-hold WNS               +18.9 ps            +7.3 ps
+hold WNS               +27.2 ps            +8.7 ps
 =====================  ==================  ==================
 
-The worst setup path at SS is a NoC data input into its channel's ingress
-registers (``noc3_data[30]``), and the worst hold path at FF lies inside a
-partition, into a buffer macro's write data.
+The worst setup path at SS is a NoC header input into its channel's decode
+registers (``noc1_header[0]``), and the worst hold path at FF lies inside a
+partition, between two write data registers of its enqueue path. The NoC
+inputs read about 16 ps worse at SS here than in the top's own timing, which
+counts them from the top's registers alone (channel 0's data inputs of r21:
++10.7 ps there, -5.1 ps here before the ECO gave the ingress registers a
+margin).
 
 Clock tree
 ~~~~~~~~~~
@@ -257,11 +260,12 @@ clock ports. ``make clock-partition`` measures the skew within ``voq_port``
 from its own final netlist and parasitics (key ``clock_partition``, in the
 flat sessions ``clock_flat``).
 
-On r20 and r15 the ``clk_core`` skew is 20.7 ps within each partition at
-SS, and 111.1 ps over both levels at SS (64.9 ps at FF). The partitions'
-registers lie at 535.0 to 558.6 ps at SS and the top's at 499.4 to 610.5
-ps, so the insertion is 610.5 ps. The top's late end is its header decode
-registers, which the tree stage and the ECO clock late on purpose.
+On r21 and r16 the ``clk_core`` skew is 28.3 ps within each partition at
+SS, and 113.3 ps over both levels at SS (62.4 ps at FF). The partitions'
+registers lie at 550.0 to 581.7 ps at SS and the top's at 527.6 to 640.9
+ps, so the insertion is 640.9 ps. The top's late end is its header decode
+registers, which the tree stage and the ECO clock late on purpose, and
+which the ECO holds to 640 ps.
 
 Routed databases
 ~~~~~~~~~~~~~~~~
@@ -389,9 +393,10 @@ open.
 Results
 ~~~~~~~
 
-On r20 and r15 the checks above were run one by one on the build of these
+On r21 and r16 the checks above were run one by one on the build of these
 layouts, not as one ``make check`` from an empty build folder, those of the
-partition alone on r15 before r20 was built. Every item passes: the route and constraint checks, cells and area, flat timing, the
+partition alone on r16 while the top was built. Every item passes: the route
+and constraint checks, cells and area, the floorplan check, flat timing, the
 clock checks, the scan shift check (36 chains of the top's final netlist),
 the four-state reset check, the reset assertion check and the equivalence of
 both final netlists.

@@ -37,9 +37,11 @@ voq_port_place_r4        voq_port     placed      -228.9 (-149.0)      -610     
 voq_port_place_r5        voq_port     placed      -228.9 (-4.6)        -238         +4.1        0.099       n/a    28,674 (67%)            47
 voq_port_place_r6        voq_port     placed      +37.8                0            +19.1       0.099       n/a    28,671 (68%)            46
 voq_port_place_r7        voq_port     placed      +50.1                0            +17.3       0 (GR)      n/a    23,875 (67%)            40
+voq_port_place_r16       voq_port     placed      -20.8 (-18.5)        -57          +16.7       n/a         n/a    23,967 (67%)            91
 voq_port_cts_r1          voq_port     clock tree  +26.7                0            +10.0       n/a         n/a    24,207 (68%)            131
 voq_port_cts_r2          voq_port     clock tree  +28.3                0            +9.8        n/a         n/a    n/a                     n/a
 voq_port_cts_r3          voq_port     clock tree  +32.5                0            +10.0       n/a         n/a    n/a                     n/a
+voq_port_cts_r16         voq_port     clock tree  -82.7 (+7.5)         -189         +10.0       n/a         n/a    24,290 (68%)            541
 voq_port_route_r1        voq_port     fill        +18.3 (GR)           0            +10.0       0 (GR)      0      24,272 (68%)            n/a
 voq_port_route_r2        voq_port     routed      +24.5                0            +5.9        0 (GR)      0      24,260 (68%)            n/a
 voq_port_route_r3        voq_port     routed      +34.3                0            +8.7        0 (GR)      0      24,272 (68%)            107, 103
@@ -55,6 +57,7 @@ voq_port_route_r12       voq_port     routed      +11.8 (+34.3)        0        
 voq_port_route_r13       voq_port     routed      -30.7 (+17.4)        -54          +8.6        0 (GR)      0      n/a                     n/a
 voq_port_route_r14       voq_port     routed      +13.1 (+23.5)        0            +6.6        0 (GR)      0      n/a                     767, n/a
 voq_port_route_r15       voq_port     routed      +11.4 (+24.4)        0            +7.3        0 (GR)      0      24,403 (68%)            767, 412
+voq_port_route_r16       voq_port     routed      +9.7 (+28.3)         0            +8.7        0 (GR)      0      24,465 (68%)            541, 421
 crotone_voq_place_r1     crotone_voq  placed      -934.9               -180,347     +40.6       0.099       n/a    183,775 (51%)           20
 crotone_voq_place_r2     crotone_voq  placed      -870.7               -233,993     +40.6       0.099       n/a    184,043 (51%)           30
 crotone_voq_place_r3     crotone_voq  placed      -870.7 (-439.3)      -209,110     +39.8       0.099       n/a    184,100 (51%)           30
@@ -100,6 +103,9 @@ crotone_voq_eco_r18      crotone_voq  ECO         +6.6 (+6.9)          0        
 crotone_voq_place_r20    crotone_voq  placed      -88.2 (-38.2)        -2,257       +40.2       0 (GR)      n/a    157,981 (49%)           91
 crotone_voq_route_r20    crotone_voq  routed      +5.2 (+34.2)         0            +5.2        0 (GR)      0      159,459 (49%)           343, 529
 crotone_voq_eco_r20      crotone_voq  ECO         +6.4 (+8.0)          0            +10.8       n/a         0      159,382 (49%)           789
+crotone_voq_place_r21    crotone_voq  placed      -100.7 (-40.9)       -2,280       +40.4       0 (GR)      n/a    157,993 (49%)           98
+crotone_voq_route_r21    crotone_voq  routed      -14.1 (+45.8)        -85          +6.1        0 (GR)      0      159,436 (49%)           351, 517
+crotone_voq_eco_r21      crotone_voq  ECO         +16.4 (+31.4)        0            +10.9       n/a         0      159,447 (49%)           834
 =======================  ===========  ==========  ===================  ===========  ==========  ==========  =====  ======================  ========
 
 The route runs r11 of both levels, and the seven trial builds before them,
@@ -111,7 +117,10 @@ described in `route_r17`_. The top's run r18, whose stages up to the route
 give r17's databases again and whose ECO works on extracted wires, is
 described in `route_r18`_. The top's run r20, with the top's scan pins in
 the north strip and an ECO that reads its constraints again on each
-extraction, is described in `route_r20`_.
+extraction, is described in `route_r20`_. The partition's run r16 and the
+top's run r21, the layouts of the buffer's present pool rule, with the ECO's
+delay cells on hold-short branches and its late clocks held to 640 ps, are
+described in `route_r21`_.
 
 Wall times are the placement stage alone, on four threads (runs r4 and r7 of
 the top were not timed alone: floorplan and placement took 170 s and 98 s).
@@ -235,6 +244,7 @@ top run r17 on, the partition's views of the run before it.
 .. _route_r17: route_r17.rst
 .. _route_r18: route_r18.rst
 .. _route_r20: route_r20.rst
+.. _route_r21: route_r21.rst
 .. _voq_port_cts_r1: voq_port_cts_r1.rst
 .. _voq_port_route_r4: voq_port_route_r4.rst
 .. _crotone_voq_route_r4: crotone_voq_route_r4.rst
