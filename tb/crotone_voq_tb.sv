@@ -2407,6 +2407,76 @@ module crotone_voq_tb;
     plane_alone(-1);
   endtask
 
+  // Each partition in turn, with its plane alone enabled, is filled from one channel by class 0 of every
+  // destination without credit: each destination its reserve and half of them the pool as well, alternating
+  // with the port, so that no queue both holds flits and can send. One flit of each of classes 1 to 3 of every
+  // destination, with credit and an empty queue, must then be discarded at the cap as it arrives. A drain flag
+  // raised by any class of any destination would make its flits wait at the pool until the stall bound.
+  task automatic share_drain_case();
+    int held[$];
+    int probes[$];
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < DESTS; d++) push_config(d % 4, p, ADDR_CREDIT_LIMIT + d * CLASSES, 0);
+    end
+    wait_channels();
+    cycles(model.cfg_settle + 2);
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 16);
+
+    for (int p = 0; p < 4; p++) begin
+      int channel;
+      int counts[DESTS];
+      int fill_ids[$];
+      int probe_ids[$];
+      int maybe;
+      logic [31:0] pool_dests;
+      logic [63:0] stalled;
+      logic [63:0] capped;
+      // The flits go on another channel than the counter reads, so that a read never queues behind a flit
+      // that waits at the pool.
+      channel = (p + 1) % 4;
+      pool_dests = '0;
+      for (int d = 0; d < DESTS; d++) pool_dests[d] = d % 2 != p % 2;
+      read_stat(p, p, STAT_STALL, stalled);
+      read_stat(p, p, STAT_CAP, capped);
+      plane_alone(p);
+
+      fill_plan(pool_dests, counts);
+      for (int d = 0; d < DESTS; d++) push_flits(channel, d, 0, counts[d], fill_ids);
+      wait_channels();
+      cycles(20);
+
+      // probes
+      for (int d = 0; d < DESTS; d++) begin
+        for (int c = 1; c < CLASSES; c++) probe_ids.push_back(push_flit(channel, d, c));
+      end
+      wait_channels(4 * probe_ids.size());
+      cycles(20);
+
+      maybe = 0;
+      foreach (fill_ids[i]) maybe += model.flits[fill_ids[i]].admission[p] != ADMIT;
+      foreach (probe_ids[i]) maybe += model.flits[probe_ids[i]].admission[p] != CAP_DISCARD;
+      $display("share_drain: port %0d holds %0d flits without credit, %0d probes, %0d not decided as the rule says",
+               p, fill_ids.size(), probe_ids.size(), maybe);
+      if (maybe > 0) bench_fail($sformatf("share_drain: port %0d: %0d flits not decided for sure by the model", p,
+                                          maybe));
+      expect_counter(p, STAT_STALL, stalled);
+      expect_counter(p, STAT_CAP, capped + probe_ids.size());
+      held = {held, fill_ids};
+      probes = {probes, probe_ids};
+    end
+
+    // limits, plane enables and stall bound back, so that the held flits leave
+    plane_alone(-1);
+    for (int p = 0; p < 4; p++) begin
+      for (int d = 0; d < DESTS; d++) push_config(d % 4, p, ADDR_CREDIT_LIMIT + d * CLASSES, 255);
+    end
+    wait_channels();
+    write_config(0, TARGET_TOP, ADDR_STALL_BOUND, 1024);
+    for (int waited = 0; waited < 2000 && seen_count(held) < held.size(); waited += 10) cycles(10);
+    expect_seen("share_drain: held flits after credit", held, held.size(), held.size());
+    expect_seen("share_drain: probes of destinations that cannot drain", probes, 0, 0);
+  endtask
+
   // A destination with credit streams through its reserve: its MAC is held while `start` flits arrive, and then
   // flits arrive in every cycle while it sends. From BUFFER_RESERVE + 1 held flits it takes and releases an entry
   // in the same cycles while it holds exactly BUFFER_RESERVE, which must leave the pool's count as it was. The
@@ -2576,6 +2646,7 @@ module crotone_voq_tb;
     plane_alone(-1);
 
     share_held_case();
+    share_drain_case();
 
     // Credit spent on destinations of plane 1, with planes 0 and 1 enabled and then all four. The three
     // destinations with credit stay below their reserves, so their timing must not change. With four planes
