@@ -311,7 +311,15 @@ plusargs                    what it checks
                             cap counter must match. The last 8 wait at the pool in the ingress
                             buffer and must leave with the other 149 flits with credit once
                             ``macI_ready`` rises, with no further cap or stall discard, and the 90
-                            admitted flits without credit once their limits are written. Last, after
+                            admitted flits without credit once their limits are written. Then each
+                            port in turn, with its plane alone enabled and ``STALL_BOUND`` 16, takes
+                            512 flits of class 0 without credit from one channel (every destination
+                            its reserve, every other one the pool as well), and one flit of each of
+                            classes 1 to 3 of every destination, with credit and an empty queue, must
+                            be discarded at the cap as it arrives, since no queue of its destination
+                            both holds flits and can send. The cap counter must read exactly 54 more
+                            with no stall discard, and the 2,048 held flits must leave once the limits
+                            are written again. Last, after
                             both resets, with planes 0 and 1 enabled: 300 flits of destinations 11,
                             13 and 15 in random classes from channel 1 on the empty buffer, then
                             limit 60 on class 0 of destinations 1, 3, 5, 7 and 9, for which the peer
