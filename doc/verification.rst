@@ -442,16 +442,18 @@ just before the peer's returns were turned off, so its queue (destination 0,
 class 1) started the one-free-entry step with one credit used, and limit 1
 let none of its flits go. The step now waits 40 cycles for the returns first.
 
-The sign-off bench and coverage check (``signoff run --only bench,coverage``,
-folders ``so_top`` and ``so_port``) has not been run on ``044ad45``. On the
-RTL of ``fc1022b`` with the bench and model of ``f4c635f``, all twelve
-entries passed at both levels with the simulator's figures of those commits.
-Verilator took 21.7 s for the twelve runs together, without the build, on
-the shared machine (``bufmgr`` 5.4 to 8.6 s in repeats). Coverage reached 936
-of 936 lines and 346 of 346 branches at the top, and 564 of 564 lines and 190
-of 190 branches in the partition. The stall discard of a channel's younger
-entry in ``noc_ingress``, which the bench of ``eacf259`` left unreached, is
-reached again.
+The sign-off bench and coverage check ran on the RTL of ``98f4c26`` with
+the bench and model of ``044ad45``: at the top in a run of its own
+(``signoff run --only lock,design,bench,coverage,mutants``), and in the
+partition's whole sign-off run 8. All twelve entries passed at both levels.
+Coverage reached 939 of 939 lines and 346 of 346 branches at the top, and
+567 of 567 lines and 190 of 190 branches in the partition. Neither check has
+been run by the sign-off command on the bench of ``5369513``, which adds the
+drain flag's case to ``share_stuck``. That bench was run in the simulator
+alone: every entry at seeds 1 and 2, with the file lists of both levels,
+passed. Its extra case uses part of the bench's random stream, so the
+``share_spent`` rates at seed 1 differ from the table above (0.9804, and
+0.9091 with every plane enabled).
 
 Each check has been seen to fail. ``+inject=NAME`` puts one fault into what
 the monitors report (``drop``, ``duplicate``, ``corrupt``, ``sequence``,
@@ -493,18 +495,26 @@ Mutants
 
 The mutant check of sign-off (``signoff run --only mutants``) draws 30
 mutants over all modules and 20 in control logic, and its bars are 85% and
-70% of them (26 and 14). On the RTL of ``fc1022b`` with the bench and model
-of ``f4c635f``:
+70% of them (26 and 14). On the RTL of ``98f4c26``, at the top with the
+bench and model of ``5369513`` and in the partition's whole sign-off run 8
+with those of ``044ad45``:
 
-=========  ============  ===========  =============  ==============================
-level      folder        all modules  control logic  survivors
-=========  ============  ===========  =============  ==============================
-top        ``mut_top``   26 of 30     19 of 20       15, 17, 19, 27 and 103
-partition  ``mut_port``  30 of 30     19 of 20       98
-=========  ============  ===========  =============  ==============================
+=========  ==================  ===========  =============  ==============================
+level      folder              all modules  control logic  survivors
+=========  ==================  ===========  =============  ==============================
+top        ``mutants21``       28 of 30     20 of 20       15 and 17 (19, 27 and 103
+                                                           proved equivalent)
+partition  sign-off run 8      30 of 30     19 of 20       98
+=========  ==================  ===========  =============  ==============================
 
-Both levels pass. Top mutant 10 hangs the ``credit,stat`` run, which counts
-as caught. A first run on the bench of ``28b3882`` caught 25 of 30 and 19 of
+Both levels pass. The top's draw on the bench of ``044ad45`` caught 25 of
+30, under the bar, and its proofs did not run, since the machine ran out of
+memory under them. Its new survivor, 28, inverts the class 1 term of one
+destination's drain flag in port 0, so that a flit above its reserve waits
+at the pool where it must be a cap discard. ``share_stuck`` now probes the
+drain flag of every destination on every port and catches it.
+
+A first run on the bench of ``28b3882`` caught 25 of 30 and 19 of
 20 at the top, under the bar, and 30 of 30 and 18 of 20 in the partition.
 Two of its survivors led to new checks, and both now fail a run:
 
@@ -572,12 +582,11 @@ draws as well, under the number given in brackets:
   address register of a link macro while that macro is idle.
 
 The last four change no output by our reading of the RTL. The check's proof
-of each survivor ended undecided. Its search for differences that no output
-uses did not run at the top: its Yosys process and the proof's had reached
-14 GB each with 12 GB left on the machine, which a layout run and another
-sign-off run shared, and we ended it. The top's sign-off run 5
-(runs/crotone_voq_signoff_5.rst), on an earlier bench, found mutants 19, 26
-and 102 of its draw (19, 27 and 103 here) equivalent.
+of each survivor ended undecided, and its search for differences that no
+output uses, which took 18 GB in each of its two Yosys processes, found top
+mutants 19, 27 and 103 equivalent in the run on the bench of ``5369513``. The
+top's sign-off run 5 (runs/crotone_voq_signoff_5.rst) had found the same
+three equivalent under the numbers 19, 26 and 102 of its draw.
 
 Earlier draws
 ~~~~~~~~~~~~~
