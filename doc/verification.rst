@@ -447,11 +447,13 @@ the bench and model of ``044ad45``: at the top in a run of its own
 (``signoff run --only lock,design,bench,coverage,mutants``), and in the
 partition's whole sign-off run 8. All twelve entries passed at both levels.
 Coverage reached 939 of 939 lines and 346 of 346 branches at the top, and
-567 of 567 lines and 190 of 190 branches in the partition. Neither check has
-been run by the sign-off command on the bench of ``5369513``, which adds the
-drain flag's case to ``share_stuck``. That bench was run in the simulator
-alone: every entry at seeds 1 and 2, with the file lists of both levels,
-passed. Its extra case uses part of the bench's random stream, so the
+567 of 567 lines and 190 of 190 branches in the partition. On the bench of
+``5369513``, which adds the drain flag's case to ``share_stuck``, the
+partition's bench, coverage and mutant checks ran in a run of their own and
+pass with the same figures, and so does the top's mutant check; the top's
+bench and coverage check has not been run on it. In the simulator alone
+every entry of that bench passed at seeds 1 and 2, with the file lists of
+both levels. Its extra case uses part of the bench's random stream, so the
 ``share_spent`` rates at seed 1 differ from the table above (0.9804, and
 0.9091 with every plane enabled).
 
@@ -495,17 +497,17 @@ Mutants
 
 The mutant check of sign-off (``signoff run --only mutants``) draws 30
 mutants over all modules and 20 in control logic, and its bars are 85% and
-70% of them (26 and 14). On the RTL of ``98f4c26``, at the top with the
-bench and model of ``5369513`` and in the partition's whole sign-off run 8
-with those of ``044ad45``:
+70% of them (26 and 14). On the RTL of ``98f4c26`` with the bench and model
+of ``5369513`` (the partition's whole sign-off run 8, on those of
+``044ad45``, gave the same figures):
 
-=========  ==================  ===========  =============  ==============================
-level      folder              all modules  control logic  survivors
-=========  ==================  ===========  =============  ==============================
-top        ``mutants21``       28 of 30     20 of 20       15 and 17 (19, 27 and 103
-                                                           proved equivalent)
-partition  sign-off run 8      30 of 30     19 of 20       98
-=========  ==================  ===========  =============  ==============================
+=========  ===========================  ===========  =============  ==============================
+level      folder                       all modules  control logic  survivors
+=========  ===========================  ===========  =============  ==============================
+top        ``crotone_voq.mutants21``    28 of 30     20 of 20       15 and 17 (19, 27 and 103
+                                                                    proved equivalent)
+partition  ``voq_port.function21``      30 of 30     19 of 20       98
+=========  ===========================  ===========  =============  ==============================
 
 Both levels pass. The top's draw on the bench of ``044ad45`` caught 25 of
 30, under the bar, and its proofs did not run, since the machine ran out of
