@@ -15,12 +15,13 @@ lock, design, bench, coverage, mutants          3     1,755 s    mutants fail, 2
                                                                  044ad45; the rest pass
 mutants                                         4     1,614 s    pass, 28 of 30 and 20 of 20, bench of 5369513
 lvs                                             2     2,552 s    pass, 0 shorts, 0 of 77,955 nets open
+placement, grid, macros                         3     1,739 s    pass (4, 7 and 11 items)
 ==============================================  ====  =========  =============================================
 
 A DRC run was stopped after 13 minutes, before its first window, and a
 routing run after one, both for memory beside the mutant proofs; neither is
-judged on r21. IR drop, placement, grid, macros, power, the audits, levels,
-goals and the record are not judged on r21 either.
+judged on r21. IR drop, power, the audits, levels, goals and the record are
+not judged on r21 either.
 
 LVS
 ---

@@ -115,8 +115,10 @@ within the partition, scan shift (36 chains), reset X on the RTL and the
 final netlist, reset assertion at both levels, equivalence of both final
 netlists. All pass.
 
-Not judged on r21 by the sign-off command: DRC, LVS, routing, IR drop, the
-audits and the rest of a whole run (see `crotone_voq_signoff_10`_).
+The sign-off command's timing, LVS, placement, grid, macros, bench, coverage
+and mutant groups pass on r21, each run on its own. Not judged on r21: DRC,
+routing, IR drop, the audits and the rest of a whole run (see
+`crotone_voq_signoff_10`_).
 
 .. _voq_port_signoff_full_8: voq_port_signoff_full_8.rst
 .. _crotone_voq_signoff_10: crotone_voq_signoff_10.rst
