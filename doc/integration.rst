@@ -280,6 +280,15 @@ the grid check on both nets) and ``route_macros_LEVEL`` (a macro not placed,
 outside the die, off the manufacturing grid or overlapping another, and the
 placement check).
 
+The router's report counts violations by the router's own reading of the
+technology LEF's rules. The sign-off command's routing group reads the same
+rules with OpenROAD's rule check, which is stricter on line ends, corners
+and spacing at pin access. On the top's r21 that check finds 353
+markers in the top's wiring where the router's report holds none (record of
+sign-off run 11), and the partition's r16 passes it. The top's GDS of r21 is
+therefore not clean by the sign-off rules, and ``route_drc_crotone_voq``
+does not show it.
+
 Constraints
 ~~~~~~~~~~~
 

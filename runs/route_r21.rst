@@ -120,5 +120,11 @@ and mutant groups pass on r21, each run on its own. Not judged on r21: DRC,
 routing, IR drop, the audits and the rest of a whole run (see
 `crotone_voq_signoff_10`_).
 
+The router's count of 0 violations after fill is its own reading of the
+rules. OpenROAD's rule check, which the sign-off routing group runs, finds
+353 markers in the top's wiring of r21, left by the route stage
+(`crotone_voq_signoff_11`_).
+
 .. _voq_port_signoff_full_8: voq_port_signoff_full_8.rst
 .. _crotone_voq_signoff_10: crotone_voq_signoff_10.rst
+.. _crotone_voq_signoff_11: crotone_voq_signoff_11.rst
