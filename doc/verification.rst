@@ -450,8 +450,11 @@ Coverage reached 939 of 939 lines and 346 of 346 branches at the top, and
 567 of 567 lines and 190 of 190 branches in the partition. On the bench of
 ``5369513``, which adds the drain flag's case to ``share_stuck``, the
 partition's bench, coverage and mutant checks ran in a run of their own and
-pass with the same figures, and so does the top's mutant check; the top's
-bench and coverage check has not been run on it. In the simulator alone
+pass with the same figures, and so does the top's mutant check. The top's
+bench and coverage check passed on it in the top's whole sign-off run 11
+(16 of 16 and 3 of 3), whose mutant check gave the figures of the table
+below again; that run was ended for memory before its verdict. In the
+simulator alone
 every entry of that bench passed at seeds 1 and 2, with the file lists of
 both levels. Its extra case uses part of the bench's random stream, so the
 ``share_spent`` rates at seed 1 differ from the table above (0.9804, and
