@@ -120,11 +120,19 @@ Two trials on the ECO's database, with the first strip's eight nets:
   routed again: OpenROAD's check then finds 0 markers in the first strip,
   and the router's own check 0 as well.
 
+- The same move for every one of the 353 markers (276 cells moved, 925
+  nets routed again, router's own check 0): the boxes from 248 to 496 um
+  fell from 296 markers to 115 (109 to 32, and 187 to 83). Of the second
+  box's markers after the move, 9 of 36 places are old ones and 27 new,
+  where the routes of moved cells' nets now run. The other boxes were not
+  checked after it.
+
 The mend is a stage on the routed database that lists OpenROAD's markers,
 moves the cells at those pins and routes their nets again, until the check
-finds none. It was not built in this run: with 353 markers it
-moves several hundred cells, and the layout then needs its timing, flat
-timing and every sign-off group again.
+finds none, in rounds, since each round makes some markers of its own. It
+was not built in this run: with 353 markers it moves several hundred cells,
+and the layout then needs its timing, flat timing and every sign-off group
+again.
 
 Groups run apart afterwards
 ---------------------------
