@@ -124,8 +124,10 @@ Two trials on the ECO's database, with the first strip's eight nets:
   nets routed again, router's own check 0): the boxes from 248 to 496 um
   fell from 296 markers to 115 (109 to 32, and 187 to 83). Of the second
   box's markers after the move, 9 of 36 places are old ones and 27 new,
-  where the routes of moved cells' nets now run. The other boxes were not
-  checked after it.
+  where the routes of moved cells' nets now run. A second round on the
+  115 (91 cells moved 0.216 um west, 304 nets routed again) left 70 (30
+  and 40), so the first box barely moves by this means. The other boxes
+  were not checked after either round.
 
 The mend is a stage on the routed database that lists OpenROAD's markers,
 moves the cells at those pins and routes their nets again, until the check
