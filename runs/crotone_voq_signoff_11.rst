@@ -102,6 +102,13 @@ box (x, um)    markers  rules
 868 to 991     0
 =============  =======  =====================================================
 
+The routing group was then run alone on r21, at one job, with an output
+folder of its own (``--only routing -j 1 --out
+build/signoff/crotone_voq.routing21c``). Its eleven strips gave 10, 20, 98,
+163, 35, 14, 13, 0, 0, 0 and 0 markers, 353 in all, as the boxes above. It
+had started a second pass over the die with another tile size when it was
+stopped after 70 minutes, to end this run's work, so it printed no verdict.
+
 The route stage's DEF, before the ECO, has 111 markers in the box from 248
 to 372 um, where the final DEF has 109, so the router leaves them and the
 ECO neither adds nor mends them. The partition's r16 passes the routing
