@@ -512,7 +512,7 @@ Case 13: one parity preference for both banks (``STEERED``, ``PARITY_PER_BANK``)
   neither has both parities, so C waits beside two free entries. This is the 256 of 512 entries at which the earlier allocator
   stopped, at the model's size.
   Directed run: the buffer filled from reset with ``mac_ready`` low, which
-  must take every entry.
+  must take every entry that the reserves and the pool allow.
   Testbench: the two fills of a full partition in ``+test=bufmgr`` push 520
   flits (512 entries and the ingress buffer) and expect all of them; read
   for this note, not run with it.

@@ -280,10 +280,10 @@ full rate with open credits for 3,001, 7,777 or 10,000 cycles, then hold
 ==========================  =====================  =====================
 run                         one parity preference  per-bank preference
 ==========================  =====================  =====================
-fill from reset, 1 to 72    256 of 512             512 of 512
-queues (6 runs)
-hold-off, 4 to 72 queues    22 to 254 stranded     0 stranded
-(12 runs)
+fill from reset, 1 to 72    256 of 512             512 of 512 (before
+queues (6 runs)                                    the pool rule)
+hold-off, 4 to 72 queues    22 to 254 stranded     0 stranded (before
+(12 runs)                                          the pool rule)
 rate, 4 / 8 / 16 / 72       0.991 / 0.999 /        0.990 / 0.999 /
 queues                      1.000 / 1.000          1.000 / 1.000
 ==========================  =====================  =====================
@@ -293,6 +293,18 @@ queues and gave the same fill and hold-off figures and rates of 0.987, 0.999,
 1.000 and 1.000. The same runs check order, data, sequence numbers and that
 every entry is free again after the buffer drains, and add two runs with
 ``mac_ready`` random (70% high) on 8 and 72 queues.
+
+The fill and hold-off figures were measured before every entry above a
+destination's reserve counted against the pool (Crotone-VOQ specification,
+Buffer share), and are not those of the present design. The per-bank
+preference strands no entry: with the MAC held off, a fill takes every entry
+that the reserves and the pool allow. With ``BUFFER_SHARE`` at 1023 one queue
+then holds its reserve and the pool, 155 entries at ``DESTS`` = 18 and 140 at
+32, and its next flit waits at the ingress head with the other entries free;
+all 512 are taken only when every destination reaches its reserve before the
+pool is used up. A hold-off likewise ends with the entries that the other
+destinations' reserves keep free. These fills follow from the rule and were
+not measured again.
 
 Resets
 ------
