@@ -282,12 +282,12 @@ placement check).
 
 The router's report counts violations by the router's own reading of the
 technology LEF's rules. The sign-off command's routing group reads the same
-rules with OpenROAD's rule check, which is stricter on line ends, corners
-and spacing at pin access. On the top's r21 that check finds 353
-markers in the top's wiring where the router's report holds none (record of
-sign-off run 11), and the partition's r16 passes it. The top's GDS of r21 is
-therefore not clean by the sign-off rules, and ``route_drc_crotone_voq``
-does not show it.
+rules with OpenROAD's rule check, on two tilings of the die, and leaves out
+the markers that a single tiling reports where its tiles cut the layout. On
+r21 both count none (record of sign-off run 12). OpenROAD's
+``drt::check_drc`` run alone on one GCell grid of 2.428 um reports 353 such
+markers on r21, none of which recur on a grid of 3.0 um, so a bare run of
+that check is no measure of these layouts.
 
 Constraints
 ~~~~~~~~~~~

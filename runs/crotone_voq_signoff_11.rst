@@ -108,6 +108,10 @@ build/signoff/crotone_voq.routing21c``). Its eleven strips gave 10, 20, 98,
 163, 35, 14, 13, 0, 0, 0 and 0 markers, 353 in all, as the boxes above. It
 had started a second pass over the die with another tile size when it was
 stopped after 70 minutes, to end this run's work, so it printed no verdict.
+Run 12 ran the group to its end on the same layout: it passes, and the 353
+markers are those of its first tiling alone, which its second tiling does
+not repeat, so the analysis and trials below concern no fault of the wiring
+(`crotone_voq_signoff_12`_).
 
 The route stage's DEF, before the ECO, has 111 markers in the box from 248
 to 372 um, where the final DEF has 109, so the router leaves them and the
@@ -165,3 +169,4 @@ case.
 .. _route_r21: route_r21.rst
 .. _voq_port_signoff_full_8: voq_port_signoff_full_8.rst
 .. _crotone_voq_signoff_10: crotone_voq_signoff_10.rst
+.. _crotone_voq_signoff_12: crotone_voq_signoff_12.rst

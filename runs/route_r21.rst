@@ -116,15 +116,14 @@ final netlist, reset assertion at both levels, equivalence of both final
 netlists. All pass.
 
 The sign-off command's timing, LVS, placement, grid, macros, bench, coverage
-and mutant groups pass on r21, each run on its own. Not judged on r21: DRC,
-routing, IR drop, the audits and the rest of a whole run (see
-`crotone_voq_signoff_10`_).
-
-The router's count of 0 violations after fill is its own reading of the
-rules. OpenROAD's rule check, which the sign-off routing group runs, finds
-353 markers in the top's wiring of r21, left by the route stage
-(`crotone_voq_signoff_11`_).
+and mutant groups pass on r21, each run on its own (see
+`crotone_voq_signoff_10`_), and so does its routing group
+(`crotone_voq_signoff_12`_), which agrees with the router's count of 0
+violations after fill. The 353 markers that run 11 reported
+(`crotone_voq_signoff_11`_) were those of the group's first tiling alone,
+which its second tiling does not repeat.
 
 .. _voq_port_signoff_full_8: voq_port_signoff_full_8.rst
 .. _crotone_voq_signoff_10: crotone_voq_signoff_10.rst
 .. _crotone_voq_signoff_11: crotone_voq_signoff_11.rst
+.. _crotone_voq_signoff_12: crotone_voq_signoff_12.rst
