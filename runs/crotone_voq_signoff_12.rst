@@ -49,5 +49,20 @@ So the router's own check after fill (0 violations on r21, which
 ``make check-route-crotone_voq`` reads) and the sign-off routing group agree
 on r21.
 
+DRC
+---
+
+::
+
+  signoff run signoff/crotone_voq.toml --only drc -j 8 --out build/signoff/crotone_voq.drc21e
+
+9,311 s, beside the routing run for its first 100 minutes. The group passes
+on r21 (3 of 3): ``gds/wires`` 0 wires, vias or pins of the database missing
+from the GDS, ``gds/cells`` 0 cells differing, and ``deck`` 258 rules with 0
+markers (``drc_violations`` 0) on 680 of the die's 3,400 windows of 10 um.
+It notes 569,515 markers in 16 rules that stock blocks break too, which it
+does not judge, and that the fakeregfile_128x64 files, which have no layout,
+were taken as their LEF pins.
+
 .. _route_r21: route_r21.rst
 .. _crotone_voq_signoff_11: crotone_voq_signoff_11.rst

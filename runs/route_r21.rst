@@ -117,8 +117,8 @@ netlists. All pass.
 
 The sign-off command's timing, LVS, placement, grid, macros, bench, coverage
 and mutant groups pass on r21, each run on its own (see
-`crotone_voq_signoff_10`_), and so does its routing group
-(`crotone_voq_signoff_12`_), which agrees with the router's count of 0
+`crotone_voq_signoff_10`_), and so do its DRC and routing groups
+(`crotone_voq_signoff_12`_); routing agrees with the router's count of 0
 violations after fill. The 353 markers that run 11 reported
 (`crotone_voq_signoff_11`_) were those of the group's first tiling alone,
 which its second tiling does not repeat.
