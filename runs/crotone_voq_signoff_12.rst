@@ -64,5 +64,19 @@ It notes 569,515 markers in 16 rules that stock blocks break too, which it
 does not judge, and that the fakeregfile_128x64 files, which have no layout,
 were taken as their LEF pins.
 
+The other groups
+----------------
+
+::
+
+  signoff run signoff/crotone_voq.toml --only ir,antenna,clocks,constrained,sdc,exceptions,levels,goals -j 4 --out build/signoff/crotone_voq.rest21
+
+From commit 6c6535e. The antenna group printed N/A (the kit has no antenna
+rules). The run's six timing scenes and its power run had ended after about
+85 minutes; the audits' first scene (func, SS) had then run for over an hour
+alone, and IR had not started, when the run was ended at about 140 minutes
+to end this session's work. It printed no other result, so IR drop, the four
+audits, levels and goals are not judged on r21.
+
 .. _route_r21: route_r21.rst
 .. _crotone_voq_signoff_11: crotone_voq_signoff_11.rst
