@@ -1,25 +1,36 @@
 name,figure,value
-crotone_voq,bench_cycles,3136
+crotone_voq,bench_cycles,3200
 crotone_voq,bench_grant_to_flit_cycles,5
 crotone_voq,bench_ingress_to_eligible_cycles,5
-crotone_voq,bench_port_rate,0.9867
+crotone_voq,bench_permutation_port_rate,0.9867
+crotone_voq,bench_port_rate,0.6348
 crotone_voq,bench_queues4_port_rate,0.95
 crotone_voq,bench_queues8_port_rate,0.99
 crotone_voq,bench_random_port_rate,0.5575
+crotone_voq,bench_share_spent_empty_port_rate,0.974
+crotone_voq,bench_share_spent_offered_rate,1
+crotone_voq,bench_share_spent_planes4_empty_port_rate,0.8929
+crotone_voq,bench_share_spent_planes4_offered_rate,0.9804
+crotone_voq,bench_share_spent_planes4_port_rate,0.8929
+crotone_voq,bench_share_spent_port_rate,0.974
+crotone_voq,bench_share_stuck_offered_rate,1
+crotone_voq,bench_share_stuck_plane0_offered_rate,1
+crotone_voq,bench_share_stuck_plane0_port_rate,1
+crotone_voq,bench_share_stuck_port_rate,1
 crotone_voq,bench_stat_read_latency_max,13
-crotone_voq,cell_area_um2,9593.98
-crotone_voq,core_area_um2,314043
-crotone_voq,die_area_um2,323382
+crotone_voq,cell_area_um2,9869.33
+crotone_voq,core_area_um2,318251
+crotone_voq,die_area_um2,327651
 crotone_voq,excepted_endpoints,622
 crotone_voq,exceptions,9
-crotone_voq,hold_slack_ns,0.012437
+crotone_voq,hold_slack_ns,0.009961
 crotone_voq,max_delays_ns,0.8695
 crotone_voq,period_ns,0.8695
-crotone_voq,power_mw,729.914
-crotone_voq,setup_slack_ns,0.002684
+crotone_voq,power_mw,730.263
+crotone_voq,setup_slack_ns,0.0124
 crotone_voq,synth_cells,43908
 crotone_voq,timed_endpoints,55357
-crotone_voq,wire_length_um,1.30194e+06
+crotone_voq,wire_length_um,1.30903e+06
 voq_port,bench_cycles,3200
 voq_port,bench_grant_to_flit_cycles,5
 voq_port,bench_ingress_to_eligible_cycles,5
@@ -28,12 +39,12 @@ voq_port,bench_port_rate,0.6348
 voq_port,bench_queues4_port_rate,0.95
 voq_port,bench_queues8_port_rate,0.99
 voq_port,bench_random_port_rate,0.5575
-voq_port,bench_share_spent_empty_port_rate,0.9772
+voq_port,bench_share_spent_empty_port_rate,0.974
 voq_port,bench_share_spent_offered_rate,1
-voq_port,bench_share_spent_planes4_empty_port_rate,0.9063
-voq_port,bench_share_spent_planes4_offered_rate,0.9709
-voq_port,bench_share_spent_planes4_port_rate,0.9009
-voq_port,bench_share_spent_port_rate,0.9772
+voq_port,bench_share_spent_planes4_empty_port_rate,0.8929
+voq_port,bench_share_spent_planes4_offered_rate,0.9804
+voq_port,bench_share_spent_planes4_port_rate,0.8929
+voq_port,bench_share_spent_port_rate,0.974
 voq_port,bench_share_stuck_offered_rate,1
 voq_port,bench_share_stuck_plane0_offered_rate,1
 voq_port,bench_share_stuck_plane0_port_rate,1
